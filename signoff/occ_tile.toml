@@ -1,0 +1,45 @@
+# =============================================================================
+# occ_tile.toml : sign-off configuration of the tile
+# =============================================================================
+
+include = "signoff/occ_tile.limits.toml"
+design  = "designs/occ_tile.json"
+
+[files]
+synth = "build/flow/occ_tile/synth.v"
+def   = "build/flow/occ_tile/final.def"
+gds   = "build/flow/occ_tile/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["sdc/occ_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/occ_tile_shift.sdc"]
+
+# Tile ports, budgets derived from the spine links in the specification
+[[timing.port]]
+name      = ["slot_*", "tri_*", "mask_*"]
+modes     = ["func", "shift"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan, stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chained after the floorplan"
