@@ -16,6 +16,11 @@ dispatcher (``occ_dispatch``), the output merger (``occ_merge``) and the
 register ring (``occ_ring``). The tile ``occ_tile`` is hardened once and placed
 ``TILES`` times. ``TILES`` is set in ``occ_pkg`` and is even, from 6 to 16.
 
+The block is built on ASAP7 and runs at 1.35 GHz. A tile takes one sample a
+cycle without stalling, and the block takes up to min(8, ``TILES``) samples a
+cycle. The behaviour seen at the ports and registers, with the outcome of
+every collision, is given in the interface document (Twister-OCC interface).
+
 2 Arithmetic
 ============
 
@@ -72,6 +77,31 @@ The difference is 19-bit signed and the product 27-bit signed; the division by
 256 is an arithmetic shift (floor). A pixel's visibility is the maximum of v
 over the bin's triangles that cover it, and 0 where none covers it.
 
+2.4 Widths and ranges
+---------------------
+
+Every intermediate value has a width that holds its whole range, so no
+legal input wraps and the only rounding is the two floors of section 2.3. The
+ranges below follow from the field widths with i and j from 0 to 7.
+
+======================= =========== ============================================
+Value                   Width       Range
+======================= =========== ============================================
+i * dx_k + j * dy_k     25 signed   at most 14 x 2^15 = 458,752 in magnitude
+E_k                     25 signed   at most 2^23 + 458,752 = 8,847,360 in
+                                    magnitude, below 2^24
+i * zdx + j * zdy       26 signed   at most 14 x 2^19 = 7,340,032 in magnitude
+Z                       26 signed   -7,340,032 to 24,117,246, below 2^25
+floor(Z / 256)          18 signed   -28,672 to 94,207
+D - floor(Z / 256)      19 signed   -94,207 to 94,207
+product with slope      27 signed   -24,022,785 to 24,022,785
+floor(product / 256)    19 signed   -93,840 to 93,839, then clamped to 0..255
+======================= =========== ============================================
+
+The floors round toward minus infinity for negative values as well. An
+overlay in front of the scene therefore gives a negative difference and a
+visibility of 0, and an empty pixel (65535) gives the largest difference.
+
 3 Interfaces
 ============
 
@@ -107,6 +137,9 @@ scan_in             in    19     shift     south
 scan_out            out   19     shift     south
 =================== ===== ====== ========= =====
 
+Every output is driven by a flop, apart from the reset forcing of section 6.2.
+No ready depends on the valid of its own port in the same cycle.
+
 3.2 Sample slots and lanes
 --------------------------
 
@@ -134,6 +167,11 @@ register. A slot that is not idle on a lane at or above L is discarded and
 sets ``ERROR.lane``. The beat is still accepted, so the port never hangs on
 such a slot.
 
+The dispatcher applies this rule when it issues a beat to the tiles, with the
+L in force in that cycle. A discarded slot takes no tile, and a discarded
+closing slot numbers no bin. With all tiles disabled L is 0, and every slot
+that is not idle is discarded.
+
 3.3 Bin order
 -------------
 
@@ -143,6 +181,10 @@ lane 7. The number is given at issue to the tile, not at acceptance by the
 port. The triangle stream must bring bins in this order, and the mask stream
 returns them in this order. Because only closed bins are numbered, triangle
 delivery never waits for the sample port.
+
+Beats are issued in the order in which they were accepted, so the order is the
+order of the closing slots in the accepted stream. The upstream can therefore
+count it without knowing when a beat is issued.
 
 3.4 Triangles
 -------------
@@ -199,6 +241,18 @@ pass. A packet for another node passes unchanged. A packet shorter than four
 bytes does nothing, and bytes after byte 3 pass unchanged. After a ring reset
 the node starts at the next gap.
 
+Bits 6:4 of byte 1 are ignored. The node reads the whole 16-bit register in
+the cycle in which byte 2 passes and sends bits 15:8 of that same value as
+byte 3, so a read is never torn. A read packet that ends after byte 2 still
+has byte 2 replaced, because the node cannot know the length in advance. A
+short packet therefore changes no register but may carry read data.
+
+A packet is parsed only when the cycle before its first byte had
+``ring_in_valid`` low. The node samples ``ring_in_valid`` for this purpose in
+every cycle, those of a ring reset included. A packet that starts in the first
+cycle after a ring reset, after a low cycle, is therefore answered, and one
+that was under way when the reset ended passes unchanged.
+
 3.7 Registers
 -------------
 
@@ -212,7 +266,7 @@ Addr Name        Access Reset            Bits
 1    TILE_EN     RW     one bit a tile   t enables tile t
 2    LANES       RO     min(8, TILES)    3:0 L, from the tile enables in force
 3    BIN_COUNT   RO     0                15:0 bins whose last mask beat has left
-4    STATUS      RO                      0 configuration loaded, 1 bins in flight,
+4    STATUS      RO     0                0 configuration loaded, 1 bins in flight,
                                          2 tile enable change waiting
 5    ERROR       RW1C   0                0 lane: a slot on a lane at or above L
 ==== =========== ====== ================ ========================================
@@ -227,6 +281,95 @@ handshake with the data held stable. A write that arrives while a transfer is
 under way marks the register set pending, and the newest values are sent when
 the acknowledge returns. Status crosses back the same way, one transfer after
 another, so a read returns a value at most one status transfer old.
+
+The bits that the table leaves out read as zero and ignore writes. Further
+rules for single registers are below.
+
+* ``CTRL`` and ``TILE_EN`` read back from the ring's own copy, so a read
+  returns the written value at once, before it takes effect in the core.
+* ``TILE_EN`` bits at and above ``TILES`` read as zero and ignore writes. The
+  reset value is ``TILE_EN_RESET`` of ``occ_pkg`` (0x0FFF at 12 tiles).
+* ``BIN_COUNT`` counts the transfers of a bin's fourth mask beat at the port,
+  and wraps from 0xFFFF to 0.
+* ``STATUS.loaded`` is set in the core when a control transfer lands, and
+  cleared by a core reset and while the core sees a ring reset.
+* ``STATUS`` bit 1 is set while the sample skid buffer holds a slot that
+  is not idle, while any lane has an open bin, or while any numbered bin has
+  not yet sent its fourth mask beat through the port.
+* ``STATUS`` bit 2 is set while the core holds a ``TILE_EN`` value that
+  differs from the one in force.
+* ``ERROR.lane`` is cleared by writing 1 to bit 0. The clear crosses with the
+  control set and acts in the core in the cycle in which that transfer lands.
+  If a slot is discarded in the same cycle, the new error wins and the bit
+  stays set.
+* The read-only registers and ``ERROR`` are read from the ring's copy of the
+  last status transfer. After a ring reset they read their reset values until
+  the first status transfer lands, and then the core's values, which the ring
+  reset did not change.
+
+3.8 Crossing times
+------------------
+
+Each crossing is a four-phase handshake. The sender loads a holding register
+and raises its request. The receiver sees the request through a two-stage
+synchronizer, loads the held data and raises its acknowledge, and each side
+then returns its signal low in turn. A change at a synchronizer's input is
+seen at its output after at most three edges of the receiving clock (one to
+capture, one more when the first stage resolves late, one for the second
+stage), and is acted on at the next edge. One step of the handshake therefore
+takes at most four edges of the receiving clock. Because four ``clk`` cycles
+(2.96 ns) are shorter than one ``ring_clk`` cycle, a whole transfer ends at
+most eight ``ring_clk`` cycles after its request rises.
+
+The control set (``CTRL``, ``TILE_EN`` and the ``ERROR`` clear) crosses from
+the ring to the core as one transfer, so writes to two registers that share a
+transfer take effect in the same ``clk`` cycle. The times from the ring edge
+that takes byte 3 of a write to the first ``clk`` edge at which the ports
+follow the new value are below. R is the ``ring_clk`` period and C the ``clk``
+period.
+
+=================================== ================= ===========
+Case                                Bound             Time
+=================================== ================= ===========
+no transfer under way               1 R + 5 C         under 9 ns
+a transfer started at that edge     8 R + 5 C         under 44 ns
+=================================== ================= ===========
+
+The first case is one ring cycle to load the holding register and raise the
+request, four ``clk`` edges to load the core's copy, and one edge for the
+ports' flops. In the second case the write is pending until the running
+transfer ends (eight ring cycles), and the new request rises at that edge.
+The RTL must meet these bounds. A ``TILE_EN`` change then waits as section
+3.9 says.
+
+The core samples the status set (``LANES``, ``BIN_COUNT``, ``STATUS`` and
+``ERROR``) in one ``clk`` cycle when it raises its request, and the ring loads
+all of it in one ``ring_clk`` cycle, so a read never mixes two snapshots. The
+ring's copy is at most one transfer plus one load old, that is
+12 R + 8 C (under 66 ns). A read of ``ERROR`` issued 22 ring cycles (110 ns)
+after the byte 3 of a clear therefore shows the clear, unless a new error has
+set the bit again.
+
+The holding register of each crossing changes only while its request is low
+and its acknowledge has been seen low, and it has no reset. A reset of either
+side can then never change the data under a receiver that is still loading it.
+
+3.9 Changing the tile enables
+-----------------------------
+
+The dispatcher switches to a new ``TILE_EN`` at the end of a cycle after whose
+issue no lane has an open bin. Beats issued from the next cycle on are checked
+against the new L and open bins on the new set of tiles. A disabled tile keeps
+its closed bins, which finish and leave in bin order. Several writes while the
+change waits leave the newest value.
+
+Under steady traffic the lanes are rarely all closed at once, so software
+changes the enables in the steps below.
+
+1. Write ``TILE_EN``.
+2. Let the upstream close the bin on every lane and then send only idle slots.
+3. Wait until ``STATUS`` bit 2 is clear, and read ``LANES``.
+4. Resume traffic on lanes 0 to L - 1.
 
 4 Tile
 ======
@@ -278,6 +421,10 @@ A tile takes triangles in the order of its own bins' closing slots. It
 rasterizes a bank only after it has written that bank's closing slot, and a
 triangle that arrives earlier waits in the queue.
 
+The first raster read of a bank comes no earlier than the cycle after the
+closing slot's write, whichever of the slot and the triangle arrived first.
+A triangle and a slot that arrive in the same cycle are both taken.
+
 4.4 Mask beats
 --------------
 
@@ -311,6 +458,13 @@ Lanes that open in one beat take the available tiles in ascending tile order,
 lane 0 first. The dispatcher appends each closed bin's tile to the bin-order
 queue (2 x ``TILES`` entries) when it issues the closing slot.
 
+A tile whose bin closes in a beat is not available to a lane that opens in the
+same beat. It becomes available from the next beat. A bank that the merger
+returns in a cycle counts as free from the next cycle. With these two rules a
+beat that opens k bins finds at least k tiles that are not splatting, because
+at most L - k other lanes hold a tile. It waits only for banks, and banks
+free through the triangle and mask streams alone.
+
 5.2 Triangle path
 -----------------
 
@@ -319,6 +473,9 @@ and sends each beat on the 128-bit broadcast bus, two bus beats a triangle
 beat, to the tile of the bin at the head of the triangle order. It waits for a
 credit of that tile and for the bin to be numbered. The beat with ``last`` set
 moves the triangle order to the next bin.
+
+A beat with ``valid`` and ``last`` both clear is dropped when it reaches the
+head of the skid buffer. It waits neither for a credit nor for a numbered bin.
 
 5.3 Merger
 ----------
@@ -365,7 +522,7 @@ A reset of one domain clears that domain only.
 
 After either reset ends, the ring sends every control register across the
 crossing again: after a ring reset its reset values, after a core reset the
-values it holds. The core detects the reload need through the status
+values it holds. The ring detects the need for a reload through the status
 crossing (``STATUS.loaded`` clear). The sample and triangle ports stay not
 ready until that reload has landed.
 
@@ -381,6 +538,42 @@ ring_rst_n  4 ``ring_clk``      two synchronizer stages, then the core's
             cycles              synchronizer must see the reset
 =========== =================== ===============================================
 
+The reload runs as follows. After a core reset the core's first status
+transfer carries ``STATUS.loaded`` clear, and the ring answers it with a
+control transfer. After a ring reset the ring starts a control transfer as
+soon as its own reset ends. In both cases the ring also starts one whenever a
+status transfer arrives with ``loaded`` clear and no control transfer is under
+way. A reload can therefore repeat once, which is harmless because it carries
+the same values. A write that arrives during the reload is pending and
+follows it, so the ports can run on the reloaded values for up to one
+transfer before the written ones land.
+
+The derivation of each length is below. Both clocks run during either reset.
+
+* ``rst_n``. The synchronizer's output asserts at once, and the top's flops
+  clear at the first ``clk`` edge. The reset reaches the tile's logic through
+  two pipeline stages and the tile's input flop, and the tile's flops clear
+  at the fourth edge. Every flop that holds a valid bit or control state has a
+  synchronous reset, so four edges suffice. The other twelve are margin, and
+  cover any data pipeline that is cleared by flushing rather than by a reset,
+  which must therefore be at most twelve stages deep. The release comes two or
+  three edges after ``rst_n`` rises at the top and three edges later in the
+  tiles, and the reload keeps the top from sending to a tile before then.
+* ``ring_rst_n``. The ring's flops clear at the first ``ring_clk`` edge, the
+  request of the control crossing and the acknowledge of the status crossing
+  among them. The core sees the ring reset after at most three ``clk`` edges
+  (2.2 ns) and holds its half of both crossings in reset while it does. It
+  must see the ring's request low before it lets go, which takes at most one
+  ring cycle and three ``clk`` cycles (7.2 ns). Four ring cycles (20 ns) hold
+  the reset that long with more than two ring cycles of margin, and give the
+  core's synchronizer 27 ``clk`` cycles to see it. A control transfer that
+  was under way when the ring reset asserted therefore never lands.
+
+The ring's internal reset ends two or three ``ring_clk`` edges after
+``ring_rst_n`` rises, and the node takes bytes from the next edge on. A
+packet that starts at the fourth edge after the rise, after a low cycle, is
+always answered.
+
 6.3 Scan
 --------
 
@@ -393,3 +586,277 @@ north-east, 2 south-west and 3 south-east. Tiles are numbered west to east,
 the north row first. Clock gates take ``scan_en`` on their test input. No
 chain mixes clocks. In the RTL the scan outputs are tied low; the chains are
 stitched in the layout.
+
+Bit k of ``scan_in`` and ``scan_out`` is chain k. When ``TILES``/2 is odd the
+west part of each row holds one tile more than the east part (section 8.2),
+so quarters 0 and 2 have one tile more than quarters 1 and 3. ASAP7's scan
+flop has only an inverting output, so a chain can invert between flops. The
+scan shift simulation takes each chain's polarity from the stitched netlist.
+No chain ends on a synchronizer's first stage.
+
+6.4 Clock distribution
+----------------------
+
+Each tile has its own clock tree, with an insertion delay of at most 120 ps
+at the slow corner. The top's tree drives each tile's clock pin early by that
+tile's insertion delay, so that the tile's flops and the top's flops are
+clocked together at every corner. Without this, a tile's flops would
+lag the top's by an estimated 85 ps under a stock tree, and some 3,400
+boundary bits would then need hold buffers at the fast corner.
+
+The top's tree starts at the ``clk`` pin in the south half of the center
+column, rises to the spine and runs east and west along it. The port
+registers of each interface sit on one branch near their edge, because the
+port budgets of section 10 count from the mean clock arrival at those
+registers. ``ring_clk`` has its own small tree in the south half of the
+center column.
+
+7 Throughput
+============
+
+7.1 Tile rate
+-------------
+
+A tile splats one slot a cycle, so a bin of S samples takes S cycles to
+splat. It rasterizes four pixels a cycle, so each of the P triangles takes
+64 / 4 = 16 cycles. The constant 24 covers the fill and drain of the
+triangle queue, the raster and z-test pipelines (four z-test stages) and the
+four mask beats. It is an estimate, and the tile bench measures it. This
+gives the retire time of about S + 16P + 24 cycles.
+
+While one bank is rasterized the other splats the next bin. A tile therefore
+sustains one slot a cycle whenever 16P + 24 is below S, including the wait
+for its turn on the mask bus. The sustained workload (S from 96 to 160, P
+from 1 to 3) needs at most 72 cycles of raster against at least 96 of splat.
+
+7.2 Aggregate rate
+------------------
+
+Each lane carries one bin at a time into one tile at one slot a cycle, and L
+lanes are in use. The block therefore takes L = min(8, ``TILES``) samples a
+cycle when all tiles are enabled. Beyond eight tiles the extra tiles absorb
+the raster and mask waits of the eight that are splatting.
+
+The demand of two 3840x1600 views at 120 Hz is
+2 x 3840 x 1600 x 120 = 1.475 x 10^9 pixels a second, or 23.04 million
+bins a second. At two samples a pixel and two triangles a bin, S = 128 and
+P = 2, so a bin takes 184 cycles by the retire time. The port bound is
+L x 1.35 x 10^9 / 128 bins a second, and the tile bound is
+``TILES`` x 1.35 x 10^9 / 184, which counts a tile busy for the whole retire
+time of each bin without the overlap of its banks. Both are given below as
+multiples of the demand.
+
+====== ====== =========== =========== ========
+TILES  Lanes  Port bound  Tile bound  Margin
+====== ====== =========== =========== ========
+6      6      2.75x       1.91x       1.91x
+8      8      3.66x       2.55x       2.55x
+12     8      3.66x       3.82x       3.66x
+16     8      3.66x       5.10x       3.66x
+====== ====== =========== =========== ========
+
+The margin is the smaller bound, which meets the targets of about 3.5x at
+12 tiles and 1.9x at 6. With the banks overlapped, 6 tiles reach the port
+bound of 2.75x.
+
+7.3 Measured figures
+--------------------
+
+The sustained workload run of each bench prints the figures below, which the
+sign-off goals read. In that run bins have S uniform in 96 to 160 and P
+uniform in 1 to 3, all L lanes are busy and ``msk_ready`` stays high. One
+segment sends every sample of a bin to one pixel. A second run enables six
+tiles and drives six lanes.
+
+================================ ============================================ ============================
+Figure                           Definition                                   Goal
+================================ ============================================ ============================
+``burst_samples_per_cycle``      for each bin of the one-pixel segment, its   at least 1.0
+                                 slots over the cycles from its first to its
+                                 closing slot at the port (at the tile's
+                                 input in the tile bench), least over those
+                                 bins
+``samples_per_cycle``            samples accepted per cycle over the whole    at least 0.95 x
+                                 workload (top)                               min(8, ``TILES``)
+``tiles``                        ``TILES`` (top)
+================================ ============================================ ============================
+
+8 Floorplan
+===========
+
+8.1 Tile size
+-------------
+
+The tile is sized so that the routed tile, with its clock tree and repair
+buffers, stands at 68% utilization. Its cell count is estimated at 17,000
+before synthesis. The storage that the units of section 4 need sets the
+flop count, and the rest is logic. The estimate is below.
+
+=========================== ======== ================== ===========
+Cells                       Count    Area each (um2)    Area (um2)
+=========================== ======== ================== ===========
+scan flops (SDFHx1)         4,600    0.365              1,677
+clock gates (ICGx1)         150      0.262              39
+other logic                 12,250   about 0.085        1,041
+Total                       17,000                      2,757
+=========================== ======== ================== ===========
+
+The flops are the two depth banks (2,048), the triangle queue (512), the
+visibility accumulator (512), the output buffer (512), the input registers
+(about 160) and about 850 in the raster and z-test pipelines and control.
+The mean area of the other logic (two-input gates of 0.058 to 0.087 um2,
+full adders of 0.204 um2) is an estimate. Cell area grows by an estimated 8
+to 24% from the scan netlist to the routed tile. With the middle value of
+16% the tile needs 2,757 x 1.16 / 0.68 = 4,704 um2.
+
+8.2 Die, spine and center column
+--------------------------------
+
+The die is an exact 2:1 rectangle. An east-west spine at mid height carries
+the samples from the west edge and the masks to the east edge. Two rows of
+tiles face it, ``TILES``/2 above and below, with the south row mirrored so
+that every tile's pins lie on its spine edge. A center column splits each
+row in two. When ``TILES``/2 is odd the column stands half a tile east of the
+middle, and the west part of each row holds the extra tile. The north half
+of the column holds the triangle input and the start of the broadcast bus,
+and the south half holds the ring, the reset synchronizers, the clock root
+and the clock, reset and scan pins. The spine and the center column are the
+top's logic regions.
+
+The spine's height is set from its track count. The east-west nets at its
+busiest cut, beside the center column, are estimated below.
+
+=================================================== =======
+Nets across the cut                                 Count
+=================================================== =======
+sample beat                                         256
+lane selects and valids of the six tiles beyond     24
+triangle bus with per-tile valids and credits       140
+mask bus with per-tile requests and valids          140
+bin-order entries and bank returns                  52
+control and status from the ring                    40
+scan and reset                                      10
+Total                                               662
+=================================================== =======
+
+These nets may take at most half of the M4 and M6 tracks, so that local
+routing and the supply have the rest. ASAP7 has an M4 pitch of 48 nm and an
+M6 pitch of 64 nm, which is 20.8 + 15.6 = 36.5 tracks a micron. The 662
+nets at half the tracks need 2 x 662 / 36.5 = 36.3 um. The spine is 37 um,
+which gives 771 M4 and 578 M6 tracks, so the cut's nets take 49% of them.
+
+The center column is 18 um wide. Its north edge carries the 258 triangle
+pins on M5 and M7, which at one pin every second track need
+258 x 2 / (20.8 + 15.6) = 14.2 um. Tiles in a row stand apart by plain
+channels of 3 um, which hold no cells. Channels may be at most 12 um.
+
+With W = 2H, H = 2h + 37 and W = (``TILES``/2) w + 18 + 3 (``TILES``/2 - 2),
+and a tile area w x h of 4,704 um2, the outline and the tile's aspect follow.
+The estimates for each even tile count are below.
+
+====== ================ ================
+TILES  Tile (um)        Die (um)
+====== ================ ================
+6      88.5 x 53.1      287 x 143
+8      75.1 x 62.6      324 x 162
+10     66.2 x 71.0      358 x 179
+12     59.8 x 78.7      389 x 194
+14     54.9 x 85.7      417 x 208
+16     50.9 x 92.4      443 x 222
+====== ================ ================
+
+At 12 tiles the tile is taken as 60 x 79 um, so the die is
+6 x 60 + 18 + 4 x 3 = 390 um by 2 x 79 + 37 = 195 um. The floorplan rounds
+the tile to whole rows (0.27 um) and placement sites (0.054 um), and the
+spine and channels take up the difference so that the outline stays exactly
+2:1. The tile count, and with it the outline, is set after the first
+synthesis and frozen at RTL freeze.
+
+8.3 Links and pipelining
+------------------------
+
+The sample port leaves 239 ps inside the block (section 10), so its input
+flops and the flop that drives ``smp_ready`` lie within about 30 um of the
+west pins. A 30 um M4 wire adds about 2 ps of delay and 6 fF of load. The
+input path is then a buffer, the wire and the skid buffer's flops, an
+estimated 100 ps at the slow corner, and the path from the ``smp_ready`` flop
+to its pin an estimated 110 ps, both against 239 ps.
+
+Flop-to-flop links along the spine are at most about 180 um. From the
+slow-corner LVT library, a flop's clock to output is about 70 ps and its
+setup about 15 ps, and a 60 um M4 segment with a BUFx4 costs about 50 ps
+(these are estimates from the library tables and the kit's layer
+resistance). A 180 um link therefore costs about 260 ps with the 22 ps of
+uncertainty, and leaves about 470 ps after 5% OCV for the lane multiplexers
+and select logic. The sample beat is registered at the west edge, in the center column
+and at the lane multiplexer before each tile, so no link is longer than half
+the die. The mask bus is pipelined the same way toward the east edge. The
+triangle bus is registered in the center column and reaches the outermost
+tile, about 190 um away, within one cycle.
+
+Every tile port is driven by a top flop near the tile, or drives one. The
+tile's ports therefore have 300 ps outside the tile on each side, and 419 ps
+inside (section 10).
+
+9 Power and layers
+==================
+
+Tiles route M1 to M6 and carry M1 rails with M5 and M6 straps, with their
+supply pins on M6. Their signal pins lie on M5 along the spine edge. At
+12 tiles a tile has 304 signal pins on a 60 um edge, which has 1,250 M5
+tracks. The top routes signals on M1 to M7. Over the tiles it places M7
+straps between its signal tracks, and M8 and M9 carry power over the whole
+die.
+
+Static IR drop is limited to 3% per rail, and the drops of the two levels
+add. The top may drop 2.0% and each tile 1.0%. The top's drop is computed
+from feed points on M9 that stand for the chip's bumps, not from whole
+straps.
+
+10 Timing budgets
+=================
+
+All timing holds at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and
+hold also holds at the fast corner (FF, 0.77 V, 0 C). The clocks are below.
+
+========== ======== ============= ============= =============
+Clock      Period   Setup uncert. Hold uncert.  Modes
+========== ======== ============= ============= =============
+clk        741 ps   22 ps         10 ps         func
+ring_clk   5 ns     22 ps         10 ps         func
+both       10 ns    22 ps         10 ps         shift
+========== ======== ============= ============= =============
+
+The port budgets below follow from the input and output delays. Each leaves
+the period less the delay and the 22 ps of setup uncertainty inside the
+block, counted from the mean clock arrival at the interface's port
+registers.
+
+================================ ============= ========== ============
+Interface                        Period        Outside    Inside
+================================ ============= ========== ============
+``smp_`` data and ready          741 ps        480 ps     239 ps
+``tri_``                         741 ps        335 ps     384 ps
+``msk_``                         741 ps        300 ps     419 ps
+``ring_``                        5 ns          2.5 ns     2.48 ns
+``scan_`` in ``shift``           10 ns         4.0 ns     5.98 ns
+tile ``slot_``, ``tri_``,        741 ps        300 ps     419 ps
+``mask_``
+================================ ============= ========== ============
+
+The nearest-wins update of section 2.2 is a single-cycle loop with no timing
+exception. SLVT cells are at most 28% of the cells of each level, and LVT is
+free. Every crossing between ``clk`` and ``ring_clk`` has a maximum delay of
+one ``clk`` period (741 ps) from the holding register to the receiving flop,
+which section 3.8 relies on.
+
+11 Sizing
+=========
+
+The cell estimates before synthesis are 17,000 a tile and 12,000 for the
+top's own logic before hold repair. The sign-off limits carry twice each
+estimate, 34,000 for the tile and 24,000 for the top. At 12 tiles the
+estimate is 12 x 17,000 + 12,000 = 216,000 cells, against a target of about
+275,000 placed cells for the whole block, which would point to 14 or 16
+tiles. The tile count is set after the first synthesis, from the placed cell
+counts, and recorded here.
