@@ -242,16 +242,16 @@ bytes does nothing, and bytes after byte 3 pass unchanged. After a ring reset
 the node starts at the next gap.
 
 Bits 6:4 of byte 1 are ignored. The node reads the whole 16-bit register in
-the cycle in which byte 2 passes and sends bits 15:8 of that same value as
-byte 3, so a read is never torn. A read packet that ends after byte 2 still
+the cycle in which byte 1 passes and sends bits 7:0 and 15:8 of that one
+value as bytes 2 and 3, so a read is never torn. A read packet that ends after byte 2 still
 has byte 2 replaced, because the node cannot know the length in advance. A
 short packet therefore changes no register but may carry read data.
 
-A packet is parsed only when the cycle before its first byte had
-``ring_in_valid`` low. The node samples ``ring_in_valid`` for this purpose in
-every cycle, those of a ring reset included. A packet that starts in the first
-cycle after a ring reset, after a low cycle, is therefore answered, and one
-that was under way when the reset ended passes unchanged.
+After a ring reset the node parses nothing until it has seen a cycle with
+``ring_in_valid`` low. A packet that was under way when the reset ended, or
+that starts in the first cycle after it, therefore passes unchanged and is
+not answered. The node still forwards every byte from the first cycle after
+the reset.
 
 3.7 Registers
 -------------
@@ -298,10 +298,11 @@ rules for single registers are below.
   not yet sent its fourth mask beat through the port.
 * ``STATUS`` bit 2 is set while the core holds a ``TILE_EN`` value that
   differs from the one in force.
-* ``ERROR.lane`` is cleared by writing 1 to bit 0. The clear crosses with the
-  control set and acts in the core in the cycle in which that transfer lands.
-  If a slot is discarded in the same cycle, the new error wins and the bit
-  stays set.
+* ``ERROR.lane`` is cleared by writing 1 to bit 0. The ring toggles a clear
+  generation bit, which crosses with the control set, and the core clears the
+  bit in the cycle in which the new generation lands. If a slot is discarded
+  in the same cycle, the new error wins and the bit stays set. Every write of
+  1 must clear, also when two such writes wait for the same transfer.
 * The read-only registers and ``ERROR`` are read from the ring's copy of the
   last status transfer. After a ring reset they read their reset values until
   the first status transfer lands, and then the core's values, which the ring
@@ -346,9 +347,15 @@ The core samples the status set (``LANES``, ``BIN_COUNT``, ``STATUS`` and
 ``ERROR``) in one ``clk`` cycle when it raises its request, and the ring loads
 all of it in one ``ring_clk`` cycle, so a read never mixes two snapshots. The
 ring's copy is at most one transfer plus one load old, that is
-12 R + 8 C (under 66 ns). A read of ``ERROR`` issued 22 ring cycles (110 ns)
-after the byte 3 of a clear therefore shows the clear, unless a new error has
-set the bit again.
+12 R + 8 C (under 66 ns).
+
+``ERROR`` reads as zero from the write of a clear until a status transfer
+returns the new clear generation from the core. From then on it reads the
+core's bit, which is set again if a slot was discarded in the cycle of the
+clear or later. The core echoes the generation in the same cycle as it
+clears, so the ring never pairs the new generation with an error from before
+the clear. The echo arrives within 8 R + 5 C plus 12 R + 8 C of the write
+(under 110 ns).
 
 The holding register of each crossing changes only while its request is low
 and its acknowledge has been seen low, and it has no reset. A reset of either
@@ -561,18 +568,22 @@ The derivation of each length is below. Both clocks run during either reset.
   tiles, and the reload keeps the top from sending to a tile before then.
 * ``ring_rst_n``. The ring's flops clear at the first ``ring_clk`` edge, the
   request of the control crossing and the acknowledge of the status crossing
-  among them. The core sees the ring reset after at most three ``clk`` edges
-  (2.2 ns) and holds its half of both crossings in reset while it does. It
-  must see the ring's request low before it lets go, which takes at most one
-  ring cycle and three ``clk`` cycles (7.2 ns). Four ring cycles (20 ns) hold
-  the reset that long with more than two ring cycles of margin, and give the
-  core's synchronizer 27 ``clk`` cycles to see it. A control transfer that
-  was under way when the ring reset asserted therefore never lands.
+  among them. The core sees the ring's synchronized reset after at most three
+  ``clk`` edges (2.2 ns), and while it does, no control transfer sets
+  ``loaded``. The ring's request is low one ring cycle after the assertion,
+  and the core sees it low three ``clk`` cycles later (7.2 ns in all). Four
+  ring cycles (20 ns) cover that with more than two ring cycles of margin, and
+  give the core's synchronizer 27 ``clk`` cycles to see the reset. After the
+  reset, the ring raises its reload request no earlier than one ring cycle
+  after its own reset ends, which is longer than the core takes to see the
+  end. A control transfer that was under way when the ring reset asserted
+  therefore never sets ``loaded``, and only the reload does.
 
 The ring's internal reset ends two or three ``ring_clk`` edges after
-``ring_rst_n`` rises, and the node takes bytes from the next edge on. A
-packet that starts at the fourth edge after the rise, after a low cycle, is
-always answered.
+``ring_rst_n`` rises, and the node forwards bytes from the next edge on. It
+answers packets once it has seen a low cycle after that (section 3.6). A
+packet whose first byte is taken at the fifth edge after the rise, with
+``ring_in_valid`` low until then, is always answered.
 
 6.3 Scan
 --------
@@ -587,7 +598,9 @@ the north row first. Clock gates take ``scan_en`` on their test input. No
 chain mixes clocks. In the RTL the scan outputs are tied low; the chains are
 stitched in the layout.
 
-Bit k of ``scan_in`` and ``scan_out`` is chain k. When ``TILES``/2 is odd the
+Bit k of ``scan_in`` and ``scan_out`` is chain k. Chain 4q + c enters at the
+westmost tile of quarter q and leaves from its eastmost. When ``TILES``/2 is
+odd the
 west part of each row holds one tile more than the east part (section 8.2),
 so quarters 0 and 2 have one tile more than quarters 1 and 3. ASAP7's scan
 flop has only an inverting output, so a chain can invert between flops. The
