@@ -1,0 +1,145 @@
+=====================================
+Twister-OCC design review
+=====================================
+
+1 Review
+========
+
+The architecture was reviewed against the requirements alone, before design
+work began, by working concrete cases through it. The cases covered ordinary
+operation, limits, errors and mode changes, and the budgets of area, pins,
+timing, clocks and power. Each finding below was shown by a failing case and
+has been fixed in the architecture, and the specification follows the fix.
+
+A row is marked covered only when the test or run in its last column exists
+and passes. Every row is open until then.
+
+2 Findings
+==========
+
+The findings are listed below in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 24 9 27 27 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - At 6 tiles with all eight lanes busy, a beat opens eight bins that no
+       tile can take, the skid buffer fills and the sample port hangs.
+     - high
+     - The upstream uses at most L = min(8, enabled tiles) lanes. A slot on a
+       higher lane is discarded and sets a sticky error, and L is readable.
+     - Murphi model with more lanes than tiles, which must end in the error
+       and never hang. Top bench run with six tiles and six lanes. Directed
+       test with a slot on lane L.
+     - open
+   * - R2
+     - A 22 um spine leaves about 600 usable M4 and M6 tracks against about
+       720 nets at the cut beside the center column, and no other layer can
+       carry them.
+     - high
+     - The spine height is set from its track count (37 um). The triangle bus
+       is 128 bits, two beats a triangle, and scan is joined by quarter.
+     - Top global route with no overflow. Floorplan check of the cut's net
+       count against its tracks.
+     - open
+   * - R3
+     - At 12 tiles the port feeds eight slots a cycle, so the least per-tile
+       burst rate is at most 0.67 and the goal of 1.0 fails on a correct
+       design.
+     - high
+     - The figure is taken per bin of the one-pixel segment, from its first
+       to its closing slot, and the least over those bins.
+     - Sustained workload run printing the figure, read by the goal at both
+       levels.
+     - open
+   * - R4
+     - After a core reset alone the core's configuration returns to reset
+       values while the ring still reports the written ones, and nothing
+       resends them.
+     - high
+     - After either reset the ring sends every control register again, and
+       the data ports stay not ready until that reload has landed.
+     - Bench tests of each reset alone in mid-traffic, then a read-back, then
+       traffic that must follow the values read.
+     - open
+   * - R5
+     - ``rst_n`` falls between edges, ``smp_ready`` is still high at the next
+       edge, and the upstream counts a beat that the reset discards.
+     - medium
+     - The asynchronously asserted reset forces ``smp_ready``,
+       ``tri_ready``, ``msk_valid`` and ``ring_out_valid`` low at once.
+     - Bench test asserting each reset between edges in mid-transfer, with
+       no transfer completing from the assertion on.
+     - open
+   * - R6
+     - Bins numbered at acceptance let a bin's triangles reach its tile
+       before its closing slot, and rasterization reads an unfinished bank.
+     - medium
+     - Bins are numbered when the closing slot is issued, and a tile
+       rasterizes a bank only after writing its closing slot.
+     - Bench test sending triangles early while the sample port is stalled,
+       with every mask compared with the model.
+     - open
+   * - R7
+     - Writes of enable 0 and then 1, 15 ns apart, change the held data after
+       the core has taken 0, and the core keeps 0 while the ring reads 1.
+     - medium
+     - A write during a transfer is pending and its newest value is sent when
+       the acknowledge returns. The write-to-effect time is specified.
+     - Bench test with back-to-back writes to one register, after which
+       traffic must follow the last value.
+     - open
+   * - R8
+     - A core reset after two mask beats of a bin leaves an unreset sink
+       taking the next bin's beats as the rest of the old one.
+     - medium
+     - The port sources and the mask sink share ``rst_n``. Ring packets are
+       runs of valid bytes, and the node restarts at the next gap.
+     - Bench test of a mid-bin core reset with the bench's sources and sink
+       reset alike. Ring reset in mid-packet, then a good packet.
+     - open
+   * - R9
+     - A sample at 8.25 pixels copied into the bin to its left needs x = 132,
+       which the 7-bit field cannot hold, and copies raise S above the rate
+       margins.
+     - medium
+     - Footprint pixels outside the bin are dropped, and no sample is sent to
+       a second bin.
+     - Directed samples at x and y of 0, 7, 8, 120 and 127, compared with the
+       model.
+     - open
+   * - R10
+     - The unit table, the cell cap, the 12-tile outline and the 68%
+       utilization disagreed, and the die was 1.96:1.
+     - medium
+     - Tile estimate of 17,000 cells and cap of 34,000, ``TILES`` even, tiles
+       sized for 68% after routing, and an exact 2:1 outline.
+     - Cell counts of the first synthesis and the ``TILES`` decision recorded
+       in the specification. Floorplan check of tile utilization and outline
+       ratio.
+     - open
+   * - R11
+     - Tile flops clocked about 85 ps after the top's would need some 7,000 to
+       13,000 hold buffers on 3,400 boundary bits at the fast corner.
+     - medium
+     - Each tile's insertion delay is at most 120 ps at the slow corner, and
+       the top drives each tile clock pin early by that delay.
+     - Flat timing across both levels at SS and FF after the first full
+       pass, with the top's hold-buffer count recorded.
+     - open
+   * - R12
+     - Edge 0 at -8,388,600 with an x step of -16 wraps to +8,388,600 at
+       pixel (1, 0) in 24 bits, so far pixels read as inside.
+     - low
+     - Edges are stepped in 25 bits and the depth plane in 26 bits, and
+       coverage is taken from the sign of the full value.
+     - Directed triangles at the extremes of every field, compared with the
+       model.
+     - open
