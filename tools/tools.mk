@@ -1,0 +1,21 @@
+# =============================================================================
+# tools.mk : command lines of the tools behind each step
+# =============================================================================
+
+# Synthesis: a Tcl script, whose settings come from the environment
+SYNTH_RUN   = gatesyn tools/synth.tcl
+
+# Floorplan, scan, grid, pins and placement: OpenROAD commands and Tcl
+PNR_RUN     = laypnr -no_init -no_splash -exit -threads $(NUM_CORES)
+
+# Pictures of a layout from its DEF
+VIEW_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Simulation: compiles and runs a testbench in four states
+SIM_RUN     = poppy sim
+
+# Equivalence of a netlist with the RTL
+EQUIV_RUN   = eqcheck --config
+
+# Sign-off
+SIGNOFF_RUN = signoff run
