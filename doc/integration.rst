@@ -74,7 +74,8 @@ east   msk_valid, msk_ready, msk_data[127:0]            130    M4, M6
 south  clk, rst_n, ring_clk, ring_rst_n,                62     M5, M7
        ring_in_valid, ring_in_data[7:0],
        ring_out_valid, ring_out_data[7:0],
-       scan_mode, scan_en, scan_in[18:0], scan_out[18:0]
+       scan_mode, scan_en, scan_in[18:0],
+       scan_out[18:0]
 ====== ================================================ ====== ==============
 
 The 37 um spine has 1,349 M4 and M6 tracks for the 258 west pins, and the
