@@ -1,0 +1,181 @@
+# =============================================================================
+# Makefile : Twister-OCC build, model, simulation and layout flow
+# =============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+
+include flow/config.mk
+include tools/tools.mk
+
+export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1/p' rtl/occ_pkg.sv)
+
+# RTL and bench files come from each level's design configuration.
+design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+
+.PHONY: all flow model sim early clean FORCE
+.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-abstract tile-image
+.PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-image
+
+all: model sim flow early
+
+flow: tile-place tile-abstract tile-image top-place top-image
+
+# =============================================================================
+# Stage stamps
+# =============================================================================
+# A stamp holds the hash of a stage's files and settings, and is rewritten
+# only when that hash changes, so a stage is redone when the content of its
+# inputs changes and not when their dates do.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# A layout stage: the script runs on the previous stage's database.
+define layout_stage
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(DESIGN_NAME): $(basename $(notdir $@))"
+	@STAGE_INPUT=$(2) STAGE_OUTPUT=$@ REPORTS_DIR=$(@D)/reports \
+	  $(PNR_RUN) $(1) > $(@D)/logs/$(basename $(notdir $@)).log 2>&1 \
+	  || { tail -20 $(@D)/logs/$(basename $(notdir $@)).log; exit 1; }
+endef
+
+LAYOUT_SCRIPTS = flow/setup.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+$(FLOW_DIR)/%/synth.stamp: FORCE
+	$(call stamp,tools/synth.tcl $(SDC_FILES) /opt/signoff/sdc.tcl $(DESIGN_CONFIG) \
+	  $(call design_field,$(DESIGN_CONFIG),["files"]) $(MACRO_LIB_FILES),$(SYNTH_SETTINGS))
+
+$(FLOW_DIR)/%/synth.v: $(FLOW_DIR)/%/synth.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@echo "$(DESIGN_NAME): synthesis"
+	@VERILOG_FILES="$(call design_field,$(DESIGN_CONFIG),["files"])" \
+	  SYNTH_NETLIST=$@ REPORTS_DIR=$(@D)/reports \
+	  $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -20 $(@D)/logs/synth.log; exit 1; }
+
+# =============================================================================
+# Floorplan, scan swap, power grid, pins and placement
+# =============================================================================
+$(FLOW_DIR)/%/floorplan.stamp: $(FLOW_DIR)/%/synth.v FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/outline.tcl flow/$(LEVEL)/floorplan.tcl $< $(MACRO_LEF_FILES),$(FLOORPLAN_SETTINGS))
+
+$(FLOW_DIR)/%/floorplan.odb: $(FLOW_DIR)/%/floorplan.stamp
+	$(call layout_stage,flow/$(LEVEL)/floorplan.tcl,$(@D)/synth.v)
+
+$(FLOW_DIR)/%/scan.stamp: $(FLOW_DIR)/%/floorplan.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/scan_swap.tcl $<,$(SCAN_SETTINGS))
+
+$(FLOW_DIR)/%/scan.odb: $(FLOW_DIR)/%/scan.stamp
+	$(call layout_stage,flow/scan_swap.tcl,$(@D)/floorplan.odb)
+
+$(FLOW_DIR)/%/grid.stamp: $(FLOW_DIR)/%/scan.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/$(LEVEL)/grid.tcl $<,$(GRID_SETTINGS))
+
+$(FLOW_DIR)/%/grid.odb: $(FLOW_DIR)/%/grid.stamp
+	$(call layout_stage,flow/$(LEVEL)/grid.tcl,$(@D)/scan.odb)
+
+$(FLOW_DIR)/%/pins.stamp: $(FLOW_DIR)/%/grid.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/$(LEVEL)/pins.tcl $<,$(PINS_SETTINGS))
+
+$(FLOW_DIR)/%/pins.odb: $(FLOW_DIR)/%/pins.stamp
+	$(call layout_stage,flow/$(LEVEL)/pins.tcl,$(@D)/grid.odb)
+
+$(FLOW_DIR)/%/place.stamp: $(FLOW_DIR)/%/pins.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/$(LEVEL)/chains.tcl $<,$(PLACE_SETTINGS))
+
+$(FLOW_DIR)/%/place.odb: $(FLOW_DIR)/%/place.stamp
+	$(call layout_stage,flow/place.tcl,$(@D)/pins.odb)
+
+$(FLOW_DIR)/%/place.def: $(FLOW_DIR)/%/place.odb ;
+
+# =============================================================================
+# Tile views
+# =============================================================================
+# One session a corner: with several corners loaded, every view would take
+# the slow corner's clock-to-output.
+TILE_VIEWS = $(TILE_DIR)/occ_tile.lef $(foreach c,slow typical fast,$(TILE_DIR)/occ_tile_$(c).lib)
+
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/place.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/tile/abstract.tcl $<,$(ABSTRACT_SETTINGS))
+
+$(TILE_DIR)/occ_tile_%.lib: $(TILE_DIR)/abstract.stamp
+	@mkdir -p $(@D)/logs
+	@echo "occ_tile: $* view"
+	@VIEW_CORNER=$* STAGE_INPUT=$(@D)/place.odb STAGE_OUTPUT=$@ \
+	  $(PNR_RUN) flow/tile/abstract.tcl > $(@D)/logs/abstract_$*.log 2>&1 \
+	  || { tail -20 $(@D)/logs/abstract_$*.log; exit 1; }
+
+$(TILE_DIR)/occ_tile.lef: $(TILE_DIR)/occ_tile_slow.lib ;
+
+# =============================================================================
+# Pictures
+# =============================================================================
+$(FLOW_DIR)/%/place.png: $(FLOW_DIR)/%/place.def
+	@IMAGE_DEF=$< IMAGE_FILE=$@ $(VIEW_RUN) flow/image.tcl > $(@D)/logs/image.log 2>&1 \
+	  || { tail -20 $(@D)/logs/image.log; exit 1; }
+
+# =============================================================================
+# Targets by level and stage
+# =============================================================================
+tile-synth:     $(TILE_DIR)/synth.v
+tile-floorplan: $(TILE_DIR)/floorplan.odb
+tile-scan:      $(TILE_DIR)/scan.odb
+tile-grid:      $(TILE_DIR)/grid.odb
+tile-pins:      $(TILE_DIR)/pins.odb
+tile-place:     $(TILE_DIR)/place.odb
+tile-abstract:  $(TILE_VIEWS)
+tile-image:     $(TILE_DIR)/place.png
+
+$(TOP_DIR)/synth.stamp: $(TILE_VIEWS)
+
+top-synth:      $(TOP_DIR)/synth.v
+top-floorplan:  $(TOP_DIR)/floorplan.odb
+top-scan:       $(TOP_DIR)/scan.odb
+top-grid:       $(TOP_DIR)/grid.odb
+top-pins:       $(TOP_DIR)/pins.odb
+top-place:      $(TOP_DIR)/place.odb
+top-image:      $(TOP_DIR)/place.png
+
+# =============================================================================
+# Model, simulation and early sign-off
+# =============================================================================
+model:
+	$(MAKE) -C model
+
+# Each bench runs once for each of its plusargs entries; a run passes when
+# the simulator exits cleanly and the run ends on BENCH PASS.
+BENCH_CONFIGS = $(wildcard designs/occ_tile.json design.json)
+
+sim:
+	@mkdir -p build/sim
+	@for config in $(BENCH_CONFIGS); do \
+	  top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $$config); \
+	  files=$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $$config); \
+	  period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $$config); \
+	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$config \
+	  | while read -r plusargs; do \
+	    log=build/sim/$$top.$$(echo $$plusargs | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	    echo "$$top $$plusargs"; \
+	    $(SIM_RUN) $$files --top $$top $$plusargs +period_ns=$$period > $$log 2>&1 \
+	      || { tail -20 $$log; exit 1; }; \
+	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
+	  done; \
+	done
+
+early: $(TILE_DIR)/place.def $(TOP_DIR)/place.def
+	$(SIGNOFF_RUN) signoff/occ_tile.toml --early $(TILE_DIR)/place.def
+	$(SIGNOFF_RUN) signoff/occ.toml --early $(TOP_DIR)/place.def
+
+clean:
+	rm -rf $(FLOW_DIR) build/sim
+
+FORCE:

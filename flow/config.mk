@@ -1,0 +1,125 @@
+# =============================================================================
+# config.mk : flow settings by stage, for the tile and the top
+# =============================================================================
+
+FLOW_DIR := build/flow
+TILE_DIR := $(FLOW_DIR)/occ_tile
+TOP_DIR  := $(FLOW_DIR)/occ
+
+# -----------------------------------------------------------------------------
+# Platform
+# -----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/asap7
+export LIB_DIR         = $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF          = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                         $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export SET_RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+export MAKE_TRACKS     = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export PLACE_SITE      = asap7sc7p5t
+export TAP_CELL_NAME   = TAPCELL_ASAP7_75t_L
+
+# LVT first: it gives the flops and the clock buffers
+VT_LIST = LVT SLVT RVT
+corner_libs = $(foreach vt,$(VT_LIST), \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+export SLOW_LIB_FILES    = $(call corner_libs,SS)
+export TYPICAL_LIB_FILES = $(call corner_libs,TT)
+export FAST_LIB_FILES    = $(call corner_libs,FF)
+
+export NUM_CORES       = 8
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# Flops without a scan twin (Q outputs, falling edge) and the platform's
+# weak cells are barred; scan flops and clock gates come from the RTL and the
+# scan stage only.
+export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                         DFFHQx4* DFFLQ* DHLx* DLLx*
+export SYNTH_EFFORT    = medium
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Tile rows are sized for the routed tile: the scan netlist's area grows by
+# the clock tree and repair buffers, then stands at CORE_UTILIZATION.
+export CORE_UTILIZATION = 68
+export ROUTING_GROWTH   = 1.15
+export TILE_CORE_MARGIN = 1.08
+
+# Top outline: two rows of tiles about the spine, a center column and plain
+# channels. SPINE_CUT_NETS is the count of east-west nets at the busiest cut,
+# which may use SPINE_TRACK_SHARE of the M4 and M6 tracks.
+export SPINE_CUT_NETS    = 650
+export SPINE_TRACK_SHARE = 0.5
+export TILE_CHANNEL      = 4.32
+export CENTER_COLUMN     = 21.6
+export DIE_MARGIN        = 2.16
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+export TILE_SUPPLY_LAYER = M6
+export TOP_SUPPLY_LAYER  = M9
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.70
+export GPL_TIMING_DRIVEN      = 1
+export MIN_ROUTING_LAYER      = M2
+export TILE_SCAN_CHAINS       = 4
+
+# -----------------------------------------------------------------------------
+# Levels
+# -----------------------------------------------------------------------------
+$(TILE_DIR)/%: export LEVEL             = tile
+$(TILE_DIR)/%: export DESIGN_NAME       = occ_tile
+$(TILE_DIR)/%: export DESIGN_CONFIG     = designs/occ_tile.json
+$(TILE_DIR)/%: export SDC_FILE          = sdc/occ_tile_func.sdc
+$(TILE_DIR)/%: export SDC_FILES         = sdc/occ_tile_func.sdc sdc/occ_tile_shift.sdc sdc/occ_tile_ports.sdc
+$(TILE_DIR)/%: export MAX_ROUTING_LAYER = M6
+$(TILE_DIR)/%: export SYNTH_BLACKBOXES  =
+$(TILE_DIR)/%: export MACRO_LIB_FILES   =
+$(TILE_DIR)/%: export MACRO_LEF_FILES   =
+
+$(TOP_DIR)/%:  export LEVEL             = top
+$(TOP_DIR)/%:  export DESIGN_NAME       = occ
+$(TOP_DIR)/%:  export DESIGN_CONFIG     = design.json
+$(TOP_DIR)/%:  export SDC_FILE          = sdc/occ_func.sdc
+$(TOP_DIR)/%:  export SDC_FILES         = sdc/occ_func.sdc sdc/occ_shift.sdc sdc/occ_ports.sdc
+$(TOP_DIR)/%:  export MAX_ROUTING_LAYER = M7
+$(TOP_DIR)/%:  export SYNTH_BLACKBOXES  = occ_tile
+$(TOP_DIR)/%:  export MACRO_LIB_FILES   = $(TILE_DIR)/occ_tile_slow.lib
+$(TOP_DIR)/%:  export MACRO_LEF_FILES   = $(TILE_DIR)/occ_tile.lef
+
+# -----------------------------------------------------------------------------
+# Settings that each stage depends on
+# -----------------------------------------------------------------------------
+DESIGN_SETTINGS    = DESIGN_NAME SDC_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS \
+                     SLOW_LIB_FILES MACRO_LIB_FILES MACRO_LEF_FILES \
+                     SET_RC_TCL DONT_USE_CELLS
+SYNTH_SETTINGS     = $(DESIGN_SETTINGS) SYNTH_BLACKBOXES SYNTH_EFFORT
+FLOORPLAN_SETTINGS = $(DESIGN_SETTINGS) PLACE_SITE MAKE_TRACKS TAP_CELL_NAME \
+                     CORE_UTILIZATION ROUTING_GROWTH TILE_CORE_MARGIN \
+                     SPINE_CUT_NETS SPINE_TRACK_SHARE TILE_CHANNEL \
+                     CENTER_COLUMN DIE_MARGIN TILES
+SCAN_SETTINGS      = $(DESIGN_SETTINGS)
+GRID_SETTINGS      = $(DESIGN_SETTINGS) TILE_SUPPLY_LAYER TOP_SUPPLY_LAYER
+PINS_SETTINGS      = $(DESIGN_SETTINGS) IO_PLACER_H IO_PLACER_V
+PLACE_SETTINGS     = $(DESIGN_SETTINGS) PLACE_DENSITY GPL_TIMING_DRIVEN \
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER TILE_SCAN_CHAINS
+ABSTRACT_SETTINGS  = $(DESIGN_SETTINGS) FAST_LIB_FILES TYPICAL_LIB_FILES

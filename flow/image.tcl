@@ -1,0 +1,13 @@
+# =============================================================================
+# image.tcl : layout picture of a stage's DEF
+# =============================================================================
+
+read_lef $env(TECH_LEF)
+foreach lef [concat $env(SC_LEF) $env(ADDITIONAL_LEFS) $env(MACRO_LEF_FILES)] {
+  read_lef $lef
+}
+read_def $env(IMAGE_DEF)
+
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+save_image -width 1600 $env(IMAGE_FILE)

@@ -1,0 +1,43 @@
+# =============================================================================
+# place.tcl : placement with the scan chains stitched
+# =============================================================================
+
+source flow/setup.tcl
+source flow/scan_stitch.tcl
+
+set reports $env(REPORTS_DIR)
+
+# -----------------------------------------------------------------------------
+# First placement
+# -----------------------------------------------------------------------------
+global_placement -timing_driven -density $env(PLACE_DENSITY)
+
+# -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+source flow/$env(LEVEL)/chains.tcl
+
+# -----------------------------------------------------------------------------
+# Placement with the chains
+# -----------------------------------------------------------------------------
+global_placement -incremental -timing_driven -density $env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/place_setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_drv.txt
+report_design_area > $reports/place_area.txt
+report_wns > $reports/place_wns.txt
+report_tns > $reports/place_tns.txt
+report_worst_slack -min > $reports/place_hold_wns.txt
+
+write_db  $env(STAGE_OUTPUT)
+write_def [file rootname $env(STAGE_OUTPUT)].def

@@ -1,0 +1,32 @@
+# =============================================================================
+# abstract.tcl : tile LEF and Liberty view of one corner
+# =============================================================================
+
+# The top already times the driver of each tile pin, so the view is written
+# without the SDC's driving cell.
+set view_corner   $env(VIEW_CORNER)
+set corner_libs   $env([string toupper $view_corner]_LIB_FILES)
+set sdc_no_driver 1
+
+source flow/setup.tcl
+
+estimate_parasitics -placement
+write_timing_model -library_name occ_tile_$view_corner -cell_name occ_tile $env(STAGE_OUTPUT)
+
+# -----------------------------------------------------------------------------
+# LEF
+# -----------------------------------------------------------------------------
+# The tile owns M1 to M6 over its whole area, also the layers that only its
+# routing will use, so each of them is blocked in the abstract. The pin layer
+# stays open in a strip along the spine edge, where the top's wires reach the
+# pins.
+if {$view_corner eq "slow"} {
+  set die      [$block getDieArea]
+  set pin_edge [ord::microns_to_dbu 0.27]
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    set bottom [expr {$name eq "M5" ? [$die yMin] + $pin_edge : [$die yMin]}]
+    odb::dbObstruction_create $block [$tech findLayer $name] \
+      [$die xMin] $bottom [$die xMax] [$die yMax]
+  }
+  write_abstract_lef [file dirname $env(STAGE_OUTPUT)]/occ_tile.lef
+}

@@ -1,0 +1,28 @@
+# =============================================================================
+# pins.tcl : tile pins on its spine edge
+# =============================================================================
+
+source flow/setup.tcl
+
+# -----------------------------------------------------------------------------
+# Spine edge
+# -----------------------------------------------------------------------------
+# Every signal pin lies on the south edge, which faces the spine in the north
+# row; the south row is mirrored. The clock pin stands in the middle of the
+# edge, under the root of the tile's tree.
+set die [$block getDieArea]
+place_pin -pin_name clk -layer M5 -force_to_die_boundary \
+  -location [list [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]] 0]
+
+set_io_pin_constraint -direction input  -region bottom:*
+set_io_pin_constraint -direction output -region bottom:*
+
+# Buses keep their bits together and in order, so that the spine wiring of
+# every tile is alike.
+foreach bus {slot_data tri_data mask_data scan_in scan_out} {
+  set_io_pin_constraint -pin_names [get_ports "$bus\[*\]"] -group -order
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.08
+
+write_db $env(STAGE_OUTPUT)

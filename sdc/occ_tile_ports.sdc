@@ -1,0 +1,42 @@
+# =============================================================================
+# occ_tile_ports.sdc : tile derates, port environment and budgets
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# -----------------------------------------------------------------------------
+# Port environment
+# -----------------------------------------------------------------------------
+# The abstract views are written with sdc_no_driver set, because the top
+# already times the driver of each tile pin.
+if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Spine links
+# -----------------------------------------------------------------------------
+# Every tile port is a flop-to-flop link with the spine of the top. The top
+# takes 60% of the period outside the tile (445 ps): clock-to-output of its
+# flop and up to 180 um of buffered spine wire. The tile keeps the rest, 274 ps
+# after setup uncertainty, between its pin and its own flop.
+source /opt/signoff/sdc.tcl
+set spine     [at_mean_arrival clk]
+set link_max  445
+set link_min  0
+
+set link_inputs  [get_ports {rst_n slot_data[*] tri_valid tri_data[*] mask_req}]
+set link_outputs [get_ports {tri_credit mask_valid mask_data[*]}]
+
+set_input_delay  {*}$spine -max $link_max $link_inputs
+set_input_delay  {*}$spine -min $link_min $link_inputs
+set_output_delay {*}$spine -max $link_max $link_outputs
+set_output_delay {*}$spine -min $link_min $link_outputs
