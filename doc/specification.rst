@@ -638,9 +638,10 @@ four mask beats. It is an estimate, and the tile bench measures it. This
 gives the retire time of about S + 16P + 24 cycles.
 
 While one bank is rasterized the other splats the next bin. A tile therefore
-sustains one slot a cycle whenever 16P + 24 is below S, including the wait
-for its turn on the mask bus. The sustained workload (S from 96 to 160, P
-from 1 to 3) needs at most 72 cycles of raster against at least 96 of splat.
+sustains one slot a cycle as long as a bin's 16P + 24 cycles, with its wait
+for the mask bus, end before the next bin's S cycles of splat. The sustained
+workload (S from 96 to 160, P from 1 to 3) needs at most 72 cycles of raster
+against at least 96 of splat.
 
 7.2 Aggregate rate
 ------------------
