@@ -94,7 +94,7 @@ nominal. Both are pins on the M8 and M9 straps that cover the outline. The
 chip's grid connects to the M9 straps, and the macro's drop was computed
 from feed points on M9 that stand for the chip's bumps.
 
-The static IR drop within the macro is limited to 3% per rail, shared as
+The static IR drop within the macro is limited to 3% per rail, split as
 2.0% in the top's grid and 1.0% in each tile's. The chip's own drop down to
 the macro's M9 comes on top of these and belongs to the chip's budget.
 
