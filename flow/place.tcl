@@ -39,5 +39,22 @@ report_wns > $reports/place_wns.txt
 report_tns > $reports/place_tns.txt
 report_worst_slack -min > $reports/place_hold_wns.txt
 
+# Cells by threshold voltage, taps and endcaps aside
+set vt_count [dict create L 0 SL 0 R 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  if {[regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> vt]} {
+    dict incr vt_count $vt
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $vt_count]]
+set report [open $reports/place_vt.txt w]
+dict for {vt count} $vt_count {
+  puts $report [format "%-3s %7d  %5.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
+}
+puts $report [format "all %7d" $cells]
+close $report
+
 write_db  $env(STAGE_OUTPUT)
 write_def [file rootname $env(STAGE_OUTPUT)].def
