@@ -90,7 +90,7 @@ $(FLOW_DIR)/%/pins.odb: $(FLOW_DIR)/%/pins.stamp
 	$(call layout_stage,flow/$(LEVEL)/pins.tcl,$(@D)/grid.odb)
 
 $(FLOW_DIR)/%/place.stamp: $(FLOW_DIR)/%/pins.odb FORCE
-	$(call stamp,$(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/$(LEVEL)/chains.tcl $<,$(PLACE_SETTINGS))
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/$(LEVEL)/chains.tcl $(wildcard flow/$(LEVEL)/spine_cut.tcl) $<,$(PLACE_SETTINGS))
 
 $(FLOW_DIR)/%/place.odb: $(FLOW_DIR)/%/place.stamp
 	$(call layout_stage,flow/place.tcl,$(@D)/pins.odb)

@@ -56,5 +56,32 @@ dict for {vt count} $vt_count {
 puts $report [format "all %7d" $cells]
 close $report
 
+if {$env(LEVEL) eq "top"} {
+  source flow/top/spine_cut.tcl
+}
+
 write_db  $env(STAGE_OUTPUT)
 write_def [file rootname $env(STAGE_OUTPUT)].def
+
+# -----------------------------------------------------------------------------
+# Congestion
+# -----------------------------------------------------------------------------
+# A global route of the placed design, for its overflow only; the database
+# is already written without it.
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
+set congestion $reports/place_congestion.rpt
+file delete $congestion
+global_route -allow_congestion -congestion_report_file $congestion
+report_wire_length -summary -global_route > $reports/place_wires.txt
+
+# The report lists each overfull place; it is written only where there is one.
+set overflow 0
+if {[file exists $congestion]} {
+  set overflow [llength [regexp -all -inline -line {^\s*violation type:} [read [open $congestion]]]]
+  if {!$overflow} {
+    error "$congestion: no overfull place could be read"
+  }
+}
+set report [open $reports/place_overflow.txt w]
+puts $report "overflowing places: $overflow"
+close $report
