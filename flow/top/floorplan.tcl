@@ -42,7 +42,7 @@ source $env(MAKE_TRACKS)
 # with its pins down; the south row is mirrored so that its pins face up.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "occ_tile"} continue
-  regexp {g_tile\[([0-9]+)\]} [$inst getName] -> tile
+  regexp {g_tile\\?\[([0-9]+)} [$inst getName] -> tile
   set row    [expr {$tile / $row_tiles}]
   set column [expr {$tile % $row_tiles}]
 
