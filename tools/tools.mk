@@ -11,8 +11,10 @@ PNR_RUN     = laypnr -no_init -no_splash -exit -threads $(NUM_CORES)
 # Pictures of a layout from its DEF
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-# Simulation: compiles and runs a testbench in four states
+# Simulation: compiles and runs a testbench in four states, with the kit's
+# models of the cells that the RTL instantiates; sim_run(top, files, timescale)
 SIM_RUN     = poppy sim
+sim_run     = $(SIM_RUN) --timescale $(3) $(foreach model,$(SIM_CELL_MODELS),-v $(model)) --top $(1) $(2)
 
 # Equivalence of a netlist with the RTL
 EQUIV_RUN   = eqcheck --config
