@@ -11,6 +11,8 @@ SHELL       := /bin/bash
 include flow/config.mk
 include tools/tools.mk
 
+comma := ,
+
 export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1/p' rtl/occ_pkg.sv)
 
 # RTL and bench files come from each level's design configuration.
@@ -152,20 +154,23 @@ model:
 	$(MAKE) -C model
 
 # Each bench runs once for each of its plusargs entries; a run passes when
-# the simulator exits cleanly and the run ends on BENCH PASS.
+# the simulator exits cleanly and the run ends on BENCH PASS. The clock gate
+# cells of the RTL take the kit's own models.
 BENCH_CONFIGS = $(wildcard designs/occ_tile.json design.json)
+bench_field   = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(1))'
 
 sim:
 	@mkdir -p build/sim
 	@for config in $(BENCH_CONFIGS); do \
-	  top=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $$config); \
-	  files=$$(python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' $$config); \
-	  period=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $$config); \
-	  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $$config \
+	  top=$$($(call bench_field,d["bench"]["top"]) $$config); \
+	  files=$$($(call bench_field," ".join(d["files"] + d["bench"]["files"])) $$config); \
+	  timescale=$$($(call bench_field,d["bench"].get("timescale"$(comma) "1ns/1ps")) $$config); \
+	  period=$$($(call bench_field,d["clocks"][0]["period_ns"]) $$config); \
+	  $(call bench_field,"\n".join(d["bench"]["plusargs"])) $$config \
 	  | while read -r plusargs; do \
 	    log=build/sim/$$top.$$(echo $$plusargs | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	    echo "$$top $$plusargs"; \
-	    $(SIM_RUN) $$files --top $$top $$plusargs +period_ns=$$period > $$log 2>&1 \
+	    $(call sim_run,$$top,$$files,$$timescale) $$plusargs +period_ns=$$period > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
 	    tail -1 $$log | grep -qx 'BENCH PASS' || { tail -20 $$log; exit 1; }; \
 	  done; \

@@ -35,6 +35,9 @@ export FAST_LIB_FILES    = $(call corner_libs,FF)
 
 export NUM_CORES       = 8
 
+# Simulation models of the kit cells that the RTL instantiates
+SIM_CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
