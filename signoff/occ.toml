@@ -20,6 +20,13 @@ sdc  = ["sdc/occ_func.sdc"]
 name = "shift"
 sdc  = ["sdc/occ_shift.sdc"]
 
+# Scan ports in the functional mode, held by case analysis
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+
 # Hardened tile
 [[macro]]
 name = "occ_tile"

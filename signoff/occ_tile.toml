@@ -21,10 +21,16 @@ sdc  = ["sdc/occ_tile_shift.sdc"]
 
 # Tile ports, budgets derived from the spine links in the specification
 [[timing.port]]
-name      = ["slot_*", "tri_*", "mask_*"]
+name      = ["rst_n", "slot_*", "tri_*", "mask_*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name      = ["scan_*"]
