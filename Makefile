@@ -18,7 +18,7 @@ export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1
 # RTL and bench files come from each level's design configuration.
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 
-.PHONY: all flow model sim early clean FORCE
+.PHONY: all flow model sim early check-floorplan clean FORCE
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-abstract tile-image
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-image
 
@@ -179,6 +179,32 @@ sim:
 early: $(TILE_DIR)/place.def $(TOP_DIR)/place.def
 	$(SIGNOFF_RUN) signoff/occ_tile.toml --early $(TILE_DIR)/place.def
 	$(SIGNOFF_RUN) signoff/occ.toml --early $(TOP_DIR)/place.def
+
+# =============================================================================
+# Floorplan and scan targets
+# =============================================================================
+# The placed design and the flow's settings are held to the floorplan and
+# scan targets. The self-test spoils a copy of each placed database and must
+# see the check fail on exactly those faults.
+$(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl
+	@echo "$(DESIGN_NAME): floorplan check"
+	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< $(PNR_RUN) check/floorplan.tcl > $@.tmp 2>&1 \
+	  || { grep -E 'FAIL|Error' $@.tmp; exit 1; }
+	@grep -E '^(PASS|FAIL)' $@.tmp
+	@mv $@.tmp $@
+
+$(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl check/spoil.tcl
+	@echo "$(DESIGN_NAME): floorplan check on a spoiled copy"
+	@CHECK_DB=$< SPOILED_DB=$(@D)/spoiled.odb $(PNR_RUN) check/spoil.tcl > $@.tmp 2>&1
+	@! CHECK_LEVEL=$(LEVEL) CHECK_DB=$(@D)/spoiled.odb $(PNR_RUN) check/floorplan.tcl >> $@.tmp 2>&1
+	@for item in pin_sides scan_chains scan_coverage $(if $(filter top,$(LEVEL)),tile_orientation); do \
+	  grep -q "^FAIL  $$item " $@.tmp || { echo "spoiled $$item not reported"; exit 1; }; \
+	done
+	@grep -q '^FLOORPLAN CHECK FAIL' $@.tmp
+	@mv $@.tmp $@
+
+check-floorplan: $(TILE_DIR)/floorplan_check.log $(TOP_DIR)/floorplan_check.log \
+                 $(TILE_DIR)/floorplan_selftest.log $(TOP_DIR)/floorplan_selftest.log
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim
