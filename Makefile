@@ -18,7 +18,7 @@ export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1
 # RTL and bench files come from each level's design configuration.
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 
-.PHONY: all flow model sim early check-floorplan clean FORCE
+.PHONY: all ci flow model sim early check-floorplan clean FORCE
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-abstract tile-image
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-image
 
@@ -205,6 +205,21 @@ $(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/place.odb check/floorplan.tc
 
 check-floorplan: $(TILE_DIR)/floorplan_check.log $(TOP_DIR)/floorplan_check.log \
                  $(TILE_DIR)/floorplan_selftest.log $(TOP_DIR)/floorplan_selftest.log
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+# The README's test command: the benches through sign-off at both levels, the
+# flow at full size as far as it goes, the early sign-off of each placed
+# level and the floorplan check.
+SIGNOFF_CI = build/signoff-ci
+
+ci:
+	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/occ_tile-bench
+	$(SIGNOFF_RUN) signoff/occ.toml --only lock,design,bench --out $(SIGNOFF_CI)/occ-bench
+	$(MAKE) flow
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim
