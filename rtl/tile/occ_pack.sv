@@ -54,6 +54,13 @@ module occ_pack
   end
 
   assign acc_taken = load;
+
+  // At most two requests are open
+  always_ff @(posedge clk) begin
+    if (!reset && mask_req && !start) begin
+      assert (requests_q != 2'd2);
+    end
+  end
   assign last_beat = beat_q[MASK_BEATS-1];
 
   // ---------------------------------------------------------------------------

@@ -72,10 +72,14 @@ module occ_raster
   logic              params_clk;
   logic              walk_clk;
   logic [2:0][15:0]  dx_q;
+  logic [2:0][17:0]  dx3_q;
   logic [2:0][15:0]  dy_q;
   logic [19:0]       zdx_q;
+  logic [21:0]       zdx3_q;
   logic [19:0]       zdy_q;
   logic [7:0]        slope_q;
+  logic [2:0][17:0]  load_dx3;
+  logic [21:0]       load_zdx3;
 
   occ_clock_gate u_params_gate (
     .clk       (clk),
@@ -91,12 +95,28 @@ module occ_raster
     .gated_clk (walk_clk)
   );
 
+  // Three steps in x are formed once a triangle, so that every pixel of a
+  // group is a sum of two terms.
+  for (genvar k = 0; k < 3; k++) begin : g_step
+    logic [17:0] step;
+
+    assign step        = 18'(signed'(load_triangle[TRI_EDGE_W*k + 24 +: 16]));
+    assign load_dx3[k] = step + {step[16:0], 1'b0};
+  end
+
+  logic [21:0] zstep;
+
+  assign zstep     = 22'(signed'(load_triangle[TRI_ZDX +: 20]));
+  assign load_zdx3 = zstep + {zstep[20:0], 1'b0};
+
   always_ff @(posedge params_clk) begin
     for (int k = 0; k < 3; k++) begin
-      dx_q[k] <= load_triangle[TRI_EDGE_W*k + 24 +: 16];
-      dy_q[k] <= load_triangle[TRI_EDGE_W*k + 40 +: 16];
+      dx_q[k]  <= load_triangle[TRI_EDGE_W*k + 24 +: 16];
+      dx3_q[k] <= load_dx3[k];
+      dy_q[k]  <= load_triangle[TRI_EDGE_W*k + 40 +: 16];
     end
     zdx_q   <= load_triangle[TRI_ZDX +: 20];
+    zdx3_q  <= load_zdx3;
     zdy_q   <= load_triangle[TRI_ZDY +: 20];
     slope_q <= load_triangle[TRI_SLOPE +: 8];
     empty_q <= ~load_has_triangle;
@@ -149,7 +169,7 @@ module occ_raster
 
     assign pixel1 = base_q[k] + dx;
     assign pixel2 = base_q[k] + dx2;
-    assign pixel3 = base_q[k] + dx + dx2;
+    assign pixel3 = base_q[k] + 25'(signed'(dx3_q[k]));
 
     assign outside[k] = {pixel3[24], pixel2[24], pixel1[24], base_q[k][24]};
   end
@@ -187,7 +207,7 @@ module occ_raster
   assign overlay[0] = zbase_q;
   assign overlay[1] = zbase_q + zdx;
   assign overlay[2] = zbase_q + zdx2;
-  assign overlay[3] = zbase_q + zdx + zdx2;
+  assign overlay[3] = zbase_q + 26'(signed'(zdx3_q));
 
   // ---------------------------------------------------------------------------
   // Bank read

@@ -70,6 +70,13 @@ module occ_tile_ctrl (
     end
   end
 
+  // A bank closes only after its previous bin has been rasterized
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert ((close & closed_q) == 2'b00);
+    end
+  end
+
   assign pop        = pass | drop;
   assign load       = pass;
   assign load_first = first_q;

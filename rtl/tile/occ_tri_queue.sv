@@ -66,6 +66,14 @@ module occ_tri_queue
 
   assign credit = credit_q;
 
+  // A beat that starts an entry must find it empty, or the top sent a
+  // triangle without a credit.
+  always_ff @(posedge clk) begin
+    if (!reset && bus_valid && !phase_q) begin
+      assert (!full_q[write_ptr_q]);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Entries
   // ---------------------------------------------------------------------------

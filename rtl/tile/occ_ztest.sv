@@ -216,6 +216,14 @@ module occ_ztest (
     end
   end
 
+  // A finished bin leaves before the next bin writes. The two banks make this
+  // hold, because a third bin cannot open while the pack buffer is full.
+  always_ff @(posedge clk) begin
+    if (!reset && acc_ready_q && !acc_taken) begin
+      assert (!(vis_write_q || vis_clear_all_q));
+    end
+  end
+
   assign acc_ready = acc_ready_q;
 
 endmodule
