@@ -54,6 +54,7 @@ module occ_pack
   end
 
   assign acc_taken = load;
+  assign last_beat = beat_q[MASK_BEATS-1];
 
   // At most two requests are open
   always_ff @(posedge clk) begin
@@ -61,7 +62,6 @@ module occ_pack
       assert (requests_q != 2'd2);
     end
   end
-  assign last_beat = beat_q[MASK_BEATS-1];
 
   // ---------------------------------------------------------------------------
   // Buffer

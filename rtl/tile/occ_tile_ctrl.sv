@@ -42,6 +42,8 @@ module occ_tile_ctrl (
   assign drop     = head_present & ~head_has_triangle & ~head_last;
   assign bin_done = pass & head_last;
 
+  // Both banks are cleared throughout reset, so the first bin after it
+  // starts from empty pixels.
   always_ff @(posedge clk) begin
     if (reset) begin
       closed_q      <= 2'b00;
