@@ -809,8 +809,10 @@ triangle bus is registered in the center column and reaches the outermost
 tile, about 190 um away, within one cycle.
 
 Every tile port is driven by a top flop near the tile, or drives one. The
-tile's ports therefore have 300 ps outside the tile on each side, and 419 ps
-inside (section 10).
+top's side of each link is the flop's clock to output and up to 180 um of
+buffered spine wire, about 260 ps, which the tile's constraints round up to
+60% of the period. The tile's ports therefore have 445 ps outside the tile
+on each side, and 274 ps inside after the setup uncertainty (section 10).
 
 9 Power and layers
 ==================
@@ -854,8 +856,8 @@ Interface                        Period        Outside    Inside
 ``msk_``                         741 ps        300 ps     419 ps
 ``ring_``                        5 ns          2.5 ns     2.48 ns
 ``scan_`` in ``shift``           10 ns         4.0 ns     5.98 ns
-tile ``slot_``, ``tri_``,        741 ps        300 ps     419 ps
-``mask_``
+tile ``slot_``, ``tri_``,        741 ps        445 ps     274 ps
+``mask_``, ``rst_n``
 ================================ ============= ========== ============
 
 The nearest-wins update of section 2.2 is a single-cycle loop with no timing
@@ -867,10 +869,33 @@ which section 3.8 relies on.
 11 Sizing
 =========
 
-The cell estimates before synthesis are 17,000 a tile and 12,000 for the
+The cell estimates before synthesis were 17,000 a tile and 12,000 for the
 top's own logic before hold repair. The sign-off limits carry twice each
-estimate, 34,000 for the tile and 24,000 for the top. At 12 tiles the
-estimate is 12 x 17,000 + 12,000 = 216,000 cells, against a target of about
-275,000 placed cells for the whole block, which would point to 14 or 16
-tiles. The tile count is set after the first synthesis, from the placed cell
-counts, and recorded here.
+estimate, 34,000 for the tile and 24,000 for the top.
+
+The first synthesis of the full tile, at the slow corner with the scan flops
+swapped in and placed, gave the counts below.
+
+=============================== ================ =============
+Run                             Synthesized      Placed
+=============================== ================ =============
+tile, first placement           13,990           14,636
+tile, RTL with 3 x dx at load   15,341           about 16,000
+=============================== ================ =============
+
+The placed count grows by about 4.5% over the synthesized one. With 16,000
+placed cells a tile and the top's own logic at its estimate of 12,000 to
+20,000 cells, the block holds the counts below.
+
+====== ==================== ===================
+TILES  Placed cells         Distance to 275,000
+====== ==================== ===================
+12     204,000 to 212,000   63,000 or more
+14     236,000 to 244,000   31,000 or more
+16     268,000 to 276,000   7,000 at most
+====== ==================== ===================
+
+``TILES`` is therefore 16, the top of the accepted range. Sixteen tiles give
+two rows of eight, four tiles a quarter, and a center column at the middle
+of each row. The port still bounds the aggregate rate at eight samples a
+cycle, so the margin of section 7.2 stays 3.66x.

@@ -7,7 +7,7 @@ package occ_pkg;
   // ---------------------------------------------------------------------------
   // Sizes
   // ---------------------------------------------------------------------------
-  localparam int TILES        = 12;
+  localparam int TILES        = 16;
   localparam int LANES        = 8;
   localparam int TILE_CHAINS  = 4;
   localparam int QUARTERS     = 4;
