@@ -384,8 +384,11 @@ changes the enables in the steps below.
 4.1 Tile ports
 --------------
 
-Every tile input goes straight to a flop and every tile output is driven by a
-flop, so no combinational path crosses the tile's edge.
+Every functional tile input goes straight to a flop and every tile output is
+driven by a flop, so no combinational path crosses the tile's edge. The scan
+inputs are the exception: ``scan_en`` drives the test pins of the clock gates
+and the scan multiplexers, and ``scan_in`` the first scan flop of each
+chain.
 
 =============== ===== ====== ==================================================
 Port            Dir   Width  Function
@@ -420,9 +423,11 @@ so the tile never sees a slot that it cannot take.
 Each triangle beat of the port travels as two bus beats on consecutive cycles
 with ``tri_valid`` high: bits 127:0 first, then bits 255:128. The marker beat
 of a bin with no triangle travels the same way. The tile's queue holds two
-triangles. The top starts with two credits a tile and sends a triangle only
-when it holds a credit for that tile. The tile pulses ``tri_credit`` once for
-each triangle that leaves its queue.
+beats of the port. The top starts with two credits a tile and sends a beat
+only when it holds a credit for that tile. The tile pulses ``tri_credit``
+once for each beat that leaves its queue, a triangle, a marker or a beat with
+both flags clear alike. A triangle leaves the queue when the rasterizer takes
+it, at the start of its 16 cycles.
 
 A tile takes triangles in the order of its own bins' closing slots. It
 rasterizes a bank only after it has written that bank's closing slot, and a
@@ -439,8 +444,10 @@ The top pulses ``mask_req`` once for each of the tile's bins, in the tile's
 bin order, and never has more than two requests open at one tile. The tile
 sends the requested bin's four beats on four consecutive cycles once the bin
 is finished, the first no earlier than two cycles after the request reaches
-the port. The bank is set to 0xFFFF in the cycle that the fourth beat leaves,
-and it can open a new bin from the next cycle.
+the port. ``mask_data`` is zero while ``mask_valid`` is low, so the top may
+combine the tiles' mask outputs with OR. The bank is set to 0xFFFF in the
+cycle that the fourth beat leaves, and it can open a new bin from the next
+cycle.
 
 4.5 Rate
 --------
