@@ -11,6 +11,10 @@ PNR_RUN     = laypnr -no_init -no_splash -exit -threads $(NUM_CORES)
 # Pictures of a layout from its DEF
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
+# GDS from the final DEF: a KLayout script, run by the Python that holds the
+# klayout module
+GDS_RUN     = $(PYTHON_EXE)
+
 # Simulation: compiles and runs a testbench in four states, with the kit's
 # models of the cells that the RTL instantiates; sim_run(top, files, timescale)
 SIM_RUN     = poppy sim
