@@ -19,12 +19,14 @@ export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 
 .PHONY: all ci flow model sim early check-floorplan clean FORCE
-.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-abstract tile-image
-.PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-image
+.PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-cts tile-route tile-eco
+.PHONY: tile-final tile-abstract tile-image
+.PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-cts top-route top-eco
+.PHONY: top-final top-image
 
 all: model sim flow early
 
-flow: tile-place tile-abstract tile-image top-place top-image
+flow: tile-final tile-abstract tile-image top-final top-image
 
 # =============================================================================
 # Stage stamps
@@ -100,19 +102,54 @@ $(FLOW_DIR)/%/place.odb: $(FLOW_DIR)/%/place.stamp
 $(FLOW_DIR)/%/place.def: $(FLOW_DIR)/%/place.odb ;
 
 # =============================================================================
+# Clock tree, routing, repair round and finishing
+# =============================================================================
+$(FLOW_DIR)/%/cts.stamp: $(FLOW_DIR)/%/place.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $<,$(CTS_SETTINGS))
+
+$(FLOW_DIR)/%/cts.odb: $(FLOW_DIR)/%/cts.stamp
+	$(call layout_stage,flow/cts.tcl,$(@D)/place.odb)
+
+$(FLOW_DIR)/%/route.stamp: $(FLOW_DIR)/%/cts.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/route.tcl $<,$(ROUTE_SETTINGS))
+
+$(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
+	$(call layout_stage,flow/route.tcl,$(@D)/cts.odb)
+
+$(FLOW_DIR)/%/eco.stamp: $(FLOW_DIR)/%/route.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/eco.tcl $<,$(ECO_SETTINGS))
+
+$(FLOW_DIR)/%/eco.odb: $(FLOW_DIR)/%/eco.stamp
+	$(call layout_stage,flow/eco.tcl,$(@D)/route.odb)
+
+$(FLOW_DIR)/%/final.stamp: $(FLOW_DIR)/%/eco.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/finish.tcl $<,$(FINISH_SETTINGS))
+
+$(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp
+	$(call layout_stage,flow/finish.tcl,$(@D)/eco.odb)
+
+$(FLOW_DIR)/%/final.def: $(FLOW_DIR)/%/final.odb ;
+
+# The GDS: the final DEF with the layouts of the cells and of the tile.
+$(FLOW_DIR)/%/final.gds: $(FLOW_DIR)/%/final.def flow/gds.py
+	@echo "$(DESIGN_NAME): gds"
+	@GDS_DEF=$< GDS_FILE=$@ $(GDS_RUN) flow/gds.py > $(@D)/logs/gds.log 2>&1 \
+	  || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+# =============================================================================
 # Tile views
 # =============================================================================
 # One session a corner: with several corners loaded, every view would take
 # the slow corner's clock-to-output.
 TILE_VIEWS = $(TILE_DIR)/occ_tile.lef $(foreach c,slow typical fast,$(TILE_DIR)/occ_tile_$(c).lib)
 
-$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/place.odb FORCE
+$(TILE_DIR)/abstract.stamp: $(TILE_DIR)/final.odb FORCE
 	$(call stamp,$(LAYOUT_SCRIPTS) flow/tile/abstract.tcl $<,$(ABSTRACT_SETTINGS))
 
 $(TILE_DIR)/occ_tile_%.lib: $(TILE_DIR)/abstract.stamp
 	@mkdir -p $(@D)/logs
 	@echo "occ_tile: $* view"
-	@VIEW_CORNER=$* STAGE_INPUT=$(@D)/place.odb STAGE_OUTPUT=$@ \
+	@VIEW_CORNER=$* STAGE_INPUT=$(@D)/final.odb STAGE_OUTPUT=$@ \
 	  $(PNR_RUN) flow/tile/abstract.tcl > $(@D)/logs/abstract_$*.log 2>&1 \
 	  || { tail -20 $(@D)/logs/abstract_$*.log; exit 1; }
 
@@ -121,9 +158,9 @@ $(TILE_DIR)/occ_tile.lef: $(TILE_DIR)/occ_tile_slow.lib ;
 # =============================================================================
 # Pictures
 # =============================================================================
-$(FLOW_DIR)/%/place.png: $(FLOW_DIR)/%/place.def
-	@IMAGE_DEF=$< IMAGE_FILE=$@ $(VIEW_RUN) flow/image.tcl > $(@D)/logs/image.log 2>&1 \
-	  || { tail -20 $(@D)/logs/image.log; exit 1; }
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
+	@IMAGE_DEF=$< IMAGE_FILE=$@ $(VIEW_RUN) flow/image.tcl > $(@D)/logs/image_$(basename $(notdir $@)).log 2>&1 \
+	  || { tail -20 $(@D)/logs/image_$(basename $(notdir $@)).log; exit 1; }
 
 # =============================================================================
 # Targets by level and stage
@@ -134,8 +171,12 @@ tile-scan:      $(TILE_DIR)/scan.odb
 tile-grid:      $(TILE_DIR)/grid.odb
 tile-pins:      $(TILE_DIR)/pins.odb
 tile-place:     $(TILE_DIR)/place.odb
+tile-cts:       $(TILE_DIR)/cts.odb
+tile-route:     $(TILE_DIR)/route.odb
+tile-eco:       $(TILE_DIR)/eco.odb
+tile-final:     $(TILE_DIR)/final.def $(TILE_DIR)/final.gds
 tile-abstract:  $(TILE_VIEWS)
-tile-image:     $(TILE_DIR)/place.png
+tile-image:     $(TILE_DIR)/place.png $(TILE_DIR)/final.png
 
 $(TOP_DIR)/synth.stamp: $(TILE_VIEWS)
 
@@ -145,7 +186,11 @@ top-scan:       $(TOP_DIR)/scan.odb
 top-grid:       $(TOP_DIR)/grid.odb
 top-pins:       $(TOP_DIR)/pins.odb
 top-place:      $(TOP_DIR)/place.odb
-top-image:      $(TOP_DIR)/place.png
+top-cts:        $(TOP_DIR)/cts.odb
+top-route:      $(TOP_DIR)/route.odb
+top-eco:        $(TOP_DIR)/eco.odb
+top-final:      $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+top-image:      $(TOP_DIR)/place.png $(TOP_DIR)/final.png
 
 # =============================================================================
 # Model, simulation and early sign-off

@@ -33,6 +33,10 @@ export SLOW_LIB_FILES    = $(call corner_libs,SS)
 export TYPICAL_LIB_FILES = $(call corner_libs,TT)
 export FAST_LIB_FILES    = $(call corner_libs,FF)
 
+export RCX_RULES       = $(PLATFORM_DIR)/rcx_patterns.rules
+export KLAYOUT_TECH    = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export CELL_GDS_FILES  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
 export NUM_CORES       = 8
 
 # Simulation models of the kit cells that the RTL instantiates
@@ -87,6 +91,42 @@ export MIN_ROUTING_LAYER      = M2
 export TILE_SCAN_CHAINS       = 4
 
 # -----------------------------------------------------------------------------
+# Timing repair
+# -----------------------------------------------------------------------------
+# Each repair from the tree on sees setup at the slow corner and hold at the
+# fast one. Hold keeps 10 ps in hand (ps, as the libraries' time unit), since
+# the top's flat view of a tile reads hold a few ps worse than the tile alone.
+export CORNERS            = slow fast
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN  = 10
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# SLVT buffers and wires estimated on M5 shorten the insertion delay, whose
+# budget is 120 ps at the slow corner for a tile. The tree sizes the clock
+# gates too.
+export CTS_WIRE_LAYER   = M5
+export CTS_BUF_LIST     = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_ROOT_BUF     = BUFx24_ASAP7_75t_SL
+export CTS_CLUSTER_SIZE = 24
+export CTS_MAX_SKEW     = 30
+export CLOCK_GATE_CELLS = ICGx*
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENT      = 0.25
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+# Fillers of every Vt, so that each row's implant stays continuous; no decap,
+# which after routing can break spacing to the wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*
+
+# -----------------------------------------------------------------------------
 # Levels
 # -----------------------------------------------------------------------------
 $(TILE_DIR)/%: export LEVEL             = tile
@@ -98,6 +138,10 @@ $(TILE_DIR)/%: export MAX_ROUTING_LAYER = M6
 $(TILE_DIR)/%: export SYNTH_BLACKBOXES  =
 $(TILE_DIR)/%: export MACRO_LIB_FILES   =
 $(TILE_DIR)/%: export MACRO_LEF_FILES   =
+$(TILE_DIR)/%: export MACRO_GDS_FILES   =
+$(TILE_DIR)/%: export SLOW_MACRO_LIB_FILES    =
+$(TILE_DIR)/%: export TYPICAL_MACRO_LIB_FILES =
+$(TILE_DIR)/%: export FAST_MACRO_LIB_FILES    =
 
 $(TOP_DIR)/%:  export LEVEL             = top
 $(TOP_DIR)/%:  export DESIGN_NAME       = occ
@@ -108,6 +152,10 @@ $(TOP_DIR)/%:  export MAX_ROUTING_LAYER = M7
 $(TOP_DIR)/%:  export SYNTH_BLACKBOXES  = occ_tile
 $(TOP_DIR)/%:  export MACRO_LIB_FILES   = $(TILE_DIR)/occ_tile_slow.lib
 $(TOP_DIR)/%:  export MACRO_LEF_FILES   = $(TILE_DIR)/occ_tile.lef
+$(TOP_DIR)/%:  export MACRO_GDS_FILES   = $(TILE_DIR)/final.gds
+$(TOP_DIR)/%:  export SLOW_MACRO_LIB_FILES    = $(TILE_DIR)/occ_tile_slow.lib
+$(TOP_DIR)/%:  export TYPICAL_MACRO_LIB_FILES = $(TILE_DIR)/occ_tile_typical.lib
+$(TOP_DIR)/%:  export FAST_MACRO_LIB_FILES    = $(TILE_DIR)/occ_tile_fast.lib
 
 # -----------------------------------------------------------------------------
 # Settings that each stage depends on
@@ -125,4 +173,14 @@ GRID_SETTINGS      = $(DESIGN_SETTINGS) TILE_SUPPLY_LAYER TOP_SUPPLY_LAYER
 PINS_SETTINGS      = $(DESIGN_SETTINGS) IO_PLACER_H IO_PLACER_V
 PLACE_SETTINGS     = $(DESIGN_SETTINGS) PLACE_DENSITY GPL_TIMING_DRIVEN \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER TILE_SCAN_CHAINS
-ABSTRACT_SETTINGS  = $(DESIGN_SETTINGS) FAST_LIB_FILES TYPICAL_LIB_FILES
+CORNER_SETTINGS    = CORNERS FAST_LIB_FILES SLOW_MACRO_LIB_FILES FAST_MACRO_LIB_FILES \
+                     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+CTS_SETTINGS       = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) CTS_WIRE_LAYER CTS_BUF_LIST \
+                     CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_GATE_CELLS
+ROUTE_SETTINGS     = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) CTS_WIRE_LAYER MIN_ROUTING_LAYER \
+                     MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT
+ECO_SETTINGS       = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     MIN_CLOCK_ROUTING_LAYER RCX_RULES
+FINISH_SETTINGS    = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) FILL_CELLS RCX_RULES
+ABSTRACT_SETTINGS  = $(DESIGN_SETTINGS) FAST_LIB_FILES TYPICAL_LIB_FILES \
+                     TYPICAL_MACRO_LIB_FILES RCX_RULES

@@ -19,12 +19,23 @@ if {[file extension $stage_input] eq ".odb"} {
   }
 }
 
-# The slow corner, unless the stage names another
-if {![info exists corner_libs]} {
-  set corner_libs [concat $env(SLOW_LIB_FILES) $env(MACRO_LIB_FILES)]
-}
-foreach lib $corner_libs {
-  read_liberty $lib
+# The slow corner, unless the stage names another library set or several
+# corners (stage_corners), each with its macros' views
+if {[info exists stage_corners]} {
+  define_corners {*}$stage_corners
+  foreach corner $stage_corners {
+    set name [string toupper $corner]
+    foreach lib [concat $env(${name}_LIB_FILES) $env(${name}_MACRO_LIB_FILES)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  if {![info exists corner_libs]} {
+    set corner_libs [concat $env(SLOW_LIB_FILES) $env(MACRO_LIB_FILES)]
+  }
+  foreach lib $corner_libs {
+    read_liberty $lib
+  }
 }
 
 if {[file extension $stage_input] ne ".odb"} {

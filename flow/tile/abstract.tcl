@@ -3,14 +3,17 @@
 # =============================================================================
 
 # The top already times the driver of each tile pin, so the view is written
-# without the SDC's driving cell.
-set view_corner   $env(VIEW_CORNER)
-set corner_libs   $env([string toupper $view_corner]_LIB_FILES)
-set sdc_no_driver 1
+# without the SDC's driving cell. The clock is propagated, so that the view
+# carries the tile's insertion delay.
+set view_corner      $env(VIEW_CORNER)
+set corner_libs      $env([string toupper $view_corner]_LIB_FILES)
+set sdc_no_driver    1
+set clock_tree_built 1
 
 source flow/setup.tcl
 
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+report_clock_latency -digits 1 > [file rootname $env(STAGE_OUTPUT)]_latency.txt
 write_timing_model -library_name occ_tile_$view_corner -cell_name occ_tile $env(STAGE_OUTPUT)
 
 # -----------------------------------------------------------------------------

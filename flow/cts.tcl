@@ -1,0 +1,58 @@
+# =============================================================================
+# cts.tcl : clock tree and timing repair with the tree's port budgets
+# =============================================================================
+
+set stage_corners $env(CORNERS)
+source flow/setup.tcl
+source flow/reports.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# Clock wires are estimated on a low-resistance upper layer, where routing
+# takes them; the platform's own clock estimate is for the thin layers. The
+# clock gates of the RTL are freed so that the tree can size them for their
+# loads, which keeps the gated branches one stage short.
+set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
+unset_dont_use [get_lib_cells $env(CLOCK_GATE_CELLS)]
+
+# Level settings of the tree
+set cts_options {}
+if {[file exists flow/$env(LEVEL)/cts.tcl]} {
+  source flow/$env(LEVEL)/cts.tcl
+}
+
+clock_tree_synthesis \
+  -buf_list             $env(CTS_BUF_LIST) \
+  -root_buf             $env(CTS_ROOT_BUF) \
+  -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
+  -max_skew             $env(CTS_MAX_SKEW) \
+  {*}$cts_options
+
+set_dont_use [get_lib_cells $env(CLOCK_GATE_CELLS)]
+
+# -----------------------------------------------------------------------------
+# Port budgets after the tree
+# -----------------------------------------------------------------------------
+# The budgets count from the mean clock arrival at the port registers, which
+# exists only once the tree is built, so the constraints are read again.
+set clock_tree_built 1
+read_sdc $env(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Reports
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+stage_reports cts
+
+write_db $env(STAGE_OUTPUT)
