@@ -104,13 +104,15 @@ export HOLD_SLACK_MARGIN  = 10
 # Clock tree
 # -----------------------------------------------------------------------------
 # SLVT buffers and wires estimated on M5 shorten the insertion delay, whose
-# budget is 120 ps at the slow corner for a tile. The tree sizes the clock
-# gates too.
+# budget is 120 ps at the slow corner for a tile. The slew aim (ps, at the
+# slow corner) and the cluster size let each stage drive more, which takes a
+# level off the tree. The tree sizes the clock gates too.
 export CTS_WIRE_LAYER   = M5
 export CTS_BUF_LIST     = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ROOT_BUF     = BUFx24_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 24
-export CTS_MAX_SKEW     = 30
+export CTS_CLUSTER_SIZE = 48
+export CTS_MAX_SLEW     = 60
+export CTS_MAX_SKEW     = 20
 export CLOCK_GATE_CELLS = ICGx*
 
 # -----------------------------------------------------------------------------
@@ -176,7 +178,7 @@ PLACE_SETTINGS     = $(DESIGN_SETTINGS) PLACE_DENSITY GPL_TIMING_DRIVEN \
 CORNER_SETTINGS    = CORNERS FAST_LIB_FILES SLOW_MACRO_LIB_FILES FAST_MACRO_LIB_FILES \
                      SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 CTS_SETTINGS       = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) CTS_WIRE_LAYER CTS_BUF_LIST \
-                     CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_MAX_SKEW CLOCK_GATE_CELLS
+                     CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW CLOCK_GATE_CELLS
 ROUTE_SETTINGS     = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) CTS_WIRE_LAYER MIN_ROUTING_LAYER \
                      MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER ROUTING_ADJUSTMENT
 ECO_SETTINGS       = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX_ROUTING_LAYER \

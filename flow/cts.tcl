@@ -26,6 +26,7 @@ clock_tree_synthesis \
   -buf_list             $env(CTS_BUF_LIST) \
   -root_buf             $env(CTS_ROOT_BUF) \
   -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
+  -max_slew             $env(CTS_MAX_SLEW) \
   -max_skew             $env(CTS_MAX_SKEW) \
   {*}$cts_options
 
