@@ -56,9 +56,10 @@ export SYNTH_EFFORT    = medium
 # Floorplan
 # -----------------------------------------------------------------------------
 # Tile rows are sized for the routed tile: the scan netlist's area grows by
-# the clock tree and repair buffers, then stands at CORE_UTILIZATION.
+# the clock tree and repair buffers, 9% on the routed tile, then stands at
+# CORE_UTILIZATION.
 export CORE_UTILIZATION = 68
-export ROUTING_GROWTH   = 1.15
+export ROUTING_GROWTH   = 1.09
 export TILE_CORE_MARGIN = 1.08
 
 # Top outline: two rows of tiles about the spine, a center column and plain
