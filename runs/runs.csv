@@ -1,3 +1,5 @@
 run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_um2,cells,utilization_pct,slvt_pct,record
 01,occ_tile,fc777e9,80cda47,place,13.7,0,4.1,0,not routed,2907,14636,61,6.0,runs/01_tile_first_placement.rst
 02,occ,cd6391e,dc8147d,place,697.8,0,8.1,0,not routed,61621,3609,75,0.0,runs/02_top_first_placement.rst
+03,occ_tile,093d719,312d3df,final,19.4,0,10.1,0,0,3086,16094,64,6.5,runs/03_tile_clock_tree.rst
+04,occ_tile,093d719,381c1ae,final,15.2,0,11.0,0,0,3072,16050,67,5.9,runs/04_tile_utilization.rst
