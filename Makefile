@@ -105,25 +105,25 @@ $(FLOW_DIR)/%/place.def: $(FLOW_DIR)/%/place.odb ;
 # Clock tree, routing, repair round and finishing
 # =============================================================================
 $(FLOW_DIR)/%/cts.stamp: $(FLOW_DIR)/%/place.odb FORCE
-	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $<,$(CTS_SETTINGS))
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $<,$(CTS_SETTINGS))
 
 $(FLOW_DIR)/%/cts.odb: $(FLOW_DIR)/%/cts.stamp
 	$(call layout_stage,flow/cts.tcl,$(@D)/place.odb)
 
 $(FLOW_DIR)/%/route.stamp: $(FLOW_DIR)/%/cts.odb FORCE
-	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/route.tcl $<,$(ROUTE_SETTINGS))
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/route.tcl $<,$(ROUTE_SETTINGS))
 
 $(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
 	$(call layout_stage,flow/route.tcl,$(@D)/cts.odb)
 
 $(FLOW_DIR)/%/eco.stamp: $(FLOW_DIR)/%/route.odb FORCE
-	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/eco.tcl $<,$(ECO_SETTINGS))
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/eco.tcl $<,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/%/eco.odb: $(FLOW_DIR)/%/eco.stamp
 	$(call layout_stage,flow/eco.tcl,$(@D)/route.odb)
 
 $(FLOW_DIR)/%/final.stamp: $(FLOW_DIR)/%/eco.odb FORCE
-	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/finish.tcl $<,$(FINISH_SETTINGS))
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/finish.tcl $<,$(FINISH_SETTINGS))
 
 $(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp
 	$(call layout_stage,flow/finish.tcl,$(@D)/eco.odb)

@@ -90,6 +90,7 @@ export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export MIN_ROUTING_LAYER      = M2
 export TILE_SCAN_CHAINS       = 4
+export PORT_BUFFER_CELL       = BUFx4f_ASAP7_75t_L
 
 # -----------------------------------------------------------------------------
 # Timing repair
@@ -100,6 +101,9 @@ export TILE_SCAN_CHAINS       = 4
 export CORNERS            = slow fast
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 10
+
+# Ports that the constraints hold constant, freed for electrical repair
+export MODE_PORTS         = scan_en scan_mode
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -175,9 +179,10 @@ SCAN_SETTINGS      = $(DESIGN_SETTINGS)
 GRID_SETTINGS      = $(DESIGN_SETTINGS) TILE_SUPPLY_LAYER TOP_SUPPLY_LAYER
 PINS_SETTINGS      = $(DESIGN_SETTINGS) IO_PLACER_H IO_PLACER_V
 PLACE_SETTINGS     = $(DESIGN_SETTINGS) PLACE_DENSITY GPL_TIMING_DRIVEN \
-                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER TILE_SCAN_CHAINS
+                     MIN_ROUTING_LAYER MAX_ROUTING_LAYER TILE_SCAN_CHAINS \
+                     PORT_BUFFER_CELL
 CORNER_SETTINGS    = CORNERS FAST_LIB_FILES SLOW_MACRO_LIB_FILES FAST_MACRO_LIB_FILES \
-                     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+                     SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN MODE_PORTS
 CTS_SETTINGS       = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) CTS_WIRE_LAYER CTS_BUF_LIST \
                      CTS_ROOT_BUF CTS_CLUSTER_SIZE CTS_MAX_SLEW CTS_MAX_SKEW CLOCK_GATE_CELLS
 ROUTE_SETTINGS     = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) CTS_WIRE_LAYER MIN_ROUTING_LAYER \

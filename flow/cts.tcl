@@ -5,6 +5,7 @@
 set stage_corners $env(CORNERS)
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/repair.tcl
 
 # -----------------------------------------------------------------------------
 # Clock tree
@@ -44,7 +45,7 @@ read_sdc $env(SDC_FILE)
 # Repair
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
 detailed_placement

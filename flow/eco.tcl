@@ -6,6 +6,7 @@ set clock_tree_built 1
 set stage_corners    $env(CORNERS)
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/repair.tcl
 
 set reports $env(REPORTS_DIR)
 set_routing_layers \
@@ -24,7 +25,7 @@ stage_reports eco_before
 # Only changed and moved cells are placed again; their nets are routed anew
 # when the incremental session closes.
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -6,6 +6,7 @@ set clock_tree_built 1
 set stage_corners    $env(CORNERS)
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/repair.tcl
 
 set reports $env(REPORTS_DIR)
 

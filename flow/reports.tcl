@@ -9,7 +9,9 @@ proc stage_reports {stage} {
 
   report_checks -corner slow -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.txt
   report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $reports/${stage}_hold.txt
+  free_mode_ports
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_drv.txt
+  hold_mode_ports
   report_clock_latency -corner slow -digits 1 > $reports/${stage}_clock_slow.txt
   report_clock_latency -corner fast -digits 1 > $reports/${stage}_clock_fast.txt
   report_clock_skew -corner slow -digits 1 >> $reports/${stage}_clock_slow.txt

@@ -6,6 +6,7 @@ set clock_tree_built 1
 set stage_corners    $env(CORNERS)
 source flow/setup.tcl
 source flow/reports.tcl
+source flow/repair.tcl
 
 set reports $env(REPORTS_DIR)
 set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
@@ -30,7 +31,7 @@ stage_reports global_route
 # Repair on the global routes
 # -----------------------------------------------------------------------------
 global_route -start_incremental
-repair_design
+repair_limits
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
 detailed_placement

@@ -41,12 +41,18 @@ proc stitch {in_port links out_port} {
     set net [output_net $output]
   }
 
-  # The RTL ties the scan output low; the port now takes the chain's end.
+  # The RTL ties the scan output low; the port now takes the chain's end
+  # through a buffer of its own, so that no flop drives a pin.
   set tied [$out_port getNet]
   if {$tied ne "NULL"} {
     $out_port disconnect
   }
-  $out_port connect $net
+  set name   [string map {[ _ ] {}} [$out_port getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(PORT_BUFFER_CELL)] ${name}_buffer]
+  set port   [odb::dbNet_create $block ${name}_port]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port
+  $out_port connect $port
 }
 
 # Tie cells and buffers that drove the scan outputs now drive nothing.
