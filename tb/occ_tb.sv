@@ -124,7 +124,7 @@ module occ_tb;
   initial begin
     #(150_000.0);
     $display("BENCH FAIL watchdog at %0.1f ns", $realtime);
-    $finish;
+    $fatal(1, "BENCH FAIL");
   end
 
   // ---------------------------------------------------------------------------
@@ -135,7 +135,7 @@ module occ_tb;
     $display("BENCH FAIL %0.3f ns: %s", $realtime, message);
     if (errors >= 10) begin
       $display("BENCH FAIL too many errors");
-      $finish;
+      $fatal(1, "BENCH FAIL");
     end
   endtask
 
@@ -451,7 +451,7 @@ module occ_tb;
         fail($sformatf("phase stalled: %0d of %0d beats, %0d of %0d triangle bins, %0d of %0d bins retired",
                        beats_accepted, beats.size(), tri_bins_done, order.size(), retired, order.size()));
         $display("BENCH FAIL stalled");
-        $finish;
+        $fatal(1, "BENCH FAIL");
       end
     end
   endtask
@@ -1640,7 +1640,7 @@ module occ_tb;
              test_name, seed, bins_checked, beats_checked, resets_core, resets_ring, cycle);
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
-      $finish;
+      $fatal(1, "BENCH FAIL");
     end
     $display("BENCH PASS");
     $finish;

@@ -78,7 +78,7 @@ module occ_tile_tb;
   initial begin
     #(400_000.0);
     $display("BENCH FAIL watchdog at cycle %0d", cycle);
-    $finish;
+    $fatal(1, "BENCH FAIL");
   end
 
   // ---------------------------------------------------------------------------
@@ -89,7 +89,7 @@ module occ_tile_tb;
     $display("BENCH FAIL cycle %0d: %s", cycle, message);
     if (errors >= 10) begin
       $display("BENCH FAIL too many errors");
-      $finish;
+      $fatal(1, "BENCH FAIL");
     end
   endtask
 
@@ -175,10 +175,10 @@ module occ_tile_tb;
     end
   endtask
 
-  task automatic build_random(int early_percent, int idle_percent);
+  task automatic build_random(int count, int early_percent, int idle_percent);
     occ_bin bin;
     int     samples;
-    for (int n = 0; n < 60; n++) begin
+    for (int n = 0; n < count; n++) begin
       samples = rng.chance(10) ? rng.range(0, 2) : rng.range(0, 200);
       bin = make_bin(rng, samples, rng.range(0, 4),
                      placement_e'(rng.range(0, 2)), rng.chance(40) ? idle_percent : 0, 10);
@@ -465,19 +465,19 @@ module occ_tile_tb;
       "workload": build_workload();
       "random": begin
         tri_rate = 60;
-        build_random(30, 20);
+        build_random(150, 30, 20);
       end
-      "early": build_random(100, 10);
+      "early": build_random(120, 100, 10);
       "edges": build_edges();
       "reset": begin
-        build_random(50, 10);
+        build_random(90, 50, 10);
         random_start = 1;
         for (int r = 0; r < 10; r++)
           reset_at.push_back(longint'(200 + r * 600 + rng.range(0, 400)));
       end
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
-        $finish;
+        $fatal(1, "BENCH FAIL");
       end
     endcase
 
@@ -507,7 +507,7 @@ module occ_tile_tb;
       apply();
       if (cycle - last_progress > 5000) begin
         fail($sformatf("no bin retired for 5000 cycles (retired %0d of %0d)", retired, stream.size()));
-        $finish;
+        $fatal(1, "BENCH FAIL");
       end
     end
 
@@ -535,7 +535,7 @@ module occ_tile_tb;
 
     if (errors != 0) begin
       $display("BENCH FAIL %0d errors", errors);
-      $finish;
+      $fatal(1, "BENCH FAIL");
     end
     $display("BENCH PASS");
     $finish;
