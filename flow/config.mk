@@ -146,6 +146,7 @@ $(TILE_DIR)/%: export SYNTH_BLACKBOXES  =
 $(TILE_DIR)/%: export MACRO_LIB_FILES   =
 $(TILE_DIR)/%: export MACRO_LEF_FILES   =
 $(TILE_DIR)/%: export MACRO_GDS_FILES   =
+$(TILE_DIR)/%: export LAYOUT_DONT_USE   =
 $(TILE_DIR)/%: export SLOW_MACRO_LIB_FILES    =
 $(TILE_DIR)/%: export TYPICAL_MACRO_LIB_FILES =
 $(TILE_DIR)/%: export FAST_MACRO_LIB_FILES    =
@@ -160,6 +161,9 @@ $(TOP_DIR)/%:  export SYNTH_BLACKBOXES  = occ_tile
 $(TOP_DIR)/%:  export MACRO_LIB_FILES   = $(TILE_DIR)/occ_tile_slow.lib
 $(TOP_DIR)/%:  export MACRO_LEF_FILES   = $(TILE_DIR)/occ_tile.lef
 $(TOP_DIR)/%:  export MACRO_GDS_FILES   = $(TILE_DIR)/final.gds
+# The top's paths meet timing without SLVT, and its many repair buffers would
+# otherwise take it over the 28% share of SLVT cells.
+$(TOP_DIR)/%:  export LAYOUT_DONT_USE   = *_ASAP7_75t_SL
 $(TOP_DIR)/%:  export SLOW_MACRO_LIB_FILES    = $(TILE_DIR)/occ_tile_slow.lib
 $(TOP_DIR)/%:  export TYPICAL_MACRO_LIB_FILES = $(TILE_DIR)/occ_tile_typical.lib
 $(TOP_DIR)/%:  export FAST_MACRO_LIB_FILES    = $(TILE_DIR)/occ_tile_fast.lib
@@ -169,7 +173,7 @@ $(TOP_DIR)/%:  export FAST_MACRO_LIB_FILES    = $(TILE_DIR)/occ_tile_fast.lib
 # -----------------------------------------------------------------------------
 DESIGN_SETTINGS    = DESIGN_NAME SDC_FILE TECH_LEF SC_LEF ADDITIONAL_LEFS \
                      SLOW_LIB_FILES MACRO_LIB_FILES MACRO_LEF_FILES \
-                     SET_RC_TCL DONT_USE_CELLS
+                     SET_RC_TCL DONT_USE_CELLS LAYOUT_DONT_USE
 SYNTH_SETTINGS     = $(DESIGN_SETTINGS) SYNTH_BLACKBOXES SYNTH_EFFORT
 FLOORPLAN_SETTINGS = $(DESIGN_SETTINGS) PLACE_SITE MAKE_TRACKS TAP_CELL_NAME \
                      CORE_UTILIZATION ROUTING_GROWTH TILE_CORE_MARGIN \
@@ -191,4 +195,4 @@ ECO_SETTINGS       = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX
                      MIN_CLOCK_ROUTING_LAYER RCX_RULES
 FINISH_SETTINGS    = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) FILL_CELLS RCX_RULES
 ABSTRACT_SETTINGS  = $(DESIGN_SETTINGS) FAST_LIB_FILES TYPICAL_LIB_FILES \
-                     TYPICAL_MACRO_LIB_FILES RCX_RULES
+                     TYPICAL_MACRO_LIB_FILES RCX_RULES TILE_CORE_MARGIN

@@ -12,10 +12,13 @@ source flow/repair.tcl
 # -----------------------------------------------------------------------------
 # Clock wires are estimated on a low-resistance upper layer, where routing
 # takes them; the platform's own clock estimate is for the thin layers. The
-# clock gates of the RTL are freed so that the tree can size them for their
-# loads, which keeps the gated branches one stage short.
+# clock gates of the RTL and the tree's buffers are freed for the tree alone,
+# so that it can size the gates for their loads, which keeps the gated
+# branches one stage short.
 set_wire_rc -clock -layer $env(CTS_WIRE_LAYER)
-unset_dont_use [get_lib_cells $env(CLOCK_GATE_CELLS)]
+set tree_cells [get_lib_cells -quiet -filter "dont_use==1" \
+  [concat $env(CLOCK_GATE_CELLS) $env(CTS_BUF_LIST) $env(CTS_ROOT_BUF)]]
+unset_dont_use $tree_cells
 
 # Level settings of the tree
 set cts_options {}
@@ -31,7 +34,7 @@ clock_tree_synthesis \
   -max_skew             $env(CTS_MAX_SKEW) \
   {*}$cts_options
 
-set_dont_use [get_lib_cells $env(CLOCK_GATE_CELLS)]
+set_dont_use $tree_cells
 
 # -----------------------------------------------------------------------------
 # Port budgets after the tree

@@ -48,7 +48,7 @@ if {[file extension $stage_input] ne ".odb"} {
 # -----------------------------------------------------------------------------
 read_sdc $env(SDC_FILE)
 source $env(SET_RC_TCL)
-set_dont_use $env(DONT_USE_CELLS)
+set_dont_use [concat $env(DONT_USE_CELLS) $env(LAYOUT_DONT_USE)]
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
