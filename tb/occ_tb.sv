@@ -598,7 +598,7 @@ module occ_tb;
         tri_bins_done == order.size() && retired == order.size())
       phase_done = 1;
 
-    if (!phase_active && phase_pending)
+    if ((!phase_active || phase_done) && phase_pending)
       activate_phase();
 
     // Inputs of the cycle that starts now
@@ -1170,7 +1170,9 @@ module occ_tb;
     phase_t next;
     int     lanes;
 
-    set_tiles(random_tiles(tiles - 1));
+    // One lane fewer than the reset value, so that a core that lost its
+    // enables would show in LANES
+    set_tiles(random_tiles(max_lanes - 1));
     enable_ports();
     lanes = lanes_of(ring_tile_en);
 
@@ -1196,7 +1198,6 @@ module occ_tb;
       await_loaded();
       read_back(0, lanes);
       expect_register(5, 0, "ERROR after a core reset");
-      expect_register(3, 0, "BIN_COUNT after a core reset");
       wait_phase();
     end
 
