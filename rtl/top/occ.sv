@@ -46,6 +46,16 @@ module occ
   localparam int ROW  = TILES / 2;
   localparam int WEST = (ROW + 1) / 2;
 
+  function automatic logic [TILES-1:0] east_tiles();
+    logic [TILES-1:0] east;
+    for (int t = 0; t < TILES; t++) begin
+      east[t] = ((t % ROW) >= WEST);
+    end
+    return east;
+  endfunction
+
+  localparam logic [TILES-1:0] EAST_TILES = east_tiles();
+
   localparam int CONTROL_W = TILES + 2;
   localparam int STATUS_W  = 25;
 
@@ -98,6 +108,10 @@ module occ
   logic [STATUS_W-1:0]  status_ring;
   logic                 status_capture;
   logic                 control_update;
+  logic                 control_launch;
+  logic                 control_idle;
+  logic                 status_launch_unused;
+  logic                 status_idle_unused;
 
   logic                 core_enable;
   logic [TILES-1:0]     core_tile_enable;
@@ -123,6 +137,7 @@ module occ
     .tile_enable        (ring_tile_enable),
     .error_generation   (ring_generation),
     .control_written    (ring_written),
+    .control_launch     (control_launch),
     .bin_count          (status_ring[24:9]),
     .lanes              (status_ring[8:5]),
     .loaded             (status_ring[4]),
@@ -133,8 +148,8 @@ module occ
   );
 
   // A status sample from a core that lost its configuration asks for the
-  // whole set again.
-  assign control_update = ring_written | (status_capture & ~status_ring[4]);
+  // whole set again, unless a control transfer is already under way.
+  assign control_update = ring_written | (status_capture & ~status_ring[4] & control_idle);
 
   occ_xfer_send #(
     .WIDTH(CONTROL_W)
@@ -145,7 +160,9 @@ module occ
     .data_in({ring_generation, ring_tile_enable, ring_enable}),
     .ack_in (control_ack),
     .req    (control_req),
-    .data_q (control_ring)
+    .data_q (control_ring),
+    .launch (control_launch),
+    .idle   (control_idle)
   );
 
   occ_xfer_recv #(
@@ -190,7 +207,9 @@ module occ
     .data_in(status_core),
     .ack_in (status_ack),
     .req    (status_req),
-    .data_q (status_held)
+    .data_q (status_held),
+    .launch (status_launch_unused),
+    .idle   (status_idle_unused)
   );
 
   occ_xfer_recv #(
@@ -238,6 +257,27 @@ module occ
       assign scan_out[TILE_CHAINS*QUARTER +: TILE_CHAINS] = tile_scan_out[t];
     end
 
+    // Lane select beside the tile
+    logic [LANES*SLOT_W-1:0] tile_beat;
+    logic [3:0]              tile_route;
+
+    if (EAST_TILES[t]) begin : g_east
+      assign tile_beat  = center_beat;
+      assign tile_route = center_route[4*t +: 4];
+    end else begin : g_west
+      assign tile_beat  = issued_beat;
+      assign tile_route = issued_route[4*t +: 4];
+    end
+
+    occ_lane_mux u_lane_mux (
+      .clk   (clk),
+      .rst_n (core_rst_n),
+      .beat  (tile_beat),
+      .select(tile_route[3]),
+      .lane  (tile_route[2:0]),
+      .slot  (tile_slot[t])
+    );
+
     occ_tile u_tile (
       .clk       (clk),
       .rst_n     (tile_rst_n[t]),
@@ -262,28 +302,172 @@ module occ
   assign scan_unused = ^{scan_in[SCAN_CHAINS-1:QUARTERS*TILE_CHAINS]};
 
   // ---------------------------------------------------------------------------
-  // Data ports
+  // Dispatcher (west edge)
   // ---------------------------------------------------------------------------
-  assign smp_ready = 1'b0;
-  assign tri_ready = 1'b0;
-  assign msk_valid = 1'b0;
-  assign msk_data  = '0;
-  assign error_event = 1'b0;
-  assign bin_count = 16'd0;
-  assign lanes = 4'(LANES < TILES ? LANES : TILES);
-  assign in_flight = 1'b0;
-  assign tile_enable_waiting = 1'b0;
+  logic [LANES*SLOT_W-1:0] issued_beat;
+  logic [TILES-1:0]        issued_select;
+  logic [2:0]              issued_lane [TILES];
+  logic [LANES-1:0]        close;
+  logic [TILE_BITS-1:0]    close_tile [LANES];
+  logic                    return_valid;
+  logic [TILE_BITS-1:0]    return_tile;
+  logic                    dispatch_busy;
 
-  always_ff @(posedge clk) begin
-    for (int t = 0; t < TILES; t++) begin
-      tile_slot[t] <= '0;
-    end
-    tile_tri_valid <= '0;
-    tile_tri_data  <= '0;
-    tile_mask_req  <= '0;
+  occ_dispatch u_dispatch (
+    .clk                (clk),
+    .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .run                (run),
+    .smp_valid          (smp_valid),
+    .smp_ready          (smp_ready),
+    .smp_data           (smp_data),
+    .tile_enable_request(core_tile_enable),
+    .return_valid       (return_valid),
+    .return_tile        (return_tile),
+    .beat               (issued_beat),
+    .select             (issued_select),
+    .select_lane        (issued_lane),
+    .close              (close),
+    .close_tile         (close_tile),
+    .error_event        (error_event),
+    .lanes              (lanes),
+    .tile_enable_waiting(tile_enable_waiting),
+    .busy               (dispatch_busy)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Slot delivery along the spine
+  // ---------------------------------------------------------------------------
+  // West tiles take the issued beat straight from the dispatcher's registers;
+  // east tiles take it one stage later, from a copy in the center column.
+  logic [LANES*SLOT_W-1:0] center_beat;
+  logic [4*TILES-1:0]      issued_route;
+  logic [4*TILES-1:0]      center_route;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_route
+    assign issued_route[4*t +: 4] = {issued_select[t], issued_lane[t]};
   end
 
-  logic data_unused;
-  assign data_unused = ^{smp_valid, smp_data, tri_valid, tri_data, msk_ready, run, core_tile_enable, tile_tri_credit, tile_mask_valid, tile_mask_data};
+  occ_spine_pipe #(
+    .WIDTH (LANES*SLOT_W),
+    .STAGES(1),
+    .RESET (1'b0)
+  ) u_center_beat (
+    .clk  (clk),
+    .rst_n(core_rst_n),
+    .d    (issued_beat),
+    .q    (center_beat)
+  );
+
+  occ_spine_pipe #(
+    .WIDTH (4*TILES),
+    .STAGES(1),
+    .RESET (1'b1)
+  ) u_center_route (
+    .clk  (clk),
+    .rst_n(core_rst_n),
+    .d    (issued_route),
+    .q    (center_route)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Bin order (center column)
+  // ---------------------------------------------------------------------------
+  logic                 tri_order_valid;
+  logic [TILE_BITS-1:0] tri_order_tile;
+  logic                 tri_order_advance;
+  logic                 merge_order_valid;
+  logic [TILE_BITS-1:0] merge_order_tile;
+  logic                 merge_order_advance;
+
+  occ_bin_order u_bin_order (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .append       (close),
+    .append_tile  (close_tile),
+    .tri_valid    (tri_order_valid),
+    .tri_tile     (tri_order_tile),
+    .tri_advance  (tri_order_advance),
+    .merge_valid  (merge_order_valid),
+    .merge_tile   (merge_order_tile),
+    .merge_advance(merge_order_advance)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Triangle path (north half of the center column)
+  // ---------------------------------------------------------------------------
+  occ_tri_path u_tri_path (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
+    .run          (run),
+    .tri_valid    (tri_valid),
+    .tri_ready    (tri_ready),
+    .tri_data     (tri_data),
+    .order_valid  (tri_order_valid),
+    .order_tile   (tri_order_tile),
+    .order_advance(tri_order_advance),
+    .bus_valid    (tile_tri_valid),
+    .bus_data     (tile_tri_data),
+    .tile_credit  (tile_tri_credit)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Merger, mask bus and output buffer
+  // ---------------------------------------------------------------------------
+  logic              mask_seen;
+  logic              bus_valid;
+  logic [MASK_W-1:0] bus_data;
+  logic              mask_leave;
+  logic              mask_holding;
+  logic              merge_busy;
+
+  occ_mask_bus #(
+    .EAST(EAST_TILES)
+  ) u_mask_bus (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .tile_valid(tile_mask_valid),
+    .tile_data (tile_mask_data),
+    .seen      (mask_seen),
+    .out_valid (bus_valid),
+    .out_data  (bus_data)
+  );
+
+  occ_merge #(
+    .FIFO_DEPTH(8)
+  ) u_merge (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .order_valid  (merge_order_valid),
+    .order_tile   (merge_order_tile),
+    .order_advance(merge_order_advance),
+    .seen         (mask_seen),
+    .leave        (mask_leave),
+    .mask_req     (tile_mask_req),
+    .return_valid (return_valid),
+    .return_tile  (return_tile),
+    .busy         (merge_busy)
+  );
+
+  // The port register holds one beat and the buffer seven, so the merger's
+  // eight credits cover both.
+  occ_mask_out #(
+    .DEPTH(7)
+  ) u_mask_out (
+    .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
+    .in_valid (bus_valid),
+    .in_data  (bus_data),
+    .msk_valid(msk_valid),
+    .msk_ready(msk_ready),
+    .msk_data (msk_data),
+    .leave    (mask_leave),
+    .holding  (mask_holding),
+    .bin_count(bin_count)
+  );
+
+  assign in_flight = dispatch_busy | merge_busy | mask_holding;
 
 endmodule

@@ -19,6 +19,7 @@ module occ_ring
   output logic [TILES-1:0] tile_enable,
   output logic             error_generation,
   output logic             control_written,
+  input  logic             control_launch,
 
   // Status from the core
   input  logic [15:0]      bin_count,
@@ -43,6 +44,8 @@ module occ_ring
   logic       take;
   logic       write_now;
   logic [TILES-1:0] write_data;
+  logic       generation_q;
+  logic       clear_request;
 
   // ---------------------------------------------------------------------------
   // Packet position
@@ -130,20 +133,40 @@ module occ_ring
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable           <= 1'b0;
-      tile_enable      <= TILE_EN_RESET[TILES-1:0];
-      error_generation <= 1'b0;
+      enable      <= 1'b0;
+      tile_enable <= TILE_EN_RESET[TILES-1:0];
     end else if (write_now) begin
       case (address)
         REG_CTRL:    enable      <= write_data[0];
         REG_TILE_EN: tile_enable <= write_data;
-        // Write one to clear: a new generation makes the core clear its
-        // sticky error, and the old error reads as zero until the core
-        // echoes the new generation.
-        REG_ERROR:   error_generation <= error_generation ^ write_data[0];
         default: begin
         end
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Error clear generation
+  // ---------------------------------------------------------------------------
+  // A clear flips the generation that the next transfer carries. Clears that
+  // wait for the same transfer flip it once, so none of them is undone by
+  // another. The old error reads as zero until the core echoes the new
+  // generation.
+  assign error_generation = generation_q ^ clear_request;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      generation_q  <= 1'b0;
+      clear_request <= 1'b0;
+    end else begin
+      if (control_launch) begin
+        generation_q <= error_generation;
+      end
+      if (write_now && address == REG_ERROR && write_data[0]) begin
+        clear_request <= 1'b1;
+      end else if (control_launch) begin
+        clear_request <= 1'b0;
+      end
     end
   end
 

@@ -11,12 +11,13 @@ module occ_xfer_send #(
   input  logic [WIDTH-1:0] data_in,
   input  logic             ack_in,
   output logic             req,
-  output logic [WIDTH-1:0] data_q
+  output logic [WIDTH-1:0] data_q,
+  output logic             launch,
+  output logic             idle
 );
 
   logic ack_sync;
   logic pending;
-  logic launch;
 
   // ---------------------------------------------------------------------------
   // Acknowledge synchronizer
@@ -37,6 +38,7 @@ module occ_xfer_send #(
   // A new transfer starts only once the previous acknowledge has fallen, so
   // the held data never changes while the far side may still sample it.
   assign launch = pending & ~req & ~ack_sync;
+  assign idle   = ~req & ~ack_sync;
 
   // The pending flag comes out of reset set, so every reset of this side
   // sends the current values once.
