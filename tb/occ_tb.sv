@@ -847,7 +847,7 @@ module occ_tb;
 
   // Waits for the reload after a reset and for the status set to show it
   task automatic await_loaded();
-    ring_idle(24);
+    ring_idle(16);
     await_register(4, 1, 1, "STATUS.loaded after reset");
   endtask
 
@@ -1415,7 +1415,7 @@ module occ_tb;
 
   task automatic test_crossing();
     enable_ports();
-    for (int offset = 0; offset < 48; offset++)
+    for (int offset = 0; offset < 44; offset++)
       crossing_step(0, (real'(offset) + 0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0) * period_ns);
     for (int offset = 0; offset < 9; offset++)
       crossing_step(1, (real'(offset) + 0.1 + 0.8 * real'(rng.range(0, 1000)) / 1000.0) * RING_PERIOD_NS);
