@@ -61,7 +61,9 @@ negative: $(foreach c,$(CONFIGS),$(BUILD)/$(c).m)
 	  $(CC) $(CFLAGS) -o $$bad $$bad.c -lpthread || exit 1; \
 	  if timeout $(LIMIT) $$bad > $$bad.log 2>&1; then echo "$$name: not caught"; exit 1; fi; \
 	  if ! grep -q "$$expect" $$bad.log; then echo "$$name: stopped on something else"; exit 1; fi; \
-	  echo "$$name: caught, $$(grep -m1 -E 'failed|deadlock|error:|violated' $$bad.log | sed 's/^[[:space:]]*//')"; \
+	  why=$$(grep -A2 'error trace for the error' $$bad.log | sed -n '3s/^[[:space:]]*//p'); \
+	  [ -n "$$why" ] || why=$$(grep -m1 'violated' $$bad.log | sed 's/^[[:space:]]*//'); \
+	  echo "$$name: caught, $$why"; \
 	done
 
 $(BUILD):

@@ -640,6 +640,15 @@ invariant "stray lane raises the error"
       & exists l : lane_t do l >= LIVE_LANES & !is_idle(skid[i][l]) endexists
     endexists;
 
+-- The closing slot is still on its way when the bin's triangle arrives
+cover "triangle waits for its closing slot"
+  exists t : tile_t do
+    tri_count[t] > 0 & is_close(slot_wire[t]) & tri_queue[t][0].number = slot_number[t]
+  endexists;
+
+cover "two mask requests open at one tile"
+  exists t : tile_t do requests[t] = 2 endexists;
+
 liveness "bins drain"
   skid_count = 0
   & order_count = 0
