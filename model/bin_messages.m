@@ -133,11 +133,6 @@ begin
   if s = CLOSE0 then return 0; else return 1; endif;
 end;
 
-function tri_total(k : tri_t) : 0..1;
-begin
-  if k = MARK0 then return 0; else return 1; endif;
-end;
-
 -- Bin numbers are held relative to the merger's head, so the state does not
 -- depend on how many bins have left.
 procedure retire_head();
