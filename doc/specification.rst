@@ -491,6 +491,12 @@ moves the triangle order to the next bin.
 A beat with ``valid`` and ``last`` both clear is dropped when it reaches the
 head of the skid buffer. It waits neither for a credit nor for a numbered bin.
 
+A bin numbered in a cycle is seen by the triangle path from the next cycle.
+The path takes the tile's credit with a beat's first bus beat, frees its skid
+entry with the second, and moves the triangle order to the next bin with the
+first bus beat of a beat that has ``last`` set. A ``tri_credit`` pulse is
+added to the top's count at the next edge.
+
 5.3 Merger
 ----------
 
@@ -499,6 +505,15 @@ head bin's four beats from its tile, and passes them to a credit-counted
 output FIFO at the east edge that drives ``msk_valid`` and ``msk_data`` from
 flops. It returns the bank to the dispatcher's count after the fourth beat
 arrives. It never lets two tiles drive the mask bus in one cycle.
+
+The merger requests a bin only after the previous bin's fourth beat has
+arrived and the output FIFO has room for four beats. An earlier request may
+go only to the tile that holds the open request, with at most two open
+there. Every numbered bin holds a bank until the merger returns it, so the
+bin-order queue of 2 x ``TILES`` entries never overflows. ``ERROR.lane`` is
+set when the beat that holds the stray slot issues, not when the port takes
+it, and a beat whose only slots that are not idle lie on stray lanes still
+takes a skid entry.
 
 6 Clocks, resets and scan
 =========================
@@ -906,3 +921,43 @@ TILES  Placed cells         Distance to 275,000
 two rows of eight, four tiles a quarter, and a center column at the middle
 of each row. The port still bounds the aggregate rate at eight samples a
 cycle, so the margin of section 7.2 stays 3.66x.
+
+12 Protocol models
+==================
+
+The bin protocol was model-checked in Murphi before the dispatcher and
+merger RTL was written (``make model``, outside CI). The message model lets
+the units exchange messages with any delay and treats a message that a state
+does not expect as an error. The pipeline model steps the dispatcher, the
+triangle path and the merger cycle by cycle with their tables. Both check
+bank ownership, mask data, bin order, credits and deadlock. The configurations
+and their sizes are below.
+
+==================== ==================== ======== =========== ========
+Configuration        Lanes, tiles, L      Credits  States      Time
+==================== ==================== ======== =========== ========
+messages, 2 lanes    2, 2, 2              1        5,192,112   145 s
+messages, 3 lanes    3, 2, 2 (lane 2 on)  1        5,048,064   222 s
+pipeline, 2 lanes    2, 2, 2              1        3,610,728   116 s
+==================== ==================== ======== =========== ========
+
+Every configuration has two banks a tile and a bin-order queue of four
+entries. The three-lane configuration ends every run with ``ERROR.lane`` set
+and never hangs (R1). To stay under five minutes a run, the models hold one
+credit a tile, two mask beats a bin (one with three lanes), one-beat buffers
+and one-beat triangle lists, and the three-lane configuration has no empty
+bin. They leave out the extra pipeline stages of the spine, the tile
+enables, the ring, the resets and the dropped triangle beats with both flags
+clear. The pipeline model has no liveness check and relies on its deadlock
+check.
+
+No fault was found in the protocol as this specification states it. Broken
+copies of the models showed three hazards that the rules above close: a
+merger that requests a second tile early receives that tile's beats out of
+order, a bank rasterized before its closing slot is written reads an
+unnumbered bin (R6), and three lanes on two tiles without the lane limit
+deadlock (R1). The decisions that the models needed are the rules of
+sections 4.3, 4.4, 5.1, 5.2 and 5.3: a tile's availability is taken from the
+tables before the beat, a beat issues whole or waits, a returned bank is free
+from the next cycle, a bank frees in the cycle its fourth beat leaves, and a
+bank is rasterized only from the cycle after its closing slot is written.
