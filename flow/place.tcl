@@ -18,6 +18,34 @@ global_placement -timing_driven -density $env(PLACE_DENSITY)
 source flow/$env(LEVEL)/chains.tcl
 
 # -----------------------------------------------------------------------------
+# Input buffers
+# -----------------------------------------------------------------------------
+# Each input with loads drives a buffer of its own, so that no gate is driven
+# from a pin; clocks are left to the tree. The buffers are kept from repair,
+# which would otherwise take them out where timing allows.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    set buffer [lindex $loads 0]
+  } else {
+    set name   [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $env(PORT_BUFFER_CELL) \
+                  -buffer_name ${name}_buffer -net_name ${name}_buffered]
+    set buffer [$block findInst [get_full_name $buffer]]
+  }
+  $buffer setDoNotTouch 1
+}
+
+# -----------------------------------------------------------------------------
 # Placement with the chains
 # -----------------------------------------------------------------------------
 global_placement -incremental -timing_driven -density $env(PLACE_DENSITY)
