@@ -16,7 +16,11 @@
     "rtl/top/occ_skid.sv",
     "rtl/top/occ_spine_pipe.sv",
     "rtl/top/occ_lane_mux.sv",
+    "rtl/top/occ_dispatch.sv",
+    "rtl/top/occ_bin_order.sv",
+    "rtl/top/occ_tri_path.sv",
     "rtl/top/occ_mask_bus.sv",
+    "rtl/top/occ_merge.sv",
     "rtl/top/occ_mask_out.sv",
     "rtl/top/occ_xfer_send.sv",
     "rtl/top/occ_xfer_recv.sv",
@@ -26,14 +30,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.741, "target_ns": 0.741},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.741,
+      "target_ns": 0.741
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "occ_tb",
-    "files": ["tb/occ_ref_model.sv", "tb/occ_tb_pkg.sv", "tb/occ_tb.sv"],
+    "files": [
+      "tb/occ_ref_model.sv",
+      "tb/occ_tb_pkg.sv",
+      "tb/occ_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 30,
@@ -55,7 +81,15 @@
   "model": "tb/occ_ref_model.sv",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["sdc/occ_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "sdc/occ_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
