@@ -226,7 +226,7 @@ module occ
   );
 
   // ---------------------------------------------------------------------------
-  // Tile array
+  // Tile ports
   // ---------------------------------------------------------------------------
   logic [SLOT_W-1:0]    tile_slot       [TILES];
   logic [TILES-1:0]     tile_tri_valid;
@@ -238,75 +238,12 @@ module occ
   logic [TILE_CHAINS-1:0] tile_scan_in  [TILES];
   logic [TILE_CHAINS-1:0] tile_scan_out [TILES];
 
-  for (genvar t = 0; t < TILES; t++) begin : g_tile
-    localparam int COLUMN  = t % ROW;
-    localparam int QUARTER = 2 * (t / ROW) + ((COLUMN >= WEST) ? 1 : 0);
-
-    always_ff @(posedge clk) begin
-      tile_rst_n[t] <= quarter_rst_n[QUARTER];
-    end
-
-    // Scan: chains of one quarter run west to east through its tiles
-    if (COLUMN == 0 || COLUMN == WEST) begin : g_scan_first
-      assign tile_scan_in[t] = scan_in[TILE_CHAINS*QUARTER +: TILE_CHAINS];
-    end else begin : g_scan_next
-      assign tile_scan_in[t] = tile_scan_out[t-1];
-    end
-
-    if (COLUMN == WEST - 1 || COLUMN == ROW - 1) begin : g_scan_last
-      assign scan_out[TILE_CHAINS*QUARTER +: TILE_CHAINS] = tile_scan_out[t];
-    end
-
-    // Lane select beside the tile
-    logic [LANES*SLOT_W-1:0] tile_beat;
-    logic [3:0]              tile_route;
-
-    if (EAST_TILES[t]) begin : g_east
-      assign tile_beat  = center_beat;
-      assign tile_route = center_route[4*t +: 4];
-    end else begin : g_west
-      assign tile_beat  = issued_beat;
-      assign tile_route = issued_route[4*t +: 4];
-    end
-
-    occ_lane_mux u_lane_mux (
-      .clk   (clk),
-      .rst_n (core_rst_n),
-      .beat  (tile_beat),
-      .select(tile_route[3]),
-      .lane  (tile_route[2:0]),
-      .slot  (tile_slot[t])
-    );
-
-    occ_tile u_tile (
-      .clk       (clk),
-      .rst_n     (tile_rst_n[t]),
-      .slot_data (tile_slot[t]),
-      .tri_valid (tile_tri_valid[t]),
-      .tri_data  (tile_tri_data),
-      .tri_credit(tile_tri_credit[t]),
-      .mask_req  (tile_mask_req[t]),
-      .mask_valid(tile_mask_valid[t]),
-      .mask_data (tile_mask_data[t]),
-      .scan_mode (scan_mode),
-      .scan_en   (scan_en),
-      .scan_in   (tile_scan_in[t]),
-      .scan_out  (tile_scan_out[t])
-    );
-  end
-
-  // The top's own chains are stitched in the layout.
-  assign scan_out[SCAN_CHAINS-1:QUARTERS*TILE_CHAINS] = '0;
-
-  logic scan_unused;
-  assign scan_unused = ^{scan_in[SCAN_CHAINS-1:QUARTERS*TILE_CHAINS]};
-
   // ---------------------------------------------------------------------------
   // Dispatcher (west edge)
   // ---------------------------------------------------------------------------
   logic [LANES*SLOT_W-1:0] issued_beat;
-  logic [TILES-1:0]        issued_select;
-  logic [2:0]              issued_lane [TILES];
+  logic [LANES-1:0]        route_valid;
+  logic [TILE_BITS-1:0]    route_tile [LANES];
   logic [LANES-1:0]        close;
   logic [TILE_BITS-1:0]    close_tile [LANES];
   logic                    return_valid;
@@ -325,8 +262,8 @@ module occ
     .return_valid       (return_valid),
     .return_tile        (return_tile),
     .beat               (issued_beat),
-    .select             (issued_select),
-    .select_lane        (issued_lane),
+    .route_valid        (route_valid),
+    .route_tile         (route_tile),
     .close              (close),
     .close_tile         (close_tile),
     .error_event        (error_event),
@@ -340,13 +277,16 @@ module occ
   // ---------------------------------------------------------------------------
   // West tiles take the issued beat straight from the dispatcher's registers;
   // east tiles take it one stage later, from a copy in the center column.
-  logic [LANES*SLOT_W-1:0] center_beat;
-  logic [4*TILES-1:0]      issued_route;
-  logic [4*TILES-1:0]      center_route;
+  localparam int ROUTE_W = LANES * (TILE_BITS + 1);
 
-  for (genvar t = 0; t < TILES; t++) begin : g_route
-    assign issued_route[4*t +: 4] = {issued_select[t], issued_lane[t]};
+  logic [LANES*SLOT_W-1:0] center_beat;
+  logic [ROUTE_W-1:0]      issued_route;
+  logic [ROUTE_W-1:0]      center_route;
+
+  for (genvar j = 0; j < LANES; j++) begin : g_route
+    assign issued_route[TILE_BITS*j +: TILE_BITS] = route_tile[j];
   end
+  assign issued_route[ROUTE_W-1 -: LANES] = route_valid;
 
   occ_spine_pipe #(
     .WIDTH (LANES*SLOT_W),
@@ -360,7 +300,7 @@ module occ
   );
 
   occ_spine_pipe #(
-    .WIDTH (4*TILES),
+    .WIDTH (ROUTE_W),
     .STAGES(1),
     .RESET (1'b1)
   ) u_center_route (
@@ -469,5 +409,76 @@ module occ
   );
 
   assign in_flight = dispatch_busy | merge_busy | mask_holding;
+
+  // ---------------------------------------------------------------------------
+  // Tile array
+  // ---------------------------------------------------------------------------
+  for (genvar t = 0; t < TILES; t++) begin : g_tile
+    localparam int COLUMN  = t % ROW;
+    localparam int QUARTER = 2 * (t / ROW) + ((COLUMN >= WEST) ? 1 : 0);
+
+    always_ff @(posedge clk) begin
+      tile_rst_n[t] <= quarter_rst_n[QUARTER];
+    end
+
+    // Scan: chains of one quarter run west to east through its tiles
+    if (COLUMN == 0 || COLUMN == WEST) begin : g_scan_first
+      assign tile_scan_in[t] = scan_in[TILE_CHAINS*QUARTER +: TILE_CHAINS];
+    end else begin : g_scan_next
+      assign tile_scan_in[t] = tile_scan_out[t-1];
+    end
+
+    if (COLUMN == WEST - 1 || COLUMN == ROW - 1) begin : g_scan_last
+      assign scan_out[TILE_CHAINS*QUARTER +: TILE_CHAINS] = tile_scan_out[t];
+    end
+
+    // Lane select beside the tile
+    logic [LANES*SLOT_W-1:0]    tile_beat;
+    logic [LANES*TILE_BITS-1:0] tile_route;
+    logic [LANES-1:0]           tile_route_valid;
+
+    if (EAST_TILES[t]) begin : g_east
+      assign tile_beat        = center_beat;
+      assign tile_route       = center_route[LANES*TILE_BITS-1:0];
+      assign tile_route_valid = center_route[ROUTE_W-1 -: LANES];
+    end else begin : g_west
+      assign tile_beat        = issued_beat;
+      assign tile_route       = issued_route[LANES*TILE_BITS-1:0];
+      assign tile_route_valid = issued_route[ROUTE_W-1 -: LANES];
+    end
+
+    occ_lane_mux #(
+      .TILE(t)
+    ) u_lane_mux (
+      .clk        (clk),
+      .rst_n      (core_rst_n),
+      .beat       (tile_beat),
+      .route_valid(tile_route_valid),
+      .route_tile (tile_route),
+      .slot       (tile_slot[t])
+    );
+
+    occ_tile u_tile (
+      .clk       (clk),
+      .rst_n     (tile_rst_n[t]),
+      .slot_data (tile_slot[t]),
+      .tri_valid (tile_tri_valid[t]),
+      .tri_data  (tile_tri_data),
+      .tri_credit(tile_tri_credit[t]),
+      .mask_req  (tile_mask_req[t]),
+      .mask_valid(tile_mask_valid[t]),
+      .mask_data (tile_mask_data[t]),
+      .scan_mode (scan_mode),
+      .scan_en   (scan_en),
+      .scan_in   (tile_scan_in[t]),
+      .scan_out  (tile_scan_out[t])
+    );
+  end
+
+  // The top's own chains are stitched in the layout.
+  assign scan_out[SCAN_CHAINS-1:QUARTERS*TILE_CHAINS] = '0;
+
+  logic scan_unused;
+  assign scan_unused = ^{scan_in[SCAN_CHAINS-1:QUARTERS*TILE_CHAINS]};
 
 endmodule

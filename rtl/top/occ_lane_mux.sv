@@ -4,33 +4,39 @@
 
 module occ_lane_mux
   import occ_pkg::*;
-(
-  input  logic                    clk,
-  input  logic                    rst_n,
-  input  logic [LANES*SLOT_W-1:0] beat,
-  input  logic                    select,
-  input  logic [2:0]              lane,
-  output logic [SLOT_W-1:0]       slot
+#(
+  parameter int TILE = 0
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic [LANES*SLOT_W-1:0]    beat,
+  input  logic [LANES-1:0]           route_valid,
+  input  logic [LANES*TILE_BITS-1:0] route_tile,
+  output logic [SLOT_W-1:0]          slot
 );
 
+  logic [LANES-1:0]  match;
   logic [SLOT_W-1:0] chosen;
 
+  // At most one lane holds this tile, so the select is one-hot or idle.
   always_comb begin
     chosen = '0;
     for (int j = 0; j < LANES; j++) begin
-      if (lane == 3'(j)) begin
-        chosen = beat[SLOT_W*j +: SLOT_W];
-      end
+      match[j] = route_valid[j] & (route_tile[TILE_BITS*j +: TILE_BITS] == TILE_BITS'(TILE));
+      chosen   = chosen | (beat[SLOT_W*j +: SLOT_W] & {SLOT_W{match[j]}});
     end
   end
 
   // An unselected cycle sends the idle slot.
   always_ff @(posedge clk) begin
-    if (!rst_n || !select) begin
+    if (!rst_n) begin
       slot <= '0;
     end else begin
       slot <= chosen;
     end
   end
+
+  a_one_lane : assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0(match));
 
 endmodule
