@@ -220,15 +220,16 @@ The cases below can meet in the dispatcher or a tile.
      - Outcome
      - Kind
    * - Two or more lanes open bins in one beat.
-     - The opening lanes, in ascending order, take the available tiles in
-       ascending tile order.
+     - Each opening lane takes the lowest-numbered available tile of its own
+       group. Lanes never compete for a tile, since no tile is in two
+       groups.
      - rule
-   * - Fewer tiles are available than lanes open in a beat.
+   * - An opening lane finds no available tile in its group.
      - The whole beat waits in the skid buffer, and none of its slots is
-       issued until a tile is available for every opening lane.
+       issued until every opening lane has an available tile in its group.
      - rule
-   * - A lane opens in the beat in which another lane closes its bin.
-     - The tile whose bin closes is not available to that beat. It is
+   * - A lane opens in the beat in which it or another lane closes a bin.
+     - The tile whose bin closes is not available in that beat. It is
        available from the next beat.
      - rule
    * - The merger returns a bank in the cycle in which a beat needs it.

@@ -466,18 +466,36 @@ The dispatcher (``occ_dispatch``) takes the sample beat into a two-entry skid
 buffer at the west edge, so ``smp_ready`` comes from a flop. It keeps each
 lane's tile, opens bins on available tiles, and sends each tile its lane's
 slot. It can open a bin on every lane of one beat when enough tiles are
-available, and otherwise holds the beat. A tile is available when it is
-enabled, has no open bin and has a free bank by the dispatcher's own count.
-Lanes that open in one beat take the available tiles in ascending tile order,
-lane 0 first. The dispatcher appends each closed bin's tile to the bin-order
-queue (2 x ``TILES`` entries) when it issues the closing slot.
+available, and otherwise holds the beat. The dispatcher appends each closed
+bin's tile to the bin-order queue (2 x ``TILES`` entries) when it issues the
+closing slot.
 
-A tile whose bin closes in a beat is not available to a lane that opens in the
-same beat. It becomes available from the next beat. A bank that the merger
-returns in a cycle counts as free from the next cycle. With these two rules a
-beat that opens k bins finds at least k tiles that are not splatting, because
-at most L - k other lanes hold a tile. It waits only for banks, and banks
-free through the triangle and mask streams alone.
+Each lane owns a group of tiles. When tile enables take effect, the enabled
+tiles are dealt to the L lanes in ascending tile order: the k-th enabled tile
+(from k = 0) joins the group of lane k mod L. Every lane therefore owns at
+least one tile, and at 16 tiles each of the eight lanes owns two. A tile is
+available when it has no open bin and has a free bank by the dispatcher's own
+count. A lane that opens a bin takes the lowest-numbered available tile of
+its own group. A beat issues only when every lane that opens in it finds
+such a tile, and otherwise waits whole in the skid buffer. The dispatcher
+issues no beat in the four cycles after tile enables take effect, while the
+groups are dealt again.
+
+A tile whose bin closes in a beat is not available in that beat, and is
+available from the next beat. A bank that the merger returns in a cycle
+counts as free from the next cycle. Because only lane j opens bins on the
+tiles of its group, and lane j has at most one open bin, a lane that opens a
+bin always finds a tile of its group that is not splatting. It waits only
+for a free bank, and banks free through the triangle and mask streams alone,
+so the sample port never deadlocks.
+
+The groups replace an earlier rule in which the opening lanes of a beat took
+the available tiles of the whole block in ascending order. That rule needs
+prefix counts over eight lanes and sixteen tiles and the table updates in one
+cycle, and its trial synthesis missed the 741 ps clock by about 315 ps at
+the slow corner. The groups need one priority choice a lane, over its own
+tiles, and no count across lanes. Tile assignment is not visible at the
+ports, so the change moves no port behaviour other than stall cycles.
 
 5.2 Triangle path
 -----------------
