@@ -79,7 +79,9 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/occ_ref_model.sv",
-  "macros": [],
+  "macros": [
+    "occ_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/config.mk",
