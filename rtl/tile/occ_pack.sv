@@ -56,9 +56,19 @@ module occ_pack
   assign acc_taken = load;
   assign last_beat = beat_q[MASK_BEATS-1];
 
+  // Checks start at the first reset, because flops start at random values
+  // in simulation. Only the assertions read the flag, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // At most two requests are open
   always_ff @(posedge clk) begin
-    if (!reset && mask_req && !start) begin
+    if (checks_armed && !reset && mask_req && !start) begin
       assert (requests_q != 2'd2);
     end
   end

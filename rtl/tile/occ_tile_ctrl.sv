@@ -72,9 +72,19 @@ module occ_tile_ctrl (
     end
   end
 
+  // Checks start at the first reset, because flops start at random values
+  // in simulation. Only the assertions read the flag, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A bank closes only after its previous bin has been rasterized
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checks_armed && !reset) begin
       assert ((close & closed_q) == 2'b00);
     end
   end

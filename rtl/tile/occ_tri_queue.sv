@@ -66,10 +66,20 @@ module occ_tri_queue
 
   assign credit = credit_q;
 
+  // Checks start at the first reset, because flops start at random values
+  // in simulation. Only the assertions read the flag, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A beat that starts an entry must find it empty, or the top sent a
   // triangle without a credit.
   always_ff @(posedge clk) begin
-    if (!reset && bus_valid && !phase_q) begin
+    if (checks_armed && !reset && bus_valid && !phase_q) begin
       assert (!full_q[write_ptr_q]);
     end
   end

@@ -216,10 +216,20 @@ module occ_ztest (
     end
   end
 
+  // Checks start at the first reset, because flops start at random values
+  // in simulation. Only the assertions read the flag, so synthesis drops it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A finished bin leaves before the next bin writes. The two banks make this
   // hold, because a third bin cannot open while the pack buffer is full.
   always_ff @(posedge clk) begin
-    if (!reset && acc_ready_q && !acc_taken) begin
+    if (checks_armed && !reset && acc_ready_q && !acc_taken) begin
       assert (!(vis_write_q || vis_clear_all_q));
     end
   end
