@@ -211,6 +211,45 @@ module occ_tile_tb;
     end
   endtask
 
+  // A beat with valid clear holds no triangle, so the tile must ignore its
+  // other fields. They carry a plausible triangle or random bits here.
+  function automatic triangle_t empty_beat(occ_random source, bit last);
+    triangle_t beat;
+    if (source.chance(50))
+      beat = random_triangle(source, source.range(256, 60000), last);
+    else
+      beat = {source.next(), source.next(), source.next(), source.next()};
+    beat[253:240] = '0;
+    beat[254]     = 1'b0;
+    beat[255]     = last;
+    return beat;
+  endfunction
+
+  // Filled markers, a marker after the triangles of some bins, and beats
+  // with both flags clear anywhere before a list's last beat. A generator
+  // of its own leaves the rest of each test's stimulus unchanged.
+  task automatic add_empty_beats(int marker_percent, int drop_percent);
+    occ_random source;
+    occ_bin    bin;
+    int        position;
+
+    source = new(seed + 7919);
+    foreach (stream[n]) begin
+      bin = stream[n];
+      if (!bin.triangles[bin.triangles.size() - 1][254]) begin
+        bin.triangles[bin.triangles.size() - 1] = empty_beat(source, 1'b1);
+      end else if (source.chance(marker_percent)) begin
+        bin.triangles[bin.triangles.size() - 1][255] = 1'b0;
+        bin.triangles.push_back(empty_beat(source, 1'b1));
+      end
+      while (source.chance(drop_percent)) begin
+        position = source.range(0, bin.triangles.size() - 1);
+        bin.triangles.insert(position, empty_beat(source, 1'b0));
+      end
+      bin.finish();
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // Reset of the tile and of the bench's own side
   // ---------------------------------------------------------------------------
@@ -267,6 +306,8 @@ module occ_tile_tb;
     if (reset_left > 0) begin
       if (reset_left <= 4 && (mask_valid || tri_credit))
         fail("mask_valid or tri_credit high at the end of a reset pulse");
+      if (reset_left <= 4 && mask_data !== '0)
+        fail($sformatf("mask_data %h at the end of a reset pulse", mask_data));
       return;
     end
 
@@ -303,8 +344,12 @@ module occ_tile_tb;
           last_progress = cycle;
         end
       end
-    end else if (beat_index != 0) begin
-      fail("mask beats of one bin not on consecutive cycles");
+    end else begin
+      // The top combines the tiles' mask buses with an OR
+      if (mask_data !== '0)
+        fail($sformatf("mask_data %h while mask_valid is low", mask_data));
+      if (beat_index != 0)
+        fail("mask beats of one bin not on consecutive cycles");
     end
   endtask
 
@@ -466,11 +511,19 @@ module occ_tile_tb;
       "random": begin
         tri_rate = 60;
         build_random(150, 30, 20);
+        add_empty_beats(30, 20);
       end
-      "early": build_random(120, 100, 10);
-      "edges": build_edges();
+      "early": begin
+        build_random(120, 100, 10);
+        add_empty_beats(30, 20);
+      end
+      "edges": begin
+        build_edges();
+        add_empty_beats(50, 30);
+      end
       "reset": begin
         build_random(90, 50, 10);
+        add_empty_beats(30, 20);
         random_start = 1;
         for (int r = 0; r < 10; r++)
           reset_at.push_back(longint'(200 + r * 600 + rng.range(0, 400)));
