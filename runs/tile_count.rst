@@ -1,5 +1,5 @@
 ==============================
-Run 03: the tile count
+The tile count
 ==============================
 
 1 Decision
