@@ -22,8 +22,9 @@ messages_3l2t_SED  := -e 's/^  LANES       : 2;/  LANES       : 3;/' \
                       -e 's/^  MASK_BEATS  : 2;/  MASK_BEATS  : 1;/' \
                       -e 's/^    return s = IDLE | s = SMP | s = CLOSE0;/    return s = IDLE | s = SMP;/'
 
+# With one tile a lane, no lane can hold a later tile of its group
 pipeline_2l2t_SRC  := bin_pipeline.m
-pipeline_2l2t_SED  := -e ''
+pipeline_2l2t_SED  := -e '/^cover "lane holds a later tile/,/;$$/d'
 
 .SECONDEXPANSION:
 .SECONDARY:

@@ -222,49 +222,63 @@ begin
   return l < LIVE_LANES & !is_idle(skid[0][l]) & isundefined(lane_tile[l]);
 end;
 
+-- Tile t belongs to the group of lane t mod L
+function in_group(t : tile_t; l : lane_t) : boolean;
+begin
+  return t % LIVE_LANES = l;
+end;
+
+-- Lowest-numbered available tile of the lane's group, TILES if none
+function group_pick(l : lane_t) : 0..TILES;
+begin
+  for t : tile_t do
+    if in_group(t, l) & tile_available(t) then
+      return t;
+    endif;
+  endfor;
+  return TILES;
+end;
+
 -- The beat issues whole or waits, and only into empty slot wires
 function beat_fits() : boolean;
 var
-  wanted : 0..LANES;
-  free   : 0..TILES;
+  pick : 0..TILES;
 begin
-  wanted := 0;
-  free := 0;
   for l : lane_t do
     if needs_tile(l) then
-      wanted := wanted + 1;
+      pick := group_pick(l);
+      if pick = TILES then
+        return false;
+      endif;
+      if !is_idle(slot_wire[pick]) then
+        return false;
+      endif;
     elsif l < LIVE_LANES & !is_idle(skid[0][l]) then
       if !is_idle(slot_wire[lane_tile[l]]) then
         return false;
       endif;
     endif;
   endfor;
-  for t : tile_t do
-    if tile_available(t) & is_idle(slot_wire[t]) then
-      free := free + 1;
-    endif;
-  endfor;
-  return wanted <= free;
+  return true;
 end;
 
--- Opening lanes take the available tiles in ascending order, lane 0 first,
--- from the tables as they stand before the beat.
+-- Each opening lane takes the lowest available tile of its own group, from
+-- the tables as they stand before the beat.
 rule "dispatcher issues the head beat"
   skid_count > 0 & beat_fits()
 ==>
 var
-  next : 0..TILES;
+  pick : 0..TILES;
 begin
-  next := 0;
   for l : lane_t do
     if needs_tile(l) then
-      while !(tile_available(next) & is_idle(slot_wire[next])) do
-        next := next + 1;
-      endwhile;
-      lane_tile[l] := next;
-      tile_open[next] := true;
-      bank_count[next] := bank_count[next] + 1;
-      next := next + 1;
+      pick := group_pick(l);
+      if pick = TILES then
+        error "opening lane has no tile of its group";
+      endif;
+      lane_tile[l] := pick;
+      tile_open[pick] := true;
+      bank_count[pick] := bank_count[pick] + 1;
     endif;
   endfor;
 
@@ -619,6 +633,12 @@ invariant "one open bin a tile"
         (l1 != l2 & !isundefined(lane_tile[l1]) & !isundefined(lane_tile[l2]))
         -> lane_tile[l1] != lane_tile[l2]
       endforall endforall
+  endforall;
+
+-- The group is restated here from the dealing rule
+invariant "lane uses only its own tiles"
+  forall l : lane_t do
+    !isundefined(lane_tile[l]) -> lane_tile[l] % LIVE_LANES = l
   endforall;
 
 invariant "credits match the queue"

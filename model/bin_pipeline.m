@@ -152,50 +152,31 @@ begin
   return l < LIVE_LANES & skid[0][l] != IDLE & isundefined(lane_tile[l]);
 end;
 
+-- Tile t belongs to the group of lane t mod L
+function in_group(t : tile_t; l : lane_t) : boolean;
+begin
+  return t % LIVE_LANES = l;
+end;
+
+-- Lowest-numbered available tile of the lane's group, TILES if none
+function group_pick(l : lane_t) : 0..TILES;
+begin
+  for t : tile_t do
+    if in_group(t, l) & tile_available(t) then
+      return t;
+    endif;
+  endfor;
+  return TILES;
+end;
+
 function beat_fits() : boolean;
-var
-  wanted : 0..LANES;
-  free   : 0..TILES;
 begin
-  wanted := 0;
-  free := 0;
   for l : lane_t do
-    if needs_tile(l) then
-      wanted := wanted + 1;
+    if needs_tile(l) & group_pick(l) = TILES then
+      return false;
     endif;
   endfor;
-  for t : tile_t do
-    if tile_available(t) then
-      free := free + 1;
-    endif;
-  endfor;
-  return wanted <= free;
-end;
-
-function lanes_opening() : 0..LANES;
-var
-  n : 0..LANES;
-begin
-  n := 0;
-  for l : lane_t do
-    if needs_tile(l) then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
-end;
-
-function tiles_without_bin() : 0..TILES;
-var
-  n : 0..TILES;
-begin
-  n := 0;
-  for t : tile_t do
-    if !tile_open[t] then
-      n := n + 1;
-    endif;
-  endfor;
-  return n;
+  return true;
 end;
 
 procedure clear_tri(var beat : tri_beat);
@@ -483,19 +464,18 @@ ruleset code : code_t; tri_valid : boolean; msk_ready : boolean do
     -- Dispatcher: the head beat issues whole or waits
     issue := skid_count > 0 & beat_fits();
     if issue then
-      pick := 0;
       for l : lane_t do
         if needs_tile(l) then
-          while !tile_available(pick) do
-            pick := pick + 1;
-          endwhile;
+          pick := group_pick(l);
+          if pick = TILES then
+            error "opening lane has no tile of its group";
+          endif;
           lane_tile[l] := pick;
           tile_open[pick] := true;
           bank_count[pick] := bank_count[pick] + 1;
           if returned[pick] then
             reopened := true;
           endif;
-          pick := pick + 1;
         endif;
       endfor;
       for l : lane_t do
@@ -639,10 +619,28 @@ end;
 -- Properties
 -- =============================================================================
 
--- With at most L lanes, the lanes that open in the head beat never outnumber
--- the tiles without an open bin.
-invariant "opening lane finds a tile"
-  skid_count = 0 | lanes_opening() <= tiles_without_bin();
+-- With at most L lanes, every lane that opens in the head beat owns a tile
+-- without an open bin. The group is restated here from the dealing rule.
+invariant "opening lane finds a tile of its group"
+  skid_count = 0
+  | forall l : lane_t do
+      needs_tile(l) -> exists t : tile_t do t % LIVE_LANES = l & !tile_open[t] endexists
+    endforall;
+
+invariant "lane uses only its own tiles"
+  forall l : lane_t do
+    !isundefined(lane_tile[l]) -> lane_tile[l] % LIVE_LANES = l
+  endforall;
+
+invariant "one open bin a tile"
+  forall t : tile_t do
+    tile_open[t] =
+      exists l : lane_t do !isundefined(lane_tile[l]) & lane_tile[l] = t endexists
+  endforall
+  & forall l1 : lane_t do forall l2 : lane_t do
+      (l1 != l2 & !isundefined(lane_tile[l1]) & !isundefined(lane_tile[l2]))
+      -> lane_tile[l1] != lane_tile[l2]
+    endforall endforall;
 
 invariant "bank count covers the tile"
   forall t : tile_t do
@@ -665,6 +663,22 @@ invariant "credits are conserved"
 cover "bank returned and reopened in one cycle" reopened;
 
 cover "closing slot and triangle at one tile in one cycle" close_and_tri;
+
+-- The head beat waits for one lane's group in the next cycle
+cover "lane waits while another group has a tile"
+  skid_count > 0
+  & exists l : lane_t do
+      needs_tile(l) & group_pick(l) = TILES
+      & exists t : tile_t do !in_group(t, l) & tile_available(t) endexists
+    endexists;
+
+cover "opening beat held for one lane"
+  skid_count > 0
+  & exists l : lane_t do needs_tile(l) & group_pick(l) = TILES endexists
+  & exists l : lane_t do needs_tile(l) & group_pick(l) != TILES endexists;
+
+cover "lane holds a later tile of its group"
+  exists l : lane_t do !isundefined(lane_tile[l]) & lane_tile[l] != l endexists;
 
 -- No liveness property: the liveness pass does not finish at this size. Every
 -- buffer here fills and no unit counts on its own, so a hang ends in a state
