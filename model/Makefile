@@ -12,7 +12,7 @@ CFLAGS  := -std=gnu11 -O2 -mcx16
 RFLAGS  := --threads $(THREADS) --deadlock-detection stuttering --colour off
 
 # Model configurations: name, source, constant edits
-CONFIGS := messages_2l2t messages_3l2t pipeline_2l2t
+CONFIGS := messages_2l2t messages_3l2t pipeline_2l2t pipeline_2l3t
 
 messages_2l2t_SRC  := bin_messages.m
 messages_2l2t_SED  := -e ''
@@ -25,6 +25,14 @@ messages_3l2t_SED  := -e 's/^  LANES       : 2;/  LANES       : 3;/' \
 # With one tile a lane, no lane can hold a later tile of its group
 pipeline_2l2t_SRC  := bin_pipeline.m
 pipeline_2l2t_SED  := -e '/^cover "lane holds a later tile/,/;$$/d'
+
+pipeline_2l3t_SRC  := bin_pipeline.m
+pipeline_2l3t_SED  := -e 's/^  TILES       : 2;/  TILES       : 3;/' \
+                      -e 's/^  QUEUE_DEPTH : 4;/  QUEUE_DEPTH : 6;/' \
+                      -e 's/^  MASK_BEATS  : 2;/  MASK_BEATS  : 1;/' \
+                      -e 's/^  FIFO_DEPTH  : 4;/  FIFO_DEPTH  : 1;/' \
+                      -e 's/^  SKID_DEPTH  : 2;/  SKID_DEPTH  : 1;/' \
+                      -e 's/^    return s = IDLE | s = SMP | s = CLOSE0;/    return s = IDLE | s = SMP;/'
 
 .SECONDEXPANSION:
 .SECONDARY:
