@@ -944,38 +944,52 @@ cycle, so the margin of section 7.2 stays 3.66x.
 ==================
 
 The bin protocol was model-checked in Murphi before the dispatcher and
-merger RTL was written (``make model``, outside CI). The message model lets
-the units exchange messages with any delay and treats a message that a state
-does not expect as an error. The pipeline model steps the dispatcher, the
-triangle path and the merger cycle by cycle with their tables. Both check
-bank ownership, mask data, bin order, credits and deadlock. The configurations
-and their sizes are below.
+merger RTL was written, and again after the lane groups of section 5.1
+replaced the block-wide tile choice (``make model``, outside CI). The message
+model lets the units exchange messages with any delay and treats a message
+that a state does not expect as an error. The pipeline model steps the
+dispatcher, the triangle path and the merger cycle by cycle with their
+tables. Both check bank ownership, mask data, bin order, credits, deadlock
+and that a lane opens bins only on tiles of its own group. The
+configurations, with the lane groups, are below.
 
-==================== ==================== ======== =========== ========
-Configuration        Lanes, tiles, L      Credits  States      Time
-==================== ==================== ======== =========== ========
-messages, 2 lanes    2, 2, 2              1        5,192,112   145 s
-messages, 3 lanes    3, 2, 2 (lane 2 on)  1        5,048,064   222 s
-pipeline, 2 lanes    2, 2, 2              1        3,610,728   116 s
-==================== ==================== ======== =========== ========
+==================== ==================== ============ =========== ========
+Configuration        Lanes, tiles, L      Groups       States      Time
+==================== ==================== ============ =========== ========
+messages, 2 lanes    2, 2, 2              {0} {1}      4,192,944   110 s
+messages, 3 lanes    3, 2, 2 (lane 2 on)  {0} {1}      3,552,000   172 s
+pipeline, 2 tiles    2, 2, 2              {0} {1}      3,000,560   99 s
+pipeline, 3 tiles    2, 3, 2              {0, 2} {1}   6,247,488   129 s
+==================== ==================== ============ =========== ========
 
-Every configuration has two banks a tile and a bin-order queue of four
-entries. The three-lane configuration ends every run with ``ERROR.lane`` set
-and never hangs (R1). To stay under five minutes a run, the models hold one
-credit a tile, two mask beats a bin (one with three lanes), one-beat buffers
-and one-beat triangle lists, and the three-lane configuration has no empty
-bin. They leave out the extra pipeline stages of the spine, the tile
-enables, the ring, the resets and the dropped triangle beats with both flags
-clear. The pipeline model has no liveness check and relies on its deadlock
-check.
+Every configuration has two banks a tile, one credit a tile and a bin-order
+queue of four entries. The three-lane configuration ends every run with
+``ERROR.lane`` set and never hangs (R1). To stay under five minutes a run,
+the models hold one-beat buffers and one-beat triangle lists and two mask
+beats a bin. The three-lane configuration has one mask beat and no empty
+bin, and the three-tile configuration has one mask beat, a one-beat output
+FIFO and no empty bin. The models leave out the extra pipeline stages of the
+spine, the tile enables and the dealing of groups after a change, the ring,
+the resets and the dropped triangle beats with both flags clear. The
+pipeline model has no liveness check and relies on its deadlock check. Each
+property was seen to fail on a broken copy of a model.
 
 No fault was found in the protocol as this specification states it. Broken
-copies of the models showed three hazards that the rules above close: a
-merger that requests a second tile early receives that tile's beats out of
-order, a bank rasterized before its closing slot is written reads an
-unnumbered bin (R6), and three lanes on two tiles without the lane limit
-deadlock (R1). The decisions that the models needed are the rules of
-sections 4.3, 4.4, 5.1, 5.2 and 5.3: a tile's availability is taken from the
-tables before the beat, a beat issues whole or waits, a returned bank is free
-from the next cycle, a bank frees in the cycle its fourth beat leaves, and a
-bank is rasterized only from the cycle after its closing slot is written.
+copies showed the hazards that the rules close: a merger that requests a
+second tile early receives that tile's beats out of order, a bank rasterized
+before its closing slot is written reads an unnumbered bin (R6), three lanes
+on two tiles without the lane limit deadlock (R1), and a lane that ignores
+its group takes another lane's tile.
+
+With lane groups, only lane j opens bins on the tiles of its group, and only
+while it has no open bin. The open-bin term of availability and the rule
+that a closing tile is unavailable in its own beat therefore decide nothing,
+and no test at the ports can tell whether they are kept. The groups also
+bring stalls that the block-wide rule did not have. A lane waits for a bank
+of its own group while another group has a free tile, and one lane that
+waits holds the whole beat. With 9 to 15 enabled tiles the groups are
+unequal, some lanes owning two tiles and the rest one. The rate margins of
+section 7.2 count tiles busy for the whole retire time, so they hold for
+any group of at least one tile as long as the lane's bins are no shorter
+than the tile's raster time, and the sustained workload measures the rate
+with the groups in place.
