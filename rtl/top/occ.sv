@@ -62,8 +62,18 @@ module occ
   // ---------------------------------------------------------------------------
   // Resets
   // ---------------------------------------------------------------------------
+  // The core synchronizer in the south of the center column resets the
+  // logic. Each data port has a synchronizer of its own beside its pins,
+  // which only forces that port's handshake output low; the port's flops
+  // follow the pipelined core reset, so an early release at the edge never
+  // opens a port by itself.
   logic core_rst_n;
   logic ring_sync_rst_n;
+  logic west_port_rst_n;
+  logic north_port_rst_n;
+  logic east_port_rst_n;
+  logic west_rst_n;
+  logic east_rst_n;
 
   occ_reset_sync u_core_reset_sync (
     .clk      (clk),
@@ -77,6 +87,50 @@ module occ
     .rst_n_in (ring_rst_n),
     .scan_mode(scan_mode),
     .rst_n_out(ring_sync_rst_n)
+  );
+
+  occ_reset_sync u_west_reset_sync (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(west_port_rst_n)
+  );
+
+  occ_reset_sync u_north_reset_sync (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(north_port_rst_n)
+  );
+
+  occ_reset_sync u_east_reset_sync (
+    .clk      (clk),
+    .rst_n_in (rst_n),
+    .scan_mode(scan_mode),
+    .rst_n_out(east_port_rst_n)
+  );
+
+  // One stage toward each end of the spine
+  occ_spine_pipe #(
+    .WIDTH  (1),
+    .STAGES (1),
+    .RESET_W(0)
+  ) u_west_reset_stage (
+    .clk  (clk),
+    .rst_n(core_rst_n),
+    .d    (core_rst_n),
+    .q    (west_rst_n)
+  );
+
+  occ_spine_pipe #(
+    .WIDTH  (1),
+    .STAGES (1),
+    .RESET_W(0)
+  ) u_east_reset_stage (
+    .clk  (clk),
+    .rst_n(core_rst_n),
+    .d    (core_rst_n),
+    .q    (east_rst_n)
   );
 
   // Two stages to each tile, the first shared by a quarter
@@ -228,15 +282,13 @@ module occ
   // ---------------------------------------------------------------------------
   // Tile ports
   // ---------------------------------------------------------------------------
-  logic [SLOT_W-1:0]    tile_slot       [TILES];
-  logic [TILES-1:0]     tile_tri_valid;
-  logic [TRI_BUS_W-1:0] tile_tri_data;
-  logic [TILES-1:0]     tile_tri_credit;
-  logic [TILES-1:0]     tile_mask_req;
-  logic [TILES-1:0]     tile_mask_valid;
-  logic [MASK_W-1:0]    tile_mask_data  [TILES];
-  logic [TILE_CHAINS-1:0] tile_scan_in  [TILES];
-  logic [TILE_CHAINS-1:0] tile_scan_out [TILES];
+  logic [SLOT_W-1:0]      tile_slot       [TILES];
+  logic [TILES-1:0]       tile_tri_valid;
+  logic [TILES-1:0]       tile_mask_req;
+  logic [TILES-1:0]       tile_mask_valid;
+  logic [MASK_W-1:0]      tile_mask_data  [TILES];
+  logic [TILE_CHAINS-1:0] tile_scan_in    [TILES];
+  logic [TILE_CHAINS-1:0] tile_scan_out   [TILES];
 
   // ---------------------------------------------------------------------------
   // Dispatcher (west edge)
@@ -244,75 +296,104 @@ module occ
   logic [LANES*SLOT_W-1:0] issued_beat;
   logic [LANES-1:0]        route_valid;
   logic [TILE_BITS-1:0]    route_tile [LANES];
-  logic [LANES-1:0]        close;
-  logic [TILE_BITS-1:0]    close_tile [LANES];
   logic                    return_valid;
   logic [TILE_BITS-1:0]    return_tile;
+  logic                    west_return_valid;
+  logic [TILE_BITS-1:0]    west_return_tile;
   logic                    dispatch_busy;
 
   occ_dispatch u_dispatch (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (west_rst_n),
+    .port_rst_n         (west_port_rst_n),
     .scan_en            (scan_en),
     .run                (run),
     .smp_valid          (smp_valid),
     .smp_ready          (smp_ready),
     .smp_data           (smp_data),
     .tile_enable_request(core_tile_enable),
-    .return_valid       (return_valid),
-    .return_tile        (return_tile),
+    .return_valid       (west_return_valid),
+    .return_tile        (west_return_tile),
     .beat               (issued_beat),
     .route_valid        (route_valid),
     .route_tile         (route_tile),
-    .close              (close),
-    .close_tile         (close_tile),
     .error_event        (error_event),
     .lanes              (lanes),
     .tile_enable_waiting(tile_enable_waiting),
     .busy               (dispatch_busy)
   );
 
+  // Bank returns from the merger, one stage toward the west edge
+  occ_spine_pipe #(
+    .WIDTH  (TILE_BITS + 1),
+    .STAGES (1),
+    .RESET_W(1)
+  ) u_return_stage (
+    .clk  (clk),
+    .rst_n(west_rst_n),
+    .d    ({return_tile, return_valid}),
+    .q    ({west_return_tile, west_return_valid})
+  );
+
   // ---------------------------------------------------------------------------
   // Slot delivery along the spine
   // ---------------------------------------------------------------------------
-  // West tiles take the issued beat straight from the dispatcher's registers;
-  // east tiles take it one stage later, from a copy in the center column.
+  // The issued beat and each lane's tile pass a west stage, which feeds the
+  // west tiles, a center stage and an east stage, which feeds the east
+  // tiles. The lane valids are the low bits of each stage.
   localparam int ROUTE_W = LANES * (TILE_BITS + 1);
+  localparam int SLOTS_W = LANES * SLOT_W + ROUTE_W;
 
-  logic [LANES*SLOT_W-1:0] center_beat;
-  logic [ROUTE_W-1:0]      issued_route;
-  logic [ROUTE_W-1:0]      center_route;
+  logic [ROUTE_W-1:0] issued_route;
+  logic [SLOTS_W-1:0] west_slots;
+  logic [SLOTS_W-1:0] center_slots;
+  logic [SLOTS_W-1:0] east_slots;
 
   for (genvar j = 0; j < LANES; j++) begin : g_route
-    assign issued_route[TILE_BITS*j +: TILE_BITS] = route_tile[j];
+    assign issued_route[LANES + TILE_BITS*j +: TILE_BITS] = route_tile[j];
   end
-  assign issued_route[ROUTE_W-1 -: LANES] = route_valid;
+  assign issued_route[LANES-1:0] = route_valid;
 
   occ_spine_pipe #(
-    .WIDTH (LANES*SLOT_W),
-    .STAGES(1),
-    .RESET (1'b0)
-  ) u_center_beat (
+    .WIDTH  (SLOTS_W),
+    .STAGES (1),
+    .RESET_W(LANES)
+  ) u_slot_west_stage (
     .clk  (clk),
-    .rst_n(core_rst_n),
-    .d    (issued_beat),
-    .q    (center_beat)
+    .rst_n(west_rst_n),
+    .d    ({issued_beat, issued_route}),
+    .q    (west_slots)
   );
 
   occ_spine_pipe #(
-    .WIDTH (ROUTE_W),
-    .STAGES(1),
-    .RESET (1'b1)
-  ) u_center_route (
+    .WIDTH  (SLOTS_W),
+    .STAGES (1),
+    .RESET_W(LANES)
+  ) u_slot_center_stage (
     .clk  (clk),
     .rst_n(core_rst_n),
-    .d    (issued_route),
-    .q    (center_route)
+    .d    (west_slots),
+    .q    (center_slots)
+  );
+
+  occ_spine_pipe #(
+    .WIDTH  (SLOTS_W),
+    .STAGES (1),
+    .RESET_W(LANES)
+  ) u_slot_east_stage (
+    .clk  (clk),
+    .rst_n(east_rst_n),
+    .d    (center_slots),
+    .q    (east_slots)
   );
 
   // ---------------------------------------------------------------------------
   // Bin order (center column)
   // ---------------------------------------------------------------------------
+  // Bins enter in the order of their closing slots, taken from the west
+  // stage one cycle after issue.
+  logic [LANES-1:0]     west_close;
+  logic [TILE_BITS-1:0] west_close_tile [LANES];
   logic                 tri_order_valid;
   logic [TILE_BITS-1:0] tri_order_tile;
   logic                 tri_order_advance;
@@ -320,11 +401,16 @@ module occ
   logic [TILE_BITS-1:0] merge_order_tile;
   logic                 merge_order_advance;
 
+  for (genvar j = 0; j < LANES; j++) begin : g_close
+    assign west_close[j]      = west_slots[j] & west_slots[ROUTE_W + SLOT_W*j + SLOT_LAST];
+    assign west_close_tile[j] = west_slots[LANES + TILE_BITS*j +: TILE_BITS];
+  end
+
   occ_bin_order u_bin_order (
     .clk          (clk),
     .rst_n        (core_rst_n),
-    .append       (close),
-    .append_tile  (close_tile),
+    .append       (west_close),
+    .append_tile  (west_close_tile),
     .tri_valid    (tri_order_valid),
     .tri_tile     (tri_order_tile),
     .tri_advance  (tri_order_advance),
@@ -336,9 +422,16 @@ module occ
   // ---------------------------------------------------------------------------
   // Triangle path (north half of the center column)
   // ---------------------------------------------------------------------------
+  logic [TILES-1:0]     bus_tri_valid;
+  logic [TRI_BUS_W-1:0] bus_tri_data;
+  logic [TILES-1:0]     bus_tri_credit;
+  logic [TRI_BUS_W-1:0] west_tri_data;
+  logic [TRI_BUS_W-1:0] east_tri_data;
+
   occ_tri_path u_tri_path (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (north_port_rst_n),
     .scan_en      (scan_en),
     .run          (run),
     .tri_valid    (tri_valid),
@@ -347,9 +440,32 @@ module occ
     .order_valid  (tri_order_valid),
     .order_tile   (tri_order_tile),
     .order_advance(tri_order_advance),
-    .bus_valid    (tile_tri_valid),
-    .bus_data     (tile_tri_data),
-    .tile_credit  (tile_tri_credit)
+    .bus_valid    (bus_tri_valid),
+    .bus_data     (bus_tri_data),
+    .tile_credit  (bus_tri_credit)
+  );
+
+  // One stage of the broadcast bus toward each end of the spine
+  occ_spine_pipe #(
+    .WIDTH  (TRI_BUS_W),
+    .STAGES (1),
+    .RESET_W(0)
+  ) u_tri_west_stage (
+    .clk  (clk),
+    .rst_n(west_rst_n),
+    .d    (bus_tri_data),
+    .q    (west_tri_data)
+  );
+
+  occ_spine_pipe #(
+    .WIDTH  (TRI_BUS_W),
+    .STAGES (1),
+    .RESET_W(0)
+  ) u_tri_east_stage (
+    .clk  (clk),
+    .rst_n(east_rst_n),
+    .d    (bus_tri_data),
+    .q    (east_tri_data)
   );
 
   // ---------------------------------------------------------------------------
@@ -358,7 +474,9 @@ module occ
   logic              mask_seen;
   logic              bus_valid;
   logic [MASK_W-1:0] bus_data;
+  logic [TILES-1:0]  bus_mask_req;
   logic              mask_leave;
+  logic              center_leave;
   logic              mask_holding;
   logic              merge_busy;
 
@@ -367,6 +485,8 @@ module occ
   ) u_mask_bus (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .west_rst_n(west_rst_n),
+    .east_rst_n(east_rst_n),
     .tile_valid(tile_mask_valid),
     .tile_data (tile_mask_data),
     .seen      (mask_seen),
@@ -383,29 +503,42 @@ module occ
     .order_tile   (merge_order_tile),
     .order_advance(merge_order_advance),
     .seen         (mask_seen),
-    .leave        (mask_leave),
-    .mask_req     (tile_mask_req),
+    .leave        (center_leave),
+    .mask_req     (bus_mask_req),
     .return_valid (return_valid),
     .return_tile  (return_tile),
     .busy         (merge_busy)
   );
 
-  // The port register holds one beat and the buffer seven, so the merger's
-  // eight credits cover both.
+  // The port register, the two entries ahead of it and the buffer of five
+  // hold eight beats, which the merger's eight credits cover.
   occ_mask_out #(
-    .DEPTH(7)
+    .DEPTH(5)
   ) u_mask_out (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .scan_en  (scan_en),
-    .in_valid (bus_valid),
-    .in_data  (bus_data),
-    .msk_valid(msk_valid),
-    .msk_ready(msk_ready),
-    .msk_data (msk_data),
-    .leave    (mask_leave),
-    .holding  (mask_holding),
-    .bin_count(bin_count)
+    .clk       (clk),
+    .rst_n     (east_rst_n),
+    .port_rst_n(east_port_rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (bus_valid),
+    .in_data   (bus_data),
+    .msk_valid (msk_valid),
+    .msk_ready (msk_ready),
+    .msk_data  (msk_data),
+    .leave     (mask_leave),
+    .holding   (mask_holding),
+    .bin_count (bin_count)
+  );
+
+  // Credits back from the east edge
+  occ_spine_pipe #(
+    .WIDTH  (1),
+    .STAGES (1),
+    .RESET_W(1)
+  ) u_leave_stage (
+    .clk  (clk),
+    .rst_n(east_rst_n),
+    .d    (mask_leave),
+    .q    (center_leave)
   );
 
   assign in_flight = dispatch_busy | merge_busy | mask_holding;
@@ -432,30 +565,46 @@ module occ
       assign scan_out[TILE_CHAINS*QUARTER +: TILE_CHAINS] = tile_scan_out[t];
     end
 
-    // Lane select beside the tile
-    logic [LANES*SLOT_W-1:0]    tile_beat;
-    logic [LANES*TILE_BITS-1:0] tile_route;
-    logic [LANES-1:0]           tile_route_valid;
+    // Side of the spine
+    logic [SLOTS_W-1:0]   side_slots;
+    logic [TRI_BUS_W-1:0] side_tri_data;
+    logic                 side_rst_n;
 
     if (EAST_TILES[t]) begin : g_east
-      assign tile_beat        = center_beat;
-      assign tile_route       = center_route[LANES*TILE_BITS-1:0];
-      assign tile_route_valid = center_route[ROUTE_W-1 -: LANES];
+      assign side_slots    = east_slots;
+      assign side_tri_data = east_tri_data;
+      assign side_rst_n    = east_rst_n;
     end else begin : g_west
-      assign tile_beat        = issued_beat;
-      assign tile_route       = issued_route[LANES*TILE_BITS-1:0];
-      assign tile_route_valid = issued_route[ROUTE_W-1 -: LANES];
+      assign side_slots    = west_slots;
+      assign side_tri_data = west_tri_data;
+      assign side_rst_n    = west_rst_n;
     end
 
+    // Lane select beside the tile
     occ_lane_mux #(
       .TILE(t)
     ) u_lane_mux (
       .clk        (clk),
-      .rst_n      (core_rst_n),
-      .beat       (tile_beat),
-      .route_valid(tile_route_valid),
-      .route_tile (tile_route),
+      .rst_n      (side_rst_n),
+      .beat       (side_slots[SLOTS_W-1:ROUTE_W]),
+      .route_valid(side_slots[LANES-1:0]),
+      .route_tile (side_slots[ROUTE_W-1:LANES]),
       .slot       (tile_slot[t])
+    );
+
+    // Triangle valid and mask request out, credit back, one stage between
+    // the center column and the tile
+    logic tile_credit;
+
+    occ_spine_pipe #(
+      .WIDTH  (3),
+      .STAGES (1),
+      .RESET_W(3)
+    ) u_link_stage (
+      .clk  (clk),
+      .rst_n(side_rst_n),
+      .d    ({tile_credit, bus_mask_req[t], bus_tri_valid[t]}),
+      .q    ({bus_tri_credit[t], tile_mask_req[t], tile_tri_valid[t]})
     );
 
     occ_tile u_tile (
@@ -463,8 +612,8 @@ module occ
       .rst_n     (tile_rst_n[t]),
       .slot_data (tile_slot[t]),
       .tri_valid (tile_tri_valid[t]),
-      .tri_data  (tile_tri_data),
-      .tri_credit(tile_tri_credit[t]),
+      .tri_data  (side_tri_data),
+      .tri_credit(tile_credit),
       .mask_req  (tile_mask_req[t]),
       .mask_valid(tile_mask_valid[t]),
       .mask_data (tile_mask_data[t]),

@@ -1,5 +1,5 @@
 // =============================================================================
-// occ_dispatch.sv : sample port, lane-to-tile table and bin issue
+// occ_dispatch.sv : sample port, lane groups and bin issue
 // =============================================================================
 
 module occ_dispatch
@@ -7,6 +7,7 @@ module occ_dispatch
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    port_rst_n,
   input  logic                    scan_en,
   input  logic                    run,
 
@@ -25,10 +26,6 @@ module occ_dispatch
   output logic [LANES-1:0]        route_valid,
   output logic [TILE_BITS-1:0]    route_tile [LANES],
 
-  // Closing slots for the bin-order queue
-  output logic [LANES-1:0]        close,
-  output logic [TILE_BITS-1:0]    close_tile [LANES],
-
   // Status
   output logic                    error_event,
   output logic [3:0]              lanes,
@@ -36,56 +33,169 @@ module occ_dispatch
   output logic                    busy
 );
 
-  localparam int RANK_W = TILE_BITS + 1;
+  localparam int LANE_BITS   = $clog2(LANES);
   localparam int LANES_RESET = (LANES < TILES) ? LANES : TILES;
+  localparam int HOLD_CYCLES = 4;
 
   // ---------------------------------------------------------------------------
   // Port buffer
   // ---------------------------------------------------------------------------
+  // The buffer reports a held slot with valid or last set.
+  function automatic logic [LANES*SLOT_W-1:0] flag_mask();
+    logic [LANES*SLOT_W-1:0] mask;
+    mask = '0;
+    for (int j = 0; j < LANES; j++) begin
+      mask[SLOT_W*j + SLOT_VALID] = 1'b1;
+      mask[SLOT_W*j + SLOT_LAST]  = 1'b1;
+    end
+    return mask;
+  endfunction
+
   logic                    head_valid;
   logic [LANES*SLOT_W-1:0] head;
-  logic                    head_flag_unused;
   logic                    issue;
-  logic                    port_nonidle;
   logic                    holding;
 
-  // Each entry carries a flag above the beat: some slot is not idle.
-  always_comb begin
-    port_nonidle = 1'b0;
-    for (int j = 0; j < LANES; j++) begin
-      port_nonidle = port_nonidle | smp_data[SLOT_W*j + SLOT_VALID] | smp_data[SLOT_W*j + SLOT_LAST];
-    end
-  end
-
   occ_skid #(
-    .WIDTH(LANES*SLOT_W + 1)
+    .WIDTH    (LANES*SLOT_W),
+    .MARK_MASK(flag_mask())
   ) u_skid (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .run      (run),
-    .in_valid (smp_valid),
-    .in_ready (smp_ready),
-    .in_data  ({port_nonidle, smp_data}),
-    .out_valid(head_valid),
-    .out_data ({head_flag_unused, head}),
-    .out_take (issue),
-    .marked   (holding)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .port_rst_n(port_rst_n),
+    .scan_en   (scan_en),
+    .run       (run),
+    .in_valid  (smp_valid),
+    .in_ready  (smp_ready),
+    .in_data   (smp_data),
+    .out_valid (head_valid),
+    .out_data  (head),
+    .out_take  (issue),
+    .marked    (holding)
   );
 
   // ---------------------------------------------------------------------------
-  // Tables
+  // Tile enables in force
   // ---------------------------------------------------------------------------
-  // The availability of each tile is kept in a register, computed at the end
-  // of every cycle from the tables after that cycle's issue, so the issue
-  // decision starts from flops.
-  logic [LANES-1:0]     lane_open;
-  logic [TILE_BITS-1:0] lane_tile [LANES];
-  logic [1:0]           free_banks [TILES];
+  // The requested set and its lane count are registered here first. A new
+  // set takes over at the end of a cycle after whose issue no lane has an
+  // open bin, so no open bin ever sits on a lane at or above the new L.
+  logic [TILES-1:0]     request_q;
+  logic [3:0]           request_lanes_q;
   logic [TILES-1:0]     tile_enable;
-  logic [TILES-1:0]     available;
   logic [LANES-1:0]     live;
-  logic                 enable_changed;
+  logic [LANES-1:0]     lane_open;
+  logic [LANES-1:0]     lane_open_next;
+  logic                 enable_apply;
+  logic [2:0]           hold_q;
+  logic [4:0]           enabled_count;
+
+  always_comb begin
+    enabled_count = 5'd0;
+    for (int t = 0; t < TILES; t++) begin
+      enabled_count = enabled_count + 5'(tile_enable_request[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q       <= TILE_EN_RESET[TILES-1:0];
+      request_lanes_q <= 4'(LANES_RESET);
+    end else begin
+      request_q       <= tile_enable_request;
+      request_lanes_q <= (enabled_count < 5'(LANES)) ? 4'(enabled_count) : 4'(LANES);
+    end
+  end
+
+  assign tile_enable_waiting = (tile_enable != request_q);
+  assign enable_apply        = tile_enable_waiting & (lane_open_next == '0);
+
+  // Issue stops for HOLD_CYCLES after a change while the groups are dealt
+  // again, and after a reset while the dealing stages settle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_enable <= TILE_EN_RESET[TILES-1:0];
+      lanes       <= 4'(LANES_RESET);
+      live        <= LANES'((32'd1 << LANES_RESET) - 1);
+      hold_q      <= 3'(HOLD_CYCLES);
+    end else begin
+      if (enable_apply) begin
+        tile_enable <= request_q;
+        lanes       <= request_lanes_q;
+        hold_q      <= 3'(HOLD_CYCLES);
+        for (int j = 0; j < LANES; j++) begin
+          live[j] <= (4'(j) < request_lanes_q);
+        end
+      end else if (hold_q != 3'd0) begin
+        hold_q <= hold_q - 3'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane groups
+  // ---------------------------------------------------------------------------
+  // The k-th enabled tile joins lane k mod L, dealt in four registered
+  // stages: counts within blocks of four tiles, rank among the enabled
+  // tiles, owning lane, group masks. The stages run every cycle from the
+  // enables in force, and the hold covers their latency.
+  localparam int BLOCK  = 4;
+
+  // Rank mod L, one constant modulus for each lane count
+  function automatic logic [LANE_BITS-1:0] lane_of(input logic [TILE_BITS-1:0] position,
+                                                   input logic [3:0]           count);
+    logic [LANE_BITS-1:0] lane;
+    lane = '0;
+    for (int l = 1; l <= LANES; l++) begin
+      if (count == 4'(l)) begin
+        lane = LANE_BITS'(int'(position) % l);
+      end
+    end
+    return lane;
+  endfunction
+
+  logic [2:0]           local_rank   [TILES];
+  logic [2:0]           local_rank_q [TILES];
+  logic [TILE_BITS-1:0] rank         [TILES];
+  logic [TILE_BITS-1:0] rank_q       [TILES];
+  logic [LANE_BITS-1:0] owner_q      [TILES];
+  logic [TILES-1:0]     group_q      [LANES];
+  logic [2:0]           counted;
+  logic [TILE_BITS-1:0] offset;
+
+  always_comb begin
+    counted = 3'd0;
+    for (int t = 0; t < TILES; t++) begin
+      if (t % BLOCK == 0) begin
+        counted = 3'd0;
+      end
+      local_rank[t] = counted;
+      counted       = counted + 3'(tile_enable[t]);
+    end
+  end
+
+  always_comb begin
+    offset = '0;
+    for (int t = 0; t < TILES; t++) begin
+      rank[t] = offset + TILE_BITS'(local_rank_q[t]);
+      if (t % BLOCK == BLOCK - 1) begin
+        offset = offset + TILE_BITS'(local_rank_q[t]) + TILE_BITS'(tile_enable[t]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      local_rank_q[t] <= local_rank[t];
+      rank_q[t]       <= rank[t];
+      owner_q[t]      <= lane_of(rank_q[t], lanes);
+    end
+    for (int j = 0; j < LANES; j++) begin
+      for (int t = 0; t < TILES; t++) begin
+        group_q[j][t] <= tile_enable[t] & (owner_q[t] == LANE_BITS'(j));
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Head beat
@@ -108,165 +218,94 @@ module occ_dispatch
   assign opening = active & ~lane_open;
 
   // ---------------------------------------------------------------------------
-  // Ranks and issue
+  // Choice and issue
   // ---------------------------------------------------------------------------
-  // The k-th opening lane takes the k-th available tile. Ranks are compared
-  // in parallel rather than searched lane by lane, so the decision fits in
-  // one cycle.
-  logic [RANK_W-1:0] tile_rank [TILES];
-  logic [RANK_W-1:0] lane_rank [LANES];
-  logic [RANK_W-1:0] have;
-  logic [RANK_W-1:0] want;
+  // Each lane picks the lowest-numbered available tile of its own group.
+  // Groups are disjoint, so the picks never collide and the issue decision
+  // needs no count across lanes.
+  logic [TILES-1:0]     available;
+  logic [TILES-1:0]     candidates [LANES];
+  logic [TILES-1:0]     pick       [LANES];
+  logic [LANES-1:0]     found;
+  logic [TILE_BITS-1:0] new_tile   [LANES];
+  logic                 below;
 
   always_comb begin
-    have = '0;
-    for (int t = 0; t < TILES; t++) begin
-      tile_rank[t] = have;
-      have         = have + RANK_W'(available[t]);
-    end
-    want = '0;
     for (int j = 0; j < LANES; j++) begin
-      lane_rank[j] = want;
-      want         = want + RANK_W'(opening[j]);
-    end
-  end
-
-  // The cycle after a change of the tile enables recomputes availability.
-  assign issue = head_valid & (want <= have) & ~enable_changed;
-
-  // ---------------------------------------------------------------------------
-  // Assignment
-  // ---------------------------------------------------------------------------
-  logic [TILES-1:0]     taken;
-  logic [TILES-1:0]     single;
-  logic [LANES-1:0]     opening_last;
-  logic [TILE_BITS-1:0] new_tile [LANES];
-  logic [TILE_BITS-1:0] lane_now [LANES];
-
-  always_comb begin
-    for (int t = 0; t < TILES; t++) begin
-      taken[t] = issue & available[t] & (tile_rank[t] < want);
-    end
-
-    // Last bit of the k-th opening lane, for tiles whose bin opens and
-    // closes in this beat
-    for (int k = 0; k < LANES; k++) begin
-      opening_last[k] = 1'b0;
-      for (int j = 0; j < LANES; j++) begin
-        if (opening[j] && last[j] && lane_rank[j] == RANK_W'(k)) begin
-          opening_last[k] = 1'b1;
-        end
-      end
-    end
-    for (int t = 0; t < TILES; t++) begin
-      single[t] = 1'b0;
-      for (int k = 0; k < LANES; k++) begin
-        if (tile_rank[t] == RANK_W'(k)) begin
-          single[t] = opening_last[k];
-        end
-      end
-    end
-
-    for (int j = 0; j < LANES; j++) begin
-      new_tile[j] = '0;
+      candidates[j] = group_q[j] & available;
+      below         = 1'b0;
+      new_tile[j]   = '0;
       for (int t = 0; t < TILES; t++) begin
-        if (available[t] && tile_rank[t] == lane_rank[j]) begin
+        pick[j][t] = candidates[j][t] & ~below;
+        below      = below | candidates[j][t];
+        if (pick[j][t]) begin
           new_tile[j] = new_tile[j] | TILE_BITS'(t);
         end
       end
-      lane_now[j] = lane_open[j] ? lane_tile[j] : new_tile[j];
+      found[j] = below;
     end
   end
 
+  assign issue = head_valid & (hold_q == 3'd0) & ((opening & ~found) == '0);
+
   // ---------------------------------------------------------------------------
-  // Table update
+  // Tables
   // ---------------------------------------------------------------------------
-  // A tile is open after the beat if a lane that stays open holds it, or if
-  // it was taken by a bin that does not close in the same slot. A bank
-  // return lands after this cycle's openings were decided.
-  logic [LANES-1:0] lane_open_next;
-  logic [LANES-1:0] staying;
-  logic [TILES-1:0] tile_open_next;
-  logic [TILES-1:0] banks_left;
-  logic [TILES-1:0] returned;
-  logic             enable_apply;
+  // A bank return lands after this cycle's openings were decided, and a tile
+  // is available from the next cycle when it has a free bank left. Only the
+  // owning lane opens bins on a tile, so the lane's own open bin keeps its
+  // group from being chosen while the bin is open. Each tile's opening is
+  // chosen beside the issue decision, which then only gates it.
+  logic [TILE_BITS-1:0] lane_tile  [LANES];
+  logic [1:0]           free_banks [TILES];
+  logic [1:0]           free_next  [TILES];
+  logic [TILES-1:0]     chosen;
+  logic [TILES-1:0]     taken;
+  logic [TILES-1:0]     returned;
+  logic [TILES-1:0]     available_next;
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       lane_open_next[j] = (issue & active[j]) ? ~last[j] : lane_open[j];
-      staying[j]        = lane_open[j] & lane_open_next[j];
     end
     for (int t = 0; t < TILES; t++) begin
-      returned[t]       = return_valid & (return_tile == TILE_BITS'(t));
-      tile_open_next[t] = taken[t] & ~single[t];
+      chosen[t] = 1'b0;
       for (int j = 0; j < LANES; j++) begin
-        if (staying[j] && lane_tile[j] == TILE_BITS'(t)) begin
-          tile_open_next[t] = 1'b1;
-        end
+        chosen[t] = chosen[t] | (opening[j] & pick[j][t]);
       end
-      banks_left[t] = (free_banks[t] == 2'd2)
-                    | ((free_banks[t] == 2'd1) & (~taken[t] | returned[t]))
-                    | returned[t];
+      taken[t]    = issue & chosen[t];
+      returned[t] = return_valid & (return_tile == TILE_BITS'(t));
+      if (taken[t] && !returned[t]) begin
+        free_next[t] = free_banks[t] - 2'd1;
+      end else if (returned[t] && !taken[t]) begin
+        free_next[t] = free_banks[t] + 2'd1;
+      end else begin
+        free_next[t] = free_banks[t];
+      end
+      available_next[t] = returned[t] | free_banks[t][1] | (free_banks[t][0] & ~taken[t]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lane_open <= '0;
-      available <= TILE_EN_RESET[TILES-1:0];
-      for (int j = 0; j < LANES; j++) begin
-        lane_tile[j] <= '0;
-      end
+      available <= '1;
       for (int t = 0; t < TILES; t++) begin
         free_banks[t] <= 2'd2;
       end
     end else begin
       lane_open <= lane_open_next;
-      available <= tile_enable & ~tile_open_next & banks_left;
-      for (int j = 0; j < LANES; j++) begin
-        if (issue && opening[j]) begin
-          lane_tile[j] <= new_tile[j];
-        end
-      end
+      available <= available_next;
       for (int t = 0; t < TILES; t++) begin
-        free_banks[t] <= free_banks[t] - 2'(taken[t]) + 2'(returned[t]);
+        free_banks[t] <= free_next[t];
       end
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Tile enables in force
-  // ---------------------------------------------------------------------------
-  // A new set takes over at the end of a cycle after whose issue no lane has
-  // an open bin, so no open bin ever sits on a lane at or above the new L.
-  logic [4:0] enabled_count;
-  logic [3:0] lanes_next;
-
-  assign tile_enable_waiting = (tile_enable != tile_enable_request);
-  assign enable_apply        = tile_enable_waiting & (lane_open_next == '0);
-
-  always_comb begin
-    enabled_count = 5'd0;
-    for (int t = 0; t < TILES; t++) begin
-      enabled_count = enabled_count + 5'(tile_enable_request[t]);
-    end
-    lanes_next = (enabled_count < 5'(LANES)) ? 4'(enabled_count) : 4'(LANES);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_enable    <= TILE_EN_RESET[TILES-1:0];
-      lanes          <= 4'(LANES_RESET);
-      live           <= LANES'((32'd1 << LANES_RESET) - 1);
-      enable_changed <= 1'b0;
-    end else begin
-      enable_changed <= enable_apply;
-      if (enable_apply) begin
-        tile_enable <= tile_enable_request;
-        lanes       <= lanes_next;
-        for (int j = 0; j < LANES; j++) begin
-          live[j] <= (4'(j) < lanes_next);
-        end
+    for (int j = 0; j < LANES; j++) begin
+      if (issue && opening[j]) begin
+        lane_tile[j] <= new_tile[j];
       end
     end
   end
@@ -277,23 +316,19 @@ module occ_dispatch
   always_ff @(posedge clk) begin
     beat <= head;
     for (int j = 0; j < LANES; j++) begin
-      route_tile[j] <= lane_now[j];
+      route_tile[j] <= lane_open[j] ? lane_tile[j] : new_tile[j];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       route_valid <= '0;
-      close       <= '0;
       error_event <= 1'b0;
     end else begin
       route_valid <= {LANES{issue}} & active;
-      close       <= {LANES{issue}} & active & last;
       error_event <= issue & (|stray);
     end
   end
-
-  assign close_tile = route_tile;
 
   // ---------------------------------------------------------------------------
   // Status
@@ -304,5 +339,36 @@ module occ_dispatch
       busy = busy | (free_banks[t] != 2'd2);
     end
   end
+
+  // A bank is taken only from a tile that has one free.
+  logic [TILES-1:0] no_bank;
+
+  always_comb begin
+    for (int t = 0; t < TILES; t++) begin
+      no_bank[t] = (free_banks[t] == 2'd0);
+    end
+  end
+
+  // Checks start at the first reset, because flops start at random values
+  // in simulation. A random start can also show the synchronized reset low
+  // for a few edges, so only four low edges in a row arm the checks. Only
+  // the assertions read the flag, so synthesis drops it.
+  logic [2:0] reset_edges;
+  logic       checks_armed;
+
+  initial begin
+    reset_edges = 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_armed = (reset_edges == 3'd4);
+
+  a_bank_free : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    (taken & no_bank) == '0);
 
 endmodule

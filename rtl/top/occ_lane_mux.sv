@@ -36,7 +36,26 @@ module occ_lane_mux
     end
   end
 
-  a_one_lane : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because flops start at random values
+  // in simulation. A random start can also show the synchronized reset low
+  // for a few edges, so only four low edges in a row arm the checks. Only
+  // the assertions read the flag, so synthesis drops it.
+  logic [2:0] reset_edges;
+  logic       checks_armed;
+
+  initial begin
+    reset_edges = 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_armed = (reset_edges == 3'd4);
+
+  a_one_lane : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $onehot0(match));
 
 endmodule

@@ -9,6 +9,8 @@ module occ_mask_bus
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              west_rst_n,
+  input  logic              east_rst_n,
   input  logic [TILES-1:0]  tile_valid,
   input  logic [MASK_W-1:0] tile_data [TILES],
   output logic              seen,
@@ -20,8 +22,12 @@ module occ_mask_bus
   logic [MASK_W-1:0] west_data;
   logic              east_valid;
   logic [MASK_W-1:0] east_data;
+  logic              west_valid_q;
+  logic [MASK_W-1:0] west_data_q;
   logic              center_valid_q;
   logic [MASK_W-1:0] center_data_q;
+  logic              east_valid_q;
+  logic [MASK_W-1:0] east_data_q;
   logic              east_seen_q;
 
   // ---------------------------------------------------------------------------
@@ -46,38 +52,97 @@ module occ_mask_bus
   end
 
   // ---------------------------------------------------------------------------
-  // Center and east stages
+  // Stages
   // ---------------------------------------------------------------------------
-  // West tiles reach the east edge through the center stage, east tiles
-  // through the east stage alone.
+  // West tiles reach the east edge through the west, center and out stages,
+  // east tiles through the east and out stages.
+  occ_spine_pipe #(
+    .WIDTH  (MASK_W + 1),
+    .STAGES (1),
+    .RESET_W(1)
+  ) u_west_stage (
+    .clk  (clk),
+    .rst_n(west_rst_n),
+    .d    ({west_data, west_valid}),
+    .q    ({west_data_q, west_valid_q})
+  );
+
+  occ_spine_pipe #(
+    .WIDTH  (MASK_W + 1),
+    .STAGES (1),
+    .RESET_W(1)
+  ) u_center_stage (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    ({west_data_q, west_valid_q}),
+    .q    ({center_data_q, center_valid_q})
+  );
+
+  occ_spine_pipe #(
+    .WIDTH  (MASK_W + 1),
+    .STAGES (1),
+    .RESET_W(1)
+  ) u_east_stage (
+    .clk  (clk),
+    .rst_n(east_rst_n),
+    .d    ({east_data, east_valid}),
+    .q    ({east_data_q, east_valid_q})
+  );
+
+  occ_spine_pipe #(
+    .WIDTH  (MASK_W + 1),
+    .STAGES (1),
+    .RESET_W(1)
+  ) u_out_stage (
+    .clk  (clk),
+    .rst_n(east_rst_n),
+    .d    ({center_data_q | east_data_q, center_valid_q | east_valid_q}),
+    .q    ({out_data, out_valid})
+  );
+
+  // ---------------------------------------------------------------------------
+  // Seen in the center
+  // ---------------------------------------------------------------------------
+  // A beat is seen two cycles after it leaves its tile on either side.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      center_valid_q <= 1'b0;
-      east_seen_q    <= 1'b0;
-      out_valid      <= 1'b0;
+      east_seen_q <= 1'b0;
     end else begin
-      center_valid_q <= west_valid;
-      east_seen_q    <= east_valid;
-      out_valid      <= center_valid_q | east_valid;
+      east_seen_q <= east_valid_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    center_data_q <= west_data;
-    out_data      <= center_data_q | east_data;
+  assign seen = center_valid_q | east_seen_q;
+
+  // Checks start at the first reset, because flops start at random values
+  // in simulation. A random start can also show the synchronized reset low
+  // for a few edges, so only four low edges in a row arm the checks. Only
+  // the assertions read the flag, so synthesis drops it.
+  logic [2:0] reset_edges;
+  logic       checks_armed;
+
+  initial begin
+    reset_edges = 3'd0;
   end
 
-  // A beat is seen in the center one cycle after it leaves its tile.
-  assign seen = center_valid_q | east_seen_q;
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_armed = (reset_edges == 3'd4);
 
   // ---------------------------------------------------------------------------
   // One driver a cycle
   // ---------------------------------------------------------------------------
   // The merger's request spacing keeps every beat of one bin ahead of every
   // beat of the next at each stage, so the OR gates never merge two beats.
-  a_one_west : assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_west : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     $onehot0(tile_valid & ~EAST));
-  a_one_east : assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0({tile_valid & EAST, center_valid_q}));
+  a_one_east : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    $onehot0(tile_valid & EAST));
+  a_one_out : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    !(center_valid_q && east_valid_q));
 
 endmodule

@@ -33,7 +33,6 @@ module occ_merge
   logic [TILE_BITS-1:0] open_tile;
   logic [1:0]           beat_count;
   logic [CREDIT_W-1:0]  credits;
-  logic                 leave_q;
   logic                 room;
   logic                 request;
   logic                 fourth;
@@ -56,19 +55,18 @@ module occ_merge
   // State
   // ---------------------------------------------------------------------------
   // Credits count free places in the output buffer, taken four at a request
-  // and given back one a beat as it leaves the port.
+  // and given back one a beat as it leaves the port. The leave pulse comes
+  // registered from the east edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       open_count   <= 2'd0;
       beat_count   <= 2'd0;
       credits      <= CREDIT_W'(FIFO_DEPTH);
-      leave_q      <= 1'b0;
       mask_req     <= '0;
       return_valid <= 1'b0;
     end else begin
       open_count   <= open_count + 2'(request) - 2'(fourth);
-      leave_q      <= leave;
-      credits      <= credits - (request ? CREDIT_W'(MASK_BEATS) : '0) + CREDIT_W'(leave_q);
+      credits      <= credits - (request ? CREDIT_W'(MASK_BEATS) : '0) + CREDIT_W'(leave);
       return_valid <= fourth;
       if (seen) begin
         beat_count <= beat_count + 2'd1;
@@ -90,7 +88,26 @@ module occ_merge
 
   assign busy = (open_count != 2'd0);
 
-  a_beat_asked : assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start at the first reset, because flops start at random values
+  // in simulation. A random start can also show the synchronized reset low
+  // for a few edges, so only four low edges in a row arm the checks. Only
+  // the assertions read the flag, so synthesis drops it.
+  logic [2:0] reset_edges;
+  logic       checks_armed;
+
+  initial begin
+    reset_edges = 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd4) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+    end
+  end
+
+  assign checks_armed = (reset_edges == 3'd4);
+
+  a_beat_asked : assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
     seen |-> (open_count != 2'd0));
 
 endmodule

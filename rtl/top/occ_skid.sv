@@ -3,10 +3,12 @@
 // =============================================================================
 
 module occ_skid #(
-  parameter int WIDTH = 256
+  parameter int               WIDTH     = 256,
+  parameter logic [WIDTH-1:0] MARK_MASK = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             scan_en,
   input  logic             run,
 
@@ -18,12 +20,14 @@ module occ_skid #(
   output logic [WIDTH-1:0] out_data,
   input  logic             out_take,
 
-  // Top data bit of any held entry
+  // Some held entry has a bit of MARK_MASK set
   output logic             marked
 );
 
-  logic [1:0]       count;
-  logic [1:0]       count_next;
+  logic             head_full;
+  logic             tail_full;
+  logic             head_next;
+  logic             tail_next;
   logic             ready_q;
   logic             push;
   logic             pop;
@@ -37,23 +41,30 @@ module occ_skid #(
   // ---------------------------------------------------------------------------
   // Occupancy and ready
   // ---------------------------------------------------------------------------
-  assign push       = in_valid & ready_q;
-  assign pop        = out_take & out_valid;
-  assign count_next = count + {1'b0, push} - {1'b0, pop};
+  // One flag an entry, so the port's valid passes two gates to the flops.
+  // The ready is low whenever the tail is full, so a push never meets a
+  // full buffer.
+  assign push      = in_valid & ready_q;
+  assign pop       = out_take & head_full;
+  assign head_next = tail_full | push | (head_full & ~pop);
+  assign tail_next = (tail_full | (head_full & push)) & ~pop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count   <= 2'd0;
-      ready_q <= 1'b0;
+      head_full <= 1'b0;
+      tail_full <= 1'b0;
+      ready_q   <= 1'b0;
     end else begin
-      count   <= count_next;
-      ready_q <= run & (count_next != 2'd2);
+      head_full <= head_next;
+      tail_full <= tail_next;
+      ready_q   <= run & ~tail_next;
     end
   end
 
-  // The synchronized reset clears the ready at once, between clock edges.
-  assign in_ready  = ready_q & rst_n;
-  assign out_valid = (count != 2'd0);
+  // The port's own reset synchronizer clears the ready at once, between
+  // clock edges; the ready flop itself follows the core reset.
+  assign in_ready  = ready_q & port_rst_n;
+  assign out_valid = head_full;
   assign out_data  = head_q;
 
   // ---------------------------------------------------------------------------
@@ -61,8 +72,8 @@ module occ_skid #(
   // ---------------------------------------------------------------------------
   // The entries load whenever their slot is free, without waiting for the
   // input valid, to keep the port's valid off the wide enables.
-  assign head_enable = (count == 2'd0) | pop;
-  assign tail_enable = (count == 2'd1) & ~pop;
+  assign head_enable = ~head_full | pop;
+  assign tail_enable = head_full & ~tail_full & ~pop;
 
   occ_clock_gate u_head_gate (
     .clk      (clk),
@@ -79,7 +90,7 @@ module occ_skid #(
   );
 
   always_ff @(posedge head_clk) begin
-    if (count == 2'd2) begin
+    if (tail_full) begin
       head_q <= tail_q;
     end else begin
       head_q <= in_data;
@@ -90,6 +101,7 @@ module occ_skid #(
     tail_q <= in_data;
   end
 
-  assign marked = ((count != 2'd0) & head_q[WIDTH-1]) | ((count == 2'd2) & tail_q[WIDTH-1]);
+  assign marked = (head_full & ((head_q & MARK_MASK) != '0))
+                | (tail_full & ((tail_q & MARK_MASK) != '0));
 
 endmodule

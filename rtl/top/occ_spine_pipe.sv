@@ -3,9 +3,9 @@
 // =============================================================================
 
 module occ_spine_pipe #(
-  parameter int WIDTH  = 1,
-  parameter int STAGES = 1,
-  parameter bit RESET  = 1'b1
+  parameter int WIDTH   = 1,
+  parameter int STAGES  = 1,
+  parameter int RESET_W = WIDTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,25 +13,43 @@ module occ_spine_pipe #(
   output logic [WIDTH-1:0] q
 );
 
-  if (STAGES == 0) begin : g_wire
-    assign q = d;
-  end else begin : g_stages
-    logic [WIDTH-1:0] stage_q [STAGES];
+  // The low RESET_W bits (valids and control) clear in reset; the bits
+  // above them are data and have no reset.
+  if (RESET_W > 0) begin : g_control
+    logic [RESET_W-1:0] control_q [STAGES];
 
     always_ff @(posedge clk) begin
-      if (RESET && !rst_n) begin
+      if (!rst_n) begin
         for (int s = 0; s < STAGES; s++) begin
-          stage_q[s] <= '0;
+          control_q[s] <= '0;
         end
       end else begin
-        stage_q[0] <= d;
+        control_q[0] <= d[RESET_W-1:0];
         for (int s = 1; s < STAGES; s++) begin
-          stage_q[s] <= stage_q[s-1];
+          control_q[s] <= control_q[s-1];
         end
       end
     end
 
-    assign q = stage_q[STAGES-1];
+    assign q[RESET_W-1:0] = control_q[STAGES-1];
+  end
+
+  if (RESET_W < WIDTH) begin : g_data
+    logic [WIDTH-RESET_W-1:0] data_q [STAGES];
+
+    always_ff @(posedge clk) begin
+      data_q[0] <= d[WIDTH-1:RESET_W];
+      for (int s = 1; s < STAGES; s++) begin
+        data_q[s] <= data_q[s-1];
+      end
+    end
+
+    assign q[WIDTH-1:RESET_W] = data_q[STAGES-1];
+  end
+
+  if (RESET_W == 0) begin : g_no_reset
+    logic reset_unused;
+    assign reset_unused = rst_n;
   end
 
 endmodule

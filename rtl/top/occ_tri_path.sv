@@ -7,6 +7,7 @@ module occ_tri_path
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 port_rst_n,
   input  logic                 scan_en,
   input  logic                 run,
 
@@ -37,17 +38,18 @@ module occ_tri_path
   occ_skid #(
     .WIDTH(256)
   ) u_skid (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .run      (run),
-    .in_valid (tri_valid),
-    .in_ready (tri_ready),
-    .in_data  (tri_data),
-    .out_valid(head_valid),
-    .out_data (head),
-    .out_take (take),
-    .marked   (marked_unused)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .port_rst_n(port_rst_n),
+    .scan_en   (scan_en),
+    .run       (run),
+    .in_valid  (tri_valid),
+    .in_ready  (tri_ready),
+    .in_data   (tri_data),
+    .out_valid (head_valid),
+    .out_data  (head),
+    .out_take  (take),
+    .marked    (marked_unused)
   );
 
   // ---------------------------------------------------------------------------
