@@ -138,8 +138,10 @@ msk_data    out   128    two rows of one bin, one byte a pixel
 Each bin leaves as four beats, rows 0 and 1 first, and bins leave in bin
 order. No signal marks the first beat of a bin, so the sink counts beats
 from its reset, which it shares with the block's ``rst_n``. The four beats
-of a bin may have gaps between them (free). ``msk_valid`` is low only while
-the output FIFO is empty and during a core reset.
+of a bin may have gaps between them (free). ``msk_valid`` is low while the
+output FIFO and its two entries ahead of the port register are empty, for
+up to two cycles while a beat moves through those entries, and during a
+core reset.
 
 6 Register ring
 ===============

@@ -509,11 +509,14 @@ moves the triangle order to the next bin.
 A beat with ``valid`` and ``last`` both clear is dropped when it reaches the
 head of the skid buffer. It waits neither for a credit nor for a numbered bin.
 
-A bin numbered in a cycle is seen by the triangle path from the next cycle.
-The path takes the tile's credit with a beat's first bus beat, frees its skid
-entry with the second, and moves the triangle order to the next bin with the
-first bus beat of a beat that has ``last`` set. A ``tri_credit`` pulse is
-added to the top's count at the next edge.
+A bin numbered in a cycle is seen by the triangle path three cycles later,
+after the closing lanes of its beat have been packed into the bin-order
+queue. The path takes the tile's credit with a beat's first bus beat, frees
+its skid entry with the second, and moves the triangle order to the next bin
+with the first bus beat of a beat that has ``last`` set. A ``tri_credit``
+pulse is added to the top's count two edges after it leaves the tile, after
+its spine stage. Both delays only add latency to the rules that the models
+checked.
 
 5.3 Merger
 ----------
@@ -545,16 +548,22 @@ takes a skid entry.
 6.2 Resets
 ----------
 
-Each reset asserts asynchronously into its own reset synchronizer
+Each reset asserts asynchronously into reset synchronizers
 (``occ_reset_sync``), and every other flop has a synchronous reset or none.
-The synchronized core reset is pipelined to each tile in two stages. While
-``scan_mode`` is high the reset synchronizers are bypassed and their outputs
-are held inactive.
+``ring_rst_n`` has one synchronizer, in the south half of the center column.
+``rst_n`` has four: the core's, in the south half of the center column, and
+one beside each of its data ports (west for ``smp_ready``, north for
+``tri_ready`` and east for ``msk_valid``). The core's synchronized reset is
+pipelined to each tile in two stages, and one stage toward each end of the
+spine. While ``scan_mode`` is high the reset synchronizers are bypassed and
+their outputs are held inactive.
 
-The output of each reset synchronizer forces its domain's handshake outputs
-low at once, without waiting for a clock edge: ``smp_ready``, ``tri_ready``
-and ``msk_valid`` for ``rst_n``, and ``ring_out_valid`` for ``ring_rst_n``.
-No port accepts a transfer while the logic behind it is in reset.
+The output of each port's reset synchronizer forces that port's handshake
+output low at once, without waiting for a clock edge, and the ring's forces
+``ring_out_valid``. The port's own ready or valid flop stays on the core's
+pipelined reset, so a port synchronizer that releases a cycle before the
+core's cannot open the port early. No port accepts a transfer while the
+logic behind it is in reset.
 
 A reset of one domain clears that domain only.
 
@@ -842,11 +851,17 @@ setup about 15 ps, and a 60 um M4 segment with a BUFx4 costs about 50 ps
 (these are estimates from the library tables and the kit's layer
 resistance). A 180 um link therefore costs about 260 ps with the 22 ps of
 uncertainty, and leaves about 470 ps after 5% OCV for the lane multiplexers
-and select logic. The sample beat is registered at the west edge, in the center column
-and at the lane multiplexer before each tile, so no link is longer than half
-the die. The mask bus is pipelined the same way toward the east edge. The
-triangle bus is registered in the center column and reaches the outermost
-tile, about 190 um away, within one cycle.
+and select logic. At 16 tiles the die is about 443 um wide. The sample beat
+is registered at the west edge, at a mid-west stage about 110 um in, in the
+center column, at a mid-east stage, and at the link stage before each tile.
+The mask bus has the same stages on its way to the east edge, and the
+triangle bus, the per-tile triangle valids, mask requests and credits and
+the bank returns pass a stage on each side of the center column. The
+longest flop-to-flop link of these buses is then about 110 um. A few
+single-bit control and status nets from the ring's crossing (the enable, the
+tile enable request and the status bits) cross up to about 200 um without a
+stage, because a stage on the enable would break the write-to-effect bound
+of section 3.8, and they have little logic behind them.
 
 Every tile port is driven by a top flop near the tile, or drives one. The
 top's side of each link is the flop's clock to output and up to 180 um of
