@@ -8,6 +8,10 @@ SYNTH_RUN   = gatesyn tools/synth.tcl
 # Floorplan, scan, grid, pins and placement: OpenROAD commands and Tcl
 PNR_RUN     = laypnr -no_init -no_splash -exit -threads $(NUM_CORES)
 
+# Settings of the layout tool itself, which every stage sources after the
+# design and its constraints are read
+export PNR_SETUP = tools/pnr_setup.tcl
+
 # Pictures of a layout from its DEF
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
