@@ -49,7 +49,7 @@ define layout_stage
 	  || { tail -20 $(@D)/logs/$(basename $(notdir $@)).log; exit 1; }
 endef
 
-LAYOUT_SCRIPTS = flow/setup.tcl $(SDC_FILES) /opt/signoff/sdc.tcl
+LAYOUT_SCRIPTS = flow/setup.tcl $(PNR_SETUP) $(SDC_FILES) /opt/signoff/sdc.tcl
 
 # =============================================================================
 # Synthesis
@@ -260,7 +260,7 @@ check-floorplan: $(TILE_DIR)/floorplan_check.log $(TOP_DIR)/floorplan_check.log 
 SIGNOFF_CI = build/signoff-ci
 
 ci:
-	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench --out $(SIGNOFF_CI)/occ_tile-bench
+	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/occ_tile-bench
 	$(SIGNOFF_RUN) signoff/occ.toml --only lock,design,bench --out $(SIGNOFF_CI)/occ-bench
 	$(MAKE) flow
 	$(MAKE) early

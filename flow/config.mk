@@ -111,14 +111,14 @@ export MODE_PORTS         = scan_en scan_mode
 # SLVT buffers and wires estimated on M5 shorten the insertion delay, whose
 # budget is 120 ps at the slow corner for a tile. The slew aim (ps, at the
 # slow corner) and the cluster size let each stage drive more, which takes a
-# level off the tree. The tree sizes the clock gates too.
+# level off the tree. The tree sizes the clock gates too (CLOCK_GATE_CELLS
+# by level).
 export CTS_WIRE_LAYER   = M5
 export CTS_BUF_LIST     = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export CTS_ROOT_BUF     = BUFx24_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 48
 export CTS_MAX_SLEW     = 60
 export CTS_MAX_SKEW     = 20
-export CLOCK_GATE_CELLS = ICGx*
 
 # -----------------------------------------------------------------------------
 # Routing
@@ -147,6 +147,7 @@ $(TILE_DIR)/%: export MACRO_LIB_FILES   =
 $(TILE_DIR)/%: export MACRO_LEF_FILES   =
 $(TILE_DIR)/%: export MACRO_GDS_FILES   =
 $(TILE_DIR)/%: export LAYOUT_DONT_USE   =
+$(TILE_DIR)/%: export CLOCK_GATE_CELLS  = ICGx*
 $(TILE_DIR)/%: export SLOW_MACRO_LIB_FILES    =
 $(TILE_DIR)/%: export TYPICAL_MACRO_LIB_FILES =
 $(TILE_DIR)/%: export FAST_MACRO_LIB_FILES    =
@@ -161,9 +162,13 @@ $(TOP_DIR)/%:  export SYNTH_BLACKBOXES  = occ_tile
 $(TOP_DIR)/%:  export MACRO_LIB_FILES   = $(TILE_DIR)/occ_tile_slow.lib
 $(TOP_DIR)/%:  export MACRO_LEF_FILES   = $(TILE_DIR)/occ_tile.lef
 $(TOP_DIR)/%:  export MACRO_GDS_FILES   = $(TILE_DIR)/final.gds
-# The top's paths meet timing without SLVT, and its many repair buffers would
-# otherwise take it over the 28% share of SLVT cells.
-$(TOP_DIR)/%:  export LAYOUT_DONT_USE   = *_ASAP7_75t_SL
+# The top's many repair buffers would otherwise take it over the 28% share of
+# SLVT cells; its logic may still be sized to SLVT.
+$(TOP_DIR)/%:  export LAYOUT_DONT_USE   = BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL
+
+# The top's enables are late, so its clock gates are not sized to the DC
+# gates, whose enable setup time is about twice the others'.
+$(TOP_DIR)/%:  export CLOCK_GATE_CELLS  = ICGx1_* ICGx2_* ICGx3_* ICGx4_* ICGx5_*
 $(TOP_DIR)/%:  export SLOW_MACRO_LIB_FILES    = $(TILE_DIR)/occ_tile_slow.lib
 $(TOP_DIR)/%:  export TYPICAL_MACRO_LIB_FILES = $(TILE_DIR)/occ_tile_typical.lib
 $(TOP_DIR)/%:  export FAST_MACRO_LIB_FILES    = $(TILE_DIR)/occ_tile_fast.lib
