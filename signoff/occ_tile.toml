@@ -49,3 +49,14 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chained after the floorplan"
+
+# Inputs that the function does not read
+[[allow]]
+what   = "unread_input"
+names  = ["slot_data[16]", "slot_data[17]", "slot_data[18]", "slot_data[23]", "slot_data[24]", "slot_data[25]"]
+reason = "a footprint depends on the sample position in half pixels only, so the three lowest bits of x and y select nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "the tile has no reset synchronizer or test multiplexer for scan mode to switch; the port keeps the tile's pins equal to the top's scan bus"
