@@ -18,11 +18,12 @@ global_placement -timing_driven -density $env(PLACE_DENSITY)
 source flow/$env(LEVEL)/chains.tcl
 
 # -----------------------------------------------------------------------------
-# Input buffers
+# Port buffers
 # -----------------------------------------------------------------------------
-# Each input with loads drives a buffer of its own, so that no gate is driven
-# from a pin; clocks are left to the tree. The buffers are kept from repair,
-# which would otherwise take them out where timing allows.
+# Each port with loads or a driver meets a buffer of its own, so that no gate
+# or tile pin drives or is driven from a pin; clocks are left to the tree.
+# The buffers are kept from repair, which would otherwise take them out
+# where timing allows.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -31,11 +32,11 @@ foreach clock [all_clocks] {
 }
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
-  set loads [lmap iterm [$net getITerms] { $iterm getInst }]
-  if {![llength $loads]} continue
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-    set buffer [lindex $loads 0]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+  set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {![llength $cells]} continue
+  if {[llength $cells] == 1 && [string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    set buffer [lindex $cells 0]
   } else {
     set name   [string map {[ _ ] {}} [$bterm getName]]
     set buffer [insert_buffer -net [$net getName] -buffer_cell $env(PORT_BUFFER_CELL) \
