@@ -69,8 +69,8 @@ Setup slack, slow (flow)         23.0 ps            -0.1 ps
 Hold slack, fast (flow)          11.2 ps            10.1 ps
 Setup slack, slow (sign-off)     26.6 ps            -2.3 ps, 13 ends
 Hold slack, fast (sign-off)      10.6 ps            9.7 ps
-Clock skew (sign-off)            10.4 ps            24.0 ps
-Clock slew, typical (sign-off)   36.2 ps            37.5 ps
+Clock skew (sign-off)            10.4 ps            17.3 ps
+Clock slew, typical (sign-off)   36.2 ps            33.0 ps
 Sign-off checks                  all three pass     slack fails
 ================================ ================== ==================
 
