@@ -235,7 +235,7 @@ $(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl
 	@echo "$(DESIGN_NAME): floorplan check"
 	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< $(PNR_RUN) check/floorplan.tcl > $@.tmp 2>&1 \
 	  || { grep -E 'FAIL|Error' $@.tmp; exit 1; }
-	@grep -E '^(PASS|FAIL)' $@.tmp
+	@grep -E '^(PASS|FAIL|OPEN)' $@.tmp
 	@mv $@.tmp $@
 
 $(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl check/spoil.tcl

@@ -17,9 +17,24 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
+# A target that is listed as open in signoff/pending, under the key
+# floorplan_LEVEL_NAME, is reported as OPEN and does not fail the check.
+set open_items {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^(floorplan_\S+)} $line -> key]} {
+      lappend open_items $key
+    }
+  }
+  close $pending
+}
+
 proc result {ok name detail} {
   if {$ok} {
     puts [format "PASS  %-22s %s" $name $detail]
+  } elseif {"floorplan_${::level}_$name" in $::open_items} {
+    puts [format "OPEN  %-22s %s" $name $detail]
   } else {
     puts [format "FAIL  %-22s %s" $name $detail]
     incr ::failures
@@ -210,6 +225,67 @@ if {$level eq "top"} {
     }
   }
   result [expr {$intruders == 0}] keep_outs "$intruders standard cells over a tile"
+
+  # Spine: nets that cross a vertical line at a tile edge run in the spine on
+  # M4 and M6, and may take at most half of its tracks.
+  set north_bottom [$die yMax]
+  set south_top [$die yMin]
+  set cuts {}
+  foreach row {north south} {
+    foreach tile [dict get $rows $row] {
+      lassign $tile x0 x1 y0 y1
+      lappend cuts $x0 $x1
+      if {$row eq "north"} {
+        set north_bottom [expr {min($north_bottom, $y0)}]
+      } else {
+        set south_top [expr {max($south_top, $y1)}]
+      }
+    }
+  }
+  set spine_um [um [expr {$north_bottom - $south_top}]]
+  set per_um 0.0
+  foreach name {M4 M6} {
+    set layer [$tech findLayer $name]
+    set pitch [expr {[$layer getDirection] eq "HORIZONTAL" ? [$layer getPitchY] : [$layer getPitchX]}]
+    set per_um [expr {$per_um + 1.0 / [um $pitch]}]
+  }
+  set tracks [expr {int($spine_um * $per_um)}]
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set xs {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        set box [lindex [$bpin getBoxes] 0]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+    if {[llength $xs] > 1} {
+      lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    }
+  }
+  set busiest 0
+  set busiest_at 0
+  foreach cut [lsort -integer -unique $cuts] {
+    set crossing 0
+    foreach span $spans {
+      if {[lindex $span 0] < $cut && $cut < [lindex $span 1]} {
+        incr crossing
+      }
+    }
+    if {$crossing > $busiest} {
+      set busiest $crossing
+      set busiest_at $cut
+    }
+  }
+  set share [expr {double($busiest) / $tracks}]
+  result [expr {$share <= 0.5}] spine_cut \
+    [format "busiest cut at x %.1f um: %d nets on %d M4 and M6 tracks of a %.2f um spine, %.1f%%, limit 50%%" \
+      [um $busiest_at] $busiest $tracks $spine_um [expr {100 * $share}]]
 }
 
 # -----------------------------------------------------------------------------
