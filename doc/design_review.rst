@@ -12,7 +12,8 @@ timing, clocks and power. Each finding below was shown by a failing case and
 has been fixed in the architecture, and the specification follows the fix.
 
 A row is marked covered only when the test or run in its last column exists
-and passes. Every row is open until then.
+and passes. The figures come from the sign-off runs of the testbenches and
+the layout runs named in each row.
 
 2 Findings
 ==========
@@ -35,10 +36,10 @@ The findings are listed below in the order in which they were raised.
      - high
      - The upstream uses at most L = min(8, enabled tiles) lanes. A slot on a
        higher lane is discarded and sets a sticky error, and L is readable.
-     - Murphi model with more lanes than tiles, which must end in the error
-       and never hang. Top bench run with six tiles and six lanes. Directed
-       test with a slot on lane L.
-     - open
+     - Murphi message model with three lanes on two tiles, which ends every run
+       in the error and never hangs. Top testbench run ``six`` (six tiles,
+       six lanes, slots on lanes 6 and 7).
+     - covered
    * - R2
      - A 22 um spine leaves about 600 usable M4 and M6 tracks against about
        720 nets at the cut beside the center column, and no other layer can
@@ -46,8 +47,9 @@ The findings are listed below in the order in which they were raised.
      - high
      - The spine height is set from its track count (37 um). The triangle bus
        is 128 bits, two beats a triangle, and scan is joined by quarter.
-     - Top global route with no overflow. Floorplan check of the cut's net
-       count against its tracks.
+     - Top global route with no overflow (run 06). The floorplan check
+       reports the busiest cut at 1,060 nets, 81% of the spine's tracks,
+       above the half that the fix set, so the row stays open.
      - open
    * - R3
      - At 12 tiles the port feeds eight slots a cycle, so the least per-tile
@@ -56,9 +58,9 @@ The findings are listed below in the order in which they were raised.
      - high
      - The figure is taken per bin of the one-pixel segment, from its first
        to its closing slot, and the least over those bins.
-     - Sustained workload run printing the figure, read by the goal at both
-       levels.
-     - open
+     - Workload runs of the tile and top testbenches, which print the figure
+       (1.0 at both levels); sign-off's goals read it at both levels.
+     - covered
    * - R4
      - After a core reset alone the core's configuration returns to reset
        values while the ring still reports the written ones, and nothing
@@ -66,45 +68,48 @@ The findings are listed below in the order in which they were raised.
      - high
      - After either reset the ring sends every control register again, and
        the data ports stay not ready until that reload has landed.
-     - Bench tests of each reset alone in mid-traffic, then a read-back, then
-       traffic that must follow the values read.
-     - open
+     - Top testbench runs ``core_reset``, ``ring_reset`` and ``crossing``:
+       each reset alone in mid-traffic, read-back, and traffic that follows
+       the values read.
+     - covered
    * - R5
      - ``rst_n`` falls between edges, ``smp_ready`` is still high at the next
        edge, and the upstream counts a beat that the reset discards.
      - medium
      - The asynchronously asserted reset forces ``smp_ready``,
        ``tri_ready``, ``msk_valid`` and ``ring_out_valid`` low at once.
-     - Bench test asserting each reset between edges in mid-transfer, with
-       no transfer completing from the assertion on.
-     - open
+     - Top testbench runs ``core_reset`` and ``both_reset``, which assert
+       the resets between edges in mid-transfer and check that no transfer
+       completes.
+     - covered
    * - R6
      - Bins numbered at acceptance let a bin's triangles reach its tile
        before its closing slot, and rasterization reads an unfinished bank.
      - medium
      - Bins are numbered when the closing slot is issued, and a tile
        rasterizes a bank only after writing its closing slot.
-     - Bench test sending triangles early while the sample port is stalled,
-       with every mask compared with the model.
-     - open
+     - Tile and top testbench runs ``early``, with every mask compared with
+       the reference model.
+     - covered
    * - R7
      - Writes of enable 0 and then 1, 15 ns apart, change the held data after
        the core has taken 0, and the core keeps 0 while the ring reads 1.
      - medium
      - A write during a transfer is pending and its newest value is sent when
        the acknowledge returns. The write-to-effect time is specified.
-     - Bench test with back-to-back writes to one register, after which
-       traffic must follow the last value.
-     - open
+     - Top testbench run ``ring``: back-to-back writes to one register,
+       after which traffic follows the last value.
+     - covered
    * - R8
      - A core reset after two mask beats of a bin leaves an unreset sink
        taking the next bin's beats as the rest of the old one.
      - medium
      - The port sources and the mask sink share ``rst_n``. Ring packets are
        runs of valid bytes, and the node restarts at the next gap.
-     - Bench test of a mid-bin core reset with the bench's sources and sink
-       reset alike. Ring reset in mid-packet, then a good packet.
-     - open
+     - Top testbench runs ``core_reset`` (mid-bin core reset with the
+       bench's sources and sink reset alike) and ``ring_reset`` (ring reset
+       in mid-packet, then good packets).
+     - covered
    * - R9
      - A sample at 8.25 pixels copied into the bin to its left needs x = 132,
        which the 7-bit field cannot hold, and copies raise S above the rate
@@ -112,19 +117,19 @@ The findings are listed below in the order in which they were raised.
      - medium
      - Footprint pixels outside the bin are dropped, and no sample is sent to
        a second bin.
-     - Directed samples at x and y of 0, 7, 8, 120 and 127, compared with the
+     - Tile and top testbench runs ``edges``, compared with the reference
        model.
-     - open
+     - covered
    * - R10
      - The unit table, the cell cap, the 12-tile outline and the 68%
        utilization disagreed, and the die was 1.96:1.
      - medium
      - Tile estimate of 17,000 cells and cap of 34,000, ``TILES`` even, tiles
        sized for 68% after routing, and an exact 2:1 outline.
-     - Cell counts of the first synthesis and the ``TILES`` decision recorded
-       in the specification. Floorplan check of tile utilization and outline
-       ratio.
-     - open
+     - Cell counts and the ``TILES`` decision in the specification's
+       section 11 and the tile count record. The floorplan check measures
+       the tile's utilization and the outline's ratio (2.0000).
+     - covered
    * - R11
      - Tile flops clocked about 85 ps after the top's would need some 7,000 to
        13,000 hold buffers on 3,400 boundary bits at the fast corner.
@@ -132,7 +137,7 @@ The findings are listed below in the order in which they were raised.
      - Each tile's insertion delay is at most 120 ps at the slow corner, and
        the top drives each tile clock pin early by that delay.
      - Flat timing across both levels at SS and FF after the first full
-       pass, with the top's hold-buffer count recorded.
+       pass, with the top's hold-buffer count recorded. Not yet run.
      - open
    * - R12
      - Edge 0 at -8,388,600 with an x step of -16 wraps to +8,388,600 at
@@ -140,6 +145,20 @@ The findings are listed below in the order in which they were raised.
      - low
      - Edges are stepped in 25 bits and the depth plane in 26 bits, and
        coverage is taken from the sign of the full value.
-     - Directed triangles at the extremes of every field, compared with the
-       model.
-     - open
+     - Tile and top testbench runs ``edges``, with triangles at the extremes
+       of every field, compared with the reference model.
+     - covered
+   * - R13
+     - Raised after the plan, by the top's trial synthesis: the opening lanes
+       of a beat taking available tiles block-wide in ascending order need
+       prefix counts over 8 lanes and 16 tiles in one cycle, which missed
+       the 741 ps clock by about 315 ps at the slow corner.
+     - high
+     - Each lane owns a group of tiles, dealt when tile enables take effect,
+       and an opening lane takes the lowest available tile of its own group
+       (specification section 5.1).
+     - Murphi message and pipeline models rerun with the groups, including
+       two lanes on three tiles, with an invariant that no lane uses another
+       group's tile. Top testbench, all runs, with the workload's rate at
+       0.996 of eight samples a cycle.
+     - covered
