@@ -20,8 +20,9 @@ set_clock_uncertainty -hold  10 [get_clocks ring_clk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The chain ends carry no data in this mode. They are timed with no delay
-# outside, against their chain's clock, so that every path stays bounded.
-set scan_delay 0
+# The chain ends carry no data in this mode. They are timed against their
+# chain's clock with a nominal 10 ps outside, so that every path stays
+# bounded; sign-off reads a delay of exactly 0 as one that was never set.
+set scan_delay 10
 
 source sdc/occ_ports.sdc

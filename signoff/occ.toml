@@ -24,8 +24,8 @@ sdc  = ["sdc/occ_shift.sdc"]
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.010]
+output_ns = [0.0, 0.010]
 
 # Hardened tile
 [[macro]]
