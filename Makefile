@@ -18,7 +18,7 @@ export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1
 # RTL and bench files come from each level's design configuration.
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 
-.PHONY: all ci flow model sim early check-floorplan clean FORCE
+.PHONY: all ci readme-image flow model sim early check-floorplan clean FORCE
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-cts tile-route tile-eco
 .PHONY: tile-final tile-abstract tile-image
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-cts top-route top-eco
@@ -129,6 +129,15 @@ $(FLOW_DIR)/%/final.odb: $(FLOW_DIR)/%/final.stamp
 	$(call layout_stage,flow/finish.tcl,$(@D)/eco.odb)
 
 $(FLOW_DIR)/%/final.def: $(FLOW_DIR)/%/final.odb ;
+
+# Final netlist and extracted parasitics, for timing across both levels
+$(FLOW_DIR)/%/final.v: $(FLOW_DIR)/%/final.odb flow/netlist.tcl
+	@echo "$(DESIGN_NAME): netlist and parasitics"
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@ REPORTS_DIR=$(@D)/reports \
+	  $(PNR_RUN) flow/netlist.tcl > $(@D)/logs/netlist.log 2>&1 \
+	  || { tail -20 $(@D)/logs/netlist.log; exit 1; }
+
+$(FLOW_DIR)/%/final.spef: $(FLOW_DIR)/%/final.v ;
 
 # The GDS: the final DEF with the layouts of the cells and of the tile.
 $(FLOW_DIR)/%/final.gds: $(FLOW_DIR)/%/final.def flow/gds.py
@@ -250,6 +259,18 @@ $(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/place.odb check/floorplan.tc
 
 check-floorplan: $(TILE_DIR)/floorplan_check.log $(TOP_DIR)/floorplan_check.log \
                  $(TILE_DIR)/floorplan_selftest.log $(TOP_DIR)/floorplan_selftest.log
+
+# =============================================================================
+# README picture
+# =============================================================================
+# A small picture of the routed top, committed as doc/images/occ_layout.png.
+$(TOP_DIR)/final_small.png: $(TOP_DIR)/final.def flow/image.tcl
+	@IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=800 $(VIEW_RUN) flow/image.tcl > $(@D)/logs/image_small.log 2>&1 \
+	  || { tail -20 $(@D)/logs/image_small.log; exit 1; }
+
+readme-image: $(TOP_DIR)/final_small.png
+	@mkdir -p doc/images
+	cp $< doc/images/occ_layout.png
 
 # =============================================================================
 # Continuous integration

@@ -10,4 +10,8 @@ read_def $env(IMAGE_DEF)
 
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 1600 $env(IMAGE_FILE)
+set width 1600
+if {[info exists env(IMAGE_WIDTH)]} {
+  set width $env(IMAGE_WIDTH)
+}
+save_image -width $width $env(IMAGE_FILE)
