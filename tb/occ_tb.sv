@@ -165,6 +165,9 @@ module occ_tb;
     int msk_stall_percent;
     int msk_stall_length;
     int long_first_bin;
+    int msk_hold_full;
+    int msk_pause_beat;
+    int readback_extra;
   } phase_t;
 
   // Stream of the active phase
@@ -205,6 +208,10 @@ module occ_tb;
   int           retired;
   int           beat_in_bin;
   int           msk_stall_left;
+  bit           msk_holding;
+  int           smp_blocked;
+  int           msk_pause_beat;
+  bit           msk_paused;
   bit           msk_was_waiting;
   logic [127:0] msk_last_data;
 
@@ -256,6 +263,9 @@ module occ_tb;
     p.msk_stall_percent = 0;
     p.msk_stall_length  = 0;
     p.long_first_bin    = 0;
+    p.msk_hold_full     = 0;
+    p.msk_pause_beat    = -1;
+    p.readback_extra    = -1;
     return p;
   endfunction
 
@@ -295,7 +305,9 @@ module occ_tb;
         samples = rng.range(p.samples_min, p.samples_max);
         if (p.long_first_bin != 0 && lane == 0 && b == 0)
           samples = p.long_first_bin;
-        if (b >= p.burst_from && b < p.burst_to)
+        if (p.readback_extra >= 0)
+          bin = readback_bin(samples, p.readback_extra);
+        else if (b >= p.burst_from && b < p.burst_to)
           bin = make_bin(rng, samples, rng.range(p.triangles_min, p.triangles_max), PLACE_ONE_PIXEL, 0, 0);
         else
           bin = make_bin(rng, samples, rng.range(p.triangles_min, p.triangles_max),
@@ -401,6 +413,10 @@ module occ_tb;
     retired        = 0;
     beat_in_bin    = 0;
     msk_stall_left = 0;
+    msk_holding    = (phase.msk_hold_full != 0);
+    smp_blocked    = 0;
+    msk_pause_beat = phase.msk_pause_beat;
+    msk_paused     = 0;
   endtask
 
   task automatic drop_phase();
@@ -412,6 +428,9 @@ module occ_tb;
     smp_holding     = 0;
     tri_holding     = 0;
     msk_was_waiting = 0;
+    msk_holding     = 0;
+    msk_pause_beat  = -1;
+    msk_paused      = 0;
   endtask
 
   task automatic run_phase(phase_t p);
@@ -601,6 +620,18 @@ module occ_tb;
     if ((!phase_active || phase_done) && phase_pending)
       activate_phase();
 
+    // A held sink lets go once the sample port has stayed blocked, and a
+    // paused one waits for the sequence to read the registers
+    if (msk_holding) begin
+      smp_blocked = (smp_valid && !smp_fire) ? smp_blocked + 1 : 0;
+      if (beats_accepted == beats.size() || smp_blocked >= 200)
+        msk_holding = 0;
+    end
+    if (msk_fire && msk_pause_beat >= 0 && !msk_holding && beat_in_bin == msk_pause_beat) begin
+      msk_paused     = 1;
+      msk_pause_beat = -1;
+    end
+
     // Inputs of the cycle that starts now
     #(drive_ns);
 
@@ -621,7 +652,9 @@ module occ_tb;
     if (!tri_holding)
       tri_data = '0;
 
-    if (msk_stall_left > 0) begin
+    if (msk_holding || msk_paused) begin
+      msk_ready = 1'b0;
+    end else if (msk_stall_left > 0) begin
       msk_stall_left--;
       msk_ready = 1'b0;
     end else if (phase_active && rng.chance(phase.msk_stall_percent)) begin
@@ -1130,6 +1163,76 @@ module occ_tb;
       run_phase(p);
     end
     check_idle_status();
+    fill_banks(0);
+    fill_banks(0);
+    fill_banks(2);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Every bank full behind a stalled sink, with the depths read back
+  // ---------------------------------------------------------------------------
+  // msk_ready stays low until the sample port has been blocked for a while,
+  // so every tile of each lane's group holds bins. The samples of a bin lie
+  // within 256 of each other, and the bin's last triangle covers it with its
+  // plane just in front of the nearest, so the low byte of every splatted
+  // depth shows in the mask. Bins without extra triangles hold even depths
+  // only, so that a depth bit 0 stuck at 1 shows wherever a sample lands.
+  // Extra triangles queue ahead of the last one in the tile, which must not
+  // overtake them.
+  function automatic occ_bin readback_bin(int samples, int extra);
+    occ_bin bin;
+    int     base;
+    int     nearest;
+    int     depth;
+
+    bin         = new();
+    bin.samples = samples;
+    base        = rng.range(256, 60000);
+    nearest     = 16'hFFFF;
+    for (int s = 0; s < samples; s++) begin
+      depth = base + rng.range(0, 255);
+      if (extra == 0)
+        depth = depth & ~1;
+      if (depth < nearest)
+        nearest = depth;
+      bin.slots.push_back(make_slot(1'b1, s == samples - 1, rng.range(0, 127), rng.range(0, 127), depth));
+    end
+    for (int t = 0; t < extra; t++)
+      bin.triangles.push_back(random_triangle(rng, base, 1'b0));
+    bin.triangles.push_back(probe_triangle(nearest, 1'b1));
+    bin.finish();
+    return bin;
+  endfunction
+
+  // With the sink stalled after two beats of a bin, BIN_COUNT holds exactly
+  // the bins whose fourth beat has left, and STATUS.1 shows the bin in flight
+  task automatic check_count_mid_bin();
+    int value;
+    wait (msk_paused);
+    ring_idle(READ_AFTER_WRITE);
+    expect_register(3, bins_since_reset & 16'hFFFF, "BIN_COUNT with the sink stalled inside a bin");
+    ring_read(4, value);
+    if (!value[1])
+      fail($sformatf("STATUS %h: bit 1 clear while a bin has mask beats left", value));
+    msk_paused = 0;
+  endtask
+
+  task automatic fill_banks(int extra);
+    phase_t p;
+    p                = default_phase(max_lanes);
+    p.bins_per_lane  = 2 * ((tiles + max_lanes - 1) / max_lanes) + 3;
+    p.samples_min    = 40;
+    p.samples_max    = 80;
+    p.placement      = int'(PLACE_UNIFORM);
+    p.msk_hold_full  = 1;
+    p.msk_pause_beat = 2;
+    p.readback_extra = extra;
+    build_phase(p);
+    fork
+      wait_phase();
+      check_count_mid_bin();
+    join
+    check_idle_status();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1443,8 +1546,8 @@ module occ_tb;
     expect_register(3, 0, "BIN_COUNT reset");
     expect_register(4, 1, "STATUS after reset");
     expect_register(5, 0, "ERROR reset");
-    expect_register(6, 0, "unlisted register");
-    expect_register(15, 0, "unlisted register");
+    for (int addr = 6; addr < 16; addr++)
+      expect_register(addr, 0, "unlisted register");
 
     // Writes that must do nothing
     ring_write(2, 16'h0003);
@@ -1520,6 +1623,11 @@ module occ_tb;
     short_phase(lanes_of(tiles_b), p);
     run_phase(p);
     check_idle_status();
+
+    // Unlisted addresses again, with LANES at 7 so that bits 2:0 are set
+    set_tiles(random_tiles(7));
+    for (int addr = 6; addr < 16; addr++)
+      expect_register(addr, 0, "unlisted register with seven lanes");
   endtask
 
 
@@ -1578,6 +1686,10 @@ module occ_tb;
     ring_judged      = 0;
     msk_was_waiting  = 0;
     msk_stall_left   = 0;
+    msk_holding      = 0;
+    smp_blocked      = 0;
+    msk_pause_beat   = -1;
+    msk_paused       = 0;
     beat_in_bin      = 0;
     retired          = 0;
 
