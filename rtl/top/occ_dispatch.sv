@@ -40,24 +40,47 @@ module occ_dispatch
   // ---------------------------------------------------------------------------
   // Port buffer
   // ---------------------------------------------------------------------------
-  // The buffer reports a held slot with valid or last set.
-  function automatic logic [LANES*SLOT_W-1:0] flag_mask();
-    logic [LANES*SLOT_W-1:0] mask;
+  // Each entry carries two more copies of every lane's valid and last bits,
+  // beside the beat. The issue decision reads one copy alone, and the tables
+  // and status the other, so neither the issue nor the beat's own slot bits
+  // wait for a wide load. The copies take no logic ahead of their flops,
+  // which keeps the port's inputs to the entry's multiplexer alone.
+  localparam int BEAT_W  = LANES*SLOT_W;
+  localparam int FLAGS_W = 2*LANES;
+  localparam int ENTRY_W = BEAT_W + 2*FLAGS_W;
+
+  function automatic logic [ENTRY_W-1:0] flag_mask();
+    logic [ENTRY_W-1:0] mask;
     mask = '0;
-    for (int j = 0; j < LANES; j++) begin
-      mask[SLOT_W*j + SLOT_VALID] = 1'b1;
-      mask[SLOT_W*j + SLOT_LAST]  = 1'b1;
-    end
+    mask[BEAT_W +: FLAGS_W] = '1;
     return mask;
   endfunction
 
-  logic                    head_valid;
-  logic [LANES*SLOT_W-1:0] head;
-  logic                    issue;
-  logic                    holding;
+  logic [LANES-1:0]   smp_valid_bits;
+  logic [LANES-1:0]   smp_last_bits;
+  logic [ENTRY_W-1:0] entry;
+  logic               head_valid;
+  logic [ENTRY_W-1:0] head;
+  logic [LANES-1:0]   nonidle;
+  logic [LANES-1:0]   nonidle_issue;
+  logic [LANES-1:0]   last;
+  logic [LANES-1:0]   active;
+  logic [LANES-1:0]   stray;
+  logic [LANES-1:0]   opening;
+  logic               issue;
+  logic               holding;
+
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      smp_valid_bits[j] = smp_data[SLOT_W*j + SLOT_VALID];
+      smp_last_bits[j]  = smp_data[SLOT_W*j + SLOT_LAST];
+    end
+  end
+
+  assign entry = {smp_last_bits, smp_valid_bits, smp_last_bits, smp_valid_bits, smp_data};
 
   occ_skid #(
-    .WIDTH    (LANES*SLOT_W),
+    .WIDTH    (ENTRY_W),
     .MARK_MASK(flag_mask())
   ) u_skid (
     .clk       (clk),
@@ -67,12 +90,17 @@ module occ_dispatch
     .run       (run),
     .in_valid  (smp_valid),
     .in_ready  (smp_ready),
-    .in_data   (smp_data),
+    .in_data   (entry),
     .out_valid (head_valid),
     .out_data  (head),
     .out_take  (issue),
     .marked    (holding)
   );
+
+  // Tables and status copy, then issue copy
+  assign last          = head[BEAT_W + LANES +: LANES];
+  assign nonidle       = head[BEAT_W +: LANES] | last;
+  assign nonidle_issue = head[BEAT_W + FLAGS_W +: LANES] | head[BEAT_W + FLAGS_W + LANES +: LANES];
 
   // ---------------------------------------------------------------------------
   // Tile enables in force
@@ -107,8 +135,22 @@ module occ_dispatch
     end
   end
 
+  // Whether all lanes are closed after this cycle is decided both ways, with
+  // and without an issue, and the issue only selects. The late issue then
+  // meets one multiplexer before the wide enables.
+  logic lanes_closed_issue;
+  logic lanes_closed_idle;
+
+  always_comb begin
+    lanes_closed_issue = 1'b1;
+    for (int j = 0; j < LANES; j++) begin
+      lanes_closed_issue = lanes_closed_issue & (active[j] ? last[j] : ~lane_open[j]);
+    end
+  end
+
+  assign lanes_closed_idle   = (lane_open == '0);
   assign tile_enable_waiting = (tile_enable != request_q);
-  assign enable_apply        = tile_enable_waiting & (lane_open_next == '0);
+  assign enable_apply        = tile_enable_waiting & (issue ? lanes_closed_issue : lanes_closed_idle);
 
   // Issue stops for HOLD_CYCLES after a change while the groups are dealt
   // again, and after a reset while the dealing stages settle.
@@ -136,10 +178,11 @@ module occ_dispatch
   // Lane groups
   // ---------------------------------------------------------------------------
   // The k-th enabled tile joins lane k mod L, dealt in four registered
-  // stages: counts within blocks of four tiles, rank among the enabled
-  // tiles, owning lane, group masks. The stages run every cycle from the
-  // enables in force, and the hold covers their latency.
+  // stages: counts within and before each block of four tiles, rank among
+  // the enabled tiles, owning lane, group masks. The stages run every cycle
+  // from the enables in force, and the hold covers their latency.
   localparam int BLOCK  = 4;
+  localparam int BLOCKS = (TILES + BLOCK - 1) / BLOCK;
 
   // Rank mod L, one constant modulus for each lane count
   function automatic logic [LANE_BITS-1:0] lane_of(input logic [TILE_BITS-1:0] position,
@@ -156,13 +199,15 @@ module occ_dispatch
 
   logic [2:0]           local_rank   [TILES];
   logic [2:0]           local_rank_q [TILES];
-  logic [TILE_BITS-1:0] rank         [TILES];
+  logic [2:0]           block_count  [BLOCKS];
+  logic [TILE_BITS-1:0] offset       [BLOCKS];
+  logic [TILE_BITS-1:0] offset_q     [BLOCKS];
   logic [TILE_BITS-1:0] rank_q       [TILES];
   logic [LANE_BITS-1:0] owner_q      [TILES];
   logic [TILES-1:0]     group_q      [LANES];
   logic [2:0]           counted;
-  logic [TILE_BITS-1:0] offset;
 
+  // Counts within each block
   always_comb begin
     counted = 3'd0;
     for (int t = 0; t < TILES; t++) begin
@@ -171,24 +216,28 @@ module occ_dispatch
       end
       local_rank[t] = counted;
       counted       = counted + 3'(tile_enable[t]);
+      if (t % BLOCK == BLOCK - 1 || t == TILES - 1) begin
+        block_count[t / BLOCK] = counted;
+      end
     end
   end
 
+  // Enabled tiles in the blocks before each block
   always_comb begin
-    offset = '0;
-    for (int t = 0; t < TILES; t++) begin
-      rank[t] = offset + TILE_BITS'(local_rank_q[t]);
-      if (t % BLOCK == BLOCK - 1) begin
-        offset = offset + TILE_BITS'(local_rank_q[t]) + TILE_BITS'(tile_enable[t]);
-      end
+    offset[0] = '0;
+    for (int b = 1; b < BLOCKS; b++) begin
+      offset[b] = offset[b-1] + TILE_BITS'(block_count[b-1]);
     end
   end
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TILES; t++) begin
       local_rank_q[t] <= local_rank[t];
-      rank_q[t]       <= rank[t];
+      rank_q[t]       <= offset_q[t / BLOCK] + TILE_BITS'(local_rank_q[t]);
       owner_q[t]      <= lane_of(rank_q[t], lanes);
+    end
+    for (int b = 0; b < BLOCKS; b++) begin
+      offset_q[b] <= offset[b];
     end
     for (int j = 0; j < LANES; j++) begin
       for (int t = 0; t < TILES; t++) begin
@@ -200,19 +249,6 @@ module occ_dispatch
   // ---------------------------------------------------------------------------
   // Head beat
   // ---------------------------------------------------------------------------
-  logic [LANES-1:0] nonidle;
-  logic [LANES-1:0] last;
-  logic [LANES-1:0] active;
-  logic [LANES-1:0] stray;
-  logic [LANES-1:0] opening;
-
-  always_comb begin
-    for (int j = 0; j < LANES; j++) begin
-      nonidle[j] = head[SLOT_W*j + SLOT_VALID] | head[SLOT_W*j + SLOT_LAST];
-      last[j]    = head[SLOT_W*j + SLOT_LAST];
-    end
-  end
-
   assign active  = nonidle & live;
   assign stray   = nonidle & ~live;
   assign opening = active & ~lane_open;
@@ -246,7 +282,13 @@ module occ_dispatch
     end
   end
 
-  assign issue = head_valid & (hold_q == 3'd0) & ((opening & ~found) == '0);
+  // A live lane without an open bin and without an available tile blocks
+  // any beat in which it is not idle. The term comes from flops alone, so
+  // only the head's flags and a few gates lie before the issue.
+  logic [LANES-1:0] no_tile;
+
+  assign no_tile = live & ~lane_open & ~found;
+  assign issue   = head_valid & (hold_q == 3'd0) & ((nonidle_issue & no_tile) == '0);
 
   // ---------------------------------------------------------------------------
   // Tables
@@ -254,10 +296,13 @@ module occ_dispatch
   // A bank return lands after this cycle's openings were decided, and a tile
   // is available from the next cycle when it has a free bank left. Only the
   // owning lane opens bins on a tile, so the lane's own open bin keeps its
-  // group from being chosen while the bin is open. Each tile's opening is
-  // chosen beside the issue decision, which then only gates it.
+  // group from being chosen while the bin is open. Each tile's opening and
+  // both of its bank counts are formed beside the issue decision, which then
+  // only selects.
   logic [TILE_BITS-1:0] lane_tile  [LANES];
   logic [1:0]           free_banks [TILES];
+  logic [1:0]           free_kept  [TILES];
+  logic [1:0]           free_taken [TILES];
   logic [1:0]           free_next  [TILES];
   logic [TILES-1:0]     chosen;
   logic [TILES-1:0]     taken;
@@ -273,15 +318,16 @@ module occ_dispatch
       for (int j = 0; j < LANES; j++) begin
         chosen[t] = chosen[t] | (opening[j] & pick[j][t]);
       end
-      taken[t]    = issue & chosen[t];
       returned[t] = return_valid & (return_tile == TILE_BITS'(t));
-      if (taken[t] && !returned[t]) begin
-        free_next[t] = free_banks[t] - 2'd1;
-      end else if (returned[t] && !taken[t]) begin
-        free_next[t] = free_banks[t] + 2'd1;
+      if (returned[t]) begin
+        free_kept[t]  = free_banks[t] + 2'd1;
+        free_taken[t] = free_banks[t];
       end else begin
-        free_next[t] = free_banks[t];
+        free_kept[t]  = free_banks[t];
+        free_taken[t] = free_banks[t] - 2'd1;
       end
+      taken[t]          = issue & chosen[t];
+      free_next[t]      = taken[t] ? free_taken[t] : free_kept[t];
       available_next[t] = returned[t] | free_banks[t][1] | (free_banks[t][0] & ~taken[t]);
     end
   end
@@ -314,7 +360,7 @@ module occ_dispatch
   // Issue registers
   // ---------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    beat <= head;
+    beat <= head[BEAT_W-1:0];
     for (int j = 0; j < LANES; j++) begin
       route_tile[j] <= lane_open[j] ? lane_tile[j] : new_tile[j];
     end

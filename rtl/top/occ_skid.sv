@@ -28,7 +28,11 @@ module occ_skid #(
   logic             tail_full;
   logic             head_next;
   logic             tail_next;
+  logic             head_kept;
+  logic             tail_kept;
+  logic             tail_filled;
   logic             ready_q;
+  logic             port_ready_q;
   logic             push;
   logic             pop;
   logic             head_enable;
@@ -42,28 +46,36 @@ module occ_skid #(
   // Occupancy and ready
   // ---------------------------------------------------------------------------
   // One flag an entry, so the port's valid passes two gates to the flops.
+  // Both outcomes of a push are formed first and the push only selects.
   // The ready is low whenever the tail is full, so a push never meets a
   // full buffer.
-  assign push      = in_valid & ready_q;
-  assign pop       = out_take & head_full;
-  assign head_next = tail_full | push | (head_full & ~pop);
-  assign tail_next = (tail_full | (head_full & push)) & ~pop;
+  assign push        = in_valid & ready_q;
+  assign pop         = out_take & head_full;
+  assign head_kept   = tail_full | (head_full & ~pop);
+  assign tail_kept   = tail_full & ~pop;
+  assign tail_filled = (tail_full | head_full) & ~pop;
+  assign head_next   = push | head_kept;
+  assign tail_next   = push ? tail_filled : tail_kept;
 
+  // The port's ready has a flop of its own, so it stays beside the pin and
+  // carries no load of the buffer's logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_full <= 1'b0;
-      tail_full <= 1'b0;
-      ready_q   <= 1'b0;
+      head_full    <= 1'b0;
+      tail_full    <= 1'b0;
+      ready_q      <= 1'b0;
+      port_ready_q <= 1'b0;
     end else begin
-      head_full <= head_next;
-      tail_full <= tail_next;
-      ready_q   <= run & ~tail_next;
+      head_full    <= head_next;
+      tail_full    <= tail_next;
+      ready_q      <= run & ~tail_next;
+      port_ready_q <= run & ~tail_next;
     end
   end
 
   // The port's own reset synchronizer clears the ready at once, between
   // clock edges; the ready flop itself follows the core reset.
-  assign in_ready  = ready_q & port_rst_n;
+  assign in_ready  = port_ready_q & port_rst_n;
   assign out_valid = head_full;
   assign out_data  = head_q;
 
