@@ -168,6 +168,7 @@ module occ_tb;
     int msk_hold_full;
     int msk_pause_beat;
     int readback_extra;
+    int msk_pauses;
   } phase_t;
 
   // Stream of the active phase
@@ -211,6 +212,7 @@ module occ_tb;
   bit           msk_holding;
   int           smp_blocked;
   int           msk_pause_beat;
+  int           msk_pauses_left;
   bit           msk_paused;
   bit           msk_was_waiting;
   logic [127:0] msk_last_data;
@@ -266,6 +268,7 @@ module occ_tb;
     p.msk_hold_full     = 0;
     p.msk_pause_beat    = -1;
     p.readback_extra    = -1;
+    p.msk_pauses        = 0;
     return p;
   endfunction
 
@@ -413,10 +416,11 @@ module occ_tb;
     retired        = 0;
     beat_in_bin    = 0;
     msk_stall_left = 0;
-    msk_holding    = (phase.msk_hold_full != 0);
-    smp_blocked    = 0;
-    msk_pause_beat = phase.msk_pause_beat;
-    msk_paused     = 0;
+    msk_holding     = (phase.msk_hold_full != 0);
+    smp_blocked     = 0;
+    msk_pause_beat  = phase.msk_pause_beat;
+    msk_pauses_left = phase.msk_pauses;
+    msk_paused      = 0;
   endtask
 
   task automatic drop_phase();
@@ -628,8 +632,10 @@ module occ_tb;
         msk_holding = 0;
     end
     if (msk_fire && msk_pause_beat >= 0 && !msk_holding && beat_in_bin == msk_pause_beat) begin
-      msk_paused     = 1;
-      msk_pause_beat = -1;
+      msk_paused = 1;
+      msk_pauses_left--;
+      if (msk_pauses_left <= 0)
+        msk_pause_beat = -1;
     end
 
     // Inputs of the cycle that starts now
@@ -1205,16 +1211,19 @@ module occ_tb;
   endfunction
 
   // With the sink stalled after two beats of a bin, BIN_COUNT holds exactly
-  // the bins whose fourth beat has left, and STATUS.1 shows the bin in flight
-  task automatic check_count_mid_bin();
+  // the bins whose fourth beat has left, and STATUS.1 shows the bin in flight.
+  // Eight bins in a row set and clear each of the count's low three bits.
+  task automatic check_count_mid_bin(int pauses);
     int value;
-    wait (msk_paused);
-    ring_idle(READ_AFTER_WRITE);
-    expect_register(3, bins_since_reset & 16'hFFFF, "BIN_COUNT with the sink stalled inside a bin");
-    ring_read(4, value);
-    if (!value[1])
-      fail($sformatf("STATUS %h: bit 1 clear while a bin has mask beats left", value));
-    msk_paused = 0;
+    repeat (pauses) begin
+      wait (msk_paused);
+      ring_idle(READ_AFTER_WRITE);
+      expect_register(3, bins_since_reset & 16'hFFFF, "BIN_COUNT with the sink stalled inside a bin");
+      ring_read(4, value);
+      if (!value[1])
+        fail($sformatf("STATUS %h: bit 1 clear while a bin has mask beats left", value));
+      msk_paused = 0;
+    end
   endtask
 
   task automatic fill_banks(int extra);
@@ -1226,11 +1235,12 @@ module occ_tb;
     p.placement      = int'(PLACE_UNIFORM);
     p.msk_hold_full  = 1;
     p.msk_pause_beat = 2;
+    p.msk_pauses     = (extra > 0) ? 8 : 1;
     p.readback_extra = extra;
     build_phase(p);
     fork
       wait_phase();
-      check_count_mid_bin();
+      check_count_mid_bin(p.msk_pauses);
     join
     check_idle_status();
   endtask
@@ -1689,6 +1699,7 @@ module occ_tb;
     msk_holding      = 0;
     smp_blocked      = 0;
     msk_pause_beat   = -1;
+    msk_pauses_left  = 0;
     msk_paused       = 0;
     beat_in_bin      = 0;
     retired          = 0;
