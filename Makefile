@@ -18,7 +18,7 @@ export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1
 # RTL and bench files come from each level's design configuration.
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 
-.PHONY: all ci readme-image flow model sim early check-floorplan clean FORCE
+.PHONY: all ci readme-image flow model sim early check-floorplan flat-timing flat-timing-selftest clean FORCE
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-cts tile-route tile-eco
 .PHONY: tile-final tile-abstract tile-image
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-cts top-route top-eco
@@ -271,6 +271,35 @@ $(TOP_DIR)/final_small.png: $(TOP_DIR)/final.def flow/image.tcl
 readme-image: $(TOP_DIR)/final_small.png
 	@mkdir -p doc/images
 	cp $< doc/images/occ_layout.png
+
+# =============================================================================
+# Flat timing across both levels
+# =============================================================================
+# Setup at the slow corner and hold at the fast one, each in a session of its
+# own, with every tile linked as its routed netlist. The self-test makes each
+# tile's clock late at its pin and must see the boundary fail at both corners.
+FLAT_INPUTS = $(TILE_DIR)/final.v $(TOP_DIR)/final.v check/flat_timing.tcl \
+              sdc/occ_func.sdc sdc/occ_ports.sdc /opt/signoff/sdc.tcl
+
+flat_timing = FLAT_CORNER=$(1) FLAT_FLOW_DIR=$(FLOW_DIR) FLAT_SDC=sdc/occ_func.sdc \
+              $(PNR_RUN) check/flat_timing.tcl
+
+$(FLOW_DIR)/flat_timing_%.log: $(FLAT_INPUTS)
+	@echo "flat timing: $*"
+	@$(call flat_timing,$*) > $@.tmp 2>&1 || { grep -E '^(FAIL|NOTE|FLAT)|Error' $@.tmp; exit 1; }
+	@grep -E '^(PASS|NOTE|FLAT)' $@.tmp
+	@mv $@.tmp $@
+
+$(FLOW_DIR)/flat_selftest_%.log: $(FLAT_INPUTS)
+	@echo "flat timing on a spoiled corner: $*"
+	@! FLAT_SPOIL=1 $(call flat_timing,$*) > $@.tmp 2>&1
+	@grep -q '^FAIL  $(if $(filter slow,$*),out_of_tiles_max,into_tiles_min) ' $@.tmp
+	@grep -q '^FLAT TIMING FAIL' $@.tmp
+	@mv $@.tmp $@
+
+flat-timing: $(FLOW_DIR)/flat_timing_slow.log $(FLOW_DIR)/flat_timing_fast.log
+
+flat-timing-selftest: $(FLOW_DIR)/flat_selftest_slow.log $(FLOW_DIR)/flat_selftest_fast.log
 
 # =============================================================================
 # Continuous integration

@@ -1,0 +1,240 @@
+# =============================================================================
+# flat_timing.tcl : top and tiles timed flat, one corner
+# =============================================================================
+
+# FLAT_CORNER slow judges setup and fast judges hold, each in a session of its
+# own. Any negative slack at an endpoint that is not listed below, or a step
+# that cannot run, ends with exit status 1.
+
+set corner   $env(FLAT_CORNER)
+set flow_dir $env(FLAT_FLOW_DIR)
+set failures 0
+
+# Known misses: endpoint pattern, corner and reason
+set listed_misses {}
+
+proc result {ok name detail} {
+  if {$ok} {
+    puts [format "PASS  %-24s %s" $name $detail]
+  } else {
+    puts [format "FAIL  %-24s %s" $name $detail]
+    incr ::failures
+  }
+}
+
+proc finish {} {
+  if {$::failures} {
+    puts "FLAT TIMING FAIL ($::corner, $::failures items)"
+    exit 1
+  }
+  puts "FLAT TIMING PASS ($::corner)"
+  exit 0
+}
+
+switch $corner {
+  slow    { set side max }
+  fast    { set side min }
+  default { error "FLAT_CORNER must be slow or fast, not $corner" }
+}
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+# Cells link from the corner's Liberty alone, and each tile instance links to
+# the tile's own netlist in place of its timing view.
+foreach lib $env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $flow_dir/occ_tile/final.v
+read_verilog $flow_dir/occ/final.v
+if {![link_design -hier -no_black_boxes occ]} {
+  result 0 link "a cell of the netlists is in no Liberty file"
+  finish
+}
+
+set tiles [get_cells -filter "ref_name == occ_tile" *]
+result [expr {[llength $tiles] == $env(TILES)}] tile_instances \
+  "[llength $tiles] instances of occ_tile linked as netlists, $env(TILES) expected"
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+read_spef $flow_dir/occ/final.spef
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $flow_dir/occ_tile/final.spef
+}
+
+# A driver without parasitics fails unless its pin has no net or its net no
+# load, such as an adder's unused carry.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    && [regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  set loaded {}
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^ (\S+)$} $line -> name]} continue
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+      lappend loaded $name
+    }
+  }
+  result [expr {[llength $loaded] == 0 && $partial == 0}] parasitics \
+    "$unannotated drivers without parasitics, [llength $loaded] of them loaded, $partial in part"
+} else {
+  result 0 parasitics "annotation report not understood"
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+set clock_tree_built 1
+read_sdc $env(FLAT_SDC)
+
+# Self-test only: every tile's clock is made 150 ps late at its pin, as a
+# view with a wrong insertion delay would leave it, which the check must fail
+# on across the boundary.
+if {[info exists env(FLAT_SPOIL)] && $env(FLAT_SPOIL)} {
+  puts "NOTE  tile clocks spoiled by 150 ps for the self-test"
+  foreach tile $tiles {
+    set net    [get_nets -of_objects [get_pins "[get_full_name $tile]/clk"]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set root   [get_pins "[get_full_name $tile]/clkbuf_0_clk/A"]
+    set_assigned_delay -net -from $driver -to $root 150
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Slack at every endpoint
+# -----------------------------------------------------------------------------
+set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+puts [format "NOTE  %-24s worst %.1f ps, total %.1f ps" "${side} slack" $worst $total]
+
+set misses   [find_timing_paths -path_delay $side -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+set unlisted {}
+foreach end $misses {
+  set pin   [get_full_name [get_property $end endpoint]]
+  set known 0
+  foreach {pattern miss_corner reason} $listed_misses {
+    if {$miss_corner eq $corner && [string match $pattern $pin]} {
+      set known 1
+    }
+  }
+  if {!$known} {
+    lappend unlisted [format "%s %.1f" $pin [get_property $end slack]]
+  }
+}
+result [expr {[llength $unlisted] == 0}] "${side}_slack" \
+  "[llength $misses] endpoints under 0, [llength $unlisted] not listed"
+foreach line [lrange $unlisted 0 19] {
+  puts "      $line"
+}
+
+# -----------------------------------------------------------------------------
+# Paths across the tile boundary
+# -----------------------------------------------------------------------------
+set tile_inputs  {}
+set tile_outputs {}
+foreach tile $tiles {
+  foreach pin [get_pins "[get_full_name $tile]/*"] {
+    if {[get_property $pin name] eq "clk"} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend tile_inputs $pin
+    } else {
+      lappend tile_outputs $pin
+    }
+  }
+}
+
+# Clock arrival at a register pin, midway between early and late
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return ""
+}
+
+proc clock_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[sta::is_clock $candidate] && [get_property $candidate direction] eq "input"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+foreach {direction through} [list into_tiles $tile_inputs out_of_tiles $tile_outputs] {
+  set ends [find_timing_paths -path_delay $side -through $through \
+              -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    result 0 $direction "no timed path crosses the tile boundary"
+    continue
+  }
+  set boundary_worst [get_property [lindex $ends 0] slack]
+  set boundary_end   [get_full_name [get_property [lindex $ends 0] endpoint]]
+  set known 0
+  foreach {pattern miss_corner reason} $listed_misses {
+    if {$miss_corner eq $corner && [string match $pattern $boundary_end]} {
+      set known 1
+    }
+  }
+  result [expr {$boundary_worst >= 0 || $known}] "${direction}_${side}" \
+    [format "worst %.1f ps at %s" $boundary_worst $boundary_end]
+  foreach end $ends {
+    set start  [get_property $end startpoint]
+    set finish [get_property $end endpoint]
+    set launch  [clock_arrival [clock_pin $start]]
+    set capture [clock_arrival [clock_pin $finish]]
+    set skew    [expr {$launch ne "" && $capture ne "" ? [format %.1f [expr {$capture - $launch}]] : "n/a"}]
+    puts [format "      %7.1f ps  skew %6s ps  %s -> %s" [get_property $end slack] $skew \
+      [get_full_name $start] [get_full_name $finish]]
+  }
+  report_checks -path_delay $side -through $through -group_path_count 1 -digits 1 \
+    -format full_clock_expanded
+}
+
+# -----------------------------------------------------------------------------
+# Clock arrival at the top's registers and at each tile's
+# -----------------------------------------------------------------------------
+set levels [dict create]
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set arrival [clock_arrival $pin]
+  if {$arrival eq ""} continue
+  set name [get_full_name $pin]
+  set level top
+  foreach tile $tiles {
+    if {[string first "[get_full_name $tile]/" $name] == 0} {
+      set level tiles
+      break
+    }
+  }
+  dict lappend levels $level $arrival
+}
+foreach level {top tiles} {
+  if {![dict exists $levels $level]} {
+    result 0 clock_arrival "no clocked register found at level $level"
+    continue
+  }
+  set values [dict get $levels $level]
+  set mean   [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "NOTE  %-24s %6d registers, min %.1f, mean %.1f, max %.1f ps" \
+    "clock arrival $level" [llength $values] \
+    [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  dict set means $level $mean
+}
+if {[info exists means] && [dict size $means] == 2} {
+  puts [format "NOTE  %-24s %.1f ps (tiles' mean less the top's)" "boundary skew" \
+    [expr {[dict get $means tiles] - [dict get $means top]}]]
+}
+
+# -----------------------------------------------------------------------------
+# Hold buffers
+# -----------------------------------------------------------------------------
+# Hold repair names its cells hold<N>.
+puts [format "NOTE  %-24s %d at the top, %d in each tile" "hold buffers" \
+  [llength [get_cells -quiet hold*]] \
+  [llength [get_cells -quiet "[get_full_name [lindex $tiles 0]]/hold*"]]]
+
+finish
