@@ -311,7 +311,7 @@ SIGNOFF_CI = build/signoff-ci
 
 ci:
 	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/occ_tile-bench
-	$(SIGNOFF_RUN) signoff/occ.toml --only lock,design,bench --out $(SIGNOFF_CI)/occ-bench
+	$(SIGNOFF_RUN) signoff/occ.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/occ-bench
 	$(MAKE) flow
 	$(MAKE) early
 	$(MAKE) check-floorplan
