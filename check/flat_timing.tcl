@@ -156,6 +156,9 @@ proc clock_arrival {pin} {
 }
 
 proc clock_pin {pin} {
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+    return ""
+  }
   set cell [get_cells -of_objects $pin]
   foreach candidate [get_pins -of_objects $cell] {
     if {[sta::is_clock $candidate] && [get_property $candidate direction] eq "input"} {
