@@ -148,6 +148,9 @@ foreach tile $tiles {
 
 # Clock arrival at a register pin, midway between early and late
 proc clock_arrival {pin} {
+  if {$pin eq ""} {
+    return ""
+  }
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
     return [expr {($early + $late) / 2}]
@@ -194,8 +197,6 @@ foreach {direction through} [list into_tiles $tile_inputs out_of_tiles $tile_out
     puts [format "      %7.1f ps  skew %6s ps  %s -> %s" [get_property $end slack] $skew \
       [get_full_name $start] [get_full_name $finish]]
   }
-  report_checks -path_delay $side -through $through -group_path_count 1 -digits 1 \
-    -format full_clock_expanded
 }
 
 # -----------------------------------------------------------------------------
