@@ -36,11 +36,6 @@ clock_tree_synthesis \
 
 set_dont_use $tree_cells
 
-# Level changes to the built tree
-if {[llength [info procs after_tree]]} {
-  after_tree
-}
-
 # -----------------------------------------------------------------------------
 # Port budgets after the tree
 # -----------------------------------------------------------------------------
