@@ -136,8 +136,10 @@ The findings are listed below in the order in which they were raised.
      - medium
      - Each tile's insertion delay is at most 120 ps at the slow corner, and
        the top drives each tile clock pin early by that delay.
-     - Flat timing across both levels at SS and FF after the first full
-       pass, with the top's hold-buffer count recorded. Not yet run.
+     - Flat timing across both levels at SS and FF (run 08): boundary
+       skew under 12 ps, boundary paths met both ways, 3,256 hold buffers
+       at the top. The check still fails on misses away from the boundary,
+       so the row stays open.
      - open
    * - R12
      - Edge 0 at -8,388,600 with an x step of -16 wraps to +8,388,600 at
