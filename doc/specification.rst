@@ -37,7 +37,7 @@ Scene depth             16-bit unsigned, 1/256 m, 0xFFFF empty
 Sample position         7-bit unsigned x and y, 1/16 pixel, bin-local
 Edge function           24-bit two's complement at pixel centers
 Edge step               16-bit two's complement per pixel
-Overlay depth           24-bit unsigned, 1/65536 m, at pixel (0, 0)
+Overlay depth           26-bit two's complement, 1/65536 m, at pixel (0, 0)
 Overlay depth step      20-bit two's complement per pixel
 Slope                   8-bit unsigned
 Visibility              8-bit unsigned
@@ -65,9 +65,11 @@ E_k = e_k + i * dx_k + j * dy_k, computed in 25-bit two's complement, which
 holds every legal beat without wrapping. The pixel is inside when all three
 values are zero or above (sign bit of the 25-bit value clear).
 
-The overlay depth is Z = z0 + i * zdx + j * zdy, computed in 26-bit two's
-complement. The overlay depth in 1/256 m is floor(Z / 256), an 18-bit signed
-value.
+The overlay depth is Z = z0 + i * zdx + j * zdy, computed in 27-bit two's
+complement. The overlay depth in 1/256 m is floor(Z / 256), a 19-bit signed
+value. The start depth z0 is signed, because the plane of a legal triangle can
+leave 0 to 256 m at pixel (0, 0) when that pixel lies outside the triangle
+(an arrow on row 7 at 220 m that falls 6 m a row is at 262 m there).
 
 For a covered pixel with scene depth D (0xFFFF reads as 65535):
 
@@ -90,12 +92,12 @@ Value                   Width       Range
 i * dx_k + j * dy_k     25 signed   at most 14 x 2^15 = 458,752 in magnitude
 E_k                     25 signed   at most 2^23 + 458,752 = 8,847,360 in
                                     magnitude, below 2^24
-i * zdx + j * zdy       26 signed   at most 14 x 2^19 = 7,340,032 in magnitude
-Z                       26 signed   -7,340,032 to 24,117,246, below 2^25
-floor(Z / 256)          18 signed   -28,672 to 94,207
-D - floor(Z / 256)      19 signed   -94,207 to 94,207
-product with slope      27 signed   -24,022,785 to 24,022,785
-floor(product / 256)    19 signed   -93,840 to 93,839, then clamped to 0..255
+i * zdx + j * zdy       24 signed   at most 14 x 2^19 = 7,340,032 in magnitude
+Z                       27 signed   -40,894,464 to 40,894,463, below 2^26
+floor(Z / 256)          19 signed   -159,744 to 159,743
+D - floor(Z / 256)      19 signed   -159,743 to 225,279
+product with slope      27 signed   -40,734,465 to 57,446,145
+floor(product / 256)    19 signed   -159,119 to 224,399, then clamped to 0..255
 ======================= =========== ============================================
 
 The floors round toward minus infinity for negative values as well. An
@@ -198,11 +200,11 @@ Bits           Field
 56k+23:56k     edge k at the center of pixel (0, 0), k = 0, 1, 2
 56k+39:56k+24  edge k step per pixel in x
 56k+55:56k+40  edge k step per pixel in y
-191:168        overlay depth at pixel (0, 0)
-211:192        overlay depth step in x
-231:212        overlay depth step in y
-239:232        slope
-253:240        reserved, zero
+193:168        overlay depth at pixel (0, 0), two's complement
+213:194        overlay depth step in x
+233:214        overlay depth step in y
+241:234        slope
+253:242        reserved, zero
 254            valid: the beat holds a triangle
 255            last: the beat ends the bin's list
 ============== ==========================================================
@@ -247,11 +249,12 @@ value as bytes 2 and 3, so a read is never torn. A read packet that ends after b
 has byte 2 replaced, because the node cannot know the length in advance. A
 short packet therefore changes no register but may carry read data.
 
-After a ring reset the node parses nothing until it has seen a cycle with
-``ring_in_valid`` low. A packet that was under way when the reset ended, or
-that starts in the first cycle after it, therefore passes unchanged and is
-not answered. The node still forwards every byte from the first cycle after
-the reset.
+After a ring reset the node neither forwards nor parses until it has seen a
+cycle with ``ring_in_valid`` low. The rest of a packet that was under way when
+the reset ended is dropped, and ``ring_out_valid`` stays low until that gap
+has passed. The next node has seen a gap during the reset, so forwarding the
+rest would make it read a data byte as a header. The first packet after the
+gap is forwarded and answered as usual.
 
 3.7 Registers
 -------------
@@ -269,6 +272,7 @@ Addr Name        Access Reset            Bits
 4    STATUS      RO     0                0 configuration loaded, 1 bins in flight,
                                          2 tile enable change waiting
 5    ERROR       RW1C   0                0 lane: a slot on a lane at or above L
+6    TILE_ACT    RO     one bit a tile   t: tile t is enabled in the core now
 ==== =========== ====== ================ ========================================
 
 With ``CTRL.enable`` clear, ``smp_ready`` and ``tri_ready`` stay low, and the
@@ -298,6 +302,8 @@ rules for single registers are below.
   not yet sent its fourth mask beat through the port.
 * ``STATUS`` bit 2 is set while the core holds a ``TILE_EN`` value that
   differs from the one in force.
+* ``TILE_ACT`` is the tile enable mask in force in the dispatcher, which
+  ``LANES`` follows. It differs from ``TILE_EN`` while a change waits.
 * ``ERROR.lane`` is cleared by writing 1 to bit 0. The ring toggles a clear
   generation bit, which crosses with the control set, and the core clears the
   bit in the cycle in which the new generation lands. If a slot is discarded
@@ -343,8 +349,8 @@ transfer ends (eight ring cycles), and the new request rises at that edge.
 The RTL must meet these bounds. A ``TILE_EN`` change then waits as section
 3.9 says.
 
-The core samples the status set (``LANES``, ``BIN_COUNT``, ``STATUS`` and
-``ERROR``) in one ``clk`` cycle when it raises its request, and the ring loads
+The core samples the status set (``LANES``, ``BIN_COUNT``, ``STATUS``,
+``ERROR`` and ``TILE_ACT``) in one ``clk`` cycle when it raises its request, and the ring loads
 all of it in one ``ring_clk`` cycle, so a read never mixes two snapshots. The
 ring's copy is at most one transfer plus one load old, that is
 12 R + 8 C (under 66 ns).
@@ -582,6 +588,14 @@ values it holds. The ring detects the need for a reload through the status
 crossing (``STATUS.loaded`` clear). The sample and triangle ports stay not
 ready until that reload has landed.
 
+The reload has landed when the core holds the new values, not when they are
+in force. A ``TILE_EN`` value that differs from the one in force waits as
+section 3.9 says, and the ports reopen on the old enables meanwhile. Waiting
+for the new enables instead would hang the block after a ring reset with bins
+open, since no bin could close while the ports stay not ready. ``TILE_ACT``,
+``LANES`` and ``STATUS`` bit 2 report the enables in force until the change
+is made, so the core never runs on values that the ring does not report.
+
 The minimum lengths are below. A shorter pulse is not supported.
 
 =========== =================== ===============================================
@@ -629,8 +643,8 @@ The derivation of each length is below. Both clocks run during either reset.
   therefore never sets ``loaded``, and only the reload does.
 
 The ring's internal reset ends two or three ``ring_clk`` edges after
-``ring_rst_n`` rises, and the node forwards bytes from the next edge on. It
-answers packets once it has seen a low cycle after that (section 3.6). A
+``ring_rst_n`` rises. The node forwards and answers packets once it has seen
+a low cycle after that (section 3.6). A
 packet whose first byte is taken at the fifth edge after the rise, with
 ``ring_in_valid`` low until then, is always answered.
 
@@ -692,6 +706,24 @@ for the mask bus, end before the next bin's S cycles of splat. The sustained
 workload (S from 96 to 160, P from 1 to 3) needs at most 72 cycles of raster
 against at least 96 of splat.
 
+7.1.1 Triangles a bin
+~~~~~~~~~~~~~~~~~~~~~
+
+Triangles reach the tiles in one stream, in bin order, so the bin at the head
+of the triangle order holds the stream until its tile has taken its whole
+list. A tile holds three triangles of a list at once (two in its queue and one
+in the rasterizer), and takes a further one each 16 cycles. The block
+therefore sustains its full rate for bins of up to three triangles, which is
+1.5 times the two a bin of the rate targets. Each triangle beyond the third
+holds the stream for 16 cycles, so a run of bins with P above 3 retires at
+most one bin every 16(P - 3) cycles whatever the tile count. The demand of
+section 7.2 (one bin every 58.6 cycles) is met for runs of bins with P up to
+6.
+
+The queue depth is a sizing decision. A queue for P = 8 would add five
+entries of 242 bits to each tile, about 2,000 cells, which is 12% of the tile
+and would move ``TILES`` to 14 by the sizing rule of section 11.
+
 7.2 Aggregate rate
 ------------------
 
@@ -729,7 +761,8 @@ The sustained workload run of each bench prints the figures below, which the
 sign-off goals read. In that run bins have S uniform in 96 to 160 and P
 uniform in 1 to 3, all L lanes are busy and ``msk_ready`` stays high. One
 segment sends every sample of a bin to one pixel. A second run enables six
-tiles and drives six lanes.
+tiles and drives six lanes. A third run gives every bin P = 3, the largest
+list that section 7.1.1 sustains, and must reach the same samples a cycle.
 
 ================================ ============================================ ============================
 Figure                           Definition                                   Goal
