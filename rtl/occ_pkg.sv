@@ -31,9 +31,10 @@ package occ_pkg;
   // ---------------------------------------------------------------------------
   localparam int TRI_EDGE_W   = 56;
   localparam int TRI_Z0       = 168;
-  localparam int TRI_ZDX      = 192;
-  localparam int TRI_ZDY      = 212;
-  localparam int TRI_SLOPE    = 232;
+  localparam int TRI_ZDX      = 194;
+  localparam int TRI_ZDY      = 214;
+  localparam int TRI_SLOPE    = 234;
+  localparam int TRI_HELD_W   = 242;
   localparam int TRI_VALID    = 254;
   localparam int TRI_LAST     = 255;
   localparam int TRI_BUS_W    = 128;

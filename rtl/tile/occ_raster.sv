@@ -11,7 +11,7 @@ module occ_raster
 
   output logic             ready,
   input  logic             load,
-  input  logic [239:0]     load_triangle,
+  input  logic [241:0]     load_triangle,
   input  logic             load_has_triangle,
   input  logic             load_last,
   input  logic             load_first,
@@ -26,7 +26,7 @@ module occ_raster
   output logic             pixel_first,
   output logic [3:0]       pixel_group,
   output logic [3:0]       pixel_cover,
-  output logic [3:0][17:0] pixel_overlay,
+  output logic [3:0][18:0] pixel_overlay,
   output logic [7:0]       pixel_slope
 );
 
@@ -177,20 +177,21 @@ module occ_raster
   // ---------------------------------------------------------------------------
   // Depth plane walk
   // ---------------------------------------------------------------------------
-  logic [25:0]      zrow_q;
-  logic [25:0]      zbase_q;
-  logic [25:0]      zstart;
-  logic [25:0]      zdx;
-  logic [25:0]      zdx2;
-  logic [25:0]      zrow_down;
-  logic [25:0]      zrow_across;
-  logic [3:0][25:0] overlay;
+  // 27 bits hold every legal plane value
+  logic [26:0]      zrow_q;
+  logic [26:0]      zbase_q;
+  logic [26:0]      zstart;
+  logic [26:0]      zdx;
+  logic [26:0]      zdx2;
+  logic [26:0]      zrow_down;
+  logic [26:0]      zrow_across;
+  logic [3:0][26:0] overlay;
 
-  assign zstart      = {2'b00, load_triangle[TRI_Z0 +: 24]};
-  assign zdx         = 26'(signed'(zdx_q));
-  assign zdx2        = {zdx[24:0], 1'b0};
-  assign zrow_down   = zrow_q + 26'(signed'(zdy_q));
-  assign zrow_across = zrow_q + {zdx[23:0], 2'b00};
+  assign zstart      = 27'(signed'(load_triangle[TRI_Z0 +: 26]));
+  assign zdx         = 27'(signed'(zdx_q));
+  assign zdx2        = {zdx[25:0], 1'b0};
+  assign zrow_down   = zrow_q + 27'(signed'(zdy_q));
+  assign zrow_across = zrow_q + {zdx[24:0], 2'b00};
 
   always_ff @(posedge walk_clk) begin
     if (load) begin
@@ -207,7 +208,7 @@ module occ_raster
   assign overlay[0] = zbase_q;
   assign overlay[1] = zbase_q + zdx;
   assign overlay[2] = zbase_q + zdx2;
-  assign overlay[3] = zbase_q + 26'(signed'(zdx3_q));
+  assign overlay[3] = zbase_q + 27'(signed'(zdx3_q));
 
   // ---------------------------------------------------------------------------
   // Bank read
@@ -224,7 +225,7 @@ module occ_raster
   logic             first_out_q;
   logic [3:0]       group_out_q;
   logic [3:0]       cover_q;
-  logic [3:0][17:0] overlay_q;
+  logic [3:0][18:0] overlay_q;
   logic [7:0]       slope_out_q;
 
   always_ff @(posedge clk) begin
@@ -245,7 +246,7 @@ module occ_raster
     slope_out_q <= slope_q;
     for (int n = 0; n < 4; n++) begin
       cover_q[n]   <= ~empty_q & ~outside[0][n] & ~outside[1][n] & ~outside[2][n];
-      overlay_q[n] <= overlay[n][25:8];
+      overlay_q[n] <= overlay[n][26:8];
     end
   end
 

@@ -58,7 +58,7 @@ module occ_tile
   logic             head_present;
   logic             head_has_triangle;
   logic             head_last;
-  logic [239:0]     head_triangle;
+  logic [241:0]     head_triangle;
   logic             pop;
 
   logic             raster_ready;
@@ -72,7 +72,7 @@ module occ_tile
   logic             pixel_first;
   logic [3:0]       pixel_group;
   logic [3:0]       pixel_cover;
-  logic [3:0][17:0] pixel_overlay;
+  logic [3:0][18:0] pixel_overlay;
   logic [7:0]       pixel_slope;
 
   logic             acc_ready;

@@ -5,23 +5,23 @@
 module occ_tri_queue
   import occ_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 reset,
-  input  logic                 scan_en,
+  input  logic                  clk,
+  input  logic                  reset,
+  input  logic                  scan_en,
 
-  input  logic                 bus_valid,
-  input  logic [TRI_BUS_W-1:0] bus_data,
+  input  logic                  bus_valid,
+  input  logic [TRI_BUS_W-1:0]  bus_data,
 
-  output logic                 head_present,
-  output logic                 head_has_triangle,
-  output logic                 head_last,
-  output logic [239:0]         head_triangle,
-  input  logic                 pop,
+  output logic                  head_present,
+  output logic                  head_has_triangle,
+  output logic                  head_last,
+  output logic [TRI_HELD_W-1:0] head_triangle,
+  input  logic                  pop,
 
-  output logic                 credit
+  output logic                  credit
 );
 
-  localparam int HIGH_W = 240 - TRI_BUS_W;
+  localparam int HIGH_W = TRI_HELD_W - TRI_BUS_W;
 
   // ---------------------------------------------------------------------------
   // Pointers and occupancy

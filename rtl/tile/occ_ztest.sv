@@ -15,7 +15,7 @@ module occ_ztest (
   input  logic             pixel_first,
   input  logic [3:0]       pixel_group,
   input  logic [3:0]       pixel_cover,
-  input  logic [3:0][17:0] pixel_overlay,
+  input  logic [3:0][18:0] pixel_overlay,
   input  logic [7:0]       pixel_slope,
 
   output logic             acc_ready,
@@ -44,7 +44,7 @@ module occ_ztest (
   for (genvar n = 0; n < 4; n++) begin : g_subtract
     logic [18:0] difference;
 
-    assign difference = {3'b000, scene_q[n]} - 19'(signed'(pixel_overlay[n]));
+    assign difference = {3'b000, scene_q[n]} - pixel_overlay[n];
 
     always_comb begin
       if (!pixel_cover[n] || difference[18]) begin
