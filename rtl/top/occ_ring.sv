@@ -50,8 +50,9 @@ module occ_ring
   // ---------------------------------------------------------------------------
   // Packet position
   // ---------------------------------------------------------------------------
-  // After a reset the node waits for a gap, so it never reads the middle of
-  // a packet as a header.
+  // After a reset the node neither parses nor forwards until a gap. The rest
+  // of a cut packet is dropped, because the next node has seen a gap during
+  // the reset and would read its next byte as a header.
   assign take = in_valid & synced;
 
   always_ff @(posedge clk) begin
@@ -178,7 +179,7 @@ module occ_ring
       out_valid_q <= 1'b0;
       out_data_q  <= 8'd0;
     end else begin
-      out_valid_q <= in_valid;
+      out_valid_q <= take;
       out_data_q  <= in_data;
       if (take && hit && !is_write && position == 3'd2) begin
         out_data_q <= read_value[7:0];
