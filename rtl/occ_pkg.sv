@@ -57,6 +57,7 @@ package occ_pkg;
   localparam logic [3:0] REG_BIN_COUNT  = 4'h3;
   localparam logic [3:0] REG_STATUS     = 4'h4;
   localparam logic [3:0] REG_ERROR      = 4'h5;
+  localparam logic [3:0] REG_TILE_ACT   = 4'h6;
 
   localparam logic [15:0] TILE_EN_RESET = 16'((32'd1 << TILES) - 1);
 

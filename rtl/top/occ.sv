@@ -57,7 +57,7 @@ module occ
   localparam logic [TILES-1:0] EAST_TILES = east_tiles();
 
   localparam int CONTROL_W = TILES + 2;
-  localparam int STATUS_W  = 25;
+  localparam int STATUS_W  = TILES + 25;
 
   // ---------------------------------------------------------------------------
   // Resets
@@ -179,6 +179,7 @@ module occ
   logic [3:0]           lanes;
   logic                 in_flight;
   logic                 tile_enable_waiting;
+  logic [TILES-1:0]     tile_active;
 
   occ_ring u_ring (
     .clk                (ring_clk),
@@ -192,6 +193,7 @@ module occ
     .error_generation   (ring_generation),
     .control_written    (ring_written),
     .control_launch     (control_launch),
+    .tile_active        (status_ring[STATUS_W-1:25]),
     .bin_count          (status_ring[24:9]),
     .lanes              (status_ring[8:5]),
     .loaded             (status_ring[4]),
@@ -250,7 +252,7 @@ module occ
     .error_echo        (error_echo)
   );
 
-  assign status_core = {bin_count, lanes, loaded, in_flight, tile_enable_waiting, error_lane, error_echo};
+  assign status_core = {tile_active, bin_count, lanes, loaded, in_flight, tile_enable_waiting, error_lane, error_echo};
 
   occ_xfer_send #(
     .WIDTH(STATUS_W)
@@ -268,7 +270,7 @@ module occ
 
   occ_xfer_recv #(
     .WIDTH      (STATUS_W),
-    .RESET_VALUE({16'd0, 4'(LANES < TILES ? LANES : TILES), 5'd0})
+    .RESET_VALUE({TILE_EN_RESET[TILES-1:0], 16'd0, 4'(LANES < TILES ? LANES : TILES), 5'd0})
   ) u_status_recv (
     .clk    (ring_clk),
     .rst_n  (ring_sync_rst_n),
@@ -320,6 +322,7 @@ module occ
     .error_event        (error_event),
     .lanes              (lanes),
     .tile_enable_waiting(tile_enable_waiting),
+    .tile_active        (tile_active),
     .busy               (dispatch_busy)
   );
 

@@ -30,6 +30,7 @@ module occ_dispatch
   output logic                    error_event,
   output logic [3:0]              lanes,
   output logic                    tile_enable_waiting,
+  output logic [TILES-1:0]        tile_active,
   output logic                    busy
 );
 
@@ -150,6 +151,7 @@ module occ_dispatch
 
   assign lanes_closed_idle   = (lane_open == '0);
   assign tile_enable_waiting = (tile_enable != request_q);
+  assign tile_active         = tile_enable;
   assign enable_apply        = tile_enable_waiting & (issue ? lanes_closed_issue : lanes_closed_idle);
 
   // Issue stops for HOLD_CYCLES after a change while the groups are dealt

@@ -27,6 +27,7 @@ module occ_ring
   input  logic             loaded,
   input  logic             in_flight,
   input  logic             tile_enable_waiting,
+  input  logic [TILES-1:0] tile_active,
   input  logic             error_lane,
   input  logic             error_echo
 );
@@ -95,6 +96,7 @@ module occ_ring
       REG_BIN_COUNT: register_value            = bin_count;
       REG_STATUS:    register_value[2:0]       = {tile_enable_waiting, in_flight, loaded};
       REG_ERROR:     register_value[0]         = error_lane & (error_echo == error_generation);
+      REG_TILE_ACT:  register_value[TILES-1:0] = tile_active;
       default:       register_value            = 16'd0;
     endcase
   end
