@@ -110,6 +110,10 @@ and ``last`` set. The triangle source may run ahead of the sample port by
 any number of bins. A beat for a bin that is not yet numbered waits inside
 the block, and ``tri_ready`` falls once the triangle skid buffer is full.
 
+The fields of a beat are given in section 3.4 of the specification. The
+start depth is signed, so a triangle whose depth plane lies outside 0 to
+256 m at pixel (0, 0) is legal and is rasterized as any other.
+
 ``tri_ready`` is low in the first four cases of section 3.3, and while the
 skid buffer is full. The skid buffer drains at most one triangle every two
 cycles, and waits for the head bin to be numbered and for a credit of its
@@ -157,7 +161,8 @@ Port            Dir   Width  Function
 =============== ===== ====== ==============================================
 ring_in_valid   in    1      a byte is on ring_in_data
 ring_in_data    in    8      packet byte
-ring_out_valid  out   1      ring_in_valid delayed by one cycle
+ring_out_valid  out   1      ring_in_valid delayed by one cycle, held low
+                             after a ring reset until a gap
 ring_out_data   out   8      ring_in_data delayed by one cycle, with read
                              data substituted
 =============== ===== ====== ==============================================
@@ -190,11 +195,14 @@ The points below give what a read returns and when.
 
 * ``CTRL`` and ``TILE_EN`` read back the last value written at once, before
   the core has it.
-* ``LANES``, ``BIN_COUNT``, ``STATUS`` and ``ERROR`` come from the ring's
-  copy of the last status transfer, whose greatest age is given in section
-  3.8 of the specification. The four always come from one snapshot of the
-  core.
-* ``TILE_EN`` bits at and above ``TILES`` read as zero.
+* ``LANES``, ``BIN_COUNT``, ``STATUS``, ``ERROR`` and ``TILE_ACT`` come from
+  the ring's copy of the last status transfer, whose greatest age is given in
+  section 3.8 of the specification. The five always come from one snapshot
+  of the core.
+* ``TILE_ACT`` reads the tile enables in force in the dispatcher. It differs
+  from ``TILE_EN`` while a change waits (``STATUS`` bit 2 set), and changes
+  together with ``LANES``.
+* ``TILE_EN`` and ``TILE_ACT`` bits at and above ``TILES`` read as zero.
 * ``ERROR`` reads zero from a clear until the core has acted on it and the
   status has returned, and then follows the core.
 
@@ -363,6 +371,14 @@ The cases below meet on a register or a crossing.
      - The write is pending and follows the reload. The ports may run on the
        reloaded values for up to one transfer first.
      - rule
+   * - ``ring_rst_n`` is asserted while bins are open, and the reset value of
+       ``TILE_EN`` differs from the enables in force.
+     - The reload lands in the core and sets ``STATUS.loaded``, and the ports
+       reopen on the old enables once ``CTRL.enable`` is set. The new value
+       waits like any ``TILE_EN`` change, with ``STATUS`` bit 2 set and
+       ``TILE_ACT`` and ``LANES`` showing the old enables until it takes
+       effect.
+     - rule
    * - ``BIN_COUNT`` is read while a status transfer lands.
      - The read returns one whole snapshot, the one held when byte 1 passed.
      - rule
@@ -412,7 +428,8 @@ derivation are in section 6.2 of the specification.
      - Unaffected. Reads of status return the snapshot from before the reset
        until the core sends a new one.
      - ``ring_out_valid`` falls at once. A packet in progress is lost
-       downstream, and the node waits for a gap.
+       downstream, and the node drops its rest and forwards nothing until a
+       gap.
    * - Registers
      - The core's copies return to reset values, ``BIN_COUNT`` and ``ERROR``
        clear, and the ring reloads ``CTRL`` and ``TILE_EN`` from its own
@@ -434,10 +451,11 @@ after the reset waits for ready and is then taken as usual.
 
 The ring has no ready. Its internal reset ends two or three edges after
 ``ring_rst_n`` rises, and the node then needs one cycle with
-``ring_in_valid`` low before it answers a packet. A packet that starts in
-the first cycle after the reset is forwarded unchanged and not answered. A
-packet whose byte 0 is taken at the fifth edge after the rise, with
-``ring_in_valid`` low before it, is always answered.
+``ring_in_valid`` low before it forwards or answers a packet. Bytes taken
+before that gap are dropped, and ``ring_out_valid`` stays low. The first
+packet after the gap is forwarded and answered as usual. A packet whose
+byte 0 is taken at the fifth edge after the rise, with ``ring_in_valid`` low
+before it, is always answered.
 
 8.3 Reset during a crossing
 ---------------------------
