@@ -29,3 +29,8 @@ EQUIV_RUN   = eqcheck --config
 
 # Sign-off
 SIGNOFF_RUN = signoff run
+
+# Gate-level simulation of a routed netlist with the kit's cell models, path
+# delays and timing checks off; gate_sim_run(top, files, timescale)
+GATE_SIM_RUN = $(SIM_RUN) -nospecify --threads 4
+gate_sim_run = $(GATE_SIM_RUN) --timescale $(3) --top $(1) $(2)
