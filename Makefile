@@ -10,6 +10,7 @@ SHELL       := /bin/bash
 
 include flow/config.mk
 include tools/tools.mk
+include check/check.mk
 
 comma := ,
 

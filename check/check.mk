@@ -1,0 +1,90 @@
+# =============================================================================
+# check.mk : own checks beside sign-off
+# =============================================================================
+
+# Included ahead of the Makefile's own rules, so the default goal is handed
+# back at the end.
+check_default_goal := $(.DEFAULT_GOAL)
+
+.PHONY: own-checks own-checks-selftest
+.PHONY: scan-shift scan-shift-selftest
+
+CHECK_DIR = $(FLOW_DIR)/checks
+
+# The checks judge the layouts that are there and rebuild none of them, so
+# they run every time, and fail where a layout file is missing.
+need_files = $(foreach file,$(1),test -f $(file) || { echo "FAIL  $(file) is missing"; exit 1; };)
+
+# Four threads, since the checks may run beside the flow
+$(CHECK_DIR)/%: NUM_CORES = 4
+
+own-checks: scan-shift
+
+own-checks-selftest: scan-shift-selftest
+
+# =============================================================================
+# Cell models for netlist simulation
+# =============================================================================
+# Run-time copies of the kit's RVT models, renamed for the LVT and SLVT
+# cells. Each flop output gets 10 ps, so that in zero-delay simulation a
+# flop clocked through fewer tree buffers cannot overtake one clocked through
+# more.
+KIT_CELL_MODELS  = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+GATE_CELL_MODELS = $(foreach vt,R L SL,$(CHECK_DIR)/cells_$(vt).v)
+
+$(CHECK_DIR)/cells_%.v: $(KIT_CELL_MODELS)
+	@mkdir -p $(@D)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models under $(PLATFORM_DIR)"; exit 1; }
+	@sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' -e 's/altos_/altos_$*_/g' \
+	  -e 's/^\(\s*\)buf (\(QN\?\),/\1buf #(0.01) (\2,/' $^ > $@
+
+# =============================================================================
+# Scan shift through every chain
+# =============================================================================
+# Each chain's length and polarity are traced in the stitched netlist, and a
+# pattern shifted through the netlist must come back after that length with
+# that polarity. The top links each tile as the tile's own final netlist.
+# scan_shift(name, netlists, trace options, log) is one shell command.
+define scan_shift
+( trace=0; sim=0; \
+  python3 check/scan_chains.py $(foreach netlist,$(2),--netlist $(netlist)) $(3) \
+    --package $(CHECK_DIR)/$(1)/scan_chains_pkg.sv > $(4).tmp 2>&1 || trace=1; \
+  $(call gate_sim_run,scan_shift_tb,$(CHECK_DIR)/$(1)/scan_chains_pkg.sv check/scan_shift_tb.sv \
+    $(2) $(GATE_CELL_MODELS),1ns/1ps) >> $(4).tmp 2>&1 || sim=1; \
+  grep -E '^(PASS|FAIL)  chain|^FAIL  trace|^PASS  trace .* coverage|^SCAN SHIFT|ERROR' $(4).tmp || true; \
+  test $$trace = 0 -a $$sim = 0 && grep -q '^SCAN SHIFT PASS' $(4).tmp )
+endef
+
+SCAN_TILE_NETLISTS = $(TILE_DIR)/final.v
+SCAN_TOP_NETLISTS  = $(TILE_DIR)/final.v $(TOP_DIR)/final.v
+
+$(CHECK_DIR)/scan_shift_tile.log: $(GATE_CELL_MODELS) FORCE
+	@$(call need_files,$(SCAN_TILE_NETLISTS))
+	@mkdir -p $(CHECK_DIR)/scan_tile
+	@echo "occ_tile: scan shift"
+	@$(call scan_shift,scan_tile,$(SCAN_TILE_NETLISTS),--top occ_tile,$@)
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/scan_shift_top.log: $(GATE_CELL_MODELS) FORCE
+	@$(call need_files,$(SCAN_TOP_NETLISTS))
+	@mkdir -p $(CHECK_DIR)/scan_top
+	@echo "occ: scan shift"
+	@$(call scan_shift,scan_top,$(SCAN_TOP_NETLISTS),--block occ_tile --top occ,$@)
+	@mv $@.tmp $@
+
+# The self-test crosses chains 0 and 1 of a copy of the tile's netlist, which
+# both must fail in simulation.
+$(CHECK_DIR)/scan_shift_selftest.log: $(GATE_CELL_MODELS) FORCE
+	@$(call need_files,$(SCAN_TILE_NETLISTS))
+	@mkdir -p $(CHECK_DIR)/scan_spoiled
+	@python3 check/scan_spoil.py --netlist $(TILE_DIR)/final.v --top occ_tile --output $(CHECK_DIR)/scan_spoiled/final.v
+	@echo "occ_tile: scan shift with two chains crossed"
+	@! $(call scan_shift,scan_spoiled,$(CHECK_DIR)/scan_spoiled/final.v,--top occ_tile,$@)
+	@grep -q '^FAIL  chain 0 ' $@.tmp && grep -q '^FAIL  chain 1 ' $@.tmp
+	@mv $@.tmp $@
+
+scan-shift: $(CHECK_DIR)/scan_shift_tile.log $(CHECK_DIR)/scan_shift_top.log
+
+scan-shift-selftest: $(CHECK_DIR)/scan_shift_selftest.log
+
+.DEFAULT_GOAL := $(check_default_goal)
