@@ -7,7 +7,7 @@
 check_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: own-checks own-checks-selftest
-.PHONY: scan-shift scan-shift-selftest
+.PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest
 
 CHECK_DIR = $(FLOW_DIR)/checks
 
@@ -18,9 +18,9 @@ need_files = $(foreach file,$(1),test -f $(file) || { echo "FAIL  $(file) is mis
 # Four threads, since the checks may run beside the flow
 $(CHECK_DIR)/%: NUM_CORES = 4
 
-own-checks: scan-shift
+own-checks: scan-shift reset-x
 
-own-checks-selftest: scan-shift-selftest
+own-checks-selftest: scan-shift-selftest reset-x-selftest
 
 # =============================================================================
 # Cell models for netlist simulation
@@ -86,5 +86,58 @@ $(CHECK_DIR)/scan_shift_selftest.log: $(GATE_CELL_MODELS) FORCE
 scan-shift: $(CHECK_DIR)/scan_shift_tile.log $(CHECK_DIR)/scan_shift_top.log
 
 scan-shift-selftest: $(CHECK_DIR)/scan_shift_selftest.log
+
+# =============================================================================
+# Control outputs after reset
+# =============================================================================
+# Four-state simulation from an unknown start: both resets held for their
+# minimum lengths, then idle inputs. The RTL runs at each level, and so does
+# the final netlist.
+# reset_x(simulation command, log) is one shell command.
+define reset_x
+( status=0; $(1) > $(2).tmp 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL)  |^RESET X|ERROR|error' $(2).tmp || true; \
+  test $$status = 0 && grep -q '^RESET X PASS' $(2).tmp )
+endef
+
+$(CHECK_DIR)/reset_x_tile_rtl.log: FORCE
+	@mkdir -p $(@D)
+	@echo "tile RTL: control outputs after reset"
+	@$(call reset_x,$(call sim_run,reset_x_tile_tb,$(call design_field,designs/occ_tile.json,["files"]) check/reset_x_tb.sv,1ns/1ps),$@)
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/reset_x_top_rtl.log: FORCE
+	@mkdir -p $(@D)
+	@echo "top RTL: control outputs after reset"
+	@$(call reset_x,$(call sim_run,reset_x_top_tb,$(call design_field,design.json,["files"]) check/reset_x_tb.sv,1ns/1ps),$@)
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/reset_x_tile_netlist.log: $(GATE_CELL_MODELS) FORCE
+	@$(call need_files,$(SCAN_TILE_NETLISTS))
+	@mkdir -p $(@D)
+	@echo "tile netlist: control outputs after reset"
+	@$(call reset_x,$(call gate_sim_run,reset_x_tile_tb,check/reset_x_tb.sv $(SCAN_TILE_NETLISTS) $(GATE_CELL_MODELS),1ns/1ps),$@)
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/reset_x_top_netlist.log: $(GATE_CELL_MODELS) FORCE
+	@$(call need_files,$(SCAN_TOP_NETLISTS))
+	@mkdir -p $(@D)
+	@echo "top netlist: control outputs after reset"
+	@$(call reset_x,$(call gate_sim_run,reset_x_top_tb,check/reset_x_tb.sv $(SCAN_TOP_NETLISTS) $(GATE_CELL_MODELS),1ns/1ps),$@)
+	@mv $@.tmp $@
+
+# The self-test takes the reset off the tile's mask valid flop in a copy of
+# its RTL.
+$(CHECK_DIR)/reset_x_selftest.log: FORCE
+	@mkdir -p $(CHECK_DIR)/reset_spoiled
+	@patch -s -o - rtl/tile/occ_pack.sv tests/cases/reset_x_spoil.patch > $(CHECK_DIR)/reset_spoiled/occ_pack.sv
+	@echo "spoiled tile RTL: control outputs after reset"
+	@! $(call reset_x,$(call sim_run,reset_x_tile_tb,$(subst rtl/tile/occ_pack.sv,$(CHECK_DIR)/reset_spoiled/occ_pack.sv,$(call design_field,designs/occ_tile.json,["files"])) check/reset_x_tb.sv,1ns/1ps),$@)
+	@grep -q '^FAIL  mask_valid ' $@.tmp
+	@mv $@.tmp $@
+
+reset-x: $(foreach level,tile top,$(CHECK_DIR)/reset_x_$(level)_rtl.log $(CHECK_DIR)/reset_x_$(level)_netlist.log)
+
+reset-x-selftest: $(CHECK_DIR)/reset_x_selftest.log
 
 .DEFAULT_GOAL := $(check_default_goal)
