@@ -7,7 +7,7 @@
 check_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: own-checks own-checks-selftest
-.PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest
+.PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest targets targets-selftest
 
 CHECK_DIR = $(FLOW_DIR)/checks
 
@@ -18,9 +18,9 @@ need_files = $(foreach file,$(1),test -f $(file) || { echo "FAIL  $(file) is mis
 # Four threads, since the checks may run beside the flow
 $(CHECK_DIR)/%: NUM_CORES = 4
 
-own-checks: scan-shift reset-x
+own-checks: scan-shift reset-x targets
 
-own-checks-selftest: scan-shift-selftest reset-x-selftest
+own-checks-selftest: scan-shift-selftest reset-x-selftest targets-selftest
 
 # =============================================================================
 # Cell models for netlist simulation
@@ -130,7 +130,7 @@ $(CHECK_DIR)/reset_x_top_netlist.log: $(GATE_CELL_MODELS) FORCE
 # its RTL.
 $(CHECK_DIR)/reset_x_selftest.log: FORCE
 	@mkdir -p $(CHECK_DIR)/reset_spoiled
-	@patch -s -o - rtl/tile/occ_pack.sv tests/cases/reset_x_spoil.patch > $(CHECK_DIR)/reset_spoiled/occ_pack.sv
+	@patch -s -r - -o - rtl/tile/occ_pack.sv tests/cases/reset_x_spoil.patch > $(CHECK_DIR)/reset_spoiled/occ_pack.sv
 	@echo "spoiled tile RTL: control outputs after reset"
 	@! $(call reset_x,$(call sim_run,reset_x_tile_tb,$(subst rtl/tile/occ_pack.sv,$(CHECK_DIR)/reset_spoiled/occ_pack.sv,$(call design_field,designs/occ_tile.json,["files"])) check/reset_x_tb.sv,1ns/1ps),$@)
 	@grep -q '^FAIL  mask_valid ' $@.tmp
@@ -139,5 +139,61 @@ $(CHECK_DIR)/reset_x_selftest.log: FORCE
 reset-x: $(foreach level,tile top,$(CHECK_DIR)/reset_x_$(level)_rtl.log $(CHECK_DIR)/reset_x_$(level)_netlist.log)
 
 reset-x-selftest: $(CHECK_DIR)/reset_x_selftest.log
+
+# =============================================================================
+# Targets that sign-off does not measure
+# =============================================================================
+# Utilization, Vt share, outline, channels and the tile's clock from each
+# routed level, and the static drop of both levels from the newest sign-off
+# reports under build/.
+# targets(level, database, parasitics, log) is one shell command.
+define targets
+( status=0; \
+  TARGETS_LEVEL=$(1) TARGETS_DB=$(2) TARGETS_SPEF=$(3) $(PNR_RUN) check/targets.tcl > $(4).tmp 2>&1 || status=1; \
+  grep -E '^(PASS|FAIL|OPEN)  |^TARGETS|Error' $(4).tmp || true; test $$status = 0 )
+endef
+
+$(CHECK_DIR)/targets_tile.log: FORCE
+	@$(call need_files,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef)
+	@mkdir -p $(@D)
+	@echo "occ_tile: targets"
+	@$(call targets,tile,$(TILE_DIR)/final.odb,$(TILE_DIR)/final.spef,$@)
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/targets_top.log: FORCE
+	@$(call need_files,$(TOP_DIR)/final.odb)
+	@mkdir -p $(@D)
+	@echo "occ: targets"
+	@$(call targets,top,$(TOP_DIR)/final.odb,,$@)
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/ir_split.log: FORCE
+	@mkdir -p $(@D)
+	@echo "static drop of both levels"
+	@python3 check/ir_split.py --reports 'build/signoff*' --flow-dir $(FLOW_DIR) > $@.tmp 2>&1 \
+	  || { cat $@.tmp; exit 1; }
+	@cat $@.tmp
+	@mv $@.tmp $@
+
+# The self-test adds a tenth of the core area to a copy of the routed tile,
+# and looks for sign-off reports where there are none.
+$(CHECK_DIR)/targets_selftest.log: FORCE
+	@$(call need_files,$(TILE_DIR)/final.odb $(TILE_DIR)/final.spef)
+	@mkdir -p $(CHECK_DIR)/targets_spoiled/no_reports
+	@TARGETS_DB=$(TILE_DIR)/final.odb SPOILED_DB=$(CHECK_DIR)/targets_spoiled/final.odb $(PNR_RUN) check/targets_spoil.tcl \
+	  > $@.spoil 2>&1 || { tail -5 $@.spoil; exit 1; }
+	@echo "occ_tile: targets with the cell area inflated"
+	@! $(call targets,tile,$(CHECK_DIR)/targets_spoiled/final.odb,$(TILE_DIR)/final.spef,$@)
+	@grep -q '^FAIL  tile_utilization ' $@.tmp
+	@echo "static drop with no sign-off reports"
+	@! python3 check/ir_split.py --reports $(CHECK_DIR)/targets_spoiled/no_reports >> $@.tmp 2>&1
+	@grep '^FAIL  ir_split' $@.tmp
+	@grep -q '^FAIL  ir_split_top .*no sign-off report' $@.tmp
+	@grep -q '^FAIL  ir_split_tile .*no sign-off report' $@.tmp
+	@mv $@.tmp $@
+
+targets: $(CHECK_DIR)/targets_tile.log $(CHECK_DIR)/targets_top.log $(CHECK_DIR)/ir_split.log
+
+targets-selftest: $(CHECK_DIR)/targets_selftest.log
 
 .DEFAULT_GOAL := $(check_default_goal)
