@@ -292,9 +292,10 @@ if {$level eq "top"} {
 # Scan: every flop scanned and chained
 # -----------------------------------------------------------------------------
 # A chain is followed from its scan_in pin through SI and QN of each scan
-# flop, buffers and inverters, and the chains of hardened tiles.
+# flop, buffers and inverters, and the chains of hardened tiles. Repair can
+# put clock inverters (CKINVDC) on a long scan net too.
 proc pass_through {master} {
-  return [regexp {^(BUF|INV|HB)} [$master getName]]
+  return [regexp {^(BUF|INV|HB|CKINV)} [$master getName]]
 }
 
 # Stages are searched breadth first, and the nearest ones are taken, since a
