@@ -109,9 +109,10 @@ export MODE_PORTS         = scan_en scan_mode
 # Clock tree
 # -----------------------------------------------------------------------------
 # SLVT buffers and wires estimated on M5 shorten the insertion delay, whose
-# budget is 120 ps at the slow corner for a tile. The slew aim (ps, at the
-# slow corner) and the cluster size let each stage drive more, which takes a
-# level off the tree. The tree sizes the clock gates too (CLOCK_GATE_CELLS
+# budget is 120 ps at the slow corner for a tile. The tile's tree is built by
+# flow/tile/cts.tcl with three cell stages, and the settings below shape the
+# top's tree. The slew aim (ps, at the slow corner) and the cluster size let
+# each stage drive more. The tree sizes the clock gates too (CLOCK_GATE_CELLS
 # by level).
 export CTS_WIRE_LAYER   = M5
 export CTS_BUF_LIST     = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
