@@ -41,7 +41,8 @@ read_sdc -read_dir /opt/signoff -read_dir sdc $env(SDC_FILE)
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-synthesize -effort $env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check of the netlists.
+synthesize -effort $env(SYNTH_EFFORT) -stages $env(SYNTH_STAGES)
 
 set reports $env(REPORTS_DIR)
 report_results                 > $reports/synth_results.txt

@@ -24,9 +24,6 @@ GDS_RUN     = $(PYTHON_EXE)
 SIM_RUN     = poppy sim
 sim_run     = $(SIM_RUN) --timescale $(3) $(foreach model,$(SIM_CELL_MODELS),-v $(model)) --top $(1) $(2)
 
-# Equivalence of a netlist with the RTL
-EQUIV_RUN   = eqcheck --config
-
 # Sign-off
 SIGNOFF_RUN = signoff run
 
@@ -34,3 +31,24 @@ SIGNOFF_RUN = signoff run
 # delays and timing checks off; gate_sim_run(top, files, timescale)
 GATE_SIM_RUN = $(SIM_RUN) -nospecify --threads 4
 gate_sim_run = $(GATE_SIM_RUN) --timescale $(3) --top $(1) $(2)
+
+# Equivalence of a final netlist with the RTL. The reference is written from
+# the RTL with the given black boxes and without the given outputs:
+# equiv_ref(top, libs, boxes, removed ports, output, sources)
+EQUIV_REF_RUN = gatesyn ref
+EQUIV_RUN     = eqcheck --config
+equiv_ref   = $(EQUIV_REF_RUN) --top $(1) $(foreach lib,$(2),--lib $(lib)) \
+              $(foreach box,$(3),--blackbox $(box)) $(foreach port,$(4),--remove-port $(port)) \
+              --findings $(5).findings -o $(5) $(6)
+
+# The job file: equiv_job(top, libs, clocks, held inputs as NAME: VALUE).
+# With more than one clock the control rule is off, so glitches and
+# crossings are left to sign-off. The checker refuses a path through a link
+# and inputs in its working folder, so it runs in the real folder with the
+# inputs one folder below; only exit status 0 is a proof.
+equiv_list  = $(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))
+equiv_job   = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call equiv_list,$(2))|" \
+                  -e "s|@CLOCKS@|$(call equiv_list,$(3))|" \
+                  -e "s|@CONTROL_RULE@|$(if $(word 2,$(3)),off,on)|" \
+                  -e "s|@CONSTANTS@|$(4)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+                  -e "s|@THREADS@|$(NUM_CORES)|" tools/equiv_job.yaml
