@@ -13,17 +13,21 @@ include tools/tools.mk
 include check/check.mk
 
 comma := ,
+empty :=
+space := $(empty) $(empty)
 
 export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1/p' rtl/occ_pkg.sv)
 
 # RTL and bench files come from each level's design configuration.
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(1))
 
 .PHONY: all ci readme-image flow model sim early check-floorplan flat-timing flat-timing-selftest clean FORCE
+.PHONY: handoff gate gate-selftest equiv equiv-selftest
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-cts tile-route tile-eco
 .PHONY: tile-final tile-abstract tile-image
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-cts top-route top-eco
-.PHONY: top-final top-image
+.PHONY: top-final top-views top-image
 
 all: model sim flow early
 
@@ -63,7 +67,7 @@ $(FLOW_DIR)/%/synth.v: $(FLOW_DIR)/%/synth.stamp
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@echo "$(DESIGN_NAME): synthesis"
 	@VERILOG_FILES="$(call design_field,$(DESIGN_CONFIG),["files"])" \
-	  SYNTH_NETLIST=$@ REPORTS_DIR=$(@D)/reports \
+	  SYNTH_NETLIST=$@ SYNTH_STAGES=$(@D)/stages REPORTS_DIR=$(@D)/reports \
 	  $(SYNTH_RUN) > $(@D)/logs/synth.log 2>&1 \
 	  || { tail -20 $(@D)/logs/synth.log; exit 1; }
 
@@ -166,6 +170,67 @@ $(TILE_DIR)/occ_tile_%.lib: $(TILE_DIR)/abstract.stamp
 $(TILE_DIR)/occ_tile.lef: $(TILE_DIR)/occ_tile_slow.lib ;
 
 # =============================================================================
+# Top views
+# =============================================================================
+# As for the tile, one session a corner, each from the functional
+# constraints without the input driver; the slow session also writes the
+# abstract.
+TOP_VIEWS = $(TOP_DIR)/occ.lef $(foreach c,$(VIEW_CORNERS),$(TOP_DIR)/occ_$(c).lib)
+
+$(TOP_DIR)/views.stamp: $(TOP_DIR)/final.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/views.tcl $<,$(ABSTRACT_SETTINGS))
+
+$(TOP_DIR)/occ_%.lib: $(TOP_DIR)/views.stamp
+	@echo "occ: $* view"
+	@VIEW_CORNER=$* VIEW_SDC=$(SDC_FILE) VIEW_LIB=$@ $(if $(filter slow,$*),VIEW_LEF=$(@D)/occ.lef) \
+	  STAGE_INPUT=$(@D)/final.odb $(PNR_RUN) flow/views.tcl > $(@D)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(@D)/logs/views_$*.log; exit 1; }
+
+$(TOP_DIR)/occ.lef: $(TOP_DIR)/occ_slow.lib ;
+
+# Constraints of each mode as the timer reads them, with every sourced file
+# and helper resolved, for the design that places the level
+$(FLOW_DIR)/%/modes.stamp: $(FLOW_DIR)/%/final.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/views.tcl $<,$(DESIGN_SETTINGS))
+
+define mode_constraints
+$(FLOW_DIR)/%/$(1).sdc: $(FLOW_DIR)/%/modes.stamp
+	@echo "$$(DESIGN_NAME): $(1) constraints"
+	@VIEW_CORNER=slow VIEW_SDC=$$(filter %_$(1).sdc,$$(SDC_FILES)) VIEW_SDC_OUT=$$@ \
+	  STAGE_INPUT=$$(@D)/final.odb $$(PNR_RUN) flow/views.tcl > $$(@D)/logs/sdc_$(1).log 2>&1 \
+	  || { tail -20 $$(@D)/logs/sdc_$(1).log; exit 1; }
+endef
+MODES = func shift
+$(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
+
+# =============================================================================
+# Hand-off
+# =============================================================================
+# Each level's GDS, abstract, timing views, netlist, parasitics and the
+# constraints of each mode, renamed by level, with a list of checksums.
+handoff_files = $(1)/final.gds $(1)/$(2).lef $(foreach c,$(VIEW_CORNERS),$(1)/$(2)_$(c).lib) \
+                $(1)/final.v $(1)/final.spef $(foreach mode,$(MODES),$(1)/$(mode).sdc)
+
+define handoff_level
+$(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2))
+	@echo "$(2): hand-off"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	@for file in $$^; do \
+	  name=$$$$(basename $$$$file); \
+	  case $$$$name in \
+	    final.*) name=$(2).$$$${name#final.} ;; \
+	    *.sdc)   name=$(2)_$$$$name ;; \
+	  esac; \
+	  cp $$$$file $$(@D)/$$$$name; \
+	done
+	@cd $$(@D) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
+endef
+$(eval $(call handoff_level,$(TILE_DIR),occ_tile))
+$(eval $(call handoff_level,$(TOP_DIR),occ))
+
+handoff: $(HANDOFF_DIR)/occ_tile/SHA256SUMS $(HANDOFF_DIR)/occ/SHA256SUMS
+
+# =============================================================================
 # Pictures
 # =============================================================================
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/image.tcl
@@ -200,6 +265,7 @@ top-cts:        $(TOP_DIR)/cts.odb
 top-route:      $(TOP_DIR)/route.odb
 top-eco:        $(TOP_DIR)/eco.odb
 top-final:      $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+top-views:      $(TOP_VIEWS)
 top-image:      $(TOP_DIR)/place.png $(TOP_DIR)/final.png
 
 # =============================================================================
@@ -301,6 +367,85 @@ $(FLOW_DIR)/flat_selftest_%.log: $(FLAT_INPUTS)
 flat-timing: $(FLOW_DIR)/flat_timing_slow.log $(FLOW_DIR)/flat_timing_fast.log
 
 flat-timing-selftest: $(FLOW_DIR)/flat_selftest_slow.log $(FLOW_DIR)/flat_selftest_fast.log
+
+# =============================================================================
+# Flow gate
+# =============================================================================
+# Each level's final database in every mode: constraints read without a
+# warning, no unconstrained endpoint, slack met or listed open by its key in
+# signoff/pending, and, in the first mode, legal macros, connected supply
+# pins, routed nets and no router violation. The self-test spoils a copy of
+# the database, constraints and router log and must see each item fail.
+gate_run = GATE_NAME=$(DESIGN_NAME) GATE_MODE=$(strip $(1)) GATE_SDC=$(strip $(2)) \
+           GATE_DB=$(strip $(3)) GATE_LAYOUT=$(strip $(4)) GATE_ROUTE_LOG=$(strip $(5)) \
+           GATE_DRC_REPORTS="$(strip $(6))" $(PNR_RUN) check/flow_gate.tcl
+
+$(FLOW_DIR)/%/gate.log: $(FLOW_DIR)/%/final.odb check/flow_gate.tcl signoff/pending $(wildcard sdc/*.sdc)
+	@echo "$(DESIGN_NAME): flow gate"
+	@rm -f $@.tmp
+	@status=0; \
+	$(foreach mode,$(MODES),$(call gate_run,$(mode),$(filter %_$(mode).sdc,$(SDC_FILES)),$<, \
+	  $(if $(filter $(firstword $(MODES)),$(mode)),1,0),$(@D)/logs/eco.log, \
+	  $(@D)/reports/eco_drc.rpt $(@D)/reports/final_drc.rpt) >> $@.tmp 2>&1 || status=1;) \
+	grep -E '^(PASS|FAIL|OPEN|N/A|FLOW GATE)|^      |Error' $@.tmp; \
+	[ $$status = 0 ] && [ $$(grep -c '^FLOW GATE PASS' $@.tmp) = $(words $(MODES)) ]
+	@mv $@.tmp $@
+
+GATE_ITEMS = sdc unconstrained slack supply unrouted router_drc
+
+$(FLOW_DIR)/%/gate_selftest.log: $(FLOW_DIR)/%/final.odb check/flow_gate.tcl check/gate_spoil.tcl
+	@echo "$(DESIGN_NAME): flow gate on a spoiled copy"
+	@GATE_DB=$< GATE_SDC=$(SDC_FILE) GATE_ROUTE_LOG=$(@D)/logs/eco.log SPOILED_DIR=$(@D)/gate_spoiled \
+	  $(PNR_RUN) check/gate_spoil.tcl > $@.tmp 2>&1
+	@! $(call gate_run,func,$(@D)/gate_spoiled/spoiled.sdc,$(@D)/gate_spoiled/final.odb,1, \
+	  $(@D)/gate_spoiled/route.log,$(@D)/gate_spoiled/drc.rpt) >> $@.tmp 2>&1
+	@for item in $(GATE_ITEMS) $(if $(filter top,$(LEVEL)),macros); do \
+	  grep -q "^FAIL  $$item " $@.tmp || { echo "spoiled $$item not reported"; exit 1; }; \
+	done
+	@grep -q '^FLOW GATE FAIL' $@.tmp
+	@grep -E '^(FAIL|FLOW GATE)' $@.tmp
+	@mv $@.tmp $@
+
+gate: $(TILE_DIR)/gate.log $(TOP_DIR)/gate.log
+
+gate-selftest: $(TILE_DIR)/gate_selftest.log $(TOP_DIR)/gate_selftest.log
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+# The final netlist of each level, scan chains stitched, against its RTL:
+# scan_en held at 0, the scan outputs taken off both sides and, at the top,
+# the tile a black box. Synthesis leaves its inner stages as hints.
+$(FLOW_DIR)/%/equiv.log: $(FLOW_DIR)/%/final.v $(FLOW_DIR)/%/synth.v flow/drop_ports.py tools/equiv_job.yaml
+	@echo "$(DESIGN_NAME): equivalence"
+	@rm -rf $(@D)/equiv && mkdir -p $(@D)/equiv/in
+	@$(call equiv_ref,$(DESIGN_NAME),$(SLOW_LIB_FILES),$(SYNTH_BLACKBOXES),scan_out,$(@D)/equiv/in/ref.v, \
+	  $(call design_field,$(DESIGN_CONFIG),["files"])) > $(@D)/equiv/ref.log 2>&1 \
+	  || { tail -20 $(@D)/equiv/ref.log; exit 1; }
+	@python3 flow/drop_ports.py $< $(@D)/equiv/in/net.v scan_out
+	@cp -r $(@D)/stages $(@D)/equiv/in/stages
+	@$(call equiv_job,$(DESIGN_NAME),$(SLOW_LIB_FILES), \
+	  $(call design_clocks,$(DESIGN_CONFIG)),scan_en: 0) \
+	  > $(@D)/equiv/job.yaml
+	@status=0; ( cd $$(realpath $(@D)/equiv) && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
+	tail -1 $(@D)/equiv/run.log; echo "exit status $$status"; \
+	[ $$status = 0 ] || { tail -20 $(@D)/equiv/run.log; exit 1; }
+	@cp $(@D)/equiv/run.log $@
+
+# The self-test turns one AND gate of the tile's netlist into an OR gate, and
+# the checker must find the difference (exit status 1).
+$(TILE_DIR)/equiv_selftest.log: $(TILE_DIR)/equiv.log
+	@echo "$(DESIGN_NAME): equivalence of a spoiled netlist"
+	@rm -rf $(@D)/equiv_spoiled && cp -r $(@D)/equiv $(@D)/equiv_spoiled
+	@line=$$(grep -n -m1 ' AND2x2_ASAP7_75t_[A-Z]* ' $(@D)/equiv_spoiled/in/net.v | cut -d: -f1); \
+	test -n "$$line" && sed -i "$${line}s/AND2x2_/OR2x2_/" $(@D)/equiv_spoiled/in/net.v
+	@status=0; ( cd $$(realpath $(@D)/equiv_spoiled) && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
+	echo "exit status $$status"; [ $$status = 1 ]
+	@cp $(@D)/equiv_spoiled/run.log $@
+
+equiv: $(TILE_DIR)/equiv.log $(TOP_DIR)/equiv.log
+
+equiv-selftest: $(TILE_DIR)/equiv_selftest.log
 
 # =============================================================================
 # Continuous integration

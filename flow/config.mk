@@ -202,3 +202,12 @@ ECO_SETTINGS       = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) MIN_ROUTING_LAYER MAX
 FINISH_SETTINGS    = $(DESIGN_SETTINGS) $(CORNER_SETTINGS) FILL_CELLS RCX_RULES
 ABSTRACT_SETTINGS  = $(DESIGN_SETTINGS) FAST_LIB_FILES TYPICAL_LIB_FILES \
                      TYPICAL_MACRO_LIB_FILES RCX_RULES TILE_CORE_MARGIN
+
+# -----------------------------------------------------------------------------
+# Hand-off and equivalence
+# -----------------------------------------------------------------------------
+# Each level's views are gathered in HANDOFF_DIR/LEVEL. ASAP7 has one set of
+# extraction rules, so one SPEF serves every corner.
+HANDOFF_DIR     = build/handoff
+VIEW_CORNERS    = slow typical fast
+EQUIV_BUDGET_S  = 1800
