@@ -7,7 +7,8 @@
 # with three: root, tap, then a leaf buffer or a clock gate. The builder only
 # keeps it. Gates with more than gate_flops registers sit one stage up, in
 # place of a tap, and drive leaf buffers of their own.
-set root_count  3
+set tap_roots   2
+set gate_roots  2
 set tap_loads   14
 set leaf_flops  24
 set gate_flops  16
@@ -60,6 +61,9 @@ proc split_points {points count} {
 # are not pushed to a far group. The halving seeds a k-means in which each
 # point goes to the nearest centre that still has room.
 proc cluster {points limit} {
+  if {![llength $points]} {
+    return {}
+  }
   set count  [expr {int(ceil(double([llength $points]) / (0.85 * $limit)))}]
   set groups [split_points $points $count]
   for {set pass 0} {$pass < 8} {incr pass} {
@@ -149,15 +153,16 @@ foreach iterm [$clock_net getITerms] {
 # -----------------------------------------------------------------------------
 # Leaves behind wide gates
 # -----------------------------------------------------------------------------
-# A wide gate of up to three leaves keeps the small cell, which holds its
-# registers nearer to the others' clock. Larger ones take leaves of wide_flops.
+# A wide gate of up to four leaves keeps the small cell. Its registers skip
+# the tap stage, and the slower gate holds them nearer to the others' clock.
+# Gates of over 48 registers take leaves of wide_flops.
 set leaf_index 0
 foreach point $wide {
   set gate   [[lindex $point 0] getInst]
   set output [[$gate findITerm GCLK] getNet]
   set flops  [register_pins $output]
   set groups [cluster $flops [expr {[llength $flops] <= 3 * $gate_flops ? $gate_flops : $wide_flops}]]
-  $gate swapMaster [$db findMaster [expr {[llength $groups] <= 3 ? $gate_cell : $strong_gate}]]
+  $gate swapMaster [$db findMaster [expr {[llength $groups] <= 4 ? $gate_cell : $strong_gate}]]
   foreach group $groups {
     drive_group $leaf_cell clk_leaf_$leaf_index $output $group
     incr leaf_index
@@ -175,7 +180,7 @@ foreach group [cluster $plain $leaf_flops] {
 }
 
 set tap_index 0
-set taps      $wide
+set taps      {}
 foreach loads [list $leaves $gates] {
   foreach group [cluster $loads $tap_loads] {
     set inst [drive_group $tap_cell clk_tap_$tap_index $clock_net $group]
@@ -184,11 +189,15 @@ foreach loads [list $leaves $gates] {
   }
 }
 
-# The pin fans out to the roots, each amid its share of the taps.
+# The pin fans out to roots of the taps and roots of the wide gates. The
+# wide gates' registers skip the tap stage, and sharing roots with the taps
+# would slow the taps, which clock the latest registers.
 set root_index 0
-foreach group [cluster $taps [expr {int(ceil([llength $taps] / (0.85 * $root_count)))}]] {
-  drive_group $root_cell clk_root_$root_index $clock_net $group
-  incr root_index
+foreach {loads count} [list $taps $tap_roots $wide $gate_roots] {
+  foreach group [cluster $loads [expr {int(ceil([llength $loads] / (0.85 * $count)))}]] {
+    drive_group $root_cell clk_root_$root_index $clock_net $group
+    incr root_index
+  }
 }
 
 puts "Clock tree: $root_index roots, $tap_index taps, $leaf_index leaves,\
