@@ -55,10 +55,10 @@ package occ_ref_model;
     triangle[135:112]  = 24'(edge2);
     triangle[151:136]  = 16'(edge2_dx);
     triangle[167:152]  = 16'(edge2_dy);
-    triangle[191:168]  = 24'(z0);
-    triangle[211:192]  = 20'(zdx);
-    triangle[231:212]  = 20'(zdy);
-    triangle[239:232]  = 8'(slope);
+    triangle[193:168]  = 26'(z0);
+    triangle[213:194]  = 20'(zdx);
+    triangle[233:214]  = 20'(zdy);
+    triangle[241:234]  = 8'(slope);
     triangle[254]      = valid;
     triangle[255]      = last;
     return triangle;
@@ -123,12 +123,12 @@ package occ_ref_model;
         return -1;
     end
 
-    plane = int'(triangle[191:168])
-          + x * int'($signed(triangle[211:192]))
-          + y * int'($signed(triangle[231:212]));
+    plane = int'($signed(triangle[193:168]))
+          + x * int'($signed(triangle[213:194]))
+          + y * int'($signed(triangle[233:214]));
     overlay    = plane >>> 8;
     difference = int'(depth) - overlay;
-    product    = difference * int'(triangle[239:232]);
+    product    = difference * int'(triangle[241:234]);
     v          = product >>> 8;
 
     if (v < 0)

@@ -125,10 +125,6 @@ package occ_tb_pkg;
       random_edge(rng, edge_value[k], edge_dx[k], edge_dy[k]);
 
     z0 = (base_depth + rng.range(-320, 64)) * 256 + rng.range(0, 255);
-    if (z0 < 0)
-      z0 = rng.range(0, 4095);
-    if (z0 > 24'hFFFFFF)
-      z0 = 24'hFFFFFF - rng.range(0, 4095);
 
     return make_triangle(1'b1, last,
                          edge_value[0], edge_dx[0], edge_dy[0],
@@ -154,25 +150,79 @@ package occ_tb_pkg;
                          edge_value[0], edge_dx[0], edge_dy[0],
                          edge_value[1], edge_dx[1], edge_dy[1],
                          edge_value[2], edge_dx[2], edge_dy[2],
-                         rng.pick('{0, 1, 255, 256, 16777215, 16777214, 8388608}),
+                         rng.pick('{-33554432, -33554431, -16777216, -1, 0, 1, 255, 256,
+                                    8388608, 16777215, 16777216, 33554430, 33554431}),
                          rng.pick('{-524288, -524287, -1, 0, 1, 524286, 524287}),
                          rng.pick('{-524288, -524287, -1, 0, 1, 524286, 524287}),
                          rng.pick('{0, 1, 128, 254, 255}));
   endfunction
 
-  // The wrapping case of a 24-bit edge stepper, and a plane that wraps 24 bits
+  // The wrapping case of a 24-bit edge stepper, and planes that leave 26 bits
+  // at either end of their range
   function automatic triangle_t wrap_triangle(occ_random rng, bit last);
-    if (rng.chance(50))
-      return make_triangle(1'b1, last,
-                           -8388600, -16, 0,
-                           8388607, 32767, 32767,
-                           8388607, 0, 32767,
-                           16777215, 524287, 524287, 255);
+    case (rng.range(0, 2))
+      0: return make_triangle(1'b1, last,
+                              -8388600, -16, 0,
+                              8388607, 32767, 32767,
+                              8388607, 0, 32767,
+                              33554431, 524287, 524287, 255);
+      1: return make_triangle(1'b1, last,
+                              8388607, 32767, 32767,
+                              8388607, 32767, -16,
+                              8388607, -1, 32767,
+                              33554400, 524287, 524287, rng.pick('{1, 255}));
+      default: return make_triangle(1'b1, last,
+                                    8388607, -1, -1,
+                                    8388607, 32767, 32767,
+                                    8388607, 0, 0,
+                                    -33554432, -524288, -524288, rng.pick('{1, 128, 255}));
+    endcase
+  endfunction
+
+  // A plane near the scene depth on the covered pixels, whose extension to
+  // pixel (0, 0) lies behind 256 m or in front of the viewer. The triangle
+  // covers a corner of the bin away from pixel (0, 0).
+  function automatic triangle_t far_plane_triangle(occ_random rng, int base_depth, bit last);
+    int corner;
+    int step_x;
+    int step_y;
+    int z0;
+    int column;
+    int row;
+    int scale;
+
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      corner = (base_depth + rng.range(-320, 64)) * 256 + rng.range(0, 255);
+      step_x = rng.range(-524288, 524287);
+      step_y = rng.range(-524288, 524287);
+      z0     = corner - 7 * step_x - 7 * step_y;
+      if (z0 >= -33554432 && z0 <= 33554431 && (z0 < 0 || z0 > 16777215))
+        break;
+    end
+    if (z0 < -33554432)
+      z0 = -33554432;
+    if (z0 > 33554431)
+      z0 = 33554431;
+
+    column = rng.range(1, 7);
+    row    = rng.range(1, 7);
+    scale  = rng.range(1, 4096);
     return make_triangle(1'b1, last,
-                         8388607, 32767, 32767,
-                         8388607, 32767, -16,
-                         8388607, -1, 32767,
-                         16777200, 524287, 524287, rng.pick('{1, 255}));
+                         -column * scale, scale, 0,
+                         -row * scale, 0, scale,
+                         rng.range(0, 4000), rng.range(-300, 300), rng.range(-300, 300),
+                         z0, step_x, step_y, rng.range(1, 255));
+  endfunction
+
+  // An overlay on the covered rows at a depth in m that changes by fall m a
+  // row toward row 0 (a road arrow on row 7 at 220 m falling 6 m a row is at
+  // 262 m at pixel (0, 0))
+  function automatic triangle_t arrow_triangle(int first_row, int depth_m, int fall_m, int slope, bit last);
+    return make_triangle(1'b1, last,
+                         -first_row * 256, 0, 256,
+                         0, 0, 0,
+                         0, 0, 0,
+                         (depth_m + fall_m * 7) * 65536, 0, -fall_m * 65536, slope);
   endfunction
 
   // Covers the whole bin with the plane just below the given depth, so that
@@ -253,14 +303,65 @@ package occ_tb_pkg;
       bin.triangles.push_back(marker_triangle());
     for (int t = 0; t < triangles; t++) begin
       if (rng.chance(extreme_percent))
-        bin.triangles.push_back(rng.chance(25) ? wrap_triangle(rng, t == triangles - 1)
-                                               : extreme_triangle(rng, t == triangles - 1));
+        case (rng.range(0, 3))
+          0: bin.triangles.push_back(wrap_triangle(rng, t == triangles - 1));
+          1: bin.triangles.push_back(far_plane_triangle(rng, base_depth, t == triangles - 1));
+          default: bin.triangles.push_back(extreme_triangle(rng, t == triangles - 1));
+        endcase
       else
         bin.triangles.push_back(random_triangle(rng, base_depth, t == triangles - 1));
     end
 
     bin.finish();
     return bin;
+  endfunction
+
+  // Samples around the depth of a directed plane on its covered pixels, some
+  // pixels left empty, and the plane's triangle with a random one
+  function automatic occ_bin plane_bin(occ_random rng, triangle_t plane, int near_depth);
+    occ_bin bin;
+    int     samples;
+    int     depth;
+
+    bin     = new();
+    samples = rng.range(10, 60);
+    for (int s = 0; s < samples; s++) begin
+      depth = near_depth + rng.range(-600, 600);
+      if (depth < 0)
+        depth = 0;
+      if (depth > 16'hFFFE)
+        depth = 16'hFFFE;
+      bin.slots.push_back(make_slot(1'b1, s == samples - 1, rng.range(0, 127), rng.range(0, 127), depth));
+    end
+    bin.samples = samples;
+    if (rng.chance(50))
+      bin.triangles.push_back(random_triangle(rng, near_depth, 1'b0));
+    plane[255] = 1'b1;
+    bin.triangles.push_back(plane);
+    bin.finish();
+    return bin;
+  endfunction
+
+  // Directed planes that leave 0 to 256 m at pixel (0, 0), and every field
+  // at its limits
+  function automatic occ_bin directed_plane_bin(occ_random rng, int index);
+    int depth_m;
+    int near_m;
+    int depth;
+
+    depth_m = rng.range(200, 255);
+    near_m  = rng.range(1, 30);
+    depth   = rng.range(256, 65000);
+    case (index % 6)
+      0: return plane_bin(rng, arrow_triangle(7, 220, 6, rng.pick('{16, 64, 255}), 1'b1), 220 * 256);
+      1: return plane_bin(rng, arrow_triangle(rng.range(4, 7), depth_m, rng.range(1, 7), rng.range(1, 255), 1'b1),
+                          depth_m * 256);
+      2: return plane_bin(rng, arrow_triangle(rng.range(5, 7), near_m, -rng.range(5, 7), rng.range(1, 255), 1'b1),
+                          near_m * 256);
+      3: return plane_bin(rng, far_plane_triangle(rng, depth, 1'b1), depth);
+      4: return plane_bin(rng, wrap_triangle(rng, 1'b1), rng.range(0, 65535));
+      default: return plane_bin(rng, extreme_triangle(rng, 1'b1), rng.range(0, 65535));
+    endcase
   endfunction
 
   // One sample at each pair of edge coordinates, read back through a probe

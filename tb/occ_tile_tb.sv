@@ -209,6 +209,10 @@ module occ_tile_tb;
       endcase
       add_bin(bin, rng.chance(50), rng.range(0, 2), rng.range(0, 3), rng.chance(20) ? rng.range(1, 5) : 0);
     end
+
+    // Planes that leave 0 to 256 m at pixel (0, 0), and fields at their limits
+    for (int n = 0; n < 24; n++)
+      add_bin(directed_plane_bin(rng, n), rng.chance(50), rng.range(0, 2), rng.range(0, 3), 0);
   endtask
 
   // A beat with valid clear holds no triangle, so the tile must ignore its
@@ -219,7 +223,7 @@ module occ_tile_tb;
       beat = random_triangle(source, source.range(256, 60000), last);
     else
       beat = {source.next(), source.next(), source.next(), source.next()};
-    beat[253:240] = '0;
+    beat[253:242] = '0;
     beat[254]     = 1'b0;
     beat[255]     = last;
     return beat;
