@@ -30,7 +30,8 @@
       "+test=random +seed=3",
       "+test=early +seed=4",
       "+test=edges +seed=5",
-      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
+      "+test=reset +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=triangles +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

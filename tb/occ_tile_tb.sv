@@ -146,6 +146,8 @@ module occ_tile_tb;
   longint    burst_last;
   int        burst_slots;
   int        over_rate;
+  int        three_slots;
+  real       three_rate;
 
   // Next inputs
   logic [31:0]  next_slot;
@@ -172,6 +174,22 @@ module occ_tile_tb;
                      (n >= 12 && n < 24) ? PLACE_ONE_PIXEL : PLACE_UNIFORM, 0, 0);
       bin.burst = (n >= 12 && n < 24);
       add_bin(bin, 0, 0, 0, 0);
+    end
+  endtask
+
+  // Three triangles every bin, then eight, with the triangles sent as soon as
+  // each bin closes
+  localparam int THREE_BINS = 24;
+
+  task automatic build_triangles();
+    occ_bin bin;
+    for (int n = 0; n < THREE_BINS; n++) begin
+      bin = make_bin(rng, rng.range(96, 160), 3, PLACE_UNIFORM, 0, 0);
+      add_bin(bin, 0, 0, 0, 0);
+    end
+    for (int n = 0; n < 12; n++) begin
+      bin = make_bin(rng, rng.range(96, 160), 8, PLACE_UNIFORM, 0, 10);
+      add_bin(bin, rng.chance(30), 0, 0, 0);
     end
   endtask
 
@@ -525,6 +543,7 @@ module occ_tile_tb;
         build_edges();
         add_empty_beats(50, 30);
       end
+      "triangles": build_triangles();
       "reset": begin
         build_random(90, 50, 10);
         add_empty_beats(30, 20);
@@ -586,6 +605,17 @@ module occ_tile_tb;
       $display("one-pixel segment: %0d bins, %0d slots in %0d cycles at the tile input",
                burst_bins, burst_slots, burst_last - burst_first + 1);
       $display("FIGURE burst_samples_per_cycle %0.3f", burst_least);
+    end
+    if (test_name == "triangles") begin
+      three_slots = 0;
+      for (int n = 0; n < THREE_BINS; n++)
+        three_slots += stream[n].slots.size();
+      three_rate = real'(three_slots) / real'(stream[THREE_BINS - 1].close_cycle - stream[0].first_cycle + 1);
+      $display("three triangles a bin: %0d slots in %0d cycles at the tile input", three_slots,
+               stream[THREE_BINS - 1].close_cycle - stream[0].first_cycle + 1);
+      $display("FIGURE tile_three_triangle_slots_per_cycle %0.3f", three_rate);
+      if (three_rate < 0.95)
+        fail($sformatf("three triangles a bin: %0.3f slots a cycle at the tile input, below 0.95", three_rate));
     end
     if (over_rate > 0)
       $display("note: %0d bins took more than S + 16P + 24 + 64 cycles from first slot to last beat", over_rate);
