@@ -22,7 +22,7 @@ export TILES := $(shell sed -n 's/^ *localparam int TILES *= *\([0-9]*\) *;.*/\1
 design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
 design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(1))
 
-.PHONY: all ci readme-image flow model sim early check-floorplan flat-timing flat-timing-selftest clean FORCE
+.PHONY: all ci signoff readme-image flow model sim early check-floorplan flat-timing flat-timing-selftest clean FORCE
 .PHONY: handoff gate gate-selftest equiv equiv-selftest
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-cts tile-route tile-eco
 .PHONY: tile-final tile-abstract tile-image
@@ -450,17 +450,36 @@ equiv-selftest: $(TILE_DIR)/equiv_selftest.log
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# The README's test command: the benches through sign-off at both levels, the
-# flow at full size as far as it goes, the early sign-off of each placed
-# level and the floorplan check.
+# The README's test command: the benches and their coverage through sign-off
+# at both levels, the flow at full size to the final database, its gate and
+# the equivalence of both final netlists, the early sign-off of each placed
+# level and the floorplan check. The gate and equivalence targets all run
+# before a failure among them stops the build.
 SIGNOFF_CI = build/signoff-ci
 
 ci:
-	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/occ_tile-bench
-	$(SIGNOFF_RUN) signoff/occ.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_CI)/occ-bench
+	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/occ_tile-bench
+	$(SIGNOFF_RUN) signoff/occ.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/occ-bench
 	$(MAKE) flow
+	$(MAKE) -k gate gate-selftest equiv equiv-selftest
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Every level rebuilt from nothing to GDS, the whole sign-off of the tile and
+# then of the top, each recorded in runs/signoff.csv, then the flat timing
+# and the project's own checks.
+SIGNOFF_OUT = build/signoff
+
+signoff:
+	rm -rf $(FLOW_DIR)
+	$(MAKE) flow
+	$(SIGNOFF_RUN) signoff/occ_tile.toml --record --out $(SIGNOFF_OUT)/occ_tile
+	$(SIGNOFF_RUN) signoff/occ.toml --record --out $(SIGNOFF_OUT)/occ
+	$(MAKE) flat-timing
+	$(MAKE) own-checks
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim
