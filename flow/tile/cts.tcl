@@ -94,11 +94,12 @@ proc cluster {points limit} {
   return $groups
 }
 
-# A new cell amid its loads, on a new net of the same name
+# A new cell amid its loads, driving a net named after it. The net takes a
+# suffix, because a netlist reader refuses a cell and a wire of one name.
 proc drive_group {cell name input_net group} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-  set net   [odb::dbNet_create $block $name]
+  set net   [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
