@@ -74,7 +74,9 @@
       "+test=ring_reset +seed=7",
       "+test=both_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=crossing +seed=9",
-      "+test=ring +seed=10"
+      "+test=ring +seed=10",
+      "+test=reload +seed=11",
+      "+test=triangles +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -169,6 +169,8 @@ module occ_tb;
     int msk_pause_beat;
     int readback_extra;
     int msk_pauses;
+    int directed_planes;
+    int marker_percent;
   } phase_t;
 
   // Stream of the active phase
@@ -238,6 +240,7 @@ module occ_tb;
   // Rate of the workload
   longint       rate_cycles;
   longint       rate_samples;
+  longint       phase_end_cycle;
   real          burst_least;
   int           burst_bins;
 
@@ -269,6 +272,8 @@ module occ_tb;
     p.msk_pause_beat    = -1;
     p.readback_extra    = -1;
     p.msk_pauses        = 0;
+    p.directed_planes   = 0;
+    p.marker_percent    = 0;
     return p;
   endfunction
 
@@ -308,7 +313,9 @@ module occ_tb;
         samples = rng.range(p.samples_min, p.samples_max);
         if (p.long_first_bin != 0 && lane == 0 && b == 0)
           samples = p.long_first_bin;
-        if (p.readback_extra >= 0)
+        if (p.directed_planes != 0)
+          bin = directed_plane_bin(rng, lane * p.bins_per_lane + b);
+        else if (p.readback_extra >= 0)
           bin = readback_bin(samples, p.readback_extra);
         else if (b >= p.burst_from && b < p.burst_to)
           bin = make_bin(rng, samples, rng.range(p.triangles_min, p.triangles_max), PLACE_ONE_PIXEL, 0, 0);
@@ -318,6 +325,13 @@ module occ_tb;
                          p.idle_percent, p.extreme_percent);
         bin.burst = (b >= p.burst_from && b < p.burst_to);
         bin.lane  = lane;
+
+        // A marker after the triangles ends the list without a triangle
+        if (p.marker_percent > 0 && bin.triangles[bin.triangles.size() - 1][254] &&
+            rng.chance(p.marker_percent)) begin
+          bin.triangles[bin.triangles.size() - 1][255] = 1'b0;
+          bin.triangles.push_back(marker_triangle());
+        end
 
         foreach (bin.slots[s]) begin
           lane_slots[lane].push_back(bin.slots[s]);
@@ -618,8 +632,10 @@ module occ_tb;
       fail("transfer with no phase under way");
 
     if (phase_active && !phase_done && beats_accepted == beats.size() &&
-        tri_bins_done == order.size() && retired == order.size())
-      phase_done = 1;
+        tri_bins_done == order.size() && retired == order.size()) begin
+      phase_done      = 1;
+      phase_end_cycle = cycle;
+    end
 
     if ((!phase_active || phase_done) && phase_pending)
       activate_phase();
@@ -681,18 +697,25 @@ module occ_tb;
   int      ring_tile_en;
 
   // Monitor state
+  localparam int BYTE_JUDGED  = 0;
+  localparam int BYTE_GREY    = 1;
+  localparam int BYTE_DROPPED = 2;
+
   bit      in_valid_q;
   logic [7:0] in_data_q;
   int      in_pos_q;
   bit      in_read_q;
   bit      in_node_q;
-  bit      in_grey_q;
+  int      in_mode_q;
   int      in_pos;
   bit      in_read;
   bit      in_node;
-  bit      in_grey;
+  int      in_mode;
   int      ring_edges_out;
-  bit      ring_in_reset;
+  bit      gap_possible;
+  bit      gap_sure;
+  bit      ring_reset_seen;
+  int      bytes_dropped;
   int      read_low;
   int      read_high;
   int      read_seen;
@@ -701,37 +724,47 @@ module occ_tb;
   bit      ring_judged;
 
   // The node copies ring_in to ring_out one cycle later. Bytes 2 and 3 of a
-  // read addressed to this node come back with the register's value. Packets
-  // that were under way, or started, within three edges of a ring reset
-  // release are not judged.
+  // read addressed to this node come back with the register's value.
+  //
+  // After a ring reset the node drops every byte until it has seen a low
+  // ring_in_valid. Its own reset ends two or three edges after the release,
+  // so a low taken at the second or third edge may or may not count, and one
+  // taken from the fourth edge on always does. A packet that starts before
+  // any low that may count is dropped whole, and one that starts after a low
+  // that may count but need not is not judged.
   always @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       if (ring_judged && (ring_out_valid !== 1'b0))
         fail("ring_out_valid high in ring reset");
-      ring_in_reset  = 1;
-      ring_edges_out = 0;
-      in_grey        = 1;
-      in_valid_q     = ring_in_valid;
-      in_grey_q      = 1;
-      in_pos         = 0;
+      ring_reset_seen = 1;
+      ring_edges_out  = 0;
+      gap_possible    = 0;
+      gap_sure        = 0;
+      in_mode         = BYTE_DROPPED;
+      in_valid_q      = ring_in_valid;
+      in_mode_q       = BYTE_DROPPED;
+      in_pos          = 0;
     end else begin
       ring_edge();
     end
   end
 
   task automatic ring_edge();
-    if (ring_in_reset) begin
+    if (ring_edges_out < 1000)
       ring_edges_out++;
-      if (ring_edges_out > 3)
-        ring_in_reset = 0;
-    end
 
     // Output of the byte taken at the previous edge
-    if (ring_judged && !ring_in_reset && !in_grey_q) begin
-      if (ring_out_valid !== in_valid_q)
-        fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, in_valid_q));
-      else if (in_valid_q) begin
-        if (in_node_q && in_read_q && (in_pos_q == 2 || in_pos_q == 3)) begin
+    if (ring_judged && ring_reset_seen) begin
+      if (!in_valid_q || in_mode_q == BYTE_DROPPED) begin
+        if (ring_out_valid !== 1'b0)
+          fail($sformatf("ring_out_valid %b for a %s", ring_out_valid,
+                         in_valid_q ? "byte that the node must drop after a ring reset" : "cycle with ring_in_valid low"));
+        if (in_valid_q)
+          bytes_dropped++;
+      end else if (in_mode_q == BYTE_JUDGED) begin
+        if (ring_out_valid !== 1'b1)
+          fail($sformatf("ring_out_valid %b, expected 1", ring_out_valid));
+        else if (in_node_q && in_read_q && (in_pos_q == 2 || in_pos_q == 3)) begin
           if ($isunknown(ring_out_data))
             fail("read data unknown");
           if (in_pos_q == 2) begin
@@ -751,7 +784,7 @@ module occ_tb;
     if (ring_in_valid) begin
       if (!in_valid_q) begin
         in_pos  = 0;
-        in_grey = ring_in_reset;
+        in_mode = gap_sure ? BYTE_JUDGED : (gap_possible ? BYTE_GREY : BYTE_DROPPED);
         in_node = (ring_in_data == RING_NODE);
         in_read = 0;
       end else begin
@@ -759,6 +792,11 @@ module occ_tb;
         if (in_pos == 1)
           in_read = !ring_in_data[7];
       end
+    end else begin
+      if (ring_edges_out >= 2)
+        gap_possible = 1;
+      if (ring_edges_out >= 4)
+        gap_sure = 1;
     end
 
     in_valid_q = ring_in_valid;
@@ -766,7 +804,7 @@ module occ_tb;
     in_pos_q   = in_pos;
     in_read_q  = in_read;
     in_node_q  = in_node;
-    in_grey_q  = in_grey;
+    in_mode_q  = in_mode;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -950,7 +988,8 @@ module occ_tb;
   task automatic set_tiles(int tile_en);
     ring_write(1, tile_en);
     expect_register(1, tile_en, "TILE_EN read-back");
-    await_register(2, 15, lanes_of(tile_en), "LANES after a TILE_EN write");
+    await_register(6, 16'hFFFF, tile_en & tile_en_reset, "TILE_ACT after a TILE_EN write");
+    expect_register(2, lanes_of(tile_en), "LANES after a TILE_EN write");
   endtask
 
   function automatic int random_tiles(int count);
@@ -972,7 +1011,8 @@ module occ_tb;
       fail($sformatf("read-back CTRL %h TILE_EN %h, the ring holds %h %h", ctrl, tile_en, ring_ctrl, ring_tile_en));
     if (ring_was_reset && (ctrl != 0 || tile_en != tile_en_reset))
       fail("ring registers not at their reset values after a ring reset");
-    await_register(2, 15, lanes_of(tile_en), "LANES after a reset");
+    await_register(6, 16'hFFFF, tile_en & tile_en_reset, "TILE_ACT after a reset");
+    expect_register(2, lanes_of(tile_en), "LANES after a reset");
     lanes = lanes_of(tile_en);
   endtask
 
@@ -1058,8 +1098,10 @@ module occ_tb;
     if (tiles > 6 && !status[2])
       fail($sformatf("STATUS %h: no tile enable change waiting while lane 0 holds an open bin", status));
     expect_register(2, max_lanes, "LANES while the change waits");
+    expect_register(6, tile_en_reset, "TILE_ACT while the change waits");
     wait_phase();
     await_register(4, 4, 0, "STATUS.2 once the lanes closed");
+    expect_register(6, six, "TILE_ACT with six tiles");
     expect_register(2, 6, "LANES with six tiles");
 
     // Sustained on six lanes
@@ -1117,6 +1159,7 @@ module occ_tb;
       p.msk_stall_length  = 150;
       p.idle_percent      = 10;
       p.filler_percent    = 10;
+      p.marker_percent    = 30;
       run_phase(p);
     end
     check_idle_status();
@@ -1168,6 +1211,13 @@ module occ_tb;
       p.filler_percent  = 15;
       run_phase(p);
     end
+
+    // Planes that leave 0 to 256 m at pixel (0, 0), and fields at their limits
+    p                   = default_phase(max_lanes);
+    p.bins_per_lane     = 3;
+    p.directed_planes   = 1;
+    p.tri_stall_percent = 10;
+    run_phase(p);
     check_idle_status();
     fill_banks(0);
     fill_banks(0);
@@ -1270,6 +1320,7 @@ module occ_tb;
       p.msk_stall_length  = rng.pick('{2, 20, 100});
       p.filler_percent    = 5;
       p.extreme_percent   = 10;
+      p.marker_percent    = 10;
       run_phase(p);
     end
     check_idle_status();
@@ -1370,11 +1421,10 @@ module occ_tb;
         #(RING_RESET_CYCLES * RING_PERIOD_NS - 5 * period_ns);
 
         // On r = 2 a write of CTRL.enable starts in the first ring cycle
-        // after the release. Whether it is answered or not, the ports must
-        // follow the value that reads back.
+        // after the release. The node has seen no gap, so it drops the
+        // packet and the ports stay closed.
         ring_rst_n = 1'b1;
         if (r == 2) begin
-          ports_closed  = 0;
           ring_in_valid = 1'b1;
           ring_in_data  = RING_NODE;
           @(posedge ring_clk);
@@ -1393,12 +1443,7 @@ module occ_tb;
       end
 
       await_loaded();
-      ring_read(0, value);
-      if (r == 2 && value == 1) begin
-        $display("note: a write in the first ring cycle after the release was answered");
-        ring_ctrl = 1;
-      end
-      read_back(r != 2, lanes);
+      read_back(1, lanes);
       if (ring_tile_en != tile_en_reset)
         fail("TILE_EN not at its reset value after a ring reset");
 
@@ -1416,17 +1461,201 @@ module occ_tb;
     end
     check_idle_status();
 
-    // No traffic and other enables; a read taken from the fourth edge on
+    // No traffic and other enables; a read taken at the fifth edge
     set_tiles(random_tiles(5));
     between_ring_edges();
     ring_reset_pulse();
-    ring_idle(2);
-    expect_register(1, tile_en_reset, "TILE_EN at the fourth edge after a ring reset");
+    ring_idle(3);
+    expect_register(1, tile_en_reset, "TILE_EN at the fifth edge after a ring reset");
+    await_loaded();
+    read_back(1, lanes);
+
+    // A packet for another node cut by the release at each of its bytes
+    for (int position = 0; position < 6; position++)
+      ring_cut_packet(position);
     await_loaded();
     read_back(1, lanes);
     enable_ports();
     short_phase(lanes, p);
     run_phase(p);
+    check_idle_status();
+  endtask
+
+  // Byte `position` of a six-byte packet for another node is the first that
+  // the ring takes after ring_rst_n rises. Nothing of the packet may leave,
+  // and the packets after the gap pass and are answered.
+  task automatic ring_cut_packet(int position);
+    logic [7:0] packet[$];
+    int         dropped_before;
+
+    packet = '{8'h5A, 8'h01, 8'(rng.range(0, 255)), 8'(rng.range(0, 255)), 8'(rng.range(0, 255)), RING_NODE};
+    dropped_before = bytes_dropped;
+    fork
+      begin
+        repeat (5) @(posedge ring_clk);
+        ring_send(packet);
+      end
+      begin
+        @(posedge ring_clk);
+        #(RING_PERIOD_NS / 2.0);
+        assert_ring_reset();
+        repeat (5 + position) @(posedge ring_clk);
+        #(RING_PERIOD_NS / 2.0);
+        ring_rst_n = 1'b1;
+      end
+    join
+
+    // The next packet's first byte is taken at the fifth edge after the
+    // release or later, after one low cycle at least
+    if (position > 3)
+      ring_idle(position - 3);
+    packet = '{8'h27, 8'h02, 8'(rng.range(0, 255)), 8'(rng.range(0, 255)), 8'(rng.range(0, 255))};
+    if (position % 2 == 0) begin
+      expect_register(1, tile_en_reset, "TILE_EN in the first packet after a cut one");
+      ring_send(packet);
+    end else begin
+      ring_send(packet);
+      expect_register(1, tile_en_reset, "TILE_EN after a cut packet");
+    end
+    if (bytes_dropped - dropped_before < 6 - position)
+      fail($sformatf("release at byte %0d: %0d bytes dropped, expected at least %0d",
+                     position, bytes_dropped - dropped_before, 6 - position));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ring reset alone with bins open on six tiles
+  // ---------------------------------------------------------------------------
+  // The reload brings the reset value of TILE_EN, which waits for every lane
+  // to close. The ports must reopen on the six tiles in force meanwhile.
+  function automatic int first_beat_all_closed();
+    bit open_after;
+    for (int i = 0; i < beats.size(); i++) begin
+      open_after = 0;
+      foreach (order[n])
+        if (first_beat[n] <= i && close_beat[n] > i)
+          open_after = 1;
+      if (!open_after)
+        return i;
+    end
+    return beats.size();
+  endfunction
+
+  task automatic read_enables(output int status, output int active, output int lanes);
+    ring_read(4, status);
+    ring_read(6, active);
+    ring_read(2, lanes);
+  endtask
+
+  task automatic judge_old_enables(int enables, int status, int active, int lanes, string what);
+    if (status[2:0] !== 3'b111)
+      fail($sformatf("%s: STATUS reads %h, expected bits 2:0 set", what, status));
+    if (active !== enables)
+      fail($sformatf("%s: TILE_ACT reads %h, expected %h", what, active, enables));
+    if (lanes !== lanes_of(enables))
+      fail($sformatf("%s: LANES reads %h, expected %h", what, lanes, lanes_of(enables)));
+  endtask
+
+  task automatic test_reload();
+    phase_t  p;
+    int      six;
+    int      change_beat;
+    int      rounds;
+    int      status;
+    int      active;
+    int      lanes;
+    realtime start;
+
+    six = random_tiles(6);
+    enable_ports();
+    set_tiles(six);
+
+    p                = default_phase(6);
+    p.bins_per_lane  = 2;
+    p.samples_min    = 150;
+    p.samples_max    = 300;
+    p.triangles_min  = 1;
+    p.triangles_max  = 3;
+    build_phase(p);
+    wait (phase_active && beats_accepted >= 20);
+    change_beat = first_beat_all_closed();
+
+    // ring_rst_n alone for its minimum length
+    between_ring_edges();
+    assert_ring_reset();
+    #(5 * period_ns);
+    ports_closed = 1;
+    #(RING_RESET_CYCLES * RING_PERIOD_NS - 5 * period_ns);
+    ring_rst_n = 1'b1;
+
+    await_loaded();
+    expect_register(1, tile_en_reset, "TILE_EN after the ring reset");
+    read_enables(status, active, lanes);
+    judge_old_enables(six, status, active, lanes, "after the reload with bins open");
+
+    // The ports reopen on the old enables, which hold until every lane closes
+    ports_closed = 0;
+    ring_write(0, 1);
+    rounds = 0;
+    start  = $realtime;
+    while (phase_active && !phase_done && $realtime - start < 2000.0) begin
+      read_enables(status, active, lanes);
+      if (beats_accepted > change_beat)
+        break;
+      judge_old_enables(six, status, active, lanes, "with lanes still open after the reload");
+      rounds++;
+    end
+    if (rounds < 2)
+      fail($sformatf("only %0d reads of the old enables with the lanes open", rounds));
+    wait_phase();
+
+    await_register(6, 16'hFFFF, tile_en_reset, "TILE_ACT once the lanes closed");
+    expect_register(2, max_lanes, "LANES once the lanes closed");
+    await_register(4, 4, 0, "STATUS.2 once the lanes closed");
+    short_phase(max_lanes, p);
+    run_phase(p);
+    check_idle_status();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Three triangles every bin at the full rate, then eight
+  // ---------------------------------------------------------------------------
+  task automatic test_triangles();
+    phase_t p;
+    real    rate;
+
+    enable_ports();
+    p                 = default_phase(max_lanes);
+    p.bins_per_lane   = 8;
+    p.samples_min     = 96;
+    p.samples_max     = 160;
+    p.triangles_min   = 3;
+    p.triangles_max   = 3;
+    p.placement       = int'(PLACE_UNIFORM);
+    p.extreme_percent = 0;
+    run_phase(p);
+    measure_rate();
+    rate = real'(rate_samples) / real'(rate_cycles);
+    $display("three triangles a bin: %0d lanes, %0d samples in %0d cycles with all lanes busy",
+             max_lanes, rate_samples, rate_cycles);
+    $display("FIGURE three_triangle_samples_per_cycle %0.3f", rate);
+    if (rate < 0.95 * real'(max_lanes))
+      fail($sformatf("three triangles a bin: %0.3f samples a cycle, below 0.95 x %0d", rate, max_lanes));
+
+    // Longer lists than the queues hold only slow the stream, which is timed
+    // from the first beat to the last mask beat
+    p.bins_per_lane   = 3;
+    p.triangles_min   = 8;
+    p.triangles_max   = 8;
+    p.extreme_percent = 10;
+    p.marker_percent  = 30;
+    run_phase(p);
+    rate_samples = 0;
+    foreach (beat_samples[i])
+      rate_samples += beat_samples[i];
+    rate_cycles = phase_end_cycle - beat_accept[0] + 1;
+    $display("eight triangles a bin: %0d bins, %0d samples in %0d cycles to the last mask beat",
+             order.size(), rate_samples, rate_cycles);
+    $display("FIGURE eight_triangle_samples_per_cycle %0.3f", real'(rate_samples) / real'(rate_cycles));
     check_idle_status();
   endtask
 
@@ -1556,14 +1785,16 @@ module occ_tb;
     expect_register(3, 0, "BIN_COUNT reset");
     expect_register(4, 1, "STATUS after reset");
     expect_register(5, 0, "ERROR reset");
-    for (int addr = 6; addr < 16; addr++)
+    expect_register(6, tile_en_reset, "TILE_ACT reset");
+    for (int addr = 7; addr < 16; addr++)
       expect_register(addr, 0, "unlisted register");
 
     // Writes that must do nothing
     ring_write(2, 16'h0003);
     ring_write(3, 16'h1234);
     ring_write(4, 16'hFFFF);
-    ring_write(rng.range(6, 15), 16'hFFFF);
+    ring_write(6, 16'h0001);
+    ring_write(rng.range(7, 15), 16'hFFFF);
     ring_write(0, 16'hFFFE);
     packet = '{8'h3D, 8'h80, 8'h01, 8'h00};
     ring_send(packet);
@@ -1577,7 +1808,8 @@ module occ_tb;
     expect_register(0, 0, "CTRL after writes that must do nothing");
     expect_register(2, max_lanes, "LANES after a write");
     expect_register(3, 0, "BIN_COUNT after a write");
-    expect_register(rng.range(6, 15), 0, "unlisted register after a write");
+    expect_register(6, tile_en_reset, "TILE_ACT after a write");
+    expect_register(rng.range(7, 15), 0, "unlisted register after a write");
 
     // TILE_EN keeps only bits below the tile count
     ring_write(1, 16'hFFFF);
@@ -1629,6 +1861,7 @@ module occ_tb;
     ring_write(1, tiles_b);
     ring_idle(READ_AFTER_WRITE);
     expect_register(1, tiles_b, "TILE_EN after back-to-back writes");
+    expect_register(6, tiles_b, "TILE_ACT after back-to-back TILE_EN writes");
     expect_register(2, lanes_of(tiles_b), "LANES after back-to-back TILE_EN writes");
     short_phase(lanes_of(tiles_b), p);
     run_phase(p);
@@ -1636,7 +1869,7 @@ module occ_tb;
 
     // Unlisted addresses again, with LANES at 7 so that bits 2:0 are set
     set_tiles(random_tiles(7));
-    for (int addr = 6; addr < 16; addr++)
+    for (int addr = 7; addr < 16; addr++)
       expect_register(addr, 0, "unlisted register with seven lanes");
   endtask
 
@@ -1683,13 +1916,16 @@ module occ_tb;
     in_pos_q         = 0;
     in_read_q        = 0;
     in_node_q        = 0;
-    in_grey_q        = 1;
+    in_mode_q        = BYTE_GREY;
     in_pos           = 0;
     in_read          = 0;
     in_node          = 0;
-    in_grey          = 1;
+    in_mode          = BYTE_GREY;
     ring_edges_out   = 0;
-    ring_in_reset    = 1;
+    gap_possible     = 0;
+    gap_sure         = 0;
+    ring_reset_seen  = 0;
+    bytes_dropped    = 0;
     read_seen        = 0;
     read_low         = 0;
     read_high        = 0;
@@ -1756,6 +1992,8 @@ module occ_tb;
       "both_reset": test_both_reset();
       "crossing":   test_crossing();
       "ring":       test_ring();
+      "reload":     test_reload();
+      "triangles":  test_triangles();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 
