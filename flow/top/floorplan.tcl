@@ -65,8 +65,12 @@ foreach inst [$block getInsts] {
 # Rows and taps
 # -----------------------------------------------------------------------------
 # Rows stay only in the top's logic regions, the spine and the center column;
-# the channels between tiles are left plain.
+# the channels between tiles are left plain. The row that touches a tile's
+# spine edge is cut too: its outer rail lies on the tile's edge, where the
+# tile's obstructions leave no room for vias up to the straps, and it would
+# be fed only from the channels and the center column.
 tapcell -distance 25 -tapcell_master $env(TAP_CELL_NAME) -endcap_master $env(TAP_CELL_NAME) \
-  -halo_width_x [um [expr {$channel / 2}]] -halo_width_y 0 -row_min_width [um $channel]
+  -halo_width_x [um [expr {$channel / 2}]] -halo_width_y [um [expr {$row_height / 2}]] \
+  -row_min_width [um $channel]
 
 write_db $env(STAGE_OUTPUT)
