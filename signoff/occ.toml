@@ -44,35 +44,37 @@ reason = "scan flops are swapped and chained after the floorplan"
 # Supply bumps
 # Each rail has a bump every 50 um in x and y, VSS offset from VDD by half a
 # pitch both ways. A bump feeds the M9 strap of its net nearest its center
-# (straps every 21.6 um), at one point, so the drop is read from the bumps
+# (straps every 10.8 um), at one point, so the drop is read from the bumps
 # and not from whole straps.
 [power]
 mode = "func"
+# Each tile counts with the power of its own sign-off run
+macro_mw.occ_tile = 4.32
 sources.VDD = [
-  ["M9",  30.96,  40.70], ["M9",  74.16,  40.70], ["M9", 138.96,  40.70],
-  ["M9", 182.16,  40.70], ["M9", 225.36,  40.70], ["M9", 290.16,  40.70],
-  ["M9", 333.36,  40.70], ["M9", 376.56,  40.70], ["M9", 441.36,  40.70],
-  ["M9",  30.96,  90.70], ["M9",  74.16,  90.70], ["M9", 138.96,  90.70],
-  ["M9", 182.16,  90.70], ["M9", 225.36,  90.70], ["M9", 290.16,  90.70],
-  ["M9", 333.36,  90.70], ["M9", 376.56,  90.70], ["M9", 441.36,  90.70],
-  ["M9",  30.96, 140.70], ["M9",  74.16, 140.70], ["M9", 138.96, 140.70],
-  ["M9", 182.16, 140.70], ["M9", 225.36, 140.70], ["M9", 290.16, 140.70],
-  ["M9", 333.36, 140.70], ["M9", 376.56, 140.70], ["M9", 441.36, 140.70],
-  ["M9",  30.96, 190.70], ["M9",  74.16, 190.70], ["M9", 138.96, 190.70],
-  ["M9", 182.16, 190.70], ["M9", 225.36, 190.70], ["M9", 290.16, 190.70],
-  ["M9", 333.36, 190.70], ["M9", 376.56, 190.70], ["M9", 441.36, 190.70],
+  ["M9",  30.96,  40.70], ["M9",  84.96,  40.70], ["M9", 128.16,  40.70],
+  ["M9", 182.16,  40.70], ["M9", 236.16,  40.70], ["M9", 279.36,  40.70],
+  ["M9", 333.36,  40.70], ["M9", 376.56,  40.70], ["M9", 430.56,  40.70],
+  ["M9",  30.96,  90.70], ["M9",  84.96,  90.70], ["M9", 128.16,  90.70],
+  ["M9", 182.16,  90.70], ["M9", 236.16,  90.70], ["M9", 279.36,  90.70],
+  ["M9", 333.36,  90.70], ["M9", 376.56,  90.70], ["M9", 430.56,  90.70],
+  ["M9",  30.96, 140.70], ["M9",  84.96, 140.70], ["M9", 128.16, 140.70],
+  ["M9", 182.16, 140.70], ["M9", 236.16, 140.70], ["M9", 279.36, 140.70],
+  ["M9", 333.36, 140.70], ["M9", 376.56, 140.70], ["M9", 430.56, 140.70],
+  ["M9",  30.96, 190.70], ["M9",  84.96, 190.70], ["M9", 128.16, 190.70],
+  ["M9", 182.16, 190.70], ["M9", 236.16, 190.70], ["M9", 279.36, 190.70],
+  ["M9", 333.36, 190.70], ["M9", 376.56, 190.70], ["M9", 430.56, 190.70],
 ]
 sources.VSS = [
-  ["M9",  49.36,  65.70], ["M9", 114.16,  65.70], ["M9", 157.36,  65.70],
-  ["M9", 200.56,  65.70], ["M9", 265.36,  65.70], ["M9", 308.56,  65.70],
-  ["M9", 351.76,  65.70], ["M9", 416.56,  65.70], ["M9", 459.76,  65.70],
-  ["M9",  49.36, 115.70], ["M9", 114.16, 115.70], ["M9", 157.36, 115.70],
-  ["M9", 200.56, 115.70], ["M9", 265.36, 115.70], ["M9", 308.56, 115.70],
-  ["M9", 351.76, 115.70], ["M9", 416.56, 115.70], ["M9", 459.76, 115.70],
-  ["M9",  49.36, 165.70], ["M9", 114.16, 165.70], ["M9", 157.36, 165.70],
-  ["M9", 200.56, 165.70], ["M9", 265.36, 165.70], ["M9", 308.56, 165.70],
-  ["M9", 351.76, 165.70], ["M9", 416.56, 165.70], ["M9", 459.76, 165.70],
-  ["M9",  49.36, 215.70], ["M9", 114.16, 215.70], ["M9", 157.36, 215.70],
-  ["M9", 200.56, 215.70], ["M9", 265.36, 215.70], ["M9", 308.56, 215.70],
-  ["M9", 351.76, 215.70], ["M9", 416.56, 215.70], ["M9", 459.76, 215.70],
+  ["M9",  60.16,  65.70], ["M9", 103.36,  65.70], ["M9", 157.36,  65.70],
+  ["M9", 211.36,  65.70], ["M9", 254.56,  65.70], ["M9", 308.56,  65.70],
+  ["M9", 351.76,  65.70], ["M9", 405.76,  65.70], ["M9", 459.76,  65.70],
+  ["M9",  60.16, 115.70], ["M9", 103.36, 115.70], ["M9", 157.36, 115.70],
+  ["M9", 211.36, 115.70], ["M9", 254.56, 115.70], ["M9", 308.56, 115.70],
+  ["M9", 351.76, 115.70], ["M9", 405.76, 115.70], ["M9", 459.76, 115.70],
+  ["M9",  60.16, 165.70], ["M9", 103.36, 165.70], ["M9", 157.36, 165.70],
+  ["M9", 211.36, 165.70], ["M9", 254.56, 165.70], ["M9", 308.56, 165.70],
+  ["M9", 351.76, 165.70], ["M9", 405.76, 165.70], ["M9", 459.76, 165.70],
+  ["M9",  60.16, 215.70], ["M9", 103.36, 215.70], ["M9", 157.36, 215.70],
+  ["M9", 211.36, 215.70], ["M9", 254.56, 215.70], ["M9", 308.56, 215.70],
+  ["M9", 351.76, 215.70], ["M9", 405.76, 215.70], ["M9", 459.76, 215.70],
 ]

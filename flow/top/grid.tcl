@@ -18,13 +18,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The spine keeps M4 to M6 for its buses, so the rails rise straight to M7.
 # M7 straps stand between the top's vertical signal tracks; M8 and M9 carry
 # the supply over the whole die. The cut pitches keep the via arrays to the
-# spacing of the deck.
+# spacing of the deck. The straps stand close, since each bump feeds the
+# mesh at one point and the tiles draw their current through it too.
 define_pdn_grid -name core -voltage_domains CORE -pins $env(TOP_SUPPLY_LAYER)
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8  -offset 2.0
-add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
-add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6  -offset 4.0
+add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4   -offset 2.0
+add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 4.0
+add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7}
 add_pdn_connect -grid core -layers {M7 M8}
