@@ -37,8 +37,8 @@ module occ_skid #(
   logic             pop;
   logic             head_enable;
   logic             tail_enable;
-  logic             head_clk;
-  logic             tail_clk;
+  logic             head_load;
+  logic             head_shift;
   logic [WIDTH-1:0] head_q;
   logic [WIDTH-1:0] tail_q;
 
@@ -83,35 +83,32 @@ module occ_skid #(
   // Entries
   // ---------------------------------------------------------------------------
   // The entries load whenever their slot is free, without waiting for the
-  // input valid, to keep the port's valid off the wide enables.
+  // input valid, to keep the port's valid off the wide enables. Their flops
+  // take the ungated clock and hold through a multiplexer. Behind clock
+  // gates they sat a tree stage away from the other port registers, which
+  // closed the sample port's window between setup and hold.
   assign head_enable = ~head_full | pop;
   assign tail_enable = head_full & ~tail_full & ~pop;
+  assign head_load   = head_enable & ~tail_full;
+  assign head_shift  = head_enable & tail_full;
 
-  occ_clock_gate u_head_gate (
-    .clk      (clk),
-    .enable   (head_enable),
-    .scan_en  (scan_en),
-    .gated_clk(head_clk)
-  );
-
-  occ_clock_gate u_tail_gate (
-    .clk      (clk),
-    .enable   (tail_enable),
-    .scan_en  (scan_en),
-    .gated_clk(tail_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (tail_full) begin
-      head_q <= tail_q;
-    end else begin
+  always_ff @(posedge clk) begin
+    if (head_load) begin
       head_q <= in_data;
+    end else if (head_shift) begin
+      head_q <= tail_q;
     end
   end
 
-  always_ff @(posedge tail_clk) begin
-    tail_q <= in_data;
+  always_ff @(posedge clk) begin
+    if (tail_enable) begin
+      tail_q <= in_data;
+    end
   end
+
+  // No clock gate is left to take the scan enable
+  logic scan_unused;
+  assign scan_unused = scan_en;
 
   assign marked = (head_full & ((head_q & MARK_MASK) != '0))
                 | (tail_full & ((tail_q & MARK_MASK) != '0));
