@@ -63,8 +63,10 @@ export ROUTING_GROWTH   = 1.09
 export TILE_CORE_MARGIN = 1.08
 
 # Top outline: two rows of tiles about the spine, a center column and plain
-# channels. SPINE_CUT_NETS is the count of east-west nets at the busiest cut,
-# which may use SPINE_TRACK_SHARE of the M4 and M6 tracks.
+# channels. SPINE_CUT_NETS is the estimated count of east-west nets at the
+# busiest cut, which may use SPINE_TRACK_SHARE of the M4 and M6 tracks. The
+# placed count is higher, but it grows with the spine's own height, so the
+# estimate is kept and the outline with it.
 export SPINE_CUT_NETS    = 650
 export SPINE_TRACK_SHARE = 0.5
 export TILE_CHANNEL      = 4.32
