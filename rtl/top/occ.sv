@@ -308,7 +308,6 @@ module occ
     .clk                (clk),
     .rst_n              (west_rst_n),
     .port_rst_n         (west_port_rst_n),
-    .scan_en            (scan_en),
     .run                (run),
     .smp_valid          (smp_valid),
     .smp_ready          (smp_ready),

@@ -144,18 +144,19 @@ module occ_bin_order
 
   // Checks start at the first reset, because flops start at random values
   // in simulation. A random start can also show the synchronized reset low
-  // for a few edges, so only four low edges in a row arm the checks. Only
-  // the assertions read the flag, so synthesis drops it.
-  logic [2:0] reset_edges;
+  // for a few edges, so only four low edges in a row arm the checks, and an
+  // unknown reset in a four-state start counts as released. Only the
+  // assertions read the flag, so synthesis drops it.
+  logic [2:0] reset_edges = 3'd0;
   logic       checks_armed;
-
-  initial begin
-    reset_edges = 3'd0;
-  end
 
   always_ff @(posedge clk) begin
     if (reset_edges != 3'd4) begin
-      reset_edges <= rst_n ? 3'd0 : reset_edges + 3'd1;
+      if (!rst_n) begin
+        reset_edges <= reset_edges + 3'd1;
+      end else begin
+        reset_edges <= 3'd0;
+      end
     end
   end
 

@@ -9,7 +9,6 @@ module occ_skid #(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             port_rst_n,
-  input  logic             scan_en,
   input  logic             run,
 
   input  logic             in_valid,
@@ -105,10 +104,6 @@ module occ_skid #(
       tail_q <= in_data;
     end
   end
-
-  // No clock gate is left to take the scan enable
-  logic scan_unused;
-  assign scan_unused = scan_en;
 
   assign marked = (head_full & ((head_q & MARK_MASK) != '0))
                 | (tail_full & ((tail_q & MARK_MASK) != '0));

@@ -41,7 +41,6 @@ module occ_tri_path
     .clk       (clk),
     .rst_n     (rst_n),
     .port_rst_n(port_rst_n),
-    .scan_en   (scan_en),
     .run       (run),
     .in_valid  (tri_valid),
     .in_ready  (tri_ready),
