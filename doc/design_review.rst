@@ -145,8 +145,8 @@ The findings are listed below in the order in which they were raised.
      - Edge 0 at -8,388,600 with an x step of -16 wraps to +8,388,600 at
        pixel (1, 0) in 24 bits, so far pixels read as inside.
      - low
-     - Edges are stepped in 25 bits and the depth plane in 26 bits, and
-       coverage is taken from the sign of the full value.
+     - Edges are stepped in 25 bits and the depth plane in 27 bits (26
+       before R15), and coverage is taken from the sign of the full value.
      - Tile and top testbench runs ``edges``, with triangles at the extremes
        of every field, compared with the reference model.
      - covered
@@ -163,4 +163,61 @@ The findings are listed below in the order in which they were raised.
        two lanes on three tiles, with an invariant that no lane uses another
        group's tile. Top testbench, all runs, with the workload's rate at
        0.996 of eight samples a cycle.
+     - covered
+   * - R14
+     - Raised by a second reading of the plan: triangles reach the tiles in
+       one stream in bin order, and a tile holds three of a list, so with
+       P = 8 in every bin the head bin holds the stream for 80 cycles and
+       the block retires one bin per 80 cycles whatever the tile count.
+     - medium
+     - The specification states the largest list sustained at full rate
+       (P = 3, 1.5 times the rate targets' two a bin) and the rate above it,
+       one bin per 16(P - 3) cycles, which meets the display demand up to
+       P = 6 (section 7.1.1). A queue for P = 8 would cost about 2,000 cells
+       a tile and move ``TILES`` to 14, so the queue is kept.
+     - Top testbench run ``triangles``: bins of P = 3 on all lanes at 7.97
+       samples a cycle against the bar of 7.6, then bins of P = 8 with every
+       mask compared and no hang (1.27 samples a cycle, not judged). Tile
+       run ``triangles``, one slot a cycle at P = 3.
+     - covered
+   * - R15
+     - Raised by a second reading of the plan: the start depth at pixel
+       (0, 0) was unsigned 24 bits, so a legal arrow on row 7 at 220 m that
+       falls 6 m a row (262 m at pixel (0, 0)) could not be encoded, and a
+       wrapped value put it 36 m in front of the driver.
+     - high
+     - The start depth is a signed 26-bit field (bits 193:168), the plane
+       is stepped in 27 bits, and the following fields move up two bits.
+     - Tile and top testbench runs ``edges`` with planes that leave 0 to
+       256 m outside the covered pixels (the arrow above among them) and
+       every field at its limits, compared with the reference model. The
+       tile run was seen to fail on a start depth read unsigned and on a
+       plane walked in 26 bits.
+     - covered
+   * - R16
+     - Raised by a second reading of the plan: with six tiles enabled, bins
+       open and a different reset value of the tile enables, a ring reset
+       alone either hangs the port (if the reload must be in force) or lets
+       the core run on enables that the ring does not report.
+     - medium
+     - The reload lands on the core's copy, the ports reopen on the old
+       enables until no bin is open, and the new read-only ``TILE_ACT``
+       reports the enables in force beside ``LANES`` and ``STATUS`` bit 2.
+     - Top testbench run ``reload``: six tiles enabled, bins open on six
+       lanes, a ring reset alone at its minimum length; the ports reopen on
+       the old enables with every mask compared, ``TILE_ACT``, ``LANES`` and
+       ``STATUS`` report them until the lanes close, and the reset enables
+       then take effect.
+     - covered
+   * - R17
+     - Raised by a second reading of the plan: after a ring reset the node
+       forwarded the rest of a cut packet, and the next node, which had seen
+       a gap during the reset, took a data byte as a header and could write
+       another block's register.
+     - high
+     - After a ring reset the node forwards nothing until ``ring_in_valid``
+       has been low for a cycle, so the rest of a cut packet is dropped.
+     - Top testbench run ``ring_reset``, releasing the ring reset at each of
+       the six bytes of a packet for another node: nothing of it leaves, and
+       the next packet is forwarded or answered.
      - covered
