@@ -23,6 +23,11 @@ foreach bus {slot_data tri_data mask_data scan_in scan_out} {
   set_io_pin_constraint -pin_names [get_ports "$bus\[*\]"] -group -order
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.08
+# Pins stand three M5 tracks apart, not two, so that the top's wires have a
+# free track on each side of a pin to reach it. At two tracks the router left
+# 236 to 474 violations along the north row's pin edge, mostly M4 line ends
+# of the jogs into the pins.
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1.08 \
+  -min_distance 3 -min_distance_in_tracks
 
 write_db $env(STAGE_OUTPUT)
