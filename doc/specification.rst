@@ -868,6 +868,16 @@ spine and channels take up the difference so that the outline stays exactly
 2:1. The tile count, and with it the outline, is set after the first
 synthesis and frozen at RTL freeze.
 
+The measured cut is larger than the estimate above. The placed top of the
+frozen RTL carries 1,151 nets across its busiest cut (88% of the tracks),
+against the estimate of 662, mainly because synthesis gathers the west
+tiles' masks in two gate levels, so each mask bit crosses as up to three
+nets, and because the sample beat crosses with its marks as 288 bits. A taller spine spreads
+the spine's cells and adds nets to the cut (about 11 for each micron), so
+sizing the spine from the measured count does not converge below about
+100 um. The spine therefore stays at the estimate, and the top routes with
+no overflow and no router violation. The miss is listed as an open item.
+
 8.3 Links and pipelining
 ------------------------
 
@@ -902,13 +912,33 @@ buffered spine wire, about 260 ps, which the tile's constraints round up to
 60% of the period. The tile's ports therefore have 445 ps outside the tile
 on each side, and 274 ps inside after the setup uncertainty (section 10).
 
+8.4 Frozen outline
+------------------
+
+The outline was frozen with the RTL (section 11.1). The tiles are sized for
+68% utilization after routing and the die is exactly 2:1. The figures are
+below.
+
+=========================== ============================
+Item                        Value
+=========================== ============================
+Die                         464.940 x 232.470 um
+Die area                    108,084.6 um2
+Tile                        50.976 x 96.120 um, 4,899.8 um2
+Tile utilization, routed    68.8%
+Spine                       35.910 um
+Center column               26.784 um
+Plain channels              4.320 um
+=========================== ============================
+
 9 Power and layers
 ==================
 
 Tiles route M1 to M6 and carry M1 rails with M5 and M6 straps, with their
 supply pins on M6. Their signal pins lie on M5 along the spine edge. At
 12 tiles a tile has 304 signal pins on a 60 um edge, which has 1,250 M5
-tracks. The top routes signals on M1 to M7. Over the tiles it places M7
+tracks. The pins stand three tracks apart, so that the top's wires have a
+free track on each side of a pin. The top routes signals on M1 to M7. Over the tiles it places M7
 straps between its signal tracks, and M8 and M9 carry power over the whole
 die.
 
@@ -987,6 +1017,14 @@ TILES  Placed cells         Distance to 275,000
 two rows of eight, four tiles a quarter, and a center column at the middle
 of each row. The port still bounds the aggregate rate at eight samples a
 cycle, so the margin of section 7.2 stays 3.66x.
+
+11.1 RTL freeze
+---------------
+
+The RTL was frozen at commit ``20091db``, after the first full pass of both
+levels to GDS and sign-off, with ``TILES`` = 16. The outline of section 8.4
+follows from it. A later change to the RTL needs a reason from a report, a
+review or a failing test.
 
 12 Protocol models
 ==================
