@@ -41,6 +41,44 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chained after the floorplan"
 
+# Crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_recv.ack", "u_control_send.req", "u_status_recv.ack", "u_status_send.req"]
+reason = "four-phase request and acknowledge of the control and status transfers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_send.data_q"]
+to     = ["u_control_recv.data_q"]
+reason = "control set held stable in the ring's holding register while the request is high; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_send.data_q"]
+to     = ["u_status_recv.data_q"]
+reason = "status snapshot held stable in the core's holding register while the request is high; the ring loads it on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_reset_sync.stage_q[1]"]
+modes  = ["func"]
+reason = "the ring's synchronized reset, seen in the core through a two-stage synchronizer, holds the data ports not ready and keeps loaded clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage_q"]
+modes  = ["func"]
+reason = "ring reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage_q", "u_east_reset_sync.stage_q", "u_north_reset_sync.stage_q", "u_west_reset_sync.stage_q"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the core's and each port's reset synchronizer"
+
 # Supply bumps
 # Each rail has a bump every 50 um in x and y, VSS offset from VDD by half a
 # pitch both ways. A bump feeds the M9 strap of its net nearest its center
