@@ -13,6 +13,11 @@ def_file = os.environ["GDS_DEF"]
 gds_file = os.environ["GDS_FILE"]
 lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEF"].split() \
     + os.environ["ADDITIONAL_LEFS"].split() + os.environ["MACRO_LEF_FILES"].split()
+
+# The DEF reader takes a relative LEF path from the DEF's folder. A tile LEF
+# it cannot find becomes an empty macro of no size, and the mirrored row of
+# tiles then lands one tile height too low, so every path is made absolute.
+lef_files = [os.path.abspath(path) for path in lef_files]
 cell_gds_files = os.environ["CELL_GDS_FILES"].split()
 macro_gds_files = os.environ["MACRO_GDS_FILES"].split()
 
