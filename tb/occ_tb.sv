@@ -171,6 +171,9 @@ module occ_tb;
     int msk_pauses;
     int directed_planes;
     int marker_percent;
+    int close_delays;
+    int small_steps;
+    int tri_idle_max;
   } phase_t;
 
   // Stream of the active phase
@@ -207,6 +210,7 @@ module occ_tb;
   int           tri_beat;
   bit           tri_holding;
   bit           tri_filler;
+  int           tri_idle_left;
   int           tri_bins_done;
   int           retired;
   int           beat_in_bin;
@@ -274,6 +278,9 @@ module occ_tb;
     p.msk_pauses        = 0;
     p.directed_planes   = 0;
     p.marker_percent    = 0;
+    p.close_delays      = 0;
+    p.small_steps       = 0;
+    p.tri_idle_max      = 0;
     return p;
   endfunction
 
@@ -310,10 +317,26 @@ module occ_tb;
           end
         end
 
+        // Pairs of bins on a lane: a bin with samples and three triangles,
+        // then one with two triangles whose closing slot comes one beat
+        // later in each pair
+        if (p.close_delays != 0 && b % 2 == 1) begin
+          repeat (b / 2) begin
+            lane_slots[lane].push_back('0);
+            lane_bin[lane].push_back(-1);
+            lane_first[lane].push_back(0);
+            lane_close[lane].push_back(0);
+          end
+        end
+
         samples = rng.range(p.samples_min, p.samples_max);
         if (p.long_first_bin != 0 && lane == 0 && b == 0)
           samples = p.long_first_bin;
-        if (p.directed_planes != 0)
+        if (p.close_delays != 0)
+          bin = small_step_bin(rng, (b % 2 == 0) ? samples : 0, (b % 2 == 0) ? 3 : 2);
+        else if (p.small_steps != 0)
+          bin = small_step_bin(rng, samples, rng.range(p.triangles_min, p.triangles_max));
+        else if (p.directed_planes != 0)
           bin = directed_plane_bin(rng, lane * p.bins_per_lane + b);
         else if (p.readback_extra >= 0)
           bin = readback_bin(samples, p.readback_extra);
@@ -426,6 +449,7 @@ module occ_tb;
     tri_beat       = 0;
     tri_holding    = 0;
     tri_filler     = 0;
+    tri_idle_left  = 0;
     tri_bins_done  = 0;
     retired        = 0;
     beat_in_bin    = 0;
@@ -445,6 +469,7 @@ module occ_tb;
     beat_in_bin     = 0;
     smp_holding     = 0;
     tri_holding     = 0;
+    tri_idle_left   = 0;
     msk_was_waiting = 0;
     msk_holding     = 0;
     msk_pause_beat  = -1;
@@ -560,6 +585,8 @@ module occ_tb;
       end
     end
     tri_holding = 0;
+    if (phase.tri_idle_max > 0)
+      tri_idle_left = rng.range(0, phase.tri_idle_max);
   endtask
 
   always @(posedge clk) begin : core_agents
@@ -665,7 +692,9 @@ module occ_tb;
     if (!smp_holding)
       smp_data = '0;
 
-    if (phase_active && !tri_holding && tri_bin < order.size() && !rng.chance(phase.tri_stall_percent)) begin
+    if (tri_idle_left > 0) begin
+      tri_idle_left--;
+    end else if (phase_active && !tri_holding && tri_bin < order.size() && !rng.chance(phase.tri_stall_percent)) begin
       tri_holding = 1;
       tri_filler  = rng.chance(phase.filler_percent);
       tri_data    = tri_filler ? {2'b00, 254'd0} : order[tri_bin].triangles[tri_beat];
@@ -1656,6 +1685,28 @@ module occ_tb;
     $display("eight triangles a bin: %0d bins, %0d samples in %0d cycles to the last mask beat",
              order.size(), rate_samples, rate_cycles);
     $display("FIGURE eight_triangle_samples_per_cycle %0.3f", real'(rate_samples) / real'(rate_cycles));
+
+    // Two lanes, so that each tile holds two triangle beats of its next bin
+    // while the raster works on the bin before, and the next bin's closing
+    // slot comes one cycle later in each pair
+    p               = default_phase(2);
+    p.bins_per_lane = 2 * 32;
+    p.samples_min   = 4;
+    p.samples_max   = 12;
+    p.close_delays  = 1;
+    run_phase(p);
+
+    // Small steps offered on an idle port and back to back, so that beats
+    // both enter the empty triangle buffer and pass its second entry
+    p               = default_phase(max_lanes);
+    p.bins_per_lane = 4;
+    p.samples_min   = 0;
+    p.samples_max   = 40;
+    p.triangles_min = 1;
+    p.triangles_max = 3;
+    p.small_steps   = 1;
+    p.tri_idle_max  = 3;
+    run_phase(p);
     check_idle_status();
   endtask
 
@@ -1932,6 +1983,7 @@ module occ_tb;
     ring_judged      = 0;
     msk_was_waiting  = 0;
     msk_stall_left   = 0;
+    tri_idle_left    = 0;
     msk_holding      = 0;
     smp_blocked      = 0;
     msk_pause_beat   = -1;

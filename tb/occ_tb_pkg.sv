@@ -235,6 +235,37 @@ package occ_tb_pkg;
                          (depth - 1) * 256, 0, 0, 255);
   endfunction
 
+  // Edge 1 always crosses the bin with a value and steps of a few units, so
+  // that a step wrong by 8 moves it across pixel centers on the lower rows.
+  // Edges 0 and 2 cross it the same way or cover it all.
+  function automatic triangle_t small_step_triangle(occ_random rng, int base_depth, bit last);
+    int edge_value[3];
+    int edge_dx[3];
+    int edge_dy[3];
+    int z0;
+
+    for (int k = 0; k < 3; k++) begin
+      if (k != 1 && rng.chance(50)) begin
+        edge_value[k] = rng.range(0, 200);
+        edge_dx[k]    = 0;
+        edge_dy[k]    = 0;
+      end else begin
+        edge_dx[k]    = rng.range(-12, 12);
+        edge_dy[k]    = rng.range(-24, 24);
+        edge_value[k] = -(edge_dx[k] * rng.range(0, 7) + edge_dy[k] * rng.range(0, 7)) + rng.range(-8, 8);
+      end
+    end
+
+    z0 = (base_depth + rng.range(-320, 64)) * 256 + rng.range(0, 255);
+
+    return make_triangle(1'b1, last,
+                         edge_value[0], edge_dx[0], edge_dy[0],
+                         edge_value[1], edge_dx[1], edge_dy[1],
+                         edge_value[2], edge_dx[2], edge_dy[2],
+                         z0, rng.range(-2048, 2048), rng.range(-2048, 2048),
+                         rng.range(32, 255));
+  endfunction
+
   function automatic triangle_t marker_triangle();
     return make_triangle(1'b0, 1'b1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0);
   endfunction
@@ -362,6 +393,26 @@ package occ_tb_pkg;
       4: return plane_bin(rng, wrap_triangle(rng, 1'b1), rng.range(0, 65535));
       default: return plane_bin(rng, extreme_triangle(rng, 1'b1), rng.range(0, 65535));
     endcase
+  endfunction
+
+  // Samples anywhere in the bin near one depth, and small-step triangles. A
+  // bin without samples closes with its closing slot alone.
+  function automatic occ_bin small_step_bin(occ_random rng, int samples, int triangles);
+    occ_bin bin;
+    int     base_depth;
+
+    bin         = new();
+    bin.samples = samples;
+    base_depth  = rng.range(256, 60000);
+    for (int s = 0; s < samples; s++)
+      bin.slots.push_back(make_slot(1'b1, s == samples - 1, rng.range(0, 127), rng.range(0, 127),
+                                    base_depth + rng.range(0, 400)));
+    if (samples == 0)
+      bin.slots.push_back(make_slot(1'b0, 1'b1, rng.range(0, 127), rng.range(0, 127), rng.range(0, 65535)));
+    for (int t = 0; t < triangles; t++)
+      bin.triangles.push_back(small_step_triangle(rng, base_depth, t == triangles - 1));
+    bin.finish();
+    return bin;
   endfunction
 
   // One sample at each pair of edge coordinates, read back through a probe
