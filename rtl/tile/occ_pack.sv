@@ -56,15 +56,24 @@ module occ_pack
   assign acc_taken = load;
   assign last_beat = beat_q[MASK_BEATS-1];
 
-  // Checks start at the first reset, because flops start at random values
-  // in simulation. Only the assertions read the flag, so synthesis drops it.
-  logic checks_armed = 1'b0;
+  // Checks start after eight reset edges in a row, because flops start at
+  // random values in simulation, and a random start can show the pipelined
+  // reset for a few edges. An unknown reset counts as released. Only the
+  // assertions read the flag, so synthesis drops it.
+  logic [3:0] reset_edges = 4'd0;
+  logic       checks_armed;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      checks_armed <= 1'b1;
+    if (reset_edges != 4'd8) begin
+      if (reset) begin
+        reset_edges <= reset_edges + 4'd1;
+      end else begin
+        reset_edges <= 4'd0;
+      end
     end
   end
+
+  assign checks_armed = (reset_edges == 4'd8);
 
   // At most two requests are open
   always_ff @(posedge clk) begin
