@@ -27,7 +27,7 @@ add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4   -o
 add_pdn_stripe  -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 4.0
 add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
