@@ -1024,7 +1024,10 @@ cycle, so the margin of section 7.2 stays 3.66x.
 The RTL was frozen at commit ``20091db``, after the first full pass of both
 levels to GDS and sign-off, with ``TILES`` = 16. The outline of section 8.4
 follows from it. A later change to the RTL needs a reason from a report, a
-review or a failing test.
+review or a failing test. Since the freeze, commit ``eac048c`` changed only
+when the tile's assertions arm, for sign-off's gate-level run of the
+both-reset test from a random start, and the synthesized netlist is
+unchanged by it.
 
 12 Protocol models
 ==================
