@@ -330,14 +330,19 @@ check-floorplan: $(TILE_DIR)/floorplan_check.log $(TOP_DIR)/floorplan_check.log 
 # =============================================================================
 # README picture
 # =============================================================================
-# A small picture of the routed top, committed as doc/images/occ_layout.png.
+# Small pictures of the routed top and tile, committed under doc/images.
 $(TOP_DIR)/final_small.png: $(TOP_DIR)/final.def flow/image.tcl
 	@IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=800 $(VIEW_RUN) flow/image.tcl > $(@D)/logs/image_small.log 2>&1 \
 	  || { tail -20 $(@D)/logs/image_small.log; exit 1; }
 
-readme-image: $(TOP_DIR)/final_small.png
+$(TILE_DIR)/final_small.png: $(TILE_DIR)/final.def flow/image.tcl
+	@IMAGE_DEF=$< IMAGE_FILE=$@ IMAGE_WIDTH=400 $(VIEW_RUN) flow/image.tcl > $(@D)/logs/image_small.log 2>&1 \
+	  || { tail -20 $(@D)/logs/image_small.log; exit 1; }
+
+readme-image: $(TOP_DIR)/final_small.png $(TILE_DIR)/final_small.png
 	@mkdir -p doc/images
-	cp $< doc/images/occ_layout.png
+	cp $(TOP_DIR)/final_small.png doc/images/occ_layout.png
+	cp $(TILE_DIR)/final_small.png doc/images/occ_tile_layout.png
 
 # =============================================================================
 # Flat timing across both levels
