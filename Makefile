@@ -376,12 +376,13 @@ flat-timing-selftest: $(FLOW_DIR)/flat_selftest_slow.log $(FLOW_DIR)/flat_selfte
 # =============================================================================
 # Flow gate
 # =============================================================================
-# Each level's final database in every mode: constraints read without a
-# warning, no unconstrained endpoint, slack met or listed open by its key in
-# signoff/pending, and, in the first mode, legal macros, connected supply
-# pins, routed nets and no router violation. The self-test spoils a copy of
+# Each level's final database in every mode and corner, one corner a
+# session: constraints read without a warning, no unconstrained endpoint,
+# slack met or listed open by its key in signoff/pending, and, in the first
+# session, legal macros, connected supply pins, routed nets and no router
+# violation. The self-test spoils a copy of
 # the database, constraints and router log and must see each item fail.
-gate_run = GATE_NAME=$(DESIGN_NAME) GATE_MODE=$(strip $(1)) GATE_SDC=$(strip $(2)) \
+gate_run = GATE_NAME=$(DESIGN_NAME) GATE_MODE=$(strip $(1)) GATE_SDC=$(strip $(2)) GATE_CORNER=$(strip $(7)) \
            GATE_DB=$(strip $(3)) GATE_LAYOUT=$(strip $(4)) GATE_ROUTE_LOG=$(strip $(5)) \
            GATE_DRC_REPORTS="$(strip $(6))" $(PNR_RUN) check/flow_gate.tcl
 
@@ -389,11 +390,12 @@ $(FLOW_DIR)/%/gate.log: $(FLOW_DIR)/%/final.odb check/flow_gate.tcl signoff/pend
 	@echo "$(DESIGN_NAME): flow gate"
 	@rm -f $@.tmp
 	@status=0; \
-	$(foreach mode,$(MODES),$(call gate_run,$(mode),$(filter %_$(mode).sdc,$(SDC_FILES)),$<, \
-	  $(if $(filter $(firstword $(MODES)),$(mode)),1,0),$(@D)/logs/eco.log, \
-	  $(@D)/reports/eco_drc.rpt $(@D)/reports/final_drc.rpt) >> $@.tmp 2>&1 || status=1;) \
+	$(foreach mode,$(MODES),$(foreach corner,slow fast, \
+	  $(call gate_run,$(mode),$(filter %_$(mode).sdc,$(SDC_FILES)),$<, \
+	  $(if $(filter $(firstword $(MODES))slow,$(mode)$(corner)),1,0),$(@D)/logs/eco.log, \
+	  $(@D)/reports/eco_drc.rpt $(@D)/reports/final_drc.rpt,$(corner)) >> $@.tmp 2>&1 || status=1;)) \
 	grep -E '^(PASS|FAIL|OPEN|N/A|FLOW GATE)|^      |Error' $@.tmp; \
-	[ $$status = 0 ] && [ $$(grep -c '^FLOW GATE PASS' $@.tmp) = $(words $(MODES)) ]
+	[ $$status = 0 ] && [ $$(grep -c '^FLOW GATE PASS' $@.tmp) = $$(( 2 * $(words $(MODES)) )) ]
 	@mv $@.tmp $@
 
 GATE_ITEMS = sdc unconstrained slack supply unrouted router_drc

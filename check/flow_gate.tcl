@@ -56,8 +56,17 @@ proc slack_open {item} {
 read_db $env(GATE_DB)
 set block [ord::get_db_block]
 
-define_corners slow fast
-foreach corner {slow fast} {
+# Sign-off loads one corner a session, and so does the gate when GATE_CORNER
+# names one: with both loaded, the port budgets' reference register and the
+# clock latencies mix the corners, and the top's sample inputs read 2.4 ps
+# worse than sign-off reads them.
+if {[info exists env(GATE_CORNER)] && $env(GATE_CORNER) ne ""} {
+  set gate_corners $env(GATE_CORNER)
+} else {
+  set gate_corners {slow fast}
+}
+define_corners {*}$gate_corners
+foreach corner $gate_corners {
   set corner_name [string toupper $corner]
   foreach lib [concat $env(${corner_name}_LIB_FILES) $env(${corner_name}_MACRO_LIB_FILES)] {
     read_liberty -corner $corner $lib
@@ -130,6 +139,7 @@ if {[llength $unread]} {
 # of signoff/pending apply unchanged.
 set corner_codes {slow SS fast FF}
 foreach {corner side} {slow max fast min} {
+  if {$corner ni $gate_corners} continue
   set misses [dict create]
   foreach end [find_timing_paths -path_delay $side -corner $corner -slack_max 0 \
                  -group_path_count 100000 -endpoint_path_count 1] {
