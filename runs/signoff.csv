@@ -1,4 +1,24 @@
 name,figure,value
+occ,bench_burst_samples_per_cycle,1
+occ,bench_eight_triangle_samples_per_cycle,1.269
+occ,bench_samples_per_cycle,7.97
+occ,bench_six_tile_samples_per_cycle,5.981
+occ,bench_three_triangle_samples_per_cycle,7.97
+occ,bench_tiles,16
+occ,cell_area_um2,3977.06
+occ,core_area_um2,105090
+occ,die_area_um2,108085
+occ,excepted_endpoints,278
+occ,exceptions,10
+occ,hold_slack_ns,0.002588
+occ,max_delays_ns,0.741
+occ,period_ns,0.741
+occ,power_mw,91.9996
+occ,setup_slack_ns,0.005195
+occ,sustained_rate_share,0.99625
+occ,synth_cells,18730
+occ,timed_endpoints,28463
+occ,wire_length_um,486636
 occ_tile,bench_burst_samples_per_cycle,1
 occ_tile,bench_tile_three_triangle_slots_per_cycle,1
 occ_tile,cell_area_um2,3154.24
