@@ -47,9 +47,10 @@ The findings are listed below in the order in which they were raised.
      - high
      - The spine height is set from its track count (37 um). The triangle bus
        is 128 bits, two beats a triangle, and scan is joined by quarter.
-     - Top global route with no overflow (run 06). The floorplan check
-       reports the busiest cut at 1,060 nets, 81% of the spine's tracks,
-       above the half that the fix set, so the row stays open.
+     - Top routed with no overflow and no router violation, and signed off
+       (run 14). The floorplan check reports the busiest cut at 1,151 nets,
+       88% of the spine's tracks, above the half that the fix set, and three
+       attempts to meet it missed (runs 13 and 14), so the row stays open.
      - open
    * - R3
      - At 12 tiles the port feeds eight slots a cycle, so the least per-tile
@@ -136,10 +137,10 @@ The findings are listed below in the order in which they were raised.
      - medium
      - Each tile's insertion delay is at most 120 ps at the slow corner, and
        the top drives each tile clock pin early by that delay.
-     - Flat timing across both levels at SS and FF (run 08): boundary
-       skew under 12 ps, boundary paths met both ways, 3,256 hold buffers
-       at the top. The check still fails on misses away from the boundary,
-       so the row stays open.
+     - Flat timing across both levels at SS and FF (run 14): tile insertion
+       93 to 118 ps, boundary skew 1.1 and 2.1 ps, boundary paths met both
+       ways, 2,774 hold buffers at the top. The check still fails by 1.9 ps
+       on one raster endpoint inside two tiles, so the row stays open.
      - open
    * - R12
      - Edge 0 at -8,388,600 with an x step of -16 wraps to +8,388,600 at

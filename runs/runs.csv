@@ -10,3 +10,5 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 09,occ,5536860,6e7c168,final,-20.3,-1109.1,-0.1,0,0,81964,24523,79,3.7,runs/09_top_sample_window.rst
 12,occ_tile,220eb19,9ce249f,final,15.4,0,10.2,0,0,3148,16664,69,6.5,runs/12_tile_clock_trunk.rst
 13,occ,220eb19+33745ac,220eb19+4946d09,final,-2.1,-2.1,2.1,0,0,82116,25656,79,4.8,runs/13_top_closure.rst
+14,occ_tile,eac048c,f1d901e,final,19.5,0,10.3,0,0,3180,17073,69,5.9,runs/14_release_signoff.rst
+14,occ,eac048c,f1d901e,final,5.2,0,2.6,0,0,82458,25520,78,3.6,runs/14_release_signoff.rst
