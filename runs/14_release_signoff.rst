@@ -101,6 +101,7 @@ by 1.9 ps on ``u_raster.row_q[49]`` inside tiles 7 and 10, which is listed.
 5 Not run
 =========
 
-The hand-off views (``make handoff``) were not gathered from this build.
+The hand-off views were gathered from this build (``make handoff``, 20 s)
+but not checked beyond their checksums.
 Sign-off's DRC ran on 226 of the top's 1,128 windows and 36 of the tile's 60,
 as it samples them.
