@@ -97,8 +97,9 @@ if {[info exists env(FLAT_SPOIL)] && $env(FLAT_SPOIL)} {
   foreach tile $tiles {
     set net    [get_nets -of_objects [get_pins "[get_full_name $tile]/clk"]]
     set driver [get_pins -of_objects $net -filter "direction == output"]
-    set root   [get_pins "[get_full_name $tile]/clkbuf_0_clk/A"]
-    set_assigned_delay -net -from $driver -to $root 150
+    foreach root [get_pins "[get_full_name $tile]/clk_root_*/A"] {
+      set_assigned_delay -net -from $driver -to $root 150
+    }
   }
 }
 
