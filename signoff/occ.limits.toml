@@ -74,6 +74,12 @@ load_ff = 4.0
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# Outline fixed at RTL freeze: 464.940 x 232.470 um, 2:1, from the tiles at 68%
+[[goal]]
+figure = "die_area_um2"
+min    = 108084
+max    = 108085
+
 # Throughput
 [[goal]]
 figure = "bench_burst_samples_per_cycle"
