@@ -16,8 +16,15 @@ set_timing_derate -late  1.05 -net_delay
 # The abstract views are written with sdc_no_driver set, because the top
 # already times the driver of each tile pin.
 if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
+
+# The clock pin takes the edge of the top's tree, not of a port driver. The
+# top delivered at most 64 ps at the slow corner and 59 ps at the fast one
+# (run 14, flat), wire-bound and so nearly equal at both, and the top's
+# constraints hold its tree to this bound at every tile.
+set clock_pin_transition 80
+set_input_transition $clock_pin_transition [get_ports clk]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
