@@ -12,6 +12,9 @@ PNR_RUN     = laypnr -no_init -no_splash -exit -threads $(NUM_CORES)
 # design and its constraints are read
 export PNR_SETUP = tools/pnr_setup.tcl
 
+# Settings of the timer for sessions that only time a layout (flat timing)
+export TIMING_SETUP = tools/timing_setup.tcl
+
 # Pictures of a layout from its DEF
 VIEW_RUN    = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
