@@ -207,15 +207,20 @@ $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
 # Hand-off
 # =============================================================================
 # Each level's GDS, abstract, timing views, netlist, parasitics and the
-# constraints of each mode, renamed by level, with a list of checksums.
+# constraints of each mode, renamed by level, then extracts of its sign-off
+# reports and, at the top, the flat timing of both corners, with a manifest
+# and a list of checksums.
+SIGNOFF_OUT = build/signoff
+
 handoff_files = $(1)/final.gds $(1)/$(2).lef $(foreach c,$(VIEW_CORNERS),$(1)/$(2)_$(c).lib) \
                 $(1)/final.v $(1)/final.spef $(foreach mode,$(MODES),$(1)/$(mode).sdc)
 
 define handoff_level
-$(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2))
+$(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2)) $(SIGNOFF_OUT)/$(2)/report.json \
+                                flow/handoff.py $(3)
 	@echo "$(2): hand-off"
 	@rm -rf $$(@D) && mkdir -p $$(@D)
-	@for file in $$^; do \
+	@for file in $(call handoff_files,$(1),$(2)); do \
 	  name=$$$$(basename $$$$file); \
 	  case $$$$name in \
 	    final.*) name=$(2).$$$${name#final.} ;; \
@@ -223,10 +228,12 @@ $(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2))
 	  esac; \
 	  cp $$$$file $$(@D)/$$$$name; \
 	done
+	@python3 flow/handoff.py $(SIGNOFF_OUT)/$(2) $(FLOW_DIR) $$(@D) --record runs/signoff.csv \
+	  $(if $(3),--flat-timing $(3))
 	@cd $$(@D) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
 endef
 $(eval $(call handoff_level,$(TILE_DIR),occ_tile))
-$(eval $(call handoff_level,$(TOP_DIR),occ))
+$(eval $(call handoff_level,$(TOP_DIR),occ,$(FLOW_DIR)/flat_timing_slow.log $(FLOW_DIR)/flat_timing_fast.log))
 
 handoff: $(HANDOFF_DIR)/occ_tile/SHA256SUMS $(HANDOFF_DIR)/occ/SHA256SUMS
 
@@ -349,11 +356,14 @@ readme-image: $(TOP_DIR)/final_small.png $(TILE_DIR)/final_small.png
 # =============================================================================
 # Setup at the slow corner and hold at the fast one, each in a session of its
 # own, with every tile linked as its routed netlist. The self-test makes each
-# tile's clock late at its pin and must see the boundary fail at both corners.
+# tile's clock late and slow at its roots and must see the boundary and the
+# clock edge fail at both corners.
 FLAT_INPUTS = $(TILE_DIR)/final.v $(TOP_DIR)/final.v check/flat_timing.tcl \
-              sdc/occ_func.sdc sdc/occ_ports.sdc /opt/signoff/sdc.tcl
+              sdc/occ_func.sdc sdc/occ_ports.sdc sdc/occ_tile_ports.sdc \
+              $(TIMING_SETUP) /opt/signoff/sdc.tcl
 
 flat_timing = FLAT_CORNER=$(1) FLAT_FLOW_DIR=$(FLOW_DIR) FLAT_SDC=sdc/occ_func.sdc \
+              FLAT_TILE_PORTS_SDC=sdc/occ_tile_ports.sdc \
               $(PNR_RUN) check/flat_timing.tcl
 
 $(FLOW_DIR)/flat_timing_%.log: $(FLAT_INPUTS)
@@ -366,6 +376,7 @@ $(FLOW_DIR)/flat_selftest_%.log: $(FLAT_INPUTS)
 	@echo "flat timing on a spoiled corner: $*"
 	@! FLAT_SPOIL=1 $(call flat_timing,$*) > $@.tmp 2>&1
 	@grep -q '^FAIL  $(if $(filter slow,$*),out_of_tiles_max,into_tiles_min) ' $@.tmp
+	@grep -q '^FAIL  tile_clock_edge ' $@.tmp
 	@grep -q '^FLAT TIMING FAIL' $@.tmp
 	@mv $@.tmp $@
 
@@ -478,8 +489,6 @@ ci:
 # Every level rebuilt from nothing to GDS, the whole sign-off of the tile and
 # then of the top, each recorded in runs/signoff.csv, then the flat timing
 # and the project's own checks.
-SIGNOFF_OUT = build/signoff
-
 signoff:
 	rm -rf $(FLOW_DIR)
 	$(MAKE) flow
