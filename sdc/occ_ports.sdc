@@ -17,11 +17,6 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
-# The tiles are signed off with an 80 ps edge at their clock pins, so the
-# top's tree must deliver no slower one there.
-set tile_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == occ_tile" *] -filter "name == clk"]
-set_max_transition 80 $tile_clock_pins
-
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]

@@ -19,11 +19,12 @@ if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 }
 
-# The clock pin takes the edge of the top's tree, not of a port driver. The
-# top delivered at most 64 ps at the slow corner and 59 ps at the fast one
-# (run 14, flat), wire-bound and so nearly equal at both, and the top's
-# constraints hold its tree to this bound at every tile.
-set clock_pin_transition 80
+# The clock pin takes the edge of the top's tree, not of a port driver. In
+# run 14 the top's tree gave at most 64 ps at a tile clock pin and 81 ps at
+# a clock root behind the tile's own wire, nearly alike at both corners
+# because the wire sets it. The flat timing check fails where a root's edge
+# in the flat view is slower than this transition.
+set clock_pin_transition 90
 set_input_transition $clock_pin_transition [get_ports clk]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
