@@ -89,9 +89,16 @@ if {[regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
 set clock_tree_built 1
 read_sdc $env(FLAT_SDC)
 
+# Timer settings as sign-off reads each level
+if {![info exists env(TIMING_SETUP)] || ![file readable $env(TIMING_SETUP)]} {
+  result 0 timer_setup "no readable timer settings (TIMING_SETUP)"
+  finish
+}
+source $env(TIMING_SETUP)
+
 # Self-test only: every tile's clock is made 150 ps late at its pin, as a
-# view with a wrong insertion delay would leave it, which the check must fail
-# on across the boundary.
+# view with a wrong insertion delay would leave it, and given a 150 ps edge,
+# which the check must fail on across the boundary and at the clock roots.
 if {[info exists env(FLAT_SPOIL)] && $env(FLAT_SPOIL)} {
   puts "NOTE  tile clocks spoiled by 150 ps for the self-test"
   foreach tile $tiles {
@@ -99,6 +106,7 @@ if {[info exists env(FLAT_SPOIL)] && $env(FLAT_SPOIL)} {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     foreach root [get_pins "[get_full_name $tile]/clk_root_*/A"] {
       set_assigned_delay -net -from $driver -to $root 150
+      set_assigned_transition 150 $root
     }
   }
 }
@@ -232,6 +240,30 @@ foreach level {top tiles} {
 if {[info exists means] && [dict size $means] == 2} {
   puts [format "NOTE  %-24s %.1f ps (tiles' mean less the top's)" "boundary skew" \
     [expr {[dict get $means tiles] - [dict get $means top]}]]
+}
+
+# -----------------------------------------------------------------------------
+# Edge at the tile clock pins
+# -----------------------------------------------------------------------------
+# The tile is signed off with clock_pin_transition at its pin, and the wire
+# inside only slows that edge on the way to each root, so no root may see a
+# slower edge in the flat view.
+set tile_transition ""
+set channel [open $env(FLAT_TILE_PORTS_SDC)]
+regexp -line {^set\s+clock_pin_transition\s+([0-9.]+)} [read $channel] -> tile_transition
+close $channel
+set root_slews {}
+foreach root [get_pins -quiet [lmap tile $tiles {format "%s/clk_root_*/A" [get_full_name $tile]}]] {
+  lappend root_slews [list [get_property $root slew_max] [get_full_name $root]]
+}
+if {$tile_transition eq ""} {
+  result 0 tile_clock_edge "no clock_pin_transition in $env(FLAT_TILE_PORTS_SDC)"
+} elseif {![llength $root_slews]} {
+  result 0 tile_clock_edge "no tile clock root found"
+} else {
+  lassign [lindex [lsort -real -index 0 -decreasing $root_slews] 0] slew root
+  result [expr {$slew <= $tile_transition}] tile_clock_edge \
+    [format "slowest edge %.1f ps at %s, tile signed off with %s ps" $slew $root $tile_transition]
 }
 
 # -----------------------------------------------------------------------------
