@@ -8,6 +8,7 @@ check_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: own-checks own-checks-selftest
 .PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest targets targets-selftest
+.PHONY: splat-loop splat-loop-selftest
 
 CHECK_DIR = $(FLOW_DIR)/checks
 
@@ -18,9 +19,9 @@ need_files = $(foreach file,$(1),test -f $(file) || { echo "FAIL  $(file) is mis
 # Four threads, since the checks may run beside the flow
 $(CHECK_DIR)/%: NUM_CORES = 4
 
-own-checks: scan-shift reset-x targets
+own-checks: scan-shift reset-x targets splat-loop
 
-own-checks-selftest: scan-shift-selftest reset-x-selftest targets-selftest
+own-checks-selftest: scan-shift-selftest reset-x-selftest targets-selftest splat-loop-selftest
 
 # =============================================================================
 # Cell models for netlist simulation
@@ -195,5 +196,54 @@ $(CHECK_DIR)/targets_selftest.log: FORCE
 targets: $(CHECK_DIR)/targets_tile.log $(CHECK_DIR)/targets_top.log $(CHECK_DIR)/ir_split.log
 
 targets-selftest: $(CHECK_DIR)/targets_selftest.log
+
+# =============================================================================
+# Nearest-wins loop of the splat banks
+# =============================================================================
+# The routed tile at the slow corner under its functional constraints, with
+# the sign-off extraction where that run read this layout and the flow's
+# otherwise: every bank's stored depth back to its own clock gates, as plain
+# single-cycle paths with no exception. The self-test adds a multicycle path,
+# a false path and a larger setup uncertainty to copies of the constraints,
+# and must see each fail.
+SPLAT_SDC_FILES = $(wildcard sdc/occ_tile_*.sdc)
+SPLAT_SPOILS    = multicycle false_path uncertainty
+
+# splat_loop(work folder, spoil) is one shell command.
+splat_loop = SPLAT_FLOW_DIR=$(TILE_DIR) SPLAT_SIGNOFF_DIR=$(SIGNOFF_OUT)/occ_tile \
+             SPLAT_SDC=sdc/occ_tile_func.sdc SPLAT_SDC_FILES="$(SPLAT_SDC_FILES)" \
+             SPLAT_WORK=$(1) SPLAT_SPOIL=$(2) $(PNR_RUN) check/splat_loop.tcl
+
+$(CHECK_DIR)/splat_loop.log: FORCE
+	@$(call need_files,$(TILE_DIR)/final.v $(TILE_DIR)/final.def)
+	@mkdir -p $(@D)
+	@echo "occ_tile: splat loop"
+	@$(call splat_loop,$(CHECK_DIR)/splat_loop,) > $@.tmp 2>&1 \
+	  || { grep -E '^(FAIL|NOTE|SPLAT)|^      |Error' $@.tmp; exit 1; }
+	@grep -E '^(PASS|NOTE|SPLAT)' $@.tmp
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/splat_loop_selftest.log: FORCE
+	@$(call need_files,$(TILE_DIR)/final.v $(TILE_DIR)/final.def)
+	@mkdir -p $(@D)
+	@rm -f $@.tmp
+	@for spoil in $(SPLAT_SPOILS); do \
+	  echo "occ_tile: splat loop with a spoiled $$spoil"; \
+	  if $(call splat_loop,$(CHECK_DIR)/splat_spoiled_$$spoil,$$spoil) > $@.$$spoil 2>&1; then \
+	    echo "the splat loop check passed with a spoiled $$spoil"; exit 1; \
+	  fi; \
+	  grep -E '^(FAIL|SPLAT)' $@.$$spoil | sed "s/^/$$spoil: /" >> $@.tmp; \
+	done
+	@for item in multicycle:sdc_files multicycle:exceptions multicycle:single_cycle multicycle:path_report \
+	             false_path:exceptions false_path:loop_paths false_path:slack uncertainty:slack; do \
+	  grep -q "^$${item%%:*}: FAIL  $${item#*:} " $@.tmp || { echo "spoiled $$item not reported"; exit 1; }; \
+	done
+	@test $$(grep -c ': SPLAT LOOP FAIL' $@.tmp) = $(words $(SPLAT_SPOILS))
+	@cat $@.tmp
+	@mv $@.tmp $@
+
+splat-loop: $(CHECK_DIR)/splat_loop.log
+
+splat-loop-selftest: $(CHECK_DIR)/splat_loop_selftest.log
 
 .DEFAULT_GOAL := $(check_default_goal)
