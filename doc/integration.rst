@@ -6,103 +6,223 @@ Twister-OCC integration notes
 ========
 
 Twister-OCC is delivered as one hard macro, ``occ``, built on ASAP7 for a
-1.35 GHz core clock. It contains ``TILES`` copies of the hardened tile
-``occ_tile`` and the top's own logic in a spine and a center column. The
-macro has two clocks, two asynchronous resets, three valid/ready data ports,
-a byte-wide register ring and 19 scan chains. Its function, formats and
-registers are in the specification (Twister-OCC depth occluder), and the
-behaviour at its ports in the interface document (Twister-OCC interface).
+1.35 GHz core clock. It contains 16 copies of the hardened tile
+``occ_tile`` in two mirrored rows about an east-west spine, and the top's
+own logic in the spine and a center column. The macro has two clocks, two
+asynchronous resets, three valid/ready data ports, a byte-wide register
+ring and 19 scan chains. Its function, formats and registers are in the
+specification (Twister-OCC depth occluder), and the behaviour at its ports
+in the interface document (Twister-OCC interface).
 
-The figures below that rest on the floorplan are the estimates of the
-specification at 12 tiles. The tile count, the outline, the pin coordinates
-and the measured latencies are set after the first synthesis and the first
-full pass, and are recorded here then.
+Every measured figure in these notes comes from run 14, the release build
+of commit ``f1d901e``, in which both levels passed sign-off (SIGNOFF PASS).
+The design is not yet signed off as a whole, because the project's own flat
+timing check across the two levels is still open (section 6.3). The
+measured figures stand in the tables of sections 3 to 12, each of which
+names its run, so that a later release run renews them there. The figures
+that rest on an estimate are listed in section 13.
 
 2 Views delivered
 =================
 
-The project's Makefile builds the views below for the macro and for the
-tile. The tile's views are needed only to read the macro's netlist
-hierarchically or to time it flat.
+The hand-off (``make handoff``) holds the views below for the macro and,
+under the same names with ``occ_tile``, for the tile. The tile's views are
+needed only to read the macro's netlist hierarchically or to time it flat.
+A hand-off built after run 14 also holds extracts of each level's sign-off
+reports, the top's flat timing and a manifest of every file with its run,
+commit and checksum.
 
-=============== ===================================================================
-View            Content
-=============== ===================================================================
-GDS             the macro with the tiles merged in, ASAP7 layers only
-LEF             abstract with the outline, signal pins on M4 to M7, supply pins
-                on M8 and M9, and obstructions over the whole outline
-Liberty         one view a corner (slow, typical, fast) for the ``func`` mode
-Netlist         Verilog of the routed macro, with the tile as a module
-SPEF            parasitics of the routed macro and of the tile
-SDC             constraints for the ``func`` and ``shift`` modes
-=============== ===================================================================
+=================== ===================================================================
+File                Content
+=================== ===================================================================
+occ.gds             the macro with the tiles merged in, ASAP7 layers only
+occ.lef             abstract with the outline, signal pins on M4 to M7, supply pins
+                    on M9, and obstructions on M1 to M9 over the whole outline
+occ_slow.lib        timing view of the ``func`` mode at the slow corner
+occ_typical.lib     timing view of the ``func`` mode at the typical corner
+occ_fast.lib        timing view of the ``func`` mode at the fast corner
+occ.v               Verilog of the routed macro, with ``occ_tile`` as a module
+                    that ``occ_tile.v`` defines
+occ.spef            parasitics of the top's own nets, one file for every corner,
+                    with each tile's in ``occ_tile.spef``
+occ_func.sdc        the macro's constraints of the ``func`` mode, as read
+occ_shift.sdc       the macro's constraints of the ``shift`` mode, as read
+=================== ===================================================================
 
 Each Liberty view is written in a session with only its own corner loaded,
-from constraints without the port driving cell. Its clock-to-output arcs
-therefore hold that corner's values and do not include a driver that the
-chip will add.
+from constraints without the port driving cell. Its arcs therefore hold
+that corner's values and do not include a driver that the chip will add.
+The clocks are propagated when the view is written, so the setup, hold and
+clock-to-output arcs at the pins already hold the macro's own clock
+insertion delay, counted from the clock pins. The views cover the ``func``
+mode only, with ``scan_mode`` and ``scan_en`` held low, so they carry no arc
+on those two pins and scan shift is timed against the budgets of section
+6.2. ASAP7 has one set of extraction rules, so one SPEF serves every corner.
+The two SDC files are the macro's own constraints as the timer read them at
+the slow corner, and serve to time the macro alone again. They are not
+constraints for the chip.
 
 3 Placing the macro
 ===================
 
-The outline is an exact 2:1 rectangle, estimated at 390 x 195 um for
-12 tiles (section 8.2 of the specification). The outline is frozen at RTL
-freeze, after the tile count is set. The macro's own grid uses M8 and M9
-over the whole outline, so the chip routes no signal across it. Every pin
-faces outward on its edge, and the chip's blocks that drive a port are
-placed on that edge's side.
+3.1 Outline
+-----------
 
-The sample source (the fusion block) sits across the die from the macro, so
-the sample port's 480 ps of outside delay must cover the chip's wires and
-repeaters to the west edge. The triangle source is expected on the north
-side and the mask sink on the east side.
+The macro's outline and its inner regions are below, read from the LEF and
+the DEF of run 14 (build of ``f1d901e``). The outline was frozen with the
+RTL (specification, section 8.4) and is an exact 2:1 rectangle.
+
+=============================== ============================================
+Item                            Value
+=============================== ============================================
+Outline                         464.940 x 232.470 um, origin at (0, 0)
+LEF class                       ``CLASS BLOCK``, no symmetry declared
+Margin without cells            2.160 um inside every edge
+Spine                           y = 98.280 to 134.190 um
+Center column rows              x = 221.184 to 243.648 um
+North row of tiles              tiles 0 to 7 at y = 134.190 um, R0
+South row of tiles              tiles 8 to 15 at y = 2.160 um, MX
+=============================== ============================================
+
+The macro is placed in its R0 orientation, so that the sample port faces
+west, the triangle port north, the mask port east, and the ring, clocks,
+resets and scan south. The chip's blocks that drive a port are placed on
+that edge's side. The sample source (the fusion block) sits across the die
+from the macro, so the sample port's 480 ps outside the macro must cover
+the chip's wires and repeaters to the west edge.
+
+3.2 Halo and keep-outs
+----------------------
+
+The LEF obstructs M1 to M9 and the threshold-voltage layers over the whole
+outline. The chip therefore routes no signal over the macro and places no
+cell inside its outline, and its own supply straps stop at the outline. The
+macro's cells lie at least 2.160 um inside each edge, and its M9 straps end
+2.151 um inside the north and south edges. Only the signal pins reach the
+outline, each as a short shape on its layer (section 4), so the chip's wires
+must reach every pin from outside the macro on the pin's own layer.
+
+The project defines no halo outside the outline, and none was checked. The
+macro's DRC ran on the macro alone. The chip must set its own halo from the
+kit's rules, and must keep its macros and placement blockages clear of the
+four pin spans of section 4, because 258 pins on the west and north edges
+lie within 22 um each and need the chip's M4 to M7 tracks in front of them.
 
 4 Pins by edge
 ==============
 
-Pins lie on the edges below. West and east pins lie on the horizontal layers
-M4 and M6 within the spine's height at mid height of the west and east
-edges. North and south pins lie on the vertical layers M5 and M7 within the
-width of the center column.
+The signal pins lie on the edges below, read from the LEF abstract of run
+14 (build of ``f1d901e``). Spans are the range of pin centres along the
+edge. West and east pins lie on the horizontal layers M4 and M6 within the
+spine, and north and south pins on the vertical layers M5 and M7 within the
+center column.
 
-====== ================================================ ====== ==============
-Edge   Signals                                          Pins   Layers
-====== ================================================ ====== ==============
-west   smp_valid, smp_ready, smp_data[255:0]            258    M4, M6
-north  tri_valid, tri_ready, tri_data[255:0]            258    M5, M7
-east   msk_valid, msk_ready, msk_data[127:0]            130    M4, M6
-south  clk, rst_n, ring_clk, ring_rst_n,                62     M5, M7
-       ring_in_valid, ring_in_data[7:0],
-       ring_out_valid, ring_out_data[7:0],
-       scan_mode, scan_en, scan_in[18:0],
-       scan_out[18:0]
-====== ================================================ ====== ==============
+====== ========================= ===== ================ ==================== ==============
+Edge   Signals                   Pins  Pins by layer    Span (um)            Least pitch
+====== ========================= ===== ================ ==================== ==============
+west   ``smp_valid``,            258   M4 146, M6 112   y = 105.324 to       0.096 um (M4),
+       ``smp_ready``,                                   127.020 at x = 0     0.128 um (M6)
+       ``smp_data[255:0]``
+north  ``tri_valid``,            258   M5 145, M7 113   x = 222.096 to       0.096 um (M5),
+       ``tri_ready``,                                   243.088 at           0.128 um (M7)
+       ``tri_data[255:0]``                              y = 232.470
+east   ``msk_valid``,            130   M4 70, M6 60     y = 106.092 to       0.096 um (M4),
+       ``msk_ready``,                                   128.172 at           0.128 um (M6)
+       ``msk_data[127:0]``                              x = 464.940
+south  clocks, resets, ring      62    M5 37, M7 25     x = 221.196 to       0.096 um (M5),
+       and scan (below)                                 243.600 at y = 0     0.128 um (M7)
+====== ========================= ===== ================ ==================== ==============
 
-The 37 um spine has 1,349 M4 and M6 tracks for the 258 west pins, and the
-18 um column has 656 M5 and M7 tracks for the 258 north pins. Each pin
-therefore has at least two tracks. The exact coordinates are in the LEF.
+The track pitches are 48 nm on M4 and M5 and 64 nm on M6 and M7, so the
+pins on each layer stand at least two tracks apart. Each pin is a
+rectangle at the outline, 0.084 um deep on M4 and M5 (0.024 um wide) and
+0.069 um deep on M6 and M7 (0.032 um wide). The bits of a bus are not in
+order along the edge and are spread over both layers, so the position of
+every pin must be taken from the LEF.
 
-The ports were timed with a BUFx2 (``BUFx2_ASAP7_75t_R``) driving every input
-and a 4 fF load on every output. A chip that drives a port more weakly or
-loads it more heavily must time that port again with the Liberty view.
+The south edge holds the pins below, in the same run.
+
+================== ===== ===== =======================
+Pin                Dir   Layer x of the centre (um)
+================== ===== ===== =======================
+``clk``            in    M5    222.060
+``scan_en``        in    M5    226.092
+``ring_in_valid``  in    M5    226.380
+``ring_clk``       in    M5    227.340
+``ring_in_data``   in    M5/M7 227.472 to 228.012
+``ring_out_data``  out   M5/M7 228.684 to 229.136
+``ring_out_valid`` out   M7    228.880
+``rst_n``          in    M5    229.932
+``ring_rst_n``     in    M5    230.220
+``scan_mode``      in    M7    242.704
+``scan_in``        in    M5/M7 221.196 to 243.180
+``scan_out``       out   M5/M7 221.584 to 243.600
+================== ===== ===== =======================
+
+Every port was timed with a BUFx2 (``BUFx2_ASAP7_75t_R``) driving each
+input, the clock pins included, and a 4 fF load on each pin. A chip that
+drives a port more weakly or loads it more heavily must time that port
+again with the Liberty view.
 
 5 Supplies
 ==========
 
+5.1 Pins
+--------
+
 The macro has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V
-nominal. Both are pins on the M8 and M9 straps that cover the outline. The
-chip's grid connects to the M9 straps, and the macro's drop was computed
-from feed points on M9 that stand for the chip's bumps.
+nominal. M8 and M9 carry the macro's grid over the whole outline, and the
+supply pins are its M9 straps. M8 holds horizontal straps of both nets at
+the same pitch, but it is obstructed in the LEF and has no pin, so the
+chip's grid connects to the macro on the M9 pins alone. The pins are below,
+read from the LEF of run 14 (build of ``f1d901e``).
 
-The static IR drop within the macro is limited to 3% per rail, split as
-2.0% in the top's grid and 1.0% in each tile's. The chip's own drop down to
-the macro's M9 comes on top of these and belongs to the chip's budget.
+====== ======= ======= ======== ============ ========================
+Net    Layer   Straps  Width    Pitch        Centres of the straps
+====== ======= ======= ======== ============ ========================
+VDD    M9      42      1.6 um   10.8 um      x = 9.36 to 452.16 um
+VSS    M9      43      1.6 um   10.8 um      x = 6.16 to 459.76 um
+====== ======= ======= ======== ============ ========================
 
-6 Timing views by corner
-========================
+Every strap runs north to south from y = 2.151 to 230.319 um. A VSS strap
+stands 3.2 um west of each VDD strap, and one more VSS strap stands at the
+east end. The M8 straps below them (21 of each net) run east to west at
+the same pitch.
 
-The macro is signed off at the corners below. All timing includes 5% OCV on
-cells and nets, and uses the single set of ASAP7 parasitics.
+5.2 Static IR drop
+------------------
+
+The static IR drop within the macro is limited to 3% per rail of the
+0.7 V supply (21 mV), and the drops of the two levels add. The top's grid
+may drop 2.0% and each tile's 1.0% (specification, section 9). The drop was
+computed from feed points on the M9 straps that stand for the chip's bumps,
+one feed a rail every 50 um in x and y, VSS offset from VDD by half a pitch
+in both directions, 36 points a rail, each feeding its nearest strap at one
+point. The first VDD point lies at (30.96, 40.70) um and the first VSS
+point at (60.16, 65.70) um. The chip must feed the M9 straps at least as
+densely, or compute the macro's drop again with its own feed points. The
+chip's own drop down to the macro's M9 comes on top of the macro's share
+and belongs to the chip's budget.
+
+The drops of run 14 (build of ``f1d901e``) are below. They are static, at
+the typical corner, and rest on the power estimate of section 11.
+
+=============== ========== ====================== ======================
+Level           Limit      VDD                    VSS
+=============== ========== ====================== ======================
+top grid        2.0%       1.16% (8.14 mV)        1.78% (12.5 mV)
+each tile       1.0%       0.42% (2.93 mV)        0.42% (2.94 mV)
+macro, summed   3.0%       1.58%                  2.20% (15.4 mV)
+=============== ========== ====================== ======================
+
+6 Timing
+========
+
+6.1 Corners
+-----------
+
+The macro is signed off at the corners below. All timing includes 5% OCV
+on cells and nets, and uses the single set of ASAP7 parasitics.
 
 ======== ========= ======== ============ ==================================
 Corner   Process   Supply   Temperature  Checks
@@ -112,83 +232,332 @@ fast     FF        0.77 V   0 C          hold, both modes
 typical  TT        0.70 V   25 C         reference and power
 ======== ========= ======== ============ ==================================
 
-The ``func`` mode has ``clk`` at 741 ps and ``ring_clk`` at 5 ns, and the
-``shift`` mode runs both at 10 ns. The input and output delays of each port,
-and the time they leave inside the macro, are in section 10 of the
-specification. They are counted from the mean clock arrival at each
-interface's port registers. The Liberty views give the resulting setup, hold
-and clock-to-output times at the pins, relative to the clock pins, and the
-chip times its side of each port with them.
+6.2 Port budgets
+----------------
+
+The clocks and the port budgets are those of the specification (section
+10), repeated below. The ``func`` mode runs ``clk`` at 741 ps and
+``ring_clk`` at 5 ns, and the ``shift`` mode runs both at 10 ns. Every
+clock has 22 ps of setup and 10 ps of hold uncertainty. Each budget leaves
+the period less the outside delay and the 22 ps of setup uncertainty inside
+the macro.
+
+============================================== ========= ========== ==========
+Interface                                      Period    Outside    Inside
+============================================== ========= ========== ==========
+``smp_`` data and ready                        741 ps    480 ps     239 ps
+``tri_``                                       741 ps    335 ps     384 ps
+``msk_``                                       741 ps    300 ps     419 ps
+``ring_``                                      5 ns      2.5 ns     2.48 ns
+``scan_`` in ``shift``                         10 ns     4.0 ns     5.98 ns
+tile ``slot_``, ``tri_``, ``mask_``, ``rst_n`` 741 ps    445 ps     274 ps
+============================================== ========= ========== ==========
+
+The outside delays count from the mean clock arrival at each interface's
+port registers, not from the clock pin. The chip meets them as given when
+its own flops at the far end of a port are clocked together with those
+registers, which section 7.2 sets out. The tile's budgets apply inside the
+macro and concern the chip only in a flat analysis (section 12).
+
+The resets and the crossings have no budget at the chip. Both resets are
+asynchronous, and the macro bounds each path from ``rst_n`` and
+``ring_rst_n`` to its synchronizers by one ``clk`` period (741 ps) inside
+itself, so the chip may drive them from any clock or none. The two clocks
+are asynchronous to each other, and the chip must time no path between
+them. In functional use the chip holds ``scan_mode`` and ``scan_en`` low,
+as the ``func`` mode assumes, and the scan chain ends are then timed only
+nominally (10 ps outside).
+
+6.3 Sign-off slack
+------------------
+
+The slack of the macro in run 14 (build of ``f1d901e``) is below.
+Sign-off times the tiles by their Liberty views. The project's own flat
+check times both levels from their netlists and parasitics in the ``func``
+mode.
+
+=========================== ==================== ====================
+Analysis                    Setup, slow corner   Hold, fast corner
+=========================== ==================== ====================
+sign-off, ``func``          +5.2 ps              +2.6 ps
+sign-off, ``shift``         +518.6 ps            +2.6 ps
+flat, ``func``              -1.9 ps (open)       +4.3 ps
+=========================== ==================== ====================
+
+The worst setup path at sign-off runs from ``smp_data[38]`` to the sample
+skid buffer, so the sample port's outside delay of 480 ps leaves no more
+than 5 ps to spare at the slow corner. The flat check misses setup on one
+raster endpoint inside tiles 7 and 10 (``u_raster.row_q[49]``), while every
+path into and out of the tiles meets, and the miss is listed as open. A
+chip that times the macro flat will see it.
 
 7 Clocks and latency
 ====================
 
+7.1 Clock structure
+-------------------
+
 The clock pins ``clk`` and ``ring_clk`` lie on the south edge, in the
-center column. ``clk`` feeds the top's tree, which rises along the center
-column to the spine and runs east and west along it. Each tile has its own
-tree with an insertion delay of at most 120 ps at the slow corner, and the
-top drives each tile's clock pin early by that delay, so that the tiles'
-flops and the top's flops are clocked together. ``ring_clk`` drives only
-the ring in the south half of the center column.
+center column (section 4). ``clk`` feeds the top's tree, which rises along
+the center column to the spine and runs east and west along it. Each tile
+has its own tree, and the top drives each tile's clock pin early by that
+tile's insertion delay, so that the tiles' flops and the top's flops are
+clocked together. ``ring_clk`` drives only the ring in the south half of
+the center column.
 
-The two clocks are asynchronous to each other. Every crossing between them
-is a four-phase handshake with two-stage synchronizers and held data, timed
-with a maximum delay of one ``clk`` period. The chip may start, stop or
-phase the two clocks independently, provided each runs through its own
-reset (section 9).
+Every crossing between the two clocks is a four-phase handshake with
+two-stage synchronizers and held data, timed inside the macro with a
+maximum delay of one ``clk`` period. The chip may start, stop or phase the
+two clocks independently, provided each runs through its own reset
+(section 9).
 
-The insertion delays below are measured on the routed macro and recorded
-after the first full pass.
+7.2 Latency at the chip level
+-----------------------------
 
-========== ============================ ============================
-Clock      Slow corner                  Fast corner
-========== ============================ ============================
-clk        to be measured               to be measured
-ring_clk   to be measured               to be measured
-========== ============================ ============================
+At the chip level each clock pin is a sink whose insertion delay is the
+mean clock arrival at the macro's port registers, because the port budgets
+of section 6.2 count from it. The chip's tree must deliver each clock to
+the pin earlier than to the chip's own flops at the far end of the ports by
+that latency. The latencies of run 14 (build of ``f1d901e``) are below,
+from sign-off's clock check, with the spread of the port registers about
+their mean and the delay of the BUFx2 that drives each clock pin in the
+constraints.
+
+===================================== ============ ============ ============
+Figure                                Slow         Typical      Fast
+===================================== ============ ============ ============
+``clk`` latency, 1,236 registers      301.6 ps     237.5 ps     204.6 ps
+``ring_clk`` latency, 63 registers    114.7 ps     86.7 ps      72.3 ps
+``clk`` spread, bound 37 ps           12.8 ps      12.3 ps      13.4 ps
+``ring_clk`` spread, bound 250 ps     3.3 ps       2.8 ps       2.7 ps
+BUFx2 at the pin, early to late       20.4 to      13.3 to      9.6 to
+                                      24.4 ps      15.9 ps      11.4 ps
+===================================== ============ ============ ============
+
+Sign-off counts these latencies from the input of that BUFx2, which gives
+the pin an edge of about 50 ps at the slow corner. Counted from the pin
+itself, each latency is less by about the buffer's mean delay (22 ps,
+15 ps and 10 ps).
+
+7.3 Insertion delay
+-------------------
+
+The Liberty views carry each clock's insertion delay from the pin to the
+earliest and the latest register of the macro, the tiles' registers
+included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+of the clock pin. Their values at a rising edge with zero transition at
+the pin are below, from the views of run 14 (build of ``f1d901e``).
+
+========= ===================== ===================== =====================
+Clock     Slow                  Typical               Fast
+========= ===================== ===================== =====================
+clk       229.0 to 290.1 ps     182.1 to 237.9 ps     157.9 to 211.9 ps
+ring_clk  75.2 to 82.7 ps       60.6 to 66.7 ps       53.4 to 58.9 ps
+========= ===================== ===================== =====================
+
+The arcs grow with the transition at the pin, by about 9 ps at 40 ps for
+``clk`` at the slow corner. Each clock pin loads the chip's tree with
+about 2.65 fF (slow view).
 
 8 Scan chains
 =============
 
-The macro has 19 scan chains, shifted at 100 MHz in the ``shift`` mode.
-``scan_mode`` is high for the whole test and bypasses the reset
-synchronizers. ``scan_en`` selects shift, and every clock gate takes it on
-its test input. No chain mixes clocks, and none ends on a synchronizer's
-first stage. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, with the
-contents below.
+The macro has 19 scan chains, shifted at 100 MHz (10 ns on both clocks) in
+the ``shift`` mode. ``scan_mode`` is high for the whole test and bypasses
+the reset synchronizers, and ``scan_en`` selects shift. Every clock gate
+takes ``scan_en`` on its test input. In functional use both are low and
+``scan_in`` is ignored (interface document, section 9). No chain mixes
+clocks, and none ends on a synchronizer's first stage. Chain k runs from
+``scan_in[k]`` to ``scan_out[k]`` (``scan_in[18:0]``, ``scan_out[18:0]``),
+and chain 4q + c runs through chain c of every tile of quarter q.
 
-========= ========== ==========================================================
-Chains    Clock      Contents
-========= ========== ==========================================================
-0 to 3    clk        tile chains 0 to 3 of quarter 0 (north-west), west to east
-4 to 7    clk        tile chains 0 to 3 of quarter 1 (north-east)
-8 to 11   clk        tile chains 0 to 3 of quarter 2 (south-west)
-12 to 15  clk        tile chains 0 to 3 of quarter 3 (south-east)
-16, 17    clk        the top's core flops
-18        ring_clk   the ring's flops
-========= ========== ==========================================================
+The chains are below, with the length and polarity that the scan shift
+check of run 14 (build of ``f1d901e``) traced in the stitched netlist and
+shifted through. The tile chains of a quarter are joined in series from its
+westmost tile to its eastmost. The longest chains take 4,852 shift cycles
+(48.5 us at 100 MHz).
 
-At 12 tiles, quarter 0 holds tiles 0 to 2, quarter 1 tiles 3 to 5, quarter 2
-tiles 6 to 8 and quarter 3 tiles 9 to 11. ASAP7's scan flop has only an
-inverting output, so a chain can invert between flops. The length and
-polarity of each chain are read from the stitched netlist and recorded here
-after the first full pass.
+========= ========== ========================================= ======== ============
+Chains    Clock      Contents                                  Flops    Polarity
+========= ========== ========================================= ======== ============
+0 to 2    clk        tile chains 0 to 2 of tiles 0 to 3        4,848    true
+3         clk        tile chain 3 of tiles 0 to 3              4,852    true
+4 to 6    clk        tile chains 0 to 2 of tiles 4 to 7        4,848    true
+7         clk        tile chain 3 of tiles 4 to 7              4,852    true
+8 to 10   clk        tile chains 0 to 2 of tiles 8 to 11       4,848    true
+11        clk        tile chain 3 of tiles 8 to 11             4,852    true
+12 to 14  clk        tile chains 0 to 2 of tiles 12 to 15      4,848    true
+15        clk        tile chain 3 of tiles 12 to 15            4,852    true
+16        clk        the top's core flops, west half           2,814    true
+17        clk        the top's core flops, east half           2,815    inverted
+18        ring_clk   the ring's flops                          128      true
+========= ========== ========================================= ======== ============
+
+Tiles 0 to 3 form quarter 0 (north-west), 4 to 7 quarter 1 (north-east),
+8 to 11 quarter 2 (south-west) and 12 to 15 quarter 3 (south-east). Chain
+18 is the only chain on ``ring_clk``. Every flop is scanned except the ten
+asynchronous flops of the five reset synchronizers.
 
 9 Resets
 ========
 
 ``rst_n`` resets the core and ``ring_rst_n`` the register ring. Both are
 active low, assert asynchronously and are released through the macro's own
-reset synchronizers, so the chip may drive them from any clock or none. The
-minimum lengths are in section 6.2 of the specification, and the clock of
-each domain must run through its reset. The core also needs ``clk`` to run
-during a ring reset, because it watches the ring's reset.
+reset synchronizers. Both clocks must run during either reset, and the core
+also needs ``clk`` during a ring reset, because it watches the ring's
+reset. The minimum lengths are below (specification, section 6.2). A
+shorter pulse is not supported.
+
+=============== ========================== ===================================
+Reset           Minimum length             Clears
+=============== ========================== ===================================
+``rst_n``       16 ``clk`` cycles          the core, every bin inside, the
+                                           core's copies of the registers
+``ring_rst_n``  4 ``ring_clk`` cycles      the ring's registers and any packet
+                                           in progress
+=============== ========================== ===================================
+
+After power-up both resets are asserted together. The block is then
+started in the steps below (interface document, section 6.3).
+
+1. Release ``ring_rst_n`` and ``rst_n``, with both clocks running.
+2. Write ``TILE_EN`` if not every tile is to be used.
+3. Write 1 to ``CTRL``.
+4. Read ``STATUS`` until bit 0 (loaded) is set, and read ``LANES``.
+5. Start traffic on lanes 0 to L - 1.
 
 The data ports stay not ready after either reset until the ring has
-reloaded the control registers into the core. After power-up both resets
-are asserted together, and the start-up sequence is in section 6.3 of the
-interface document.
+reloaded the control registers into the core. The ring node needs a cycle
+with ``ring_in_valid`` low after its reset ends, and a packet whose first
+byte is taken at the fifth ``ring_clk`` edge after ``ring_rst_n`` rises,
+with ``ring_in_valid`` low before it, is always answered (interface
+document, section 8.2).
 
 The blocks on the other side of the sample, triangle and mask ports must
 share ``rst_n``. A core reset discards every bin inside the macro, and a
 source or sink that kept its state would then be out of step with it.
+
+10 Register ring
+================
+
+The macro is one node of the chip's register ring. Its node address is
+0x3C. The node copies ``ring_in`` to ``ring_out`` with one ``ring_clk``
+cycle of latency, passes packets for other nodes unchanged, and answers a
+read addressed to it by replacing bytes 2 and 3 as they pass. A packet is
+a run of bytes with ``ring_in_valid`` high, and the ring has no ready. The
+packet format is below.
+
+===== ============================================================
+Byte  Content
+===== ============================================================
+0     node address (0x3C)
+1     bit 7 set for a write, clear for a read, bits 3:0 register
+2     data bits 7:0
+3     data bits 15:8
+===== ============================================================
+
+The register map is in the specification (Twister-OCC depth occluder),
+section 3.7, with the packet rules in section 3.6 and the times for a write
+to take effect in section 3.8. What a read returns and when, with a read
+and a write shown cycle by cycle, is in the interface document
+(Twister-OCC interface), section 6.
+
+11 Power
+========
+
+The power of the macro at the sustained workload is below, from sign-off's
+power check in run 14 (build of ``f1d901e``). It is an estimate. It is
+taken at the typical corner, from the activity of one zero-delay run of
+the top's sustained workload (1,125 ns, bins of 96 to 160 samples and 1 to
+3 triangles, all eight lanes busy, 7.97 samples a cycle), so glitch power
+is left out. Each tile counts with the power of its own sign-off run on the
+tile's workload, not with the top's activity.
+
+=================================== ============
+Part                                Power
+=================================== ============
+the top's own logic and clock tree  14.2 mW
+of which clock power                4.2 mW
+of which leakage                    0.03 mW
+16 tiles at 4.86 mW                 77.8 mW
+macro                               92.0 mW
+energy over the workload            103.5 nJ
+=================================== ============
+
+12 Tile
+=======
+
+The tile's own facts are below, for a chip flow that reads the macro's
+netlist hierarchically or times it flat. The tile is placed only inside the
+macro, so none of them constrains the chip's floorplan. The figures are
+from run 14 (build of ``f1d901e``).
+
+=================================== =================================================
+Item                                Value
+=================================== =================================================
+Outline                             50.976 x 96.120 um, ``CLASS BLOCK``
+Signal pins                         304 on M5 along the south edge (the spine edge),
+                                    x = 1.116 to 49.644 um, three tracks (0.144 um)
+                                    apart, ``clk`` at mid edge (x = 25.500 um) one
+                                    track from ``rst_n``
+Supply pins                         horizontal M6 straps, 18 ``VDD`` and 18 ``VSS``,
+                                    0.288 um wide, 5.4 um pitch, across the tile
+                                    from x = 1.080 to 49.896 um
+Obstructions                        M1 to M6 over the whole tile, but for a 0.27 um
+                                    strip of M5 along the pin edge and 0.54 um of M1
+                                    and M2 along it
+Routing layers                      M1 to M6
+Clock insertion, slow corner        93.4 to 118.3 ps, mean 107.1 ps, limit 120 ps
+Liberty clock tree arcs             85.1 to 118.3 ps (slow), 68.5 to 97.3 ps
+                                    (typical), 59.4 to 86.7 ps (fast)
+Clock pin load                      21.8 fF (slow view)
+Timing views                        ``func`` mode, slow, typical and fast, without
+                                    the port driver
+Scan chains                         4, of 1,212, 1,212, 1,212 and 1,213 flops, the
+                                    last inverted
+Power at its workload               4.86 mW (estimate, typical corner)
+IR drop                             0.42% per rail, limit 1.0%
+=================================== =================================================
+
+The insertion delay in the table is the targets check's, at nominal delay
+on the extracted wires from an ideal edge at the pin, to the late arrival
+at each register. The Liberty arcs span the earliest to the latest register
+at zero transition at the pin. In the macro the north row stands in R0 and
+the south row in MX, so every tile's pins face the spine. The tile's ports
+are each a flop-to-flop link with the top, with the budgets of section 6.2
+(445 ps outside, 274 ps inside), and its scan chain ends take 5.0 ns
+outside in the ``shift`` mode. In run 14 the tile was signed off with a
+BUFx2 at every input, its clock pin included. The tile's constraints after
+run 14 give the clock pin a 90 ps edge instead, which covers the edge of at
+most 81 ps that the top's tree gave a tile's clock roots in run 14.
+
+In the flat check of run 14 the tiles' registers were clocked on average
+within 2.1 ps of the top's at both corners, so the early drive of the tile
+clock pins holds the two levels together.
+
+13 Estimates and unchecked items
+================================
+
+The figures below rest on an estimate, or on a check that covered part of
+the macro.
+
+* Power (section 11) is an estimate, at the typical corner only, from the
+  activity of one workload without cell delays, with each tile counted at
+  the power of its own bench's workload.
+* The static IR drop (section 5.2) rests on that power and on feed points
+  that stand for the chip's bumps.
+* The macro's timing at sign-off (section 6.3) times the tiles by their
+  abstract Liberty views, and the macro's own Liberty views are abstracts
+  too. The flat timing check across both levels is open (section 6.3).
+* The latencies counted from the pin (section 7.2) are derived from
+  sign-off's figures less the delay of its port driver, and were not
+  measured on their own.
+* Sign-off's DRC ran on 226 of the macro's 1,128 windows and 36 of the
+  tile's 60, as it samples them. ASAP7 has no LVS deck, so LVS traced the
+  metal and vias to the cells' pins and extracted no device, and the tiles
+  were traced to their pins only.
+* The hand-off views of run 14 were checked only by their checksums.
+
+The outline, pin positions and layers are read from the LEF and DEF and
+are exact. No halo outside the outline was derived or checked (section
+3.2).
