@@ -984,6 +984,113 @@ free. Every crossing between ``clk`` and ``ring_clk`` has a maximum delay of
 one ``clk`` period (741 ps) from the holding register to the receiving flop,
 which section 3.8 relies on.
 
+10.1 Timing exceptions
+----------------------
+
+The constraints of the two levels hold the exceptions below and no others.
+The tile has none but its mode settings, so every path inside a tile, the
+splat loop among them, is a plain single-cycle check of ``clk``. Every path
+exception of the top starts at an asynchronous reset pin or crosses between
+the two clocks, so each is backed by crossings that sign-off's crossings
+check finds and the top's sign-off configuration lists, and none lies inside
+one clock. Sign-off's exceptions check counts 10 at the top and 4 in the
+tile, the mode settings included, each with a reason and each matching paths
+(run 14). The endpoint counts are of run 14's top in ``func``. The path
+exceptions of the top are below.
+
+==== =============================== ======= ================================== ====================================
+No.  Exception                       Modes   Reason                             Evidence
+==== =============================== ======= ================================== ====================================
+E1   maximum delay 741 ps from       func,   Both resets assert asynchronously  The crossings check finds 8 reset
+     ``rst_n`` and ``ring_rst_n``,   shift   into their synchronizers, and one  crossings from ``rst_n`` and 2 from
+     clock latency ignored                   ``clk`` period bounds each path    ``ring_rst_n``, each listed
+                                             from the pin. It binds the reset   (run 14). The top bench checks every
+                                             pins of the 10 synchronizer        handshake output low 10 ps after
+                                             flops. In ``shift`` the bypass     each assertion of its reset.
+                                             gates stop the paths.
+E2   false path for hold from        func,   An asynchronous event has no       The crossings of E1. The benches
+     ``rst_n`` and ``ring_rst_n``    shift   hold. A release near an edge can   release each reset at a random point
+                                             upset only a first stage, since    between edges (tests ``core_reset``,
+                                             the second still holds 0.          ``ring_reset``, ``both_reset`` and
+                                                                                ``crossing``).
+E3   maximum delay 741 ps from       func,   The clocks are asynchronous.       The crossings check finds the
+     ``ring_clk`` to ``clk``, clock  shift   Control crosses through request    control request and status
+     latency ignored                         and acknowledge synchronizers      acknowledge synchronizers, 18
+                                             with the data held stable, so one  control bits qualified by the
+                                             ``clk`` period bounds each path,   request and the ring's synchronized
+                                             which section 3.8 relies on        reset, 21 crossings in all, each
+                                             (21 endpoints).                    listed (run 14). The top bench's
+                                                                                ``ring`` test checks the times of
+                                                                                section 3.8, and its ``crossing``
+                                                                                test a reset in each cycle of a
+                                                                                transfer.
+E4   maximum delay 741 ps from       func,   As E3, for the status direction    The crossings check finds the
+     ``clk`` to ``ring_clk``, clock  shift   (43 endpoints).                    control acknowledge and status
+     latency ignored                                                            request synchronizers and 41 status
+                                                                                bits qualified by the request, 43
+                                                                                crossings in all, each listed
+                                                                                (run 14).
+E5   false path for hold from        func,   Hold has no meaning between        The crossings of E3.
+     ``ring_clk`` to ``clk``         shift   unrelated edges.
+E6   false path for hold from        func,   As E5.                             The crossings of E4.
+     ``clk`` to ``ring_clk``         shift
+==== =============================== ======= ================================== ====================================
+
+Each level holds its scan pins constant in each mode, as below.
+
+==== =============================== ======= ================================== ====================================
+No.  Case analysis                   Mode    Reason                             Evidence
+==== =============================== ======= ================================== ====================================
+M1   ``scan_mode`` and ``scan_en``   func    Scan is off and the chains hold    Every bench runs with both low. The
+     at 0, top and tile                      functional data. Inside the tile   equivalence of each final netlist
+                                             ``scan_mode`` drives nothing.      with its RTL holds ``scan_en`` at 0.
+M2   ``scan_mode`` and ``scan_en``   shift   Scan mode bypasses the reset       The scan shift check shifts a
+     at 1, top and tile                      synchronizers, and every chain     pattern through every chain of the
+                                             shifts.                            tile (4) and the top (19) with
+                                                                                both high.
+==== =============================== ======= ================================== ====================================
+
+The layout's electrical repair lifts M1 while it buffers the trees of
+``scan_en`` and ``scan_mode``, and sets it again from the functional
+constraints before timing.
+
+One item is open. The timer leaves paths through the flops' clear arcs out,
+so E1 bounds the synchronizers' reset pins but not the paths on through the
+clear arcs to the handshake outputs. The time from a reset pin to its
+outputs going low is therefore shown only by simulation without delays, and
+has no measured figure.
+
+10.2 Measured figures
+---------------------
+
+The splat loop check (``make splat-loop``) times every bank's stored-depth
+flops back to the enable of the clock gate that clocks them, in the routed
+tile at the slow corner, under the tile's functional constraints and on the
+sign-off extraction of the same layout. On run 14's build (commit
+``f1d901e``) all 128 gate enables are timed as plain single-cycle setup
+checks with no exception, and the worst path is below. The figure will be
+renewed from the release build.
+
+================== =========================================================
+Item               Value
+================== =========================================================
+Start point        ``u_splat.g_bank[0].u_bank.g_pixel[59].depth_q[1]$_DFF_P_``
+End point          ``u_splat.g_bank[0].u_bank.g_pixel[59].u_gate.u_icg``,
+                   enable pin ``ENA``
+Setup slack        +41.65 ps
+Worst of bank 1    +57.9 ps, pixel 7
+Corner             slow (SS, 0.63 V, 100 C), 5% OCV
+Parasitics         sign-off extraction of the tile (the flow's own extraction
+                   reads +35.4 ps)
+Constraints        the tile's functional constraints at ``f1d901e``
+Build              run 14, commit ``f1d901e``
+================== =========================================================
+
+The path is the flop's clock to output (116.9 ps) and the compare and
+enable logic in eleven cells (488.3 ps). With a 90 ps edge at the tile's
+clock pin in place of the port driver's, the same path reads +41.75 ps,
+since launch and capture share the tile's tree up to the gate.
+
 11 Sizing
 =========
 
