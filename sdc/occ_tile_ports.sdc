@@ -13,19 +13,23 @@ set_timing_derate -late  1.05 -net_delay
 # -----------------------------------------------------------------------------
 # Port environment
 # -----------------------------------------------------------------------------
+# The clock pin takes the edge of the top's tree, which its wire sets, so
+# that edge is nearly alike at both corners (at most 81 ps at a tile clock
+# root in run 14, 79 ps at the fast corner). A driver's edge is twice as
+# slow at the slow corner as at the fast one, so the clock pin is driven by
+# the strongest buffer whose edge at every root is still 12 ps slower than
+# the top's at the fast corner (and about 70 ps slower at the slow one). The
+# flat timing check fails where a root sees a slower edge in the flat view
+# than in the tile alone.
+set clock_pin_driver BUFx2_ASAP7_75t_SL
+
 # The abstract views are written with sdc_no_driver set, because the top
 # already times the driver of each tile pin.
 if {![info exists ::sdc_no_driver] || !$::sdc_no_driver} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell $clock_pin_driver -pin Y [get_ports clk]
 }
 
-# The clock pin takes the edge of the top's tree, not of a port driver. In
-# run 14 the top's tree gave at most 64 ps at a tile clock pin and 81 ps at
-# a clock root behind the tile's own wire, nearly alike at both corners
-# because the wire sets it. The flat timing check fails where a root's edge
-# in the flat view is slower than this transition.
-set clock_pin_transition 90
-set_input_transition $clock_pin_transition [get_ports clk]
 set_load 4 [all_inputs]
 set_load 4 [all_outputs]
 
