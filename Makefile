@@ -359,11 +359,11 @@ readme-image: $(TOP_DIR)/final_small.png $(TILE_DIR)/final_small.png
 # tile's clock late and slow at its roots and must see the boundary and the
 # clock edge fail at both corners.
 FLAT_INPUTS = $(TILE_DIR)/final.v $(TOP_DIR)/final.v check/flat_timing.tcl \
-              sdc/occ_func.sdc sdc/occ_ports.sdc sdc/occ_tile_ports.sdc \
+              sdc/occ_func.sdc sdc/occ_ports.sdc sdc/occ_tile_func.sdc sdc/occ_tile_ports.sdc \
               $(TIMING_SETUP) /opt/signoff/sdc.tcl
 
 flat_timing = FLAT_CORNER=$(1) FLAT_FLOW_DIR=$(FLOW_DIR) FLAT_SDC=sdc/occ_func.sdc \
-              FLAT_TILE_PORTS_SDC=sdc/occ_tile_ports.sdc \
+              FLAT_TILE_SDC=sdc/occ_tile_func.sdc \
               $(PNR_RUN) check/flat_timing.tcl
 
 $(FLOW_DIR)/flat_timing_%.log: $(FLAT_INPUTS)

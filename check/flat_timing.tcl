@@ -46,6 +46,18 @@ foreach lib $env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_verilog $flow_dir/occ_tile/final.v
+
+# The tile alone first, with its own functional constraints: the edge at
+# each clock root that it is signed off with
+set clock_tree_built 1
+link_design occ_tile
+read_spef $flow_dir/occ_tile/final.spef
+read_sdc $env(FLAT_TILE_SDC)
+set tile_edges [dict create]
+foreach root [get_pins -quiet clk_root_*/A] {
+  dict set tile_edges [get_full_name $root] [get_property $root slew_max]
+}
+
 read_verilog $flow_dir/occ/final.v
 if {![link_design -hier -no_black_boxes occ]} {
   result 0 link "a cell of the netlists is in no Liberty file"
@@ -97,7 +109,7 @@ if {![info exists env(TIMING_SETUP)] || ![file readable $env(TIMING_SETUP)]} {
 source $env(TIMING_SETUP)
 
 # Self-test only: every tile's clock is made 150 ps late at its pin, as a
-# view with a wrong insertion delay would leave it, and given a 150 ps edge,
+# view with a wrong insertion delay would leave it, and given a 250 ps edge,
 # which the check must fail on across the boundary and at the clock roots.
 if {[info exists env(FLAT_SPOIL)] && $env(FLAT_SPOIL)} {
   puts "NOTE  tile clocks spoiled by 150 ps for the self-test"
@@ -106,7 +118,7 @@ if {[info exists env(FLAT_SPOIL)] && $env(FLAT_SPOIL)} {
     set driver [get_pins -of_objects $net -filter "direction == output"]
     foreach root [get_pins "[get_full_name $tile]/clk_root_*/A"] {
       set_assigned_delay -net -from $driver -to $root 150
-      set_assigned_transition 150 $root
+      set_assigned_transition 250 $root
     }
   }
 }
@@ -243,27 +255,31 @@ if {[info exists means] && [dict size $means] == 2} {
 }
 
 # -----------------------------------------------------------------------------
-# Edge at the tile clock pins
+# Edge at the tile clock roots
 # -----------------------------------------------------------------------------
-# The tile is signed off with clock_pin_transition at its pin, and the wire
-# inside only slows that edge on the way to each root, so no root may see a
-# slower edge in the flat view.
-set tile_transition ""
-set channel [open $env(FLAT_TILE_PORTS_SDC)]
-regexp -line {^set\s+clock_pin_transition\s+([0-9.]+)} [read $channel] -> tile_transition
-close $channel
-set root_slews {}
-foreach root [get_pins -quiet [lmap tile $tiles {format "%s/clk_root_*/A" [get_full_name $tile]}]] {
-  lappend root_slews [list [get_property $root slew_max] [get_full_name $root]]
+# The wire inside a tile only slows the edge on the way to each root, so no
+# root may see a slower edge in the flat view than in the tile alone.
+set edge_misses 0
+set closest ""
+foreach tile $tiles {
+  dict for {root alone} $tile_edges {
+    set flat  [get_property [get_pins "[get_full_name $tile]/$root"] slew_max]
+    set spare [expr {$alone - $flat}]
+    if {$spare < 0} {
+      incr edge_misses
+    }
+    if {$closest eq "" || $spare < [lindex $closest 0]} {
+      set closest [list $spare "[get_full_name $tile]/$root" $flat $alone]
+    }
+  }
 }
-if {$tile_transition eq ""} {
-  result 0 tile_clock_edge "no clock_pin_transition in $env(FLAT_TILE_PORTS_SDC)"
-} elseif {![llength $root_slews]} {
+if {![dict size $tile_edges] || $closest eq ""} {
   result 0 tile_clock_edge "no tile clock root found"
 } else {
-  lassign [lindex [lsort -real -index 0 -decreasing $root_slews] 0] slew root
-  result [expr {$slew <= $tile_transition}] tile_clock_edge \
-    [format "slowest edge %.1f ps at %s, tile signed off with %s ps" $slew $root $tile_transition]
+  lassign $closest spare root flat alone
+  result [expr {$edge_misses == 0}] tile_clock_edge \
+    [format "%d roots slower than alone; closest %s, %.1f ps flat against %.1f ps alone" \
+      $edge_misses $root $flat $alone]
 }
 
 # -----------------------------------------------------------------------------
