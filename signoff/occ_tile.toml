@@ -38,6 +38,13 @@ modes     = ["shift"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# The clock pin is driven by the top's tree, whose edge is bounded in the
+# tile's constraints by a buffer that the flat timing check holds to
+[[timing.port]]
+name    = ["clk"]
+driver  = "BUFx2_ASAP7_75t_SL"
+load_ff = 4.0
+
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx2_ASAP7_75t_R"
