@@ -84,17 +84,27 @@ Joint switching term               In: with it off the flat view reads
 
 The flat check now reads the timer settings in ``TIMING_SETUP``, which time
 a gate's inputs one by one as sign-off does, so that it differs from each
-level's sign-off by the hierarchy alone. The tile's constraints now give
-its clock pin a 90 ps edge in place of the port driver, over the slowest
-edge that the top's tree gave a tile clock root (80.9 ps at
-``g_tile[6].u_tile/clk_root_1/A``), and the flat check fails where a root
-sees a slower edge than that. The self-test now also slows the roots'
-edge, and both its items failed as they must:
+level's sign-off by the hierarchy alone.
+
+The tile's constraints drove its clock pin with the chip ports' BUFx2, a
+205 to 209 ps edge at the clock roots at the slow corner, against at most
+80.9 ps from the top's tree. The top's edge is set by its wire, so it is
+nearly alike at both corners (78.9 ps at the fast one), while a driver's
+edge halves from the slow corner to the fast one. The clock pin is now
+driven by BUFx2_ASAP7_75t_SL, the strongest buffer whose edge at every root
+stays slower than the top's at the fast corner, by 12.7 ps at the closest
+root (``clk_root_1``). A 90 ps transition in its place was refused by
+sign-off, which wants a driving cell on every input. The timer also refuses
+a slew limit on the tiles' clock pins in the top's constraints, so the flat
+check holds the bound instead: it reads the tile alone under its own
+constraints in the same session, before the flat link, and fails where a
+root sees a slower edge flat than alone. The self-test now also gives the
+roots a 250 ps edge, and both its items failed as they must:
 
 .. code-block:: text
 
-   FAIL  out_of_tiles_max         worst -46.8 ps at u_mask_bus.u_west_stage.g_data.data_q[0][92]$_DFF_P_/D
-   FAIL  tile_clock_edge          slowest edge 150.0 ps at g_tile[0].u_tile/clk_root_0/A, tile signed off with 90 ps
+   FAIL  into_tiles_min           worst -93.9 ps at g_tile[11].u_tile/rst_n_q$_DFF_P_/D
+   FAIL  tile_clock_edge          64 roots slower than alone; closest g_tile[0].u_tile/clk_root_3/A, 150.0 ps flat against 80.8 ps alone
 
 5 Results
 =========
@@ -109,7 +119,8 @@ Setup endpoints under 0      2                0
 Hold, fast, worst            +4.3 ps          +4.5 ps
 Into tiles, setup (slow)     +87.1 ps         +87.1 ps
 Out of tiles, setup (slow)   +102.6 ps        +102.6 ps
-Slowest tile root edge       not checked      80.9 ps (slow), 78.9 ps (fast)
+Closest tile root edge       not checked      80.9 against 149.8 ps (slow),
+                                              78.9 against 91.6 ps (fast)
 ============================ ================ ================
 
 Simultaneous switching of a gate's inputs is now modeled by neither sign-off
