@@ -70,8 +70,8 @@ Port driver on the tile clock pin  Out for this path: common to launch and
                                    capture. With a 64 ps edge at the pin the
                                    tile alone reads +23.83 ps.
 Launch and capture on other roots  Out: both hang on ``clk_root_2``.
-Parasitics under ``read_spef       Out as the cause: sign-off's extraction
--path``                            moves the flat worst from -1.94 to
+Parasitics of each tile copy       Out as the cause: sign-off's extraction
+                                   moves the flat worst from -1.94 to
                                    +1.06 ps with the term still in.
 Joint switching term               In: with it off the flat view reads
                                    +23.79 ps and the tile alone +23.86 ps.
