@@ -360,9 +360,11 @@ readme-image: $(TOP_DIR)/final_small.png $(TILE_DIR)/final_small.png
 # clock edge fail at both corners.
 FLAT_INPUTS = $(TILE_DIR)/final.v $(TOP_DIR)/final.v check/flat_timing.tcl \
               sdc/occ_func.sdc sdc/occ_ports.sdc sdc/occ_tile_func.sdc sdc/occ_tile_ports.sdc \
-              $(TIMING_SETUP) /opt/signoff/sdc.tcl
+              $(TIMING_SETUP) /opt/signoff/sdc.tcl \
+              $(SIGNOFF_OUT)/occ_tile/report.json $(SIGNOFF_OUT)/occ/report.json
 
 flat_timing = FLAT_CORNER=$(1) FLAT_FLOW_DIR=$(FLOW_DIR) FLAT_SDC=sdc/occ_func.sdc \
+              FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) \
               FLAT_TILE_SDC=sdc/occ_tile_func.sdc \
               $(PNR_RUN) check/flat_timing.tcl
 

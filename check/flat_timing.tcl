@@ -38,6 +38,33 @@ switch $corner {
 }
 
 # -----------------------------------------------------------------------------
+# Parasitics of sign-off
+# -----------------------------------------------------------------------------
+# Each level is read with sign-off's own extraction of its corner, as sign-off
+# timed it, and only where that run read the layout's present DEF. The flow's
+# extraction read the top's clock tree some 7 ps apart from it, which moved
+# the port budgets that count from the tree and failed a sample input path
+# that both sign-off and sign-off's parasitics read as met.
+proc signoff_spef {level} {
+  set spef   $::env(FLAT_SIGNOFF_DIR)/$level/parasitics/[dict get {slow SS fast FF} $::corner].spef
+  set report $::env(FLAT_SIGNOFF_DIR)/$level/report.json
+  set signed ""
+  if {[file readable $report]} {
+    set channel [open $report]
+    set pattern [format {"[^"]*%s/final\.def":\s*"([0-9a-f]{64})"} $level]
+    regexp $pattern [read $channel] -> signed
+    close $channel
+  }
+  set current [lindex [exec sha256sum $::flow_dir/$level/final.def] 0]
+  if {![file readable $spef] || $signed ne $current} {
+    result 0 parasitics "no sign-off extraction of $level's present layout ($spef)"
+    finish
+  }
+  puts "NOTE  parasitics of $level from $spef"
+  return $spef
+}
+
+# -----------------------------------------------------------------------------
 # Netlists
 # -----------------------------------------------------------------------------
 # Cells link from the corner's Liberty alone, and each tile instance links to
@@ -50,8 +77,10 @@ read_verilog $flow_dir/occ_tile/final.v
 # The tile alone first, with its own functional constraints: the edge at
 # each clock root that it is signed off with
 set clock_tree_built 1
+set tile_spef [signoff_spef occ_tile]
+set top_spef  [signoff_spef occ]
 link_design occ_tile
-read_spef $flow_dir/occ_tile/final.spef
+read_spef $tile_spef
 read_sdc $env(FLAT_TILE_SDC)
 set tile_edges [dict create]
 foreach root [get_pins -quiet clk_root_*/A] {
@@ -71,9 +100,9 @@ result [expr {[llength $tiles] == $env(TILES)}] tile_instances \
 # -----------------------------------------------------------------------------
 # Parasitics
 # -----------------------------------------------------------------------------
-read_spef $flow_dir/occ/final.spef
+read_spef $top_spef
 foreach tile $tiles {
-  read_spef -path [get_full_name $tile] $flow_dir/occ_tile/final.spef
+  read_spef -path [get_full_name $tile] $tile_spef
 }
 
 # A driver without parasitics fails unless its pin has no net or its net no
