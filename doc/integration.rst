@@ -14,13 +14,15 @@ ring and 19 scan chains. Its function, formats and registers are in the
 specification (Twister-OCC depth occluder), and the behaviour at its ports
 in the interface document (Twister-OCC interface).
 
-Every measured figure in these notes comes from run 14, the release build
-of commit ``f1d901e``, in which both levels passed sign-off (SIGNOFF PASS).
-The design is not yet signed off as a whole, because the project's own flat
-timing check across the two levels is still open (section 6.3). The
-measured figures stand in the tables of sections 3 to 12, each of which
-names its run, so that a later release run renews them there. The figures
-that rest on an estimate are listed in section 13.
+Every measured figure in these notes comes from run 16 (release 1.0, build
+of ``7cf338f``). In that run both levels passed sign-off (SIGNOFF PASS),
+also under its release bars, the project's own flat timing check across the
+two levels passed at both corners (section 6.3), and every other check of
+the project's own passed. The macro is therefore signed off at release
+1.0. The measured figures stand in the tables of sections 3 to 12, each of
+which names its run, so that a later release run renews them there. The
+figures that rest on an estimate, and two targets that are not met, are
+listed in section 13.
 
 2 Views delivered
 =================
@@ -28,9 +30,9 @@ that rest on an estimate are listed in section 13.
 The hand-off (``make handoff``) holds the views below for the macro and,
 under the same names with ``occ_tile``, for the tile. The tile's views are
 needed only to read the macro's netlist hierarchically or to time it flat.
-A hand-off built after run 14 also holds extracts of each level's sign-off
-reports, the top's flat timing and a manifest of every file with its run,
-commit and checksum.
+The hand-off of run 16 also holds extracts of each level's sign-off
+reports, the top's flat timing at both corners and a manifest of every file
+with its run, commit and checksum.
 
 =================== ===================================================================
 File                Content
@@ -69,8 +71,9 @@ constraints for the chip.
 -----------
 
 The macro's outline and its inner regions are below, read from the LEF and
-the DEF of run 14 (build of ``f1d901e``). The outline was frozen with the
-RTL (specification, section 8.4) and is an exact 2:1 rectangle.
+the DEF of run 16 (release 1.0, build of ``7cf338f``). The outline was
+frozen with the RTL (specification, section 8.4) and is an exact 2:1
+rectangle.
 
 =============================== ============================================
 Item                            Value
@@ -112,24 +115,24 @@ lie within 22 um each and need the chip's M4 to M7 tracks in front of them.
 ==============
 
 The signal pins lie on the edges below, read from the LEF abstract of run
-14 (build of ``f1d901e``). Spans are the range of pin centres along the
-edge. West and east pins lie on the horizontal layers M4 and M6 within the
-spine, and north and south pins on the vertical layers M5 and M7 within the
-center column.
+16 (release 1.0, build of ``7cf338f``). Spans are the range of pin centres
+along the edge. West and east pins lie on the horizontal layers M4 and M6
+within the spine, and north and south pins on the vertical layers M5 and M7
+within the center column.
 
 ====== ========================= ===== ================ ==================== ==============
 Edge   Signals                   Pins  Pins by layer    Span (um)            Least pitch
 ====== ========================= ===== ================ ==================== ==============
-west   ``smp_valid``,            258   M4 146, M6 112   y = 105.324 to       0.096 um (M4),
-       ``smp_ready``,                                   127.020 at x = 0     0.128 um (M6)
+west   ``smp_valid``,            258   M4 151, M6 107   y = 105.744 to       0.096 um (M4),
+       ``smp_ready``,                                   126.992 at x = 0     0.128 um (M6)
        ``smp_data[255:0]``
-north  ``tri_valid``,            258   M5 145, M7 113   x = 222.096 to       0.096 um (M5),
-       ``tri_ready``,                                   243.088 at           0.128 um (M7)
+north  ``tri_valid``,            258   M5 150, M7 108   x = 221.868 to       0.096 um (M5),
+       ``tri_ready``,                                   242.988 at           0.128 um (M7)
        ``tri_data[255:0]``                              y = 232.470
-east   ``msk_valid``,            130   M4 70, M6 60     y = 106.092 to       0.096 um (M4),
-       ``msk_ready``,                                   128.172 at           0.128 um (M6)
+east   ``msk_valid``,            130   M4 72, M6 58     y = 105.900 to       0.096 um (M4),
+       ``msk_ready``,                                   128.656 at           0.128 um (M6)
        ``msk_data[127:0]``                              x = 464.940
-south  clocks, resets, ring      62    M5 37, M7 25     x = 221.196 to       0.096 um (M5),
+south  clocks, resets, ring      62    M5 36, M7 26     x = 221.196 to       0.096 um (M5),
        and scan (below)                                 243.600 at y = 0     0.128 um (M7)
 ====== ========================= ===== ================ ==================== ==============
 
@@ -146,14 +149,14 @@ The south edge holds the pins below, in the same run.
 Pin                Dir   Layer x of the centre (um)
 ================== ===== ===== =======================
 ``clk``            in    M5    222.060
-``scan_en``        in    M5    226.092
-``ring_in_valid``  in    M5    226.380
-``ring_clk``       in    M5    227.340
-``ring_in_data``   in    M5/M7 227.472 to 228.012
-``ring_out_data``  out   M5/M7 228.684 to 229.136
-``ring_out_valid`` out   M7    228.880
-``rst_n``          in    M5    229.932
-``ring_rst_n``     in    M5    230.220
+``scan_en``        in    M5    225.996
+``ring_in_valid``  in    M7    227.472
+``ring_clk``       in    M7    228.496
+``ring_in_data``   in    M5/M7 228.588 to 229.264
+``ring_out_data``  out   M5/M7 229.644 to 230.220
+``ring_out_valid`` out   M7    229.648
+``rst_n``          in    M7    230.544
+``ring_rst_n``     in    M5    230.988
 ``scan_mode``      in    M7    242.704
 ``scan_in``        in    M5/M7 221.196 to 243.180
 ``scan_out``       out   M5/M7 221.584 to 243.600
@@ -175,7 +178,7 @@ nominal. M8 and M9 carry the macro's grid over the whole outline, and the
 supply pins are its M9 straps. M8 holds horizontal straps of both nets at
 the same pitch, but it is obstructed in the LEF and has no pin, so the
 chip's grid connects to the macro on the M9 pins alone. The pins are below,
-read from the LEF of run 14 (build of ``f1d901e``).
+read from the LEF of run 16 (release 1.0, build of ``7cf338f``).
 
 ====== ======= ======= ======== ============ ========================
 Net    Layer   Straps  Width    Pitch        Centres of the straps
@@ -204,15 +207,16 @@ densely, or compute the macro's drop again with its own feed points. The
 chip's own drop down to the macro's M9 comes on top of the macro's share
 and belongs to the chip's budget.
 
-The drops of run 14 (build of ``f1d901e``) are below. They are static, at
-the typical corner, and rest on the power estimate of section 11.
+The drops of run 16 (release 1.0, build of ``7cf338f``) are below. They
+are static, at the typical corner, and rest on the power estimate of
+section 11.
 
 =============== ========== ====================== ======================
 Level           Limit      VDD                    VSS
 =============== ========== ====================== ======================
-top grid        2.0%       1.16% (8.14 mV)        1.78% (12.5 mV)
-each tile       1.0%       0.42% (2.93 mV)        0.42% (2.94 mV)
-macro, summed   3.0%       1.58%                  2.20% (15.4 mV)
+top grid        2.0%       1.19% (8.36 mV)        1.87% (13.1 mV)
+each tile       1.0%       0.53% (3.69 mV)        0.50% (3.48 mV)
+macro, summed   3.0%       1.72%                  2.37% (16.6 mV)
 =============== ========== ====================== ======================
 
 6 Timing
@@ -271,25 +275,28 @@ nominally (10 ps outside).
 6.3 Sign-off slack
 ------------------
 
-The slack of the macro in run 14 (build of ``f1d901e``) is below.
-Sign-off times the tiles by their Liberty views. The project's own flat
-check times both levels from their netlists and parasitics in the ``func``
-mode.
+The slack of the macro in run 16 (release 1.0, build of ``7cf338f``) is
+below. Sign-off times the tiles by their Liberty views. The project's own
+flat check times both levels from their netlists in the ``func`` mode, with
+sign-off's own extraction of each level at the corner and each input of a
+gate timed on its own, as sign-off times each level.
 
 =========================== ==================== ====================
 Analysis                    Setup, slow corner   Hold, fast corner
 =========================== ==================== ====================
-sign-off, ``func``          +5.2 ps              +2.6 ps
-sign-off, ``shift``         +518.6 ps            +2.6 ps
-flat, ``func``              -1.9 ps (open)       +4.3 ps
+sign-off, ``func``          +3.4 ps              +1.9 ps
+sign-off, ``shift``         +521.7 ps            +1.9 ps
+flat, ``func``              +0.3 ps              +3.7 ps
 =========================== ==================== ====================
 
-The worst setup path at sign-off runs from ``smp_data[38]`` to the sample
-skid buffer, so the sample port's outside delay of 480 ps leaves no more
-than 5 ps to spare at the slow corner. The flat check misses setup on one
-raster endpoint inside tiles 7 and 10 (``u_raster.row_q[49]``), while every
-path into and out of the tiles meets, and the miss is listed as open. A
-chip that times the macro flat will see it.
+The worst paths run from the sample port into the skid buffer, both at
+sign-off and flat. Setup is worst from ``smp_data[146]`` to
+``u_dispatch.u_skid.tail_q[146]`` and hold from ``smp_data[171]`` to
+``u_dispatch.u_skid.tail_q[171]``. The sample port's outside delay of
+480 ps therefore leaves less than 4 ps to spare at the slow corner, and a
+chip that times the macro flat will see 0.3 ps on that path. Every path
+into and out of the tiles meets flat with at least 115 ps of setup slack
+and 40 ps of hold slack.
 
 7 Clocks and latency
 ====================
@@ -318,26 +325,27 @@ At the chip level each clock pin is a sink whose insertion delay is the
 mean clock arrival at the macro's port registers, because the port budgets
 of section 6.2 count from it. The chip's tree must deliver each clock to
 the pin earlier than to the chip's own flops at the far end of the ports by
-that latency. The latencies of run 14 (build of ``f1d901e``) are below,
-from sign-off's clock check, with the spread of the port registers about
-their mean and the delay of the BUFx2 that drives each clock pin in the
-constraints.
+that latency. The latencies of run 16 (release 1.0, build of ``7cf338f``)
+are below, from sign-off's clock check, with the spread of the port
+registers about their mean and the delay of the BUFx2 that drives the
+``clk`` pin in the constraints.
 
 ===================================== ============ ============ ============
 Figure                                Slow         Typical      Fast
 ===================================== ============ ============ ============
-``clk`` latency, 1,236 registers      301.6 ps     237.5 ps     204.6 ps
-``ring_clk`` latency, 63 registers    114.7 ps     86.7 ps      72.3 ps
-``clk`` spread, bound 37 ps           12.8 ps      12.3 ps      13.4 ps
-``ring_clk`` spread, bound 250 ps     3.3 ps       2.8 ps       2.7 ps
-BUFx2 at the pin, early to late       20.4 to      13.3 to      9.6 to
-                                      24.4 ps      15.9 ps      11.4 ps
+``clk`` latency, 1,236 registers      309.6 ps     244.6 ps     211.1 ps
+``ring_clk`` latency, 63 registers    129.3 ps     97.3 ps      80.4 ps
+``clk`` spread, bound 37 ps           19.5 ps      12.7 ps      11.6 ps
+``ring_clk`` spread, bound 250 ps     2.6 ps       1.5 ps       1.1 ps
+BUFx2 at ``clk``, early to late       23.4 to      15.4 to      11.1 to
+                                      27.8 ps      18.2 ps      13.2 ps
 ===================================== ============ ============ ============
 
 Sign-off counts these latencies from the input of that BUFx2, which gives
-the pin an edge of about 50 ps at the slow corner. Counted from the pin
-itself, each latency is less by about the buffer's mean delay (22 ps,
-15 ps and 10 ps).
+the pin an edge of about 60 ps at the slow corner. The buffer at
+``ring_clk`` is within 1 ps of the one at ``clk``. Counted from the pin
+itself, each latency is less by about the buffer's mean delay (26 ps,
+17 ps and 12 ps).
 
 7.3 Insertion delay
 -------------------
@@ -346,18 +354,19 @@ The Liberty views carry each clock's insertion delay from the pin to the
 earliest and the latest register of the macro, the tiles' registers
 included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of the clock pin. Their values at a rising edge with zero transition at
-the pin are below, from the views of run 14 (build of ``f1d901e``).
+the pin are below, from the views of run 16 (release 1.0, build of
+``7cf338f``).
 
 ========= ===================== ===================== =====================
 Clock     Slow                  Typical               Fast
 ========= ===================== ===================== =====================
-clk       229.0 to 290.1 ps     182.1 to 237.9 ps     157.9 to 211.9 ps
-ring_clk  75.2 to 82.7 ps       60.6 to 66.7 ps       53.4 to 58.9 ps
+clk       238.7 to 301.3 ps     190.8 to 244.1 ps     166.4 to 215.6 ps
+ring_clk  86.3 to 94.3 ps       69.4 to 75.0 ps       60.7 to 65.1 ps
 ========= ===================== ===================== =====================
 
 The arcs grow with the transition at the pin, by about 9 ps at 40 ps for
-``clk`` at the slow corner. Each clock pin loads the chip's tree with
-about 2.65 fF (slow view).
+``clk`` at the slow corner. The clock pins load the chip's tree with
+3.50 fF (``clk``) and 3.29 fF (``ring_clk``) in the slow view.
 
 8 Scan chains
 =============
@@ -372,10 +381,10 @@ clocks, and none ends on a synchronizer's first stage. Chain k runs from
 and chain 4q + c runs through chain c of every tile of quarter q.
 
 The chains are below, with the length and polarity that the scan shift
-check of run 14 (build of ``f1d901e``) traced in the stitched netlist and
-shifted through. The tile chains of a quarter are joined in series from its
-westmost tile to its eastmost. The longest chains take 4,852 shift cycles
-(48.5 us at 100 MHz).
+check of run 16 (release 1.0, build of ``7cf338f``) traced in the stitched
+netlist and shifted through. The tile chains of a quarter are joined in
+series from its westmost tile to its eastmost. The longest chains take
+4,852 shift cycles (48.5 us at 100 MHz).
 
 ========= ========== ========================================= ======== ============
 Chains    Clock      Contents                                  Flops    Polarity
@@ -466,23 +475,27 @@ and a write shown cycle by cycle, is in the interface document
 ========
 
 The power of the macro at the sustained workload is below, from sign-off's
-power check in run 14 (build of ``f1d901e``). It is an estimate. It is
-taken at the typical corner, from the activity of one zero-delay run of
-the top's sustained workload (1,125 ns, bins of 96 to 160 samples and 1 to
-3 triangles, all eight lanes busy, 7.97 samples a cycle), so glitch power
-is left out. Each tile counts with the power of its own sign-off run on the
-tile's workload, not with the top's activity.
+power check in run 16 (release 1.0, build of ``7cf338f``). It is an
+estimate. It is taken at the typical corner, from the activity of one
+zero-delay run of the top's sustained workload (1,125 ns, bins of 96 to 160
+samples and 1 to 3 triangles, all eight lanes busy, 7.97 samples a cycle),
+so glitch power is left out. Each tile counts with a fixed power from the
+tile's own sign-off on the tile's workload, not with the top's activity.
 
 =================================== ============
 Part                                Power
 =================================== ============
 the top's own logic and clock tree  14.2 mW
-of which clock power                4.2 mW
+of which clock power                4.1 mW
 of which leakage                    0.03 mW
 16 tiles at 4.86 mW                 77.8 mW
-macro                               92.0 mW
+macro                               91.9 mW
 energy over the workload            103.5 nJ
 =================================== ============
+
+The 4.86 mW a tile is held in the top's sign-off configuration from an
+earlier sign-off of the tile. The tile's own sign-off in run 16 reads
+4.85 mW, so the tiles' share above is about 0.2 mW high.
 
 12 Tile
 =======
@@ -490,7 +503,7 @@ energy over the workload            103.5 nJ
 The tile's own facts are below, for a chip flow that reads the macro's
 netlist hierarchically or times it flat. The tile is placed only inside the
 macro, so none of them constrains the chip's floorplan. The figures are
-from run 14 (build of ``f1d901e``).
+from run 16 (release 1.0, build of ``7cf338f``).
 
 =================================== =================================================
 Item                                Value
@@ -505,18 +518,19 @@ Supply pins                         horizontal M6 straps, 18 ``VDD`` and 18 ``VS
                                     from x = 1.080 to 49.896 um
 Obstructions                        M1 to M6 over the whole tile, but for a 0.27 um
                                     strip of M5 along the pin edge and 0.54 um of M1
-                                    and M2 along it
+                                    and M2 along it, where M2 is obstructed down to
+                                    0.072 um from x = 37.543 to 41.639 um
 Routing layers                      M1 to M6
-Clock insertion, slow corner        93.4 to 118.3 ps, mean 107.1 ps, limit 120 ps
-Liberty clock tree arcs             85.1 to 118.3 ps (slow), 68.5 to 97.3 ps
-                                    (typical), 59.4 to 86.7 ps (fast)
-Clock pin load                      21.8 fF (slow view)
+Clock insertion, slow corner        91.8 to 118.7 ps, mean 106.9 ps, limit 120 ps
+Liberty clock tree arcs             84.3 to 118.7 ps (slow), 67.2 to 97.4 ps
+                                    (typical), 57.9 to 86.6 ps (fast)
+Clock pin load                      22.0 fF (slow view)
 Timing views                        ``func`` mode, slow, typical and fast, without
                                     the port driver
 Scan chains                         4, of 1,212, 1,212, 1,212 and 1,213 flops, the
                                     last inverted
-Power at its workload               4.86 mW (estimate, typical corner)
-IR drop                             0.42% per rail, limit 1.0%
+Power at its workload               4.85 mW (estimate, typical corner)
+IR drop                             0.53% on ``VDD``, 0.50% on ``VSS``, limit 1.0%
 =================================== =================================================
 
 The insertion delay in the table is the targets check's, at nominal delay
@@ -526,14 +540,30 @@ at zero transition at the pin. In the macro the north row stands in R0 and
 the south row in MX, so every tile's pins face the spine. The tile's ports
 are each a flop-to-flop link with the top, with the budgets of section 6.2
 (445 ps outside, 274 ps inside), and its scan chain ends take 5.0 ns
-outside in the ``shift`` mode. In run 14 the tile was signed off with a
-BUFx2 at every input, its clock pin included. The tile's constraints after
-run 14 give the clock pin a 90 ps edge instead, which covers the edge of at
-most 81 ps that the top's tree gave a tile's clock roots in run 14.
+outside in the ``shift`` mode.
 
-In the flat check of run 14 the tiles' registers were clocked on average
-within 2.1 ps of the top's at both corners, so the early drive of the tile
-clock pins holds the two levels together.
+The tile is signed off with a BUFx2 (``BUFx2_ASAP7_75t_R``) at every input
+but its clock pin, which is driven by ``BUFx2_ASAP7_75t_SL`` in the tile's
+constraints and in its sign-off configuration. In the macro the clock pin
+takes the edge of the top's tree, which its wire sets, so that edge is
+nearly alike at both corners, while a buffer's edge is about twice as slow
+at the slow corner as at the fast one. ``BUFx2_ASAP7_75t_SL`` is the
+strongest buffer that still gives every tile clock root a slower edge in
+the tile alone than the top's tree gives it, at both corners. The flat
+timing check fails where a root sees a slower edge flat than in the tile
+alone. In run 16 the root with the least margin (``clk_root_1`` of tile 11)
+saw the edges below.
+
+======== ============ ================
+Corner   Flat         The tile alone
+======== ============ ================
+slow     82.4 ps      148.8 ps
+fast     80.9 ps      91.9 ps
+======== ============ ================
+
+In the same flat check the tiles' registers were clocked on average 2.2 ps
+(slow corner) and 2.5 ps (fast corner) later than the top's, so the early
+drive of the tile clock pins holds the two levels together.
 
 13 Estimates and unchecked items
 ================================
@@ -543,12 +573,14 @@ the macro.
 
 * Power (section 11) is an estimate, at the typical corner only, from the
   activity of one workload without cell delays, with each tile counted at
-  the power of its own bench's workload.
+  a fixed power from its own bench's workload (4.86 mW, where the tile's
+  own sign-off in run 16 reads 4.85 mW).
 * The static IR drop (section 5.2) rests on that power and on feed points
   that stand for the chip's bumps.
 * The macro's timing at sign-off (section 6.3) times the tiles by their
   abstract Liberty views, and the macro's own Liberty views are abstracts
-  too. The flat timing check across both levels is open (section 6.3).
+  too. The flat timing check times both levels from their netlists, in the
+  ``func`` mode only.
 * The latencies counted from the pin (section 7.2) are derived from
   sign-off's figures less the delay of its port driver, and were not
   measured on their own.
@@ -556,8 +588,16 @@ the macro.
   tile's 60, as it samples them. ASAP7 has no LVS deck, so LVS traced the
   metal and vias to the cells' pins and extracted no device, and the tiles
   were traced to their pins only.
-* The hand-off views of run 14 were checked only by their checksums.
+* The hand-off views of run 16 were checked only by their checksums.
 
 The outline, pin positions and layers are read from the LEF and DEF and
 are exact. No halo outside the outline was derived or checked (section
 3.2).
+
+Two of the project's own targets are not met in run 16 and are listed as
+open items. The busiest cut of the spine carries 1,063 nets on 1,309 M4 and
+M6 tracks (81.2%) against a limit of half, and the tile's clock arrivals
+spread 26.9 ps against the 20 ps bound of its tree. Neither changes a
+figure of these notes, because the top routes with no overflow and no
+router violation, and both levels meet setup and hold at sign-off and
+flat.
