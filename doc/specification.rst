@@ -868,15 +868,16 @@ spine and channels take up the difference so that the outline stays exactly
 2:1. The tile count, and with it the outline, is set after the first
 synthesis and frozen at RTL freeze.
 
-The measured cut is larger than the estimate above. The placed top of the
-frozen RTL carries 1,151 nets across its busiest cut (88% of the tracks),
-against the estimate of 662, mainly because synthesis gathers the west
-tiles' masks in two gate levels, so each mask bit crosses as up to three
-nets, and because the sample beat crosses with its marks as 288 bits. A taller spine spreads
-the spine's cells and adds nets to the cut (about 11 for each micron), so
-sizing the spine from the measured count does not converge below about
-100 um. The spine therefore stays at the estimate, and the top routes with
-no overflow and no router violation. The miss is listed as an open item.
+The measured cut is larger than the estimate above. In run 16 (release
+1.0, build of ``7cf338f``) the placed top carries 1,063 nets across its
+busiest cut (81.2% of the tracks), against the estimate of 662, mainly
+because synthesis gathers the west tiles' masks in two gate levels, so each
+mask bit crosses as up to three nets, and because the sample beat crosses
+with its marks as 288 bits. A taller spine spreads the spine's cells and
+adds nets to the cut (about 11 for each micron), so sizing the spine from
+the measured count does not converge below about 100 um. The spine
+therefore stays at the estimate, and the top routes with no overflow and no
+router violation. The miss is listed as an open item.
 
 8.3 Links and pipelining
 ------------------------
@@ -917,7 +918,8 @@ on each side, and 274 ps inside after the setup uncertainty (section 10).
 
 The outline was frozen with the RTL (section 11.1). The tiles are sized for
 68% utilization after routing and the die is exactly 2:1. The figures are
-below.
+below, with the tile's routed utilization from run 16 (release 1.0, build
+of ``7cf338f``).
 
 =========================== ============================
 Item                        Value
@@ -995,8 +997,8 @@ the two clocks, so each is backed by crossings that sign-off's crossings
 check finds and the top's sign-off configuration lists, and none lies inside
 one clock. Sign-off's exceptions check counts 10 at the top and 4 in the
 tile, the mode settings included, each with a reason and each matching paths
-(run 14). The endpoint counts are of run 14's top in ``func``. The path
-exceptions of the top are below.
+(run 16, release 1.0, build of ``7cf338f``). The endpoint counts are of run
+16's top in ``func``. The path exceptions of the top are below.
 
 ==== =============================== ======= ================================== ====================================
 No.  Exception                       Modes   Reason                             Evidence
@@ -1004,7 +1006,7 @@ No.  Exception                       Modes   Reason                             
 E1   maximum delay 741 ps from       func,   Both resets assert asynchronously  The crossings check finds 8 reset
      ``rst_n`` and ``ring_rst_n``,   shift   into their synchronizers, and one  crossings from ``rst_n`` and 2 from
      clock latency ignored                   ``clk`` period bounds each path    ``ring_rst_n``, each listed
-                                             from the pin. It binds the reset   (run 14). The top bench checks every
+                                             from the pin. It binds the reset   (run 16). The top bench checks every
                                              pins of the 10 synchronizer        handshake output low 10 ps after
                                              flops. In ``shift`` the bypass     each assertion of its reset.
                                              gates stop the paths.
@@ -1019,7 +1021,7 @@ E3   maximum delay 741 ps from       func,   The clocks are asynchronous.       
                                              with the data held stable, so one  control bits qualified by the
                                              ``clk`` period bounds each path,   request and the ring's synchronized
                                              which section 3.8 relies on        reset, 21 crossings in all, each
-                                             (21 endpoints).                    listed (run 14). The top bench's
+                                             (21 endpoints).                    listed (run 16). The top bench's
                                                                                 ``ring`` test checks the times of
                                                                                 section 3.8, and its ``crossing``
                                                                                 test a reset in each cycle of a
@@ -1029,7 +1031,7 @@ E4   maximum delay 741 ps from       func,   As E3, for the status direction    
      latency ignored                                                            request synchronizers and 41 status
                                                                                 bits qualified by the request, 43
                                                                                 crossings in all, each listed
-                                                                                (run 14).
+                                                                                (run 16).
 E5   false path for hold from        func,   Hold has no meaning between        The crossings of E3.
      ``ring_clk`` to ``clk``         shift   unrelated edges.
 E6   false path for hold from        func,   As E5.                             The crossings of E4.
@@ -1066,30 +1068,31 @@ has no measured figure.
 The splat loop check (``make splat-loop``) times every bank's stored-depth
 flops back to the enable of the clock gate that clocks them, in the routed
 tile at the slow corner, under the tile's functional constraints and on the
-sign-off extraction of the same layout. On run 14's build (commit
-``f1d901e``) all 128 gate enables are timed as plain single-cycle setup
-checks with no exception, and the worst path is below. The figure will be
-renewed from the release build.
+sign-off extraction of the same layout. In run 16 (release 1.0, build of
+``7cf338f``) all 128 gate enables are timed as plain single-cycle setup
+checks with no exception, and the worst path is below.
 
 ================== =========================================================
 Item               Value
 ================== =========================================================
-Start point        ``u_splat.g_bank[0].u_bank.g_pixel[59].depth_q[1]$_DFF_P_``
-End point          ``u_splat.g_bank[0].u_bank.g_pixel[59].u_gate.u_icg``,
+Start point        ``u_splat.g_bank[1].u_bank.g_pixel[17].depth_q[1]$_DFF_P_``
+End point          ``u_splat.g_bank[1].u_bank.g_pixel[17].u_gate.u_icg``,
                    enable pin ``ENA``
-Setup slack        +41.65 ps
-Worst of bank 1    +57.9 ps, pixel 7
+Setup slack        +54.7 ps
+Worst of bank 0    +59.2 ps, pixel 37
 Corner             slow (SS, 0.63 V, 100 C), 5% OCV
 Parasitics         sign-off extraction of the tile (the flow's own extraction
-                   reads +35.4 ps)
-Constraints        the tile's functional constraints at ``f1d901e``
-Build              run 14, commit ``f1d901e``
+                   reads +46.6 ps)
+Constraints        the tile's functional constraints at ``7cf338f``, with
+                   ``BUFx2_ASAP7_75t_SL`` driving the clock pin
+Build              run 16 (release 1.0, build of ``7cf338f``)
 ================== =========================================================
 
-The path is the flop's clock to output (116.9 ps) and the compare and
-enable logic in eleven cells (488.3 ps). With a 90 ps edge at the tile's
-clock pin in place of the port driver's, the same path reads +41.75 ps,
-since launch and capture share the tile's tree up to the gate.
+The path is the flop's clock to output (109.7 ps) and the compare and
+enable logic in ten cells (481.8 ps). The gate is clocked ahead of the
+flops that it drives, so the capture edge reaches the gate 57.5 ps before
+the launch edge reaches the flop, and the common part of the tile's tree
+gives 25.1 ps of that back.
 
 11 Sizing
 =========
