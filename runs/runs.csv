@@ -12,3 +12,5 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 13,occ,220eb19+33745ac,220eb19+4946d09,final,-2.1,-2.1,2.1,0,0,82116,25656,79,4.8,runs/13_top_closure.rst
 14,occ_tile,eac048c,f1d901e,final,19.5,0,10.3,0,0,3180,17073,69,5.9,runs/14_release_signoff.rst
 14,occ,eac048c,f1d901e,final,5.2,0,2.6,0,0,82458,25520,78,3.6,runs/14_release_signoff.rst
+16,occ_tile,eac048c,7cf338f,final,24.6,0,10.2,0,0,3131,16835,69,6.7,runs/16_release_1_0.rst
+16,occ,eac048c,7cf338f,final,3.4,0,1.9,0,0,82376,25477,78,5.7,runs/16_release_1_0.rst
