@@ -48,9 +48,10 @@ The findings are listed below in the order in which they were raised.
      - The spine height is set from its track count (37 um). The triangle bus
        is 128 bits, two beats a triangle, and scan is joined by quarter.
      - Top routed with no overflow and no router violation, and signed off
-       (run 14). The floorplan check reports the busiest cut at 1,151 nets,
-       88% of the spine's tracks, above the half that the fix set, and three
-       attempts to meet it missed (runs 13 and 14), so the row stays open.
+       (runs 14 and 16). The floorplan check reports the busiest cut at 1,063
+       nets, 81.2% of the spine's tracks in run 16, above the half that the
+       fix set, and three attempts to meet it missed (runs 13 and 14), so the
+       row stays open.
      - open
    * - R3
      - At 12 tiles the port feeds eight slots a cycle, so the least per-tile
@@ -137,11 +138,13 @@ The findings are listed below in the order in which they were raised.
      - medium
      - Each tile's insertion delay is at most 120 ps at the slow corner, and
        the top drives each tile clock pin early by that delay.
-     - Flat timing across both levels at SS and FF (run 14): tile insertion
-       93 to 118 ps, boundary skew 1.1 and 2.1 ps, boundary paths met both
-       ways, 2,774 hold buffers at the top. The check still fails by 1.9 ps
-       on one raster endpoint inside two tiles, so the row stays open.
-     - open
+     - Flat timing across both levels at SS and FF (run 16): tile insertion
+       91.8 to 118.7 ps, boundary skew 2.2 and 2.5 ps, boundary paths met
+       both ways (setup +115.3 ps and more, hold +40.4 ps and more), setup
+       +0.3 ps and hold +3.7 ps at the worst endpoints, 2,681 hold buffers
+       at the top. Run 15 traced run 14's miss to the layout tool's joint
+       switching term, which sign-off does not charge.
+     - covered
    * - R12
      - Edge 0 at -8,388,600 with an x step of -16 wraps to +8,388,600 at
        pixel (1, 0) in 24 bits, so far pixels read as inside.
