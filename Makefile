@@ -110,7 +110,8 @@ $(FLOW_DIR)/%/place.def: $(FLOW_DIR)/%/place.odb ;
 # Clock tree, routing, repair round and finishing
 # =============================================================================
 $(FLOW_DIR)/%/cts.stamp: $(FLOW_DIR)/%/place.odb FORCE
-	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) $<,$(CTS_SETTINGS))
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/cts.tcl $(wildcard flow/$(LEVEL)/cts.tcl) \
+	  flow/scan_stitch.tcl flow/scan_restitch.tcl $<,$(CTS_SETTINGS))
 
 $(FLOW_DIR)/%/cts.odb: $(FLOW_DIR)/%/cts.stamp
 	$(call layout_stage,flow/cts.tcl,$(@D)/place.odb)

@@ -383,7 +383,10 @@ and chain 4q + c runs through chain c of every tile of quarter q.
 The chains are below, with the length and polarity that the scan shift
 check of run 16 (release 1.0, build of ``7cf338f``) traced in the stitched
 netlist and shifted through. The tile chains of a quarter are joined in
-series from its westmost tile to its eastmost. The longest chains take
+series from its westmost tile to its eastmost. Inside each chain of a tile,
+and in chains 16 to 18, the flops follow the order of the clock tree
+(specification, section 6.3), so the halves of chains 16 and 17 are taken in
+that order and not by location. The longest chains take
 4,852 shift cycles (48.5 us at 100 MHz).
 
 ========= ========== ========================================= ======== ============
@@ -397,8 +400,8 @@ Chains    Clock      Contents                                  Flops    Polarity
 11        clk        tile chain 3 of tiles 8 to 11             4,852    true
 12 to 14  clk        tile chains 0 to 2 of tiles 12 to 15      4,848    true
 15        clk        tile chain 3 of tiles 12 to 15            4,852    true
-16        clk        the top's core flops, west half           2,814    true
-17        clk        the top's core flops, east half           2,815    inverted
+16        clk        the top's core flops, first half          2,814    true
+17        clk        the top's core flops, second half         2,815    inverted
 18        ring_clk   the ring's flops                          128      true
 ========= ========== ========================================= ======== ============
 

@@ -658,8 +658,14 @@ through chain c of each tile of quarter q. Chains 16 and 17 hold the top's
 core flops and chain 18 the ring's flops. Quarter 0 is north-west, 1
 north-east, 2 south-west and 3 south-east. Tiles are numbered west to east,
 the north row first. Clock gates take ``scan_en`` on their test input. No
-chain mixes clocks. In the RTL the scan outputs are tied low; the chains are
-stitched in the layout.
+chain mixes clocks. In the RTL the scan outputs are tied low, and the chains
+are stitched in the layout. They are first stitched by location after the
+first placement. Once the clock tree is built, each chain of a level's own
+flops is filled again in the order of the tree, so that the flops of one
+clock leaf follow each other and the leaves of one branch lie next to each
+other. A link between two flops of one leaf shares their whole clock path and
+needs no hold buffer. Each chain keeps its ports and its length, and so its
+polarity.
 
 Bit k of ``scan_in`` and ``scan_out`` is chain k. Chain 4q + c enters at the
 westmost tile of quarter q and leaves from its eastmost. When ``TILES``/2 is

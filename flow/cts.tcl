@@ -37,6 +37,12 @@ clock_tree_synthesis \
 set_dont_use $tree_cells
 
 # -----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# -----------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+source flow/scan_restitch.tcl
+
+# -----------------------------------------------------------------------------
 # Port budgets after the tree
 # -----------------------------------------------------------------------------
 # The budgets count from the mean clock arrival at the port registers, which
@@ -50,7 +56,7 @@ read_sdc $env(SDC_FILE)
 estimate_parasitics -placement
 repair_limits
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

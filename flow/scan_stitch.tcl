@@ -55,14 +55,15 @@ proc stitch {in_port links out_port} {
   $out_port connect $port
 }
 
-# Tie cells and buffers that drove the scan outputs now drive nothing.
+# Tie cells, buffers and inverters that drove the scan links now drive
+# nothing.
 proc remove_unloaded_drivers {block} {
   set removed 1
   while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
-      if {![string match TIE* $name] && ![string match BUF* $name]} continue
+      if {![regexp {^(TIE|BUF|INV)} $name]} continue
       set loaded 0
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
@@ -97,6 +98,16 @@ proc serpentine {flops left column_width} {
     lappend keyed [list $column $along $inst]
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# A chain must not end on the first stage of a synchronizer, whose input is
+# asynchronous to the chain's clock; such a flop moves to the chain's start.
+proc safe_end {flops} {
+  set last [lindex $flops end]
+  if {[string match {*sync*stage_q\[0\]*} [$last getName]]} {
+    return [linsert [lrange $flops 0 end-1] 0 $last]
+  }
+  return $flops
 }
 
 proc scan_flops {block} {

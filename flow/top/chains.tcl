@@ -32,16 +32,6 @@ if {[dict size $domains] != 2} {
   error "scan flops on clocks other than clk and ring_clk: [dict keys $domains]"
 }
 
-# A chain must not end on the first stage of a synchronizer, whose input is
-# asynchronous to the chain's clock; such a flop moves to the chain's start.
-proc safe_end {flops} {
-  set last [lindex $flops end]
-  if {[string match {*sync*stage_q\[0\]*} [$last getName]]} {
-    return [linsert [lrange $flops 0 end-1] 0 $last]
-  }
-  return $flops
-}
-
 proc by_x {a b} {
   expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
 }
