@@ -63,7 +63,7 @@ repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
 
 # Hold buffers keep the setup margin too: the last round left an input path
 # of the top 0.6 ps above zero, which sign-off read 0.4 ps below it.
-repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) -setup_margin $env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) {*}$hold_repair_options -setup_margin $env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

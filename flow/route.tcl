@@ -33,7 +33,7 @@ stage_reports global_route
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt

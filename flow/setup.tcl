@@ -53,7 +53,9 @@ set_dont_use [concat $env(DONT_USE_CELLS) $env(LAYOUT_DONT_USE)]
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
-# Settings of the layout tool itself, if it has any
+# Settings of the layout tool itself, if it has any, among them the tool's
+# own options for hold repair
+set hold_repair_options {}
 if {[info exists env(PNR_SETUP)] && $env(PNR_SETUP) ne ""} {
   source $env(PNR_SETUP)
 }
