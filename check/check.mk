@@ -8,7 +8,7 @@ check_default_goal := $(.DEFAULT_GOAL)
 
 .PHONY: own-checks own-checks-selftest
 .PHONY: scan-shift scan-shift-selftest reset-x reset-x-selftest targets targets-selftest
-.PHONY: splat-loop splat-loop-selftest
+.PHONY: splat-loop splat-loop-selftest reset-arcs reset-arcs-selftest
 
 CHECK_DIR = $(FLOW_DIR)/checks
 
@@ -19,9 +19,10 @@ need_files = $(foreach file,$(1),test -f $(file) || { echo "FAIL  $(file) is mis
 # Four threads, since the checks may run beside the flow
 $(CHECK_DIR)/%: NUM_CORES = 4
 
-own-checks: scan-shift reset-x targets splat-loop
+own-checks: scan-shift reset-x targets splat-loop reset-arcs
 
-own-checks-selftest: scan-shift-selftest reset-x-selftest targets-selftest splat-loop-selftest
+own-checks-selftest: scan-shift-selftest reset-x-selftest targets-selftest splat-loop-selftest \
+                     reset-arcs-selftest
 
 # =============================================================================
 # Cell models for netlist simulation
@@ -245,5 +246,58 @@ $(CHECK_DIR)/splat_loop_selftest.log: FORCE
 splat-loop: $(CHECK_DIR)/splat_loop.log
 
 splat-loop-selftest: $(CHECK_DIR)/splat_loop_selftest.log
+
+# =============================================================================
+# Reset paths through the synchronizers' clear arcs
+# =============================================================================
+# The routed top at each corner under its functional constraints and on the
+# sign-off extraction of the same layout, with the flops' clear arcs timed:
+# each reset pin through its port's synchronizer to the handshake output that
+# it forces low, held to exception E1. The self-test tightens E1 to 10 ps in
+# a copy of the constraints, then leaves the clear arcs out, and must see
+# every path fail, the second time with no path found.
+RESET_ARCS_INPUTS  = $(TILE_DIR)/final.v $(TOP_DIR)/final.v $(TOP_DIR)/final.def \
+                     $(SIGNOFF_OUT)/occ/report.json sdc/occ_func.sdc sdc/occ_ports.sdc $(TIMING_SETUP)
+RESET_ARCS_OUTPUTS = smp_ready tri_ready msk_valid ring_out_valid
+RESET_ARCS_SPOILS  = bound arcs
+
+# reset_arcs(corner, work folder, spoil) is one shell command.
+reset_arcs = RESET_CORNER=$(1) RESET_FLOW_DIR=$(FLOW_DIR) RESET_SIGNOFF_DIR=$(SIGNOFF_OUT)/occ \
+             RESET_SDC=sdc/occ_func.sdc RESET_WORK=$(2) RESET_SPOIL=$(3) $(PNR_RUN) check/reset_arcs.tcl
+
+$(CHECK_DIR)/reset_arcs_%.log: FORCE
+	@$(call need_files,$(RESET_ARCS_INPUTS))
+	@mkdir -p $(@D)
+	@echo "occ: reset arcs, $* corner"
+	@$(call reset_arcs,$*,$(CHECK_DIR)/reset_arcs_$*,) > $@.tmp 2>&1 \
+	  || { grep -E '^(PASS|FAIL|NOTE|RESET)|Error' $@.tmp; exit 1; }
+	@grep -E '^(PASS|FAIL|NOTE|RESET)' $@.tmp
+	@grep -q '^RESET ARCS PASS' $@.tmp
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/reset_arcs_selftest.log: FORCE
+	@$(call need_files,$(RESET_ARCS_INPUTS))
+	@mkdir -p $(@D)
+	@rm -f $@.tmp
+	@for spoil in $(RESET_ARCS_SPOILS); do \
+	  echo "occ: reset arcs with a spoiled $$spoil"; \
+	  if $(call reset_arcs,slow,$(CHECK_DIR)/reset_arcs_spoiled_$$spoil,$$spoil) > $@.$$spoil 2>&1; then \
+	    echo "the reset arcs check passed with a spoiled $$spoil"; exit 1; \
+	  fi; \
+	  grep -E '^(FAIL|RESET)' $@.$$spoil | sed "s/^/$$spoil: /" >> $@.tmp; \
+	done
+	@for output in $(RESET_ARCS_OUTPUTS); do \
+	  grep -q "^bound: FAIL  $$output .*against 10.0 ps.*maximum delay 10.0 ps, not 741 ps" $@.tmp \
+	    || { echo "spoiled bound not reported at $$output"; exit 1; }; \
+	  grep -q "^arcs: FAIL  $$output .*no timed path" $@.tmp \
+	    || { echo "missing clear arcs not reported at $$output"; exit 1; }; \
+	done
+	@test $$(grep -c ': RESET ARCS FAIL' $@.tmp) = $(words $(RESET_ARCS_SPOILS))
+	@cat $@.tmp
+	@mv $@.tmp $@
+
+reset-arcs: $(CHECK_DIR)/reset_arcs_slow.log $(CHECK_DIR)/reset_arcs_fast.log
+
+reset-arcs-selftest: $(CHECK_DIR)/reset_arcs_selftest.log
 
 .DEFAULT_GOAL := $(check_default_goal)
