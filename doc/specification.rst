@@ -1062,11 +1062,39 @@ The layout's electrical repair lifts M1 while it buffers the trees of
 ``scan_en`` and ``scan_mode``, and sets it again from the functional
 constraints before timing.
 
-One item is open. The timer leaves paths through the flops' clear arcs out,
-so E1 bounds the synchronizers' reset pins but not the paths on through the
-clear arcs to the handshake outputs. The time from a reset pin to its
-outputs going low is therefore shown only by simulation without delays, and
-has no measured figure.
+One item is open. The timer leaves paths through the flops' clear arcs out
+by default, so in sign-off E1 bounds the synchronizers' reset pins but not
+the paths on through the clear arcs to the handshake outputs. The reset arcs
+check (``make reset-arcs``) times these arcs at both corners, on the routed
+top with sign-off's extraction of the same layout, under the functional
+constraints. Each path runs from the fall of the reset pin through the
+second stage of its port's synchronizer to the fall of the output. With the
+arcs timed, E1 applies to these paths. The timer counts the arrival at the
+output from the reset pin, which has no input delay, and adds the output's
+own output delay, so each path must reach its output within 741 ps less
+that output delay. The check holds each path to that reported slack.
+
+The figures below were measured by the check on the release 1.0 build of
+``7cf338f``. The delay runs from the reset pin to the output, and the slack
+is that of E1. Sign-off was not rerun.
+
+================== ============== ============ =========== =========== =========== ===========
+Output             Reset pin      Output delay Delay, slow Slack, slow Delay, fast Slack, fast
+================== ============== ============ =========== =========== =========== ===========
+``smp_ready``      ``rst_n``      480 ps       518.6 ps    -257.6 ps   291.8 ps    -30.8 ps
+``tri_ready``      ``rst_n``      335 ps       468.8 ps    -62.8 ps    228.3 ps    +177.7 ps
+``msk_valid``      ``rst_n``      300 ps       406.9 ps    +34.1 ps    212.6 ps    +228.4 ps
+``ring_out_valid`` ``ring_rst_n`` 2500 ps      445.4 ps    -2204.4 ps  220.2 ps    -1979.2 ps
+================== ============== ============ =========== =========== =========== ===========
+
+Every output falls within one ``clk`` period of its reset pin, but only
+``msk_valid`` meets E1 at both corners. The bound is missed at
+``smp_ready`` at both corners, because its reset takes 350.4 ps at the slow
+corner to cross from the south pins to the west synchronizer, and at
+``tri_ready`` at the slow corner. No layout can meet it at
+``ring_out_valid``, whose output delay is larger than the bound itself. The
+item therefore stays open, since these paths miss E1 as the constraints
+state it.
 
 10.2 Measured figures
 ---------------------
