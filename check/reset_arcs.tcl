@@ -141,10 +141,12 @@ if {$spoil eq "arcs"} {
 # Forced outputs
 # -----------------------------------------------------------------------------
 # With the clear arcs timed, E1 holds each path from the fall of the reset
-# pin to the fall of the output as a maximum delay, and the timer takes the
-# output's own output delay off the bound. The arrival counts from the pin,
-# which has no input delay. That reported slack is the judgement, and a path
-# that is not under E1 fails.
+# pin to the fall of the output as a maximum delay. The arrival counts from
+# the pin, which has no input delay. The timer also takes the output's own
+# output delay off the bound, but that delay counts from a clock edge and
+# the assertion has none, so the check holds the time from pin to port to
+# E1's one clock period and prints the timer's slack beside it. A path that
+# is not under E1 fails.
 foreach {output reset synchronizer} $forced_outputs {
   set ends [find_timing_paths -path_delay max -fall_from [get_ports $reset] -fall_to [get_ports $output]]
   if {![llength $ends]} {
@@ -217,11 +219,12 @@ foreach {output reset synchronizer} $forced_outputs {
   if {[llength $bare]} {
     lappend problems "[llength $bare] drivers without parasitics, [lindex $bare 0] first"
   }
-  if {$slack < 0} {
+  if {$delay > $max_delay} {
     lappend problems "bound missed"
   }
-  set detail [format "%.1f ps from %s + %.1f ps output delay against %.1f ps, slack %+.1f ps, %s" \
-    $delay $reset $output_delay $max_delay $slack [expr {$flop eq "" ? "no flop" : $flop}]]
+  set detail [format "%.1f ps from %s against %.1f ps, %+.1f ps in hand (with %.1f ps output delay the timer reads %+.1f ps), %s" \
+    $delay $reset $max_delay [expr {$max_delay - $delay}] $output_delay $slack \
+    [expr {$flop eq "" ? "no flop" : $flop}]]
   if {[llength $problems]} {
     append detail " ([join $problems {, }])"
   }

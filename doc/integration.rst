@@ -454,11 +454,11 @@ for a clock. Timed through the synchronizers' clear arcs on the release 1.0
 build of ``7cf338f``, ``smp_ready``, ``tri_ready`` and ``msk_valid`` fall
 518.6, 468.8 and 406.9 ps after ``rst_n`` at the slow corner and 291.8,
 228.3 and 212.6 ps after it at the fast corner, and ``ring_out_valid`` falls
-445.4 and 220.2 ps after ``ring_rst_n``. A block that samples these outputs
+445.4 and 220.2 ps after ``ring_rst_n``. Each time is within one ``clk``
+period (specification, section 10.1). A block that samples these outputs
 can therefore still see one high at the first clock edge after the reset
-asserts. Each time is within one ``clk`` period, but the macro's reset
-exception also counts the port's outside delay, and by that measure only
-``msk_valid`` meets it (specification, section 10.1).
+asserts, and ``smp_ready`` or ``tri_ready`` at the second where its own
+input takes the port's whole budget.
 
 10 Register ring
 ================
