@@ -358,7 +358,8 @@ readme-image: $(TOP_DIR)/final_small.png $(TILE_DIR)/final_small.png
 # Setup at the slow corner and hold at the fast one, each in a session of its
 # own, with every tile linked as its routed netlist. The self-test makes each
 # tile's clock late and slow at its roots and must see the boundary and the
-# clock edge fail at both corners.
+# clock edge fail at both corners, and the tile's input link budget at the
+# fast one.
 FLAT_INPUTS = $(TILE_DIR)/final.v $(TOP_DIR)/final.v check/flat_timing.tcl \
               sdc/occ_func.sdc sdc/occ_ports.sdc sdc/occ_tile_func.sdc sdc/occ_tile_ports.sdc \
               $(TIMING_SETUP) /opt/signoff/sdc.tcl \
@@ -380,6 +381,7 @@ $(FLOW_DIR)/flat_selftest_%.log: $(FLAT_INPUTS)
 	@! FLAT_SPOIL=1 $(call flat_timing,$*) > $@.tmp 2>&1
 	@grep -q '^FAIL  $(if $(filter slow,$*),out_of_tiles_max,into_tiles_min) ' $@.tmp
 	@grep -q '^FAIL  tile_clock_edge ' $@.tmp
+	$(if $(filter fast,$*),@grep -q '^FAIL  link_budget_input ' $@.tmp)
 	@grep -q '^FLAT TIMING FAIL' $@.tmp
 	@mv $@.tmp $@
 

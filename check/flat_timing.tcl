@@ -3,8 +3,9 @@
 # =============================================================================
 
 # FLAT_CORNER slow judges setup and fast judges hold, each in a session of its
-# own. Any negative slack at an endpoint that is not listed below, or a step
-# that cannot run, ends with exit status 1.
+# own. Any negative slack at an endpoint that is not listed below, a tile link
+# that gets less from the top at the fast corner than the tile's constraints
+# assume, or a step that cannot run, ends with exit status 1.
 
 set corner   $env(FLAT_CORNER)
 set flow_dir $env(FLAT_FLOW_DIR)
@@ -85,6 +86,36 @@ read_sdc $env(FLAT_TILE_SDC)
 set tile_edges [dict create]
 foreach root [get_pins -quiet clk_root_*/A] {
   dict set tile_edges [get_full_name $root] [get_property $root slew_max]
+}
+
+# Link budgets of the tile at the fast corner: the minimum delays that its
+# constraints assume, its reference register and each link port's hold slack
+set link_ports [dict create]
+if {$corner eq "fast"} {
+  set missing {}
+  foreach name {link_min link_min_out link_inputs link_outputs} {
+    if {![info exists $name]} {
+      lappend missing $name
+    }
+  }
+  set reference_words [at_mean_arrival clk]
+  if {[llength $missing]} {
+    result 0 link_budget "the tile's constraints ($env(FLAT_TILE_SDC)) set no [join $missing {, }]"
+  } elseif {![string is double -strict $link_min] || ![string is double -strict $link_min_out]} {
+    result 0 link_budget "link_min ($link_min) and link_min_out ($link_min_out) must be numbers"
+  } elseif {[llength $reference_words] != 4} {
+    result 0 link_budget "no reference register for the tile's clock"
+  } else {
+    set link_budget    [dict create input $link_min output $link_min_out]
+    set tile_reference [get_full_name [lindex $reference_words 3]]
+    foreach port [concat $link_inputs $link_outputs] {
+      set net   [get_nets -of_objects $port]
+      set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+      dict set link_ports [get_full_name $port] [list [get_property $port direction] \
+        [get_full_name $net] [llength $loads] \
+        [get_property $port slack_min_rise] [get_property $port slack_min_fall]]
+    }
+  }
 }
 
 read_verilog $flow_dir/occ/final.v
@@ -246,6 +277,110 @@ foreach {direction through} [list into_tiles $tile_inputs out_of_tiles $tile_out
     set skew    [expr {$launch ne "" && $capture ne "" ? [format %.1f [expr {$capture - $launch}]] : "n/a"}]
     puts [format "      %7.1f ps  skew %6s ps  %s -> %s" [get_property $end slack] $skew \
       [get_full_name $start] [get_full_name $finish]]
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Link hold budgets, fast corner
+# -----------------------------------------------------------------------------
+# Each tile instance's reference is the clock arrival at its copy of the
+# tile's reference register, midway between early and late. E_in is the
+# earliest arrival at the first cell inside the tile less the reference; a
+# hierarchical pin reads its driver's arrival, which leaves out the top's
+# wire. E_out is the largest minimum output delay with which the flat path
+# through the pin still meets hold, so the tile's data may reach its pin that
+# long before the reference plus the hold uncertainty.
+if {$corner eq "fast" && [dict size $link_ports]} {
+  set hold_uncertainty 10
+  set readings   [dict create input {} output {}]
+  set unloaded   0
+  set unmeasured {}
+  foreach tile $tiles {
+    set instance  [get_full_name $tile]
+    set reference [clock_arrival [get_pins $instance/$tile_reference]]
+    if {$reference eq ""} {
+      lappend unmeasured $instance/$tile_reference
+      continue
+    }
+    dict for {port info} $link_ports {
+      lassign $info direction net loads alone_rise alone_fall
+      set least ""
+      set spare ""
+      if {$direction eq "input"} {
+        if {!$loads} {
+          incr unloaded
+          continue
+        }
+        foreach load [get_pins -of_objects [get_nets $instance/$net] -filter "direction == input"] {
+          foreach rf {rise fall} alone [list $alone_rise $alone_fall] {
+            set value [expr {[get_property $load arrival_min_$rf] - $reference}]
+            set gain  [expr {[get_property $load slack_min_$rf] - $alone}]
+            if {$least eq "" || $value < $least} { set least $value }
+            if {$spare eq "" || $gain < $spare} { set spare $gain }
+          }
+        }
+      } else {
+        set pin    [get_pins $instance/$port]
+        set driver [get_pins -of_objects [get_nets $instance/$net] -filter "direction == output"]
+        foreach rf {rise fall} alone [list $alone_rise $alone_fall] {
+          set ends [find_timing_paths -path_delay min -${rf}_through $pin \
+                      -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+          if {![llength $ends]} continue
+          set slack [get_property [lindex $ends 0] slack]
+          set value [expr {$slack - ([get_property $driver arrival_min_$rf] - $reference - $hold_uncertainty)}]
+          set gain  [expr {$slack - $alone}]
+          if {$least eq "" || $value < $least} { set least $value }
+          if {$spare eq "" || $gain < $spare} { set spare $gain }
+        }
+      }
+      if {![string is double -strict $least] || abs($least) > 1e6} {
+        lappend unmeasured $instance/$port
+        continue
+      }
+      dict lappend readings $direction [list $least $spare $instance/$port]
+    }
+  }
+  result [expr {[llength $unmeasured] == 0}] link_pins \
+    "[llength $unmeasured] link pins or references without a timed arrival, $unloaded inputs without a load"
+  foreach pin [lrange $unmeasured 0 9] {
+    puts "      $pin"
+  }
+
+  # Against the budgets, with the flat hold slack less the tile's own slack
+  # alone beside each, which shows how the flat view reads against E
+  foreach direction {input output} name {E_in E_out} budget_name {link_min link_min_out} {
+    set sorted [lsort -real -index 0 [dict get $readings $direction]]
+    set count  [llength $sorted]
+    if {!$count} {
+      result 0 link_budget_$direction "no $direction link pin measured"
+      continue
+    }
+    set budget [dict get $link_budget $direction]
+    set below  0
+    set offset ""
+    foreach reading $sorted {
+      lassign $reading value spare pin
+      if {$value < $budget} {
+        incr below
+      }
+      set excess [expr {$spare - ($value - $budget)}]
+      if {$offset eq "" || $excess < [lindex $offset 0]} {
+        set offset [list $excess $pin]
+      }
+    }
+    lassign [lindex $sorted 0] least spare pin
+    result [expr {$below == 0}] link_budget_$direction [format \
+      "%s min %.1f ps at %s, %s %s ps, %d of %d pins below" \
+      $name $least $pin $budget_name $budget $below $count]
+    set values [lmap reading $sorted {lindex $reading 0}]
+    puts [format "NOTE  %-24s p1 %.1f, p10 %.1f, median %.1f, max %.1f ps over %d pins" "$name spread" \
+      [lindex $values [expr {($count - 1) / 100}]] [lindex $values [expr {($count - 1) / 10}]] \
+      [lindex $values [expr {($count - 1) / 2}]] [lindex $values end] $count]
+    puts [format "NOTE  %-24s flat hold slack less the tile's alone is at least %s - %s %+.1f ps (%s)" \
+      "$name flat vs alone" $name $budget_name {*}$offset]
+    foreach reading [lrange $sorted 0 4] {
+      puts [format "      %7.1f ps  %s" [lindex $reading 0] [lindex $reading 2]]
+    }
   }
 }
 

@@ -986,6 +986,60 @@ tile ``slot_``, ``tri_``,        741 ps        445 ps     274 ps
 ``mask_``, ``rst_n``
 ================================ ============= ========== ============
 
+The tile's links also carry minimum delays, ``link_min`` on its inputs and
+``link_min_out`` on its outputs, which set how much of each link's hold
+requirement the tile pays. They count from the same reference, the clock
+arrival at the tile's reference register midway between early and late. The
+top's contribution to an input link is the earliest arrival at the first
+cell inside the tile less that reference. Its allowance on an output link is
+the largest minimum output delay with which the flat path still meets hold,
+that is the flat hold slack less the pin's earliest arrival, plus the
+reference and the 10 ps of hold uncertainty. A minimum output delay D lets
+the tile's data reach its pin as early as the reference plus 10 ps less D,
+so a positive allowance relaxes the tile. The flat timing check measures
+both at the fast corner on every tile and link pin, and fails where either
+falls below the tile's budget.
+
+The figures below are from release 1.0 (build of ``7cf338f``), flat timing
+at the fast corner on sign-off's extraction. The margins are subtracted from
+the minimum, and the result is rounded down to whole picoseconds.
+
+=================================== ========================= =========================
+Item                                Inputs                    Outputs
+=================================== ========================= =========================
+Pins measured                       2,512                     2,080
+Minimum                             22.8 ps, ``g_tile[11]``   16.8 ps, ``g_tile[14]``
+                                    ``rst_n``                 ``mask_data[116]``
+1st percentile, median              35.2 ps, 114.9 ps         19.0 ps, 67.6 ps
+Flat view against the tile alone    6 ps                      13 ps
+Relayout of the top                 5 ps                      14 ps
+Hold repair margin                  10 ps                     10 ps
+Minimum delay                       ``link_min`` 1 ps         ``link_min_out`` 0 ps
+=================================== ========================= =========================
+
+The 96 input pins without a load (slot bits 16 to 18 and 23 to 25 of each
+tile) are not counted. At the worst input the top's link flop is clocked
+10.0 ps ahead of tile 11's reference and its early derate takes 15.2 ps
+more, against 48.0 ps of clock to output, one inverter and wire. At the
+worst output the top's capture flop is clocked 3.1 ps ahead of tile 14's
+reference and its late derate adds 15.0 ps, against 28.8 ps from the pin to
+the flop, less its hold time and with the common clock path credited.
+
+The timer counts an input delay from the reference's early arrival, so no
+input link read worse flat than its contribution predicts, and the 6 ps
+seen at most on this kit are kept. It counts a minimum output delay from the
+reference's late arrival less the common clock path, while in the flat view
+the tile's launching clock is also early-derated along the top's tree, so
+an output link read up to 12.2 ps worse flat than its allowance predicts.
+For relayout, the shortest top part of any input link (48.0 ps, the worst
+link itself) with the greatest lead of any link flop over its tile's
+reference (30.1 ps with the derate) would give 17.9 ps. On outputs, the
+shortest top part (28.7 ps) with the latest capture flop (25.4 ps after the
+reference with the derate) would give 3.3 ps. The last margin keeps the
+10 ps that the flow's hold repair holds in hand. The outputs are left
+nothing, so ``link_min_out`` stays at 0 ps, since a negative value would
+make the tile pay for hold that the top already covers.
+
 The nearest-wins update of section 2.2 is a single-cycle loop with no timing
 exception. SLVT cells are at most 28% of the cells of each level, and LVT is
 free. Every crossing between ``clk`` and ``ring_clk`` has a maximum delay of
