@@ -1013,8 +1013,7 @@ Minimum                             22.8 ps, ``g_tile[11]``   16.8 ps, ``g_tile[
 1st percentile, median              35.2 ps, 114.9 ps         19.0 ps, 67.6 ps
 Flat view against the tile alone    6 ps                      13 ps
 Relayout of the top                 5 ps                      14 ps
-Hold repair margin                  10 ps                     10 ps
-Minimum delay                       ``link_min`` 1 ps         ``link_min_out`` 0 ps
+Minimum delay                       ``link_min`` 11 ps        ``link_min_out`` 0 ps
 =================================== ========================= =========================
 
 The 96 input pins without a load (slot bits 16 to 18 and 23 to 25 of each
@@ -1035,10 +1034,11 @@ For relayout, the shortest top part of any input link (48.0 ps, the worst
 link itself) with the greatest lead of any link flop over its tile's
 reference (30.1 ps with the derate) would give 17.9 ps. On outputs, the
 shortest top part (28.7 ps) with the latest capture flop (25.4 ps after the
-reference with the derate) would give 3.3 ps. The last margin keeps the
-10 ps that the flow's hold repair holds in hand. The outputs are left
-nothing, so ``link_min_out`` stays at 0 ps, since a negative value would
-make the tile pay for hold that the top already covers.
+reference with the derate) would give 3.3 ps. The flow's hold repair keeps
+its own 10 ps in hand against whatever budget the tile is given, so the flat
+view has that margin already and it is not taken off again. The outputs are
+left nothing, so ``link_min_out`` stays at 0 ps, since a negative value
+would make the tile pay for hold that the top already covers.
 
 The nearest-wins update of section 2.2 is a single-cycle loop with no timing
 exception. SLVT cells are at most 28% of the cells of each level, and LVT is

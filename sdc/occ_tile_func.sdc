@@ -26,4 +26,4 @@ source sdc/occ_tile_ports.sdc
 set_input_delay  {*}$spine -max $link_max [get_ports {scan_in[*]}]
 set_input_delay  {*}$spine -min $link_min [get_ports {scan_in[*]}]
 set_output_delay {*}$spine -max $link_max [get_ports {scan_out[*]}]
-set_output_delay {*}$spine -min $link_min [get_ports {scan_out[*]}]
+set_output_delay {*}$spine -min $link_min_out [get_ports {scan_out[*]}]

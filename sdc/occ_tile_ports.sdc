@@ -39,11 +39,14 @@ set_load 4 [all_outputs]
 # Every tile port is a flop-to-flop link with the spine of the top. The top
 # takes 60% of the period outside the tile (445 ps): clock-to-output of its
 # flop and up to 180 um of buffered spine wire. The tile keeps the rest, 274 ps
-# after setup uncertainty, between its pin and its own flop.
+# after setup uncertainty, between its pin and its own flop. For hold the
+# top's side gives at least 22.8 ps on an input link at the fast corner, of
+# which the tile counts on 11 ps; its outputs count on nothing from the top.
 source /opt/signoff/sdc.tcl
-set spine     [at_mean_arrival clk]
-set link_max  445
-set link_min  0
+set spine        [at_mean_arrival clk]
+set link_max     445
+set link_min     11
+set link_min_out 0
 
 set link_inputs  [get_ports {rst_n slot_data[*] tri_valid tri_data[*] mask_req}]
 set link_outputs [get_ports {tri_credit mask_valid mask_data[*]}]
@@ -51,4 +54,4 @@ set link_outputs [get_ports {tri_credit mask_valid mask_data[*]}]
 set_input_delay  {*}$spine -max $link_max $link_inputs
 set_input_delay  {*}$spine -min $link_min $link_inputs
 set_output_delay {*}$spine -max $link_max $link_outputs
-set_output_delay {*}$spine -min $link_min $link_outputs
+set_output_delay {*}$spine -min $link_min_out $link_outputs
