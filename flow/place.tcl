@@ -23,7 +23,10 @@ source flow/$env(LEVEL)/chains.tcl
 # Each port with loads or a driver meets a buffer of its own, so that no gate
 # or tile pin drives or is driven from a pin; clocks are left to the tree.
 # The buffers are kept from repair, which would otherwise take them out
-# where timing allows.
+# where timing allows, and so are the nets between port and buffer. A hold
+# buffer there delays every load of the port: at the sample port it delayed
+# the skid's head entry, whose setup was short, for the sake of its tail
+# entry, whose clock came late.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -44,6 +47,7 @@ foreach bterm [$block getBTerms] {
     set buffer [$block findInst [get_full_name $buffer]]
   }
   $buffer setDoNotTouch 1
+  [$bterm getNet] setDoNotTouch 1
 }
 
 # -----------------------------------------------------------------------------
