@@ -19,17 +19,18 @@ sdc  = ["sdc/occ_tile_func.sdc"]
 name = "shift"
 sdc  = ["sdc/occ_tile_shift.sdc"]
 
-# Tile ports, budgets derived from the spine links in the specification
+# Tile ports, budgets derived from the spine links in the specification;
+# for hold an input counts on 11 ps from the top and an output on nothing
 [[timing.port]]
 name      = ["rst_n", "slot_*", "tri_*", "mask_*"]
 modes     = ["func", "shift"]
-input_ns  = [0.0, 0.445]
+input_ns  = [0.011, 0.445]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.445]
+input_ns  = [0.011, 0.445]
 output_ns = [0.0, 0.445]
 
 [[timing.port]]
