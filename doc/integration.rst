@@ -261,7 +261,11 @@ The outside delays count from the mean clock arrival at each interface's
 port registers, not from the clock pin. The chip meets them as given when
 its own flops at the far end of a port are clocked together with those
 registers, which section 7.2 sets out. The tile's budgets apply inside the
-macro and concern the chip only in a flat analysis (section 12).
+macro and concern the chip only in a flat analysis (section 12). For hold,
+a tile input counts on 11 ps from the top's side of its link, and the flat
+timing check holds every link to that figure (specification, section 10).
+Every minimum delay at the macro's own ports is 0, since the chip gives
+none.
 
 The resets and the crossings have no budget at the chip. Both resets are
 asynchronous, and the macro bounds each path from ``rst_n`` and
