@@ -29,41 +29,69 @@ repair_limits
 
 # Hold buffers on late paths
 # Hold repair pads paths on estimated wires and clocks, and a path can end
-# up padded well past the hold margin. Where such a path now misses setup,
-# each hold buffer right before its endpoint is taken out while the hold slack
-# at the endpoint stays above the margin without it. Input paths into gated
-# port registers gain most, since their window is narrow at both corners.
-proc trim_hold_buffers {margin} {
+# up padded well past the hold margin. Where such a path now misses the
+# setup margin, the hold buffers along it are taken out, the slowest first,
+# while the worst hold slack through each stays above the hold margin
+# without it. Input paths into port registers gain most, since their window
+# is narrow at both corners: at the sample port three hold buffers in a row
+# left 25 ps of hold and 7.8 ps short of setup.
+proc trim_hold_buffers {hold_margin setup_margin} {
   set removed 0
-  foreach end [find_timing_paths -path_delay max -slack_max 0 \
+  foreach end [find_timing_paths -path_delay max -slack_max $setup_margin \
                  -group_path_count 10000 -endpoint_path_count 1] {
-    set pin [get_property $end endpoint]
+    set endpoint [get_property $end endpoint]
     while {1} {
-      set net    [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} break
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $driver] != 1} break
-      set cell [get_cells -of_objects $driver]
-      if {![string match hold* [get_full_name $cell]]} break
-      if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
-      set input  [get_pins -of_objects $cell -filter "direction == input"]
-      set delay  [expr {[get_property $driver arrival_min] - [get_property $input arrival_min]}]
-      set hold   [get_property $pin slack_min]
-      if {$hold - $delay - 2.0 < $margin} break
-      remove_buffers [list $cell]
+      set path [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+      if {[get_property $path slack] >= $setup_margin} break
+      set slowest ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set cell [get_cells -of_objects $pin]
+        if {![string match hold* [get_full_name $cell]]} continue
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set delay [expr {[get_property $pin arrival_min] - [get_property $input arrival_min]}]
+        if {[get_property $pin slack_min] - $delay - 2.0 < $hold_margin} continue
+        if {$slowest eq "" || $delay > [lindex $slowest 1]} {
+          set slowest [list $cell $delay]
+        }
+      }
+      if {$slowest eq ""} break
+      remove_buffers [list [lindex $slowest 0]]
       incr removed
       estimate_parasitics -global_routing
     }
   }
   puts "hold buffers taken out on late paths: $removed"
 }
-trim_hold_buffers $env(HOLD_SLACK_MARGIN)
+trim_hold_buffers $env(HOLD_SLACK_MARGIN) $env(SETUP_SLACK_MARGIN)
 
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
 
 # Hold buffers keep the setup margin too: the last round left an input path
 # of the top 0.6 ps above zero, which sign-off read 0.4 ps below it.
 repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) {*}$hold_repair_options -setup_margin $env(SETUP_SLACK_MARGIN)
+
+# Where the margins leave no room, repair leaves the end as it is: a sample
+# input of the top missed hold by 6.6 ps with 30.4 ps of setup slack, about
+# what the smallest hold buffer costs at the slow corner. Each end that
+# still misses hold gets one buffer in front of its pin, the faster cell
+# first, which stays only where setup and hold then both hold.
+foreach end [find_timing_paths -path_delay min -slack_max 0 \
+               -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+                  -buffer_name hold_pin -net_name hold_pin_net]
+    estimate_parasitics -global_routing
+    set kept [expr {[get_property $pin slack_max] >= 0 && [get_property $pin slack_min] >= 0}]
+    puts [format "%s before %s: setup %.1f ps, hold %.1f ps, %s" $cell [get_full_name $pin] \
+      [get_property $pin slack_max] [get_property $pin slack_min] [expr {$kept ? "kept" : "taken out"}]]
+    if {$kept} break
+    remove_buffers [list $buffer]
+    estimate_parasitics -global_routing
+  }
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
