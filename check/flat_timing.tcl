@@ -89,7 +89,8 @@ foreach root [get_pins -quiet clk_root_*/A] {
 }
 
 # Link budgets of the tile at the fast corner: the minimum delays that its
-# constraints assume, its reference register and each link port's hold slack
+# constraints assume, its reference register and each link port's hold
+# slack. The scan chain ends are spine links too.
 set link_ports [dict create]
 if {$corner eq "fast"} {
   set missing {}
@@ -108,7 +109,7 @@ if {$corner eq "fast"} {
   } else {
     set link_budget    [dict create input $link_min output $link_min_out]
     set tile_reference [get_full_name [lindex $reference_words 3]]
-    foreach port [concat $link_inputs $link_outputs] {
+    foreach port [concat $link_inputs $link_outputs [get_ports {scan_in[*] scan_out[*]}]] {
       set net   [get_nets -of_objects $port]
       set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
       dict set link_ports [get_full_name $port] [list [get_property $port direction] \

@@ -23,13 +23,15 @@ source sdc/occ_tile_ports.sdc
 # -----------------------------------------------------------------------------
 # The top gives its scan pins 4.0 ns outside the block and up to 1.0 ns for
 # its own wiring to the tiles, so each tile chain end gets half the period.
+# For hold the chain ends are the spine links that they are in the
+# functional mode, whose constraints the layout's repair reads, so they
+# count on the same minimum delays.
 set scan_max 5000
-set scan_min 0
 
 set scan_inputs  [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$spine -max $scan_max $scan_inputs
-set_input_delay  {*}$spine -min $scan_min $scan_inputs
-set_output_delay {*}$spine -max $scan_max $scan_outputs
-set_output_delay {*}$spine -min $scan_min $scan_outputs
+set_input_delay  {*}$spine -max $scan_max     $scan_inputs
+set_input_delay  {*}$spine -min $link_min     $scan_inputs
+set_output_delay {*}$spine -max $scan_max     $scan_outputs
+set_output_delay {*}$spine -min $link_min_out $scan_outputs

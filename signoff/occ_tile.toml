@@ -36,7 +36,7 @@ output_ns = [0.0, 0.445]
 [[timing.port]]
 name      = ["scan_*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
+input_ns  = [0.011, 4.0]
 output_ns = [0.0, 4.0]
 
 # The clock pin is driven by the top's tree, whose edge is bounded in the
