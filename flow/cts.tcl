@@ -36,6 +36,16 @@ clock_tree_synthesis \
 
 set_dont_use $tree_cells
 
+# A level may give the nets from its clock pin to the tree's roots a wide
+# rule of its own (trunk_nets, trunk_width, trunk_spacing). From an ideal
+# edge at the pin, the wire's resistance alone sets the roots' edge.
+if {[info exists trunk_nets]} {
+  create_ndr -name clock_trunk -width $trunk_width -spacing $trunk_spacing
+  foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+  }
+}
+
 # -----------------------------------------------------------------------------
 # Scan chains by clock leaf
 # -----------------------------------------------------------------------------

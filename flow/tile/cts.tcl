@@ -212,3 +212,12 @@ puts "Clock tree: $root_index roots, $tap_index taps, $leaf_index leaves,\
 detailed_placement
 set_dont_touch [get_cells {clk_root_* clk_tap_* clk_leaf_*}]
 set cts_options {-keep_tree}
+
+# The clock pin's net runs up to 79 um from the spine edge to the roots on
+# M5, about 2.2 kOhm at the minimum width, and its edge reached the farthest
+# root 14 ps late with a 44 ps slew at the slow corner, a tenth of the
+# insertion delay. It takes the width of the grid's own M5 straps, which
+# the width table allows, and the wide-metal spacing.
+set trunk_nets    {clk}
+set trunk_width   {M4 0.12 M5 0.12 M6 0.16}
+set trunk_spacing {M4 0.072 M5 0.072 M6 0.096}
