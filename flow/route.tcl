@@ -33,7 +33,10 @@ stage_reports global_route
 global_route -start_incremental
 repair_limits
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
+# Hold buffers keep the setup margin, as in the repair round: at the top's
+# sample port, hold repair here had taken the skid's head entries from
+# +0.5 ps after the tree to -8.0 ps of setup.
+repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) {*}$hold_repair_options -setup_margin $env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/route_congestion.rpt
