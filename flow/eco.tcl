@@ -34,7 +34,12 @@ repair_limits
 # while the worst hold slack through each stays above the hold margin
 # without it. Input paths into port registers gain most, since their window
 # is narrow at both corners: at the sample port three hold buffers in a row
-# left 25 ps of hold and 7.8 ps short of setup.
+# left 25 ps of hold and 7.8 ps short of setup. A hold buffer that drives
+# more than one load is taken out in any case: it delays every branch for
+# the one that needs it, and the hold repair below pads the branches that
+# then miss, within the setup margin. At the sample port such a buffer in
+# front of the skid's two entries took 49 ps of the head entry's setup for
+# the tail entry's hold.
 proc trim_hold_buffers {hold_margin setup_margin} {
   set removed 0
   foreach end [find_timing_paths -path_delay max -slack_max $setup_margin \
@@ -51,7 +56,8 @@ proc trim_hold_buffers {hold_margin setup_margin} {
         if {![string match hold* [get_full_name $cell]]} continue
         set input [get_pins -of_objects $cell -filter "direction == input"]
         set delay [expr {[get_property $pin arrival_min] - [get_property $input arrival_min]}]
-        if {[get_property $pin slack_min] - $delay - 2.0 < $hold_margin} continue
+        set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+        if {$loads < 2 && [get_property $pin slack_min] - $delay - 2.0 < $hold_margin} continue
         if {$slowest eq "" || $delay > [lindex $slowest 1]} {
           set slowest [list $cell $delay]
         }
@@ -75,21 +81,27 @@ repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) {*}$hold_repair_options
 # Where the margins leave no room, repair leaves the end as it is: a sample
 # input of the top missed hold by 6.6 ps with 30.4 ps of setup slack, about
 # what the smallest hold buffer costs at the slow corner. Each end that
-# still misses hold gets one buffer in front of its pin, the faster cell
-# first, which stays only where setup and hold then both hold.
+# still misses hold gets a buffer in front of its pin, the faster cell
+# first, which stays only where setup then holds and hold does too, or
+# where 30 ps of setup are left for the next one: up to three in a row.
 foreach end [find_timing_paths -path_delay min -slack_max 0 \
                -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $end endpoint]
-  foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
-    set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
-                  -buffer_name hold_pin -net_name hold_pin_net]
-    estimate_parasitics -global_routing
-    set kept [expr {[get_property $pin slack_max] >= 0 && [get_property $pin slack_min] >= 0}]
-    puts [format "%s before %s: setup %.1f ps, hold %.1f ps, %s" $cell [get_full_name $pin] \
-      [get_property $pin slack_max] [get_property $pin slack_min] [expr {$kept ? "kept" : "taken out"}]]
-    if {$kept} break
-    remove_buffers [list $buffer]
-    estimate_parasitics -global_routing
+  for {set count 0} {$count < 3 && [get_property $pin slack_min] < 0} {incr count} {
+    set kept 0
+    foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+      set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+                    -buffer_name hold_pin -net_name hold_pin_net]
+      estimate_parasitics -global_routing
+      set kept [expr {[get_property $pin slack_max] >= 0 && \
+                      ([get_property $pin slack_min] >= 0 || [get_property $pin slack_max] >= 30)}]
+      puts [format "%s before %s: setup %.1f ps, hold %.1f ps, %s" $cell [get_full_name $pin] \
+        [get_property $pin slack_max] [get_property $pin slack_min] [expr {$kept ? "kept" : "taken out"}]]
+      if {$kept} break
+      remove_buffers [list $buffer]
+      estimate_parasitics -global_routing
+    }
+    if {!$kept} break
   }
 }
 detailed_placement
