@@ -87,7 +87,7 @@ reason = "core reset, asserted asynchronously and released through the core's an
 [power]
 mode = "func"
 # Each tile counts with the power of its own sign-off run
-macro_mw.occ_tile = 4.83
+macro_mw.occ_tile = 4.84
 sources.VDD = [
   ["M9",  30.96,  40.70], ["M9",  84.96,  40.70], ["M9", 128.16,  40.70],
   ["M9", 182.16,  40.70], ["M9", 236.16,  40.70], ["M9", 279.36,  40.70],
