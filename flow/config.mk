@@ -98,8 +98,9 @@ export PORT_BUFFER_CELL       = BUFx4f_ASAP7_75t_L
 # Timing repair
 # -----------------------------------------------------------------------------
 # Each repair from the tree on sees setup at the slow corner and hold at the
-# fast one. Hold keeps 10 ps in hand (ps, as the libraries' time unit), since
-# the top's flat view of a tile reads hold a few ps worse than the tile alone.
+# fast one (ps, as the libraries' time unit). Each level sets its own hold
+# margin below: 10 ps in the tile, since the top's flat view of a tile reads
+# hold a few ps worse than the tile alone, and 5 ps at the top.
 export CORNERS            = slow fast
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN  = 10
