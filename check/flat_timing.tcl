@@ -207,7 +207,7 @@ foreach end $misses {
   }
 }
 result [expr {[llength $unlisted] == 0}] "${side}_slack" \
-  "[llength $misses] endpoints under 0, [llength $unlisted] not listed"
+  [string trimright "[llength $misses] endpoints under 0, [llength $unlisted] not listed; [join [lrange $unlisted 0 2] {, }]" "; "]
 foreach line [lrange $unlisted 0 19] {
   puts "      $line"
 }
