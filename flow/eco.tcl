@@ -14,19 +14,8 @@ set_routing_layers \
   -clock  $env(MIN_CLOCK_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
 # -----------------------------------------------------------------------------
-# Timing of the routed wires
+# Repair steps
 # -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
-stage_reports eco_before
-
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-# Only changed and moved cells are placed again; their nets are routed anew
-# when the incremental session closes.
-global_route -start_incremental
-repair_limits
-
 # Hold buffers on late paths
 # Hold repair pads paths on estimated wires and clocks, and a path can end
 # up padded well past the hold margin. Where such a path now misses the
@@ -70,44 +59,86 @@ proc trim_hold_buffers {hold_margin setup_margin} {
   }
   puts "hold buffers taken out on late paths: $removed"
 }
-trim_hold_buffers $env(HOLD_SLACK_MARGIN) $env(SETUP_SLACK_MARGIN)
 
+# Where the margins leave no room, repair leaves the end as it is: a sample
+# input of the top missed hold by 6.6 ps with 30.4 ps of setup slack, about
+# what the smallest hold buffer costs at the slow corner. Each end under
+# hold_target gets a buffer in front of its pin, the faster cell first,
+# which stays only where setup then keeps setup_target and hold gains:
+# up to three in a row. With estimate set, the wires are estimated again
+# from the global routes after each buffer; without it the extracted wires
+# stand, and the new net from the buffer to its pin has none.
+proc pad_hold_pins {hold_target setup_target estimate} {
+  set padded 0
+  foreach end [find_timing_paths -path_delay min -slack_max $hold_target \
+                 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $end endpoint]
+    for {set count 0} {$count < 3 && [get_property $pin slack_min] < $hold_target} {incr count} {
+      set before [get_property $pin slack_min]
+      set kept   0
+      foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
+        set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
+                      -buffer_name hold_pin -net_name hold_pin_net]
+        if {$estimate} {
+          estimate_parasitics -global_routing
+        }
+        set kept [expr {[get_property $pin slack_max] >= $setup_target && \
+                        [get_property $pin slack_min] > $before}]
+        puts [format "%s before %s: setup %.1f ps, hold %.1f ps, %s" $cell [get_full_name $pin] \
+          [get_property $pin slack_max] [get_property $pin slack_min] [expr {$kept ? "kept" : "taken out"}]]
+        if {$kept} break
+        remove_buffers [list $buffer]
+        if {$estimate} {
+          estimate_parasitics -global_routing
+        }
+      }
+      if {!$kept} break
+      incr padded
+    }
+  }
+  puts "hold buffers at end pins: $padded"
+}
+
+# -----------------------------------------------------------------------------
+# Repair rounds
+# -----------------------------------------------------------------------------
+# The first round times the routed wires as extracted, repairs, places only
+# the changed and moved cells again and routes their nets anew when the
+# incremental session closes. Its repair judges on global routes, and ends
+# that miss hold get a buffer at the pin, kept where setup holds.
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+stage_reports eco_before
+
+global_route -start_incremental
+repair_limits
+trim_hold_buffers $env(HOLD_SLACK_MARGIN) $env(SETUP_SLACK_MARGIN)
 repair_timing -setup -setup_margin $env(SETUP_SLACK_MARGIN)
 
 # Hold buffers keep the setup margin too: the last round left an input path
 # of the top 0.6 ps above zero, which sign-off read 0.4 ps below it.
 repair_timing -hold -hold_margin $env(HOLD_SLACK_MARGIN) {*}$hold_repair_options -setup_margin $env(SETUP_SLACK_MARGIN)
-
-# Where the margins leave no room, repair leaves the end as it is: a sample
-# input of the top missed hold by 6.6 ps with 30.4 ps of setup slack, about
-# what the smallest hold buffer costs at the slow corner. Each end that
-# still misses hold gets a buffer in front of its pin, the faster cell
-# first, which stays only where setup then holds and hold does too, or
-# where 30 ps of setup are left for the next one: up to three in a row.
-foreach end [find_timing_paths -path_delay min -slack_max 0 \
-               -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_property $end endpoint]
-  for {set count 0} {$count < 3 && [get_property $pin slack_min] < 0} {incr count} {
-    set kept 0
-    foreach cell {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} {
-      set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $cell \
-                    -buffer_name hold_pin -net_name hold_pin_net]
-      estimate_parasitics -global_routing
-      set kept [expr {[get_property $pin slack_max] >= 0 && \
-                      ([get_property $pin slack_min] >= 0 || [get_property $pin slack_max] >= 30)}]
-      puts [format "%s before %s: setup %.1f ps, hold %.1f ps, %s" $cell [get_full_name $pin] \
-        [get_property $pin slack_max] [get_property $pin slack_min] [expr {$kept ? "kept" : "taken out"}]]
-      if {$kept} break
-      remove_buffers [list $buffer]
-      estimate_parasitics -global_routing
-    }
-    if {!$kept} break
-  }
-}
+pad_hold_pins 0 0 1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
+detailed_route \
+  -output_drc           $reports/eco_drc.rpt \
+  -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
+  -top_routing_layer    $env(MAX_ROUTING_LAYER)
 
+# The second round reads the first one's routed wires as extracted and pads
+# each end still under the hold margin at its pin, within the setup margin,
+# judged on those wires: at the top's sample port an end that the global
+# routes had put past the 5 ps margin read +0.7 ps routed, with 39.5 ps of
+# setup to spare.
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+stage_reports eco_round_1
+
+global_route -start_incremental
+pad_hold_pins $env(HOLD_SLACK_MARGIN) $env(SETUP_SLACK_MARGIN) 0
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
 detailed_route \
   -output_drc           $reports/eco_drc.rpt \
   -bottom_routing_layer $env(MIN_ROUTING_LAYER) \
