@@ -48,8 +48,8 @@ The findings are listed below in the order in which they were raised.
      - The spine height is set from its track count (37 um). The triangle bus
        is 128 bits, two beats a triangle, and scan is joined by quarter.
      - Top routed with no overflow and no router violation, and signed off
-       (runs 14 and 16). The floorplan check reports the busiest cut at 1,063
-       nets, 81.2% of the spine's tracks in run 16, above the half that the
+       (runs 14, 16 and 18). The floorplan check reports the busiest cut at
+       1,065 nets, 81.4% of the spine's tracks in run 18, above the half that the
        fix set, and three attempts to meet it missed (runs 13 and 14), so the
        row stays open.
      - open
@@ -138,12 +138,14 @@ The findings are listed below in the order in which they were raised.
      - medium
      - Each tile's insertion delay is at most 120 ps at the slow corner, and
        the top drives each tile clock pin early by that delay.
-     - Flat timing across both levels at SS and FF (run 16): tile insertion
-       91.8 to 118.7 ps, boundary skew 2.2 and 2.5 ps, boundary paths met
-       both ways (setup +115.3 ps and more, hold +40.4 ps and more), setup
-       +0.3 ps and hold +3.7 ps at the worst endpoints, 2,681 hold buffers
-       at the top. Run 15 traced run 14's miss to the layout tool's joint
-       switching term, which sign-off does not charge.
+     - Flat timing across both levels at SS and FF (run 18): tile insertion
+       86.8 to 108.7 ps, boundary skew -3.8 and -0.9 ps, boundary paths met
+       both ways (setup +127.2 ps and more, hold +30.0 ps and more), setup
+       +3.1 ps and hold +4.2 ps at the worst endpoints, 1,591 hold buffers
+       at the top and 230 a tile. The tile's inputs count on 11 ps of the
+       top's part of each link for hold, which the check measures at
+       31.1 ps or more. Run 15 traced run 14's miss to the layout tool's
+       joint switching term, which sign-off does not charge.
      - covered
    * - R12
      - Edge 0 at -8,388,600 with an x step of -16 wraps to +8,388,600 at

@@ -686,6 +686,14 @@ clocked together at every corner. Without this, a tile's flops would
 lag the top's by an estimated 85 ps under a stock tree, and some 3,400
 boundary bits would then need hold buffers at the fast corner.
 
+The tile's tree has three cell stages below the pin: four roots, then taps
+or wide clock gates, then leaf buffers or the pixel clock gates. The pin's
+net to the four roots runs up to 79 um from the spine edge, and is routed on
+wide metal (0.12 um on M4 and M5, 0.16 um on M6, with the wide-metal
+spacing), since at the minimum width its resistance alone brought the
+farthest root its edge 14 ps late at the slow corner. The scan chains are
+refilled in clock-tree order once the tree is built (section 6.3).
+
 The top's tree starts at the ``clk`` pin in the south half of the center
 column, rises to the spine and runs east and west along it. The port
 registers of each interface sit on one branch near their edge, because the
@@ -874,9 +882,9 @@ spine and channels take up the difference so that the outline stays exactly
 2:1. The tile count, and with it the outline, is set after the first
 synthesis and frozen at RTL freeze.
 
-The measured cut is larger than the estimate above. In run 16 (release
-1.0, build of ``7cf338f``) the placed top carries 1,063 nets across its
-busiest cut (81.2% of the tracks), against the estimate of 662, mainly
+The measured cut is larger than the estimate above. In run 18 (release
+1.1, build of ``ad91036``) the placed top carries 1,065 nets across its
+busiest cut (81.4% of the tracks), against the estimate of 662, mainly
 because synthesis gathers the west tiles' masks in two gate levels, so each
 mask bit crosses as up to three nets, and because the sample beat crosses
 with its marks as 288 bits. A taller spine spreads the spine's cells and
@@ -924,8 +932,8 @@ on each side, and 274 ps inside after the setup uncertainty (section 10).
 
 The outline was frozen with the RTL (section 11.1). The tiles are sized for
 68% utilization after routing and the die is exactly 2:1. The figures are
-below, with the tile's routed utilization from run 16 (release 1.0, build
-of ``7cf338f``).
+below, with the tile's routed utilization from run 18 (release 1.1, build
+of ``ad91036``).
 
 =========================== ============================
 Item                        Value
@@ -933,7 +941,7 @@ Item                        Value
 Die                         464.940 x 232.470 um
 Die area                    108,084.6 um2
 Tile                        50.976 x 96.120 um, 4,899.8 um2
-Tile utilization, routed    68.8%
+Tile utilization, routed    66.7%
 Spine                       35.910 um
 Center column               26.784 um
 Plain channels              4.320 um
@@ -1040,6 +1048,23 @@ view has that margin already and it is not taken off again. The outputs are
 left nothing, so ``link_min_out`` stays at 0 ps, since a negative value
 would make the tile pay for hold that the top already covers.
 
+With these budgets, release 1.1 (run 18, build of ``ad91036``) reads the
+figures below in the same check, which now also counts the scan chain ends
+of each tile as links, since the ``shift`` mode gives them the same minimum
+delays.
+
+=================================== ========================= =========================
+Item                                Inputs                    Outputs
+=================================== ========================= =========================
+Pins measured                       2,576                     2,144
+Minimum                             31.1 ps, ``g_tile[11]``   6.6 ps, ``g_tile[12]``
+                                    ``rst_n``                 ``tri_credit``
+1st percentile, median              42.0 ps, 116.0 ps         14.2 ps, 59.8 ps
+Budget left at the minimum          20.1 ps                   6.6 ps
+Worst flat hold, release 1.0        +40.4 ps                  +42.3 ps
+Worst flat hold, release 1.1        +40.4 ps                  +30.0 ps
+=================================== ========================= =========================
+
 The nearest-wins update of section 2.2 is a single-cycle loop with no timing
 exception. SLVT cells are at most 28% of the cells of each level, and LVT is
 free. Every crossing between ``clk`` and ``ring_clk`` has a maximum delay of
@@ -1129,16 +1154,16 @@ output's own output delay off the bound. That delay counts from a clock
 edge, and an asynchronous assertion has none, so the check prints the
 timer's slack beside its judgement but does not judge it.
 
-The figures below were measured by the check on the release 1.0 build of
-``7cf338f``. The slack is the timer's, with the output delay taken off.
+The figures below were measured by the check in run 18 (release 1.1, build
+of ``ad91036``). The slack is the timer's, with the output delay taken off.
 
 ================== ============== ============ =========== =========== =========== ===========
 Output             Reset pin      Output delay Delay, slow Slack, slow Delay, fast Slack, fast
 ================== ============== ============ =========== =========== =========== ===========
-``smp_ready``      ``rst_n``      480 ps       518.6 ps    -257.6 ps   291.8 ps    -30.8 ps
-``tri_ready``      ``rst_n``      335 ps       468.8 ps    -62.8 ps    228.3 ps    +177.7 ps
-``msk_valid``      ``rst_n``      300 ps       406.9 ps    +34.1 ps    212.6 ps    +228.4 ps
-``ring_out_valid`` ``ring_rst_n`` 2500 ps      445.4 ps    -2204.4 ps  220.2 ps    -1979.2 ps
+``smp_ready``      ``rst_n``      480 ps       503.3 ps    -242.3 ps   283.7 ps    -22.7 ps
+``tri_ready``      ``rst_n``      335 ps       494.2 ps    -88.2 ps    247.7 ps    +158.3 ps
+``msk_valid``      ``rst_n``      300 ps       426.3 ps    +14.7 ps    231.2 ps    +209.8 ps
+``ring_out_valid`` ``ring_rst_n`` 2500 ps      547.0 ps    -2306.0 ps  271.9 ps    -2030.9 ps
 ================== ============== ============ =========== =========== =========== ===========
 
 Every output falls within one ``clk`` period of its reset pin at both
@@ -1146,8 +1171,8 @@ corners, so the check passes. A block that samples these outputs can still
 see one high at the first edge after the reset asserts, and, counting its
 own input budget, ``smp_ready`` and ``tri_ready`` can reach it after the
 second. The ring's output delay (2.5 ns of ``ring_clk``) is larger than the
-bound itself. ``smp_ready`` is the slowest because its reset crosses from
-the south pins to the west synchronizer (350.4 ps at the slow corner).
+bound itself. In release 1.0 the slowest output was ``smp_ready`` at
+518.6 ps, whose reset crosses from the south pins to the west synchronizer.
 
 10.2 Measured figures
 ---------------------
@@ -1155,31 +1180,30 @@ the south pins to the west synchronizer (350.4 ps at the slow corner).
 The splat loop check (``make splat-loop``) times every bank's stored-depth
 flops back to the enable of the clock gate that clocks them, in the routed
 tile at the slow corner, under the tile's functional constraints and on the
-sign-off extraction of the same layout. In run 16 (release 1.0, build of
-``7cf338f``) all 128 gate enables are timed as plain single-cycle setup
+sign-off extraction of the same layout. In run 18 (release 1.1, build of
+``ad91036``) all 128 gate enables are timed as plain single-cycle setup
 checks with no exception, and the worst path is below.
 
 ================== =========================================================
 Item               Value
 ================== =========================================================
-Start point        ``u_splat.g_bank[1].u_bank.g_pixel[17].depth_q[1]$_DFF_P_``
-End point          ``u_splat.g_bank[1].u_bank.g_pixel[17].u_gate.u_icg``,
+Start point        ``u_splat.g_bank[1].u_bank.g_pixel[7].depth_q[1]$_DFF_P_``
+End point          ``u_splat.g_bank[1].u_bank.g_pixel[7].u_gate.u_icg``,
                    enable pin ``ENA``
-Setup slack        +54.7 ps
-Worst of bank 0    +59.2 ps, pixel 37
+Setup slack        +47.6 ps
+Worst of bank 0    +54.1 ps, pixel 33
 Corner             slow (SS, 0.63 V, 100 C), 5% OCV
-Parasitics         sign-off extraction of the tile (the flow's own extraction
-                   reads +46.6 ps)
-Constraints        the tile's functional constraints at ``7cf338f``, with
+Parasitics         sign-off extraction of the tile
+Constraints        the tile's functional constraints at ``ad91036``, with
                    ``BUFx2_ASAP7_75t_SL`` driving the clock pin
-Build              run 16 (release 1.0, build of ``7cf338f``)
+Build              run 18 (release 1.1, build of ``ad91036``)
 ================== =========================================================
 
-The path is the flop's clock to output (109.7 ps) and the compare and
-enable logic in ten cells (481.8 ps). The gate is clocked ahead of the
-flops that it drives, so the capture edge reaches the gate 57.5 ps before
+The path is the flop's clock to output (114.6 ps) and the compare and
+enable logic in eleven cells (484.0 ps). The gate is clocked ahead of the
+flops that it drives, so the capture edge reaches the gate 58.4 ps before
 the launch edge reaches the flop, and the common part of the tile's tree
-gives 25.1 ps of that back.
+gives 25.9 ps of that back. Release 1.0 read +54.7 ps on the same check.
 
 11 Sizing
 =========
