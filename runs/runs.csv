@@ -14,3 +14,7 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 14,occ,eac048c,f1d901e,final,5.2,0,2.6,0,0,82458,25520,78,3.6,runs/14_release_signoff.rst
 16,occ_tile,eac048c,7cf338f,final,24.6,0,10.2,0,0,3131,16835,69,6.7,runs/16_release_1_0.rst
 16,occ,eac048c,7cf338f,final,3.4,0,1.9,0,0,82376,25477,78,5.7,runs/16_release_1_0.rst
+17,occ_tile,eac048c,da412de,final,30.9,0,7.8,0,0,3032,15543,67,7.1,runs/17_hold_buffer_recovery.rst
+17,occ,eac048c,da412de,final,1.0,0,6.6,0,0,n/a,n/a,n/a,n/a,runs/17_hold_buffer_recovery.rst
+18,occ_tile,eac048c,ad91036,final,23.2,0,8.8,0,0,3032,15541,67,7.5,runs/18_release_1_1.rst
+18,occ,eac048c,ad91036,final,1.1,0,5.4,0,0,82360,24248,78,5.1,runs/18_release_1_1.rst

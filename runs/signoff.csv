@@ -5,31 +5,31 @@ occ,bench_samples_per_cycle,7.97
 occ,bench_six_tile_samples_per_cycle,5.981
 occ,bench_three_triangle_samples_per_cycle,7.97
 occ,bench_tiles,16
-occ,cell_area_um2,3978.93
+occ,cell_area_um2,3879.08
 occ,core_area_um2,105090
 occ,die_area_um2,108085
 occ,excepted_endpoints,278
 occ,exceptions,10
-occ,hold_slack_ns,0.001894
+occ,hold_slack_ns,0.005369
 occ,max_delays_ns,0.741
 occ,period_ns,0.741
-occ,power_mw,91.9365
-occ,setup_slack_ns,0.003383
+occ,power_mw,91.8748
+occ,setup_slack_ns,0.001083
 occ,sustained_rate_share,0.99625
-occ,synth_cells,18625
+occ,synth_cells,18645
 occ,timed_endpoints,28463
-occ,wire_length_um,483105
+occ,wire_length_um,485311
 occ_tile,bench_burst_samples_per_cycle,1
 occ_tile,bench_tile_three_triangle_slots_per_cycle,1
-occ_tile,cell_area_um2,3131.46
+occ_tile,cell_area_um2,3032.42
 occ_tile,core_area_um2,4586.75
 occ_tile,die_area_um2,4899.81
 occ_tile,excepted_endpoints,0
 occ_tile,exceptions,4
-occ_tile,hold_slack_ns,0.010209
+occ_tile,hold_slack_ns,0.008821
 occ_tile,period_ns,0.741
-occ_tile,power_mw,4.84539
-occ_tile,setup_slack_ns,0.024641
+occ_tile,power_mw,4.83567
+occ_tile,setup_slack_ns,0.023157
 occ_tile,synth_cells,14169
 occ_tile,timed_endpoints,19974
-occ_tile,wire_length_um,82488.5
+occ_tile,wire_length_um,87557
