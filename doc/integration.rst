@@ -14,12 +14,12 @@ ring and 19 scan chains. Its function, formats and registers are in the
 specification (Twister-OCC depth occluder), and the behaviour at its ports
 in the interface document (Twister-OCC interface).
 
-Every measured figure in these notes comes from run 16 (release 1.0, build
-of ``7cf338f``). In that run both levels passed sign-off (SIGNOFF PASS),
+Every measured figure in these notes comes from run 18 (release 1.1, build
+of ``ad91036``). In that run both levels passed sign-off (SIGNOFF PASS),
 also under its release bars, the project's own flat timing check across the
 two levels passed at both corners (section 6.3), and every other check of
 the project's own passed. The macro is therefore signed off at release
-1.0. The measured figures stand in the tables of sections 3 to 12, each of
+1.1. The measured figures stand in the tables of sections 3 to 12, each of
 which names its run, so that a later release run renews them there. The
 figures that rest on an estimate, and two targets that are not met, are
 listed in section 13.
@@ -30,7 +30,7 @@ listed in section 13.
 The hand-off (``make handoff``) holds the views below for the macro and,
 under the same names with ``occ_tile``, for the tile. The tile's views are
 needed only to read the macro's netlist hierarchically or to time it flat.
-The hand-off of run 16 also holds extracts of each level's sign-off
+The hand-off of run 18 also holds extracts of each level's sign-off
 reports, the top's flat timing at both corners and a manifest of every file
 with its run, commit and checksum.
 
@@ -71,7 +71,7 @@ constraints for the chip.
 -----------
 
 The macro's outline and its inner regions are below, read from the LEF and
-the DEF of run 16 (release 1.0, build of ``7cf338f``). The outline was
+the DEF of run 18 (release 1.1, build of ``ad91036``). The outline was
 frozen with the RTL (specification, section 8.4) and is an exact 2:1
 rectangle.
 
@@ -115,7 +115,7 @@ lie within 22 um each and need the chip's M4 to M7 tracks in front of them.
 ==============
 
 The signal pins lie on the edges below, read from the LEF abstract of run
-16 (release 1.0, build of ``7cf338f``). Spans are the range of pin centres
+18 (release 1.1, build of ``ad91036``). Spans are the range of pin centres
 along the edge. West and east pins lie on the horizontal layers M4 and M6
 within the spine, and north and south pins on the vertical layers M5 and M7
 within the center column.
@@ -123,14 +123,14 @@ within the center column.
 ====== ========================= ===== ================ ==================== ==============
 Edge   Signals                   Pins  Pins by layer    Span (um)            Least pitch
 ====== ========================= ===== ================ ==================== ==============
-west   ``smp_valid``,            258   M4 151, M6 107   y = 105.744 to       0.096 um (M4),
-       ``smp_ready``,                                   126.992 at x = 0     0.128 um (M6)
+west   ``smp_valid``,            258   M4 153, M6 105   y = 105.804 to       0.096 um (M4),
+       ``smp_ready``,                                   126.252 at x = 0     0.128 um (M6)
        ``smp_data[255:0]``
-north  ``tri_valid``,            258   M5 150, M7 108   x = 221.868 to       0.096 um (M5),
+north  ``tri_valid``,            258   M5 151, M7 107   x = 221.868 to       0.096 um (M5),
        ``tri_ready``,                                   242.988 at           0.128 um (M7)
        ``tri_data[255:0]``                              y = 232.470
-east   ``msk_valid``,            130   M4 72, M6 58     y = 105.900 to       0.096 um (M4),
-       ``msk_ready``,                                   128.656 at           0.128 um (M6)
+east   ``msk_valid``,            130   M4 73, M6 57     y = 106.640 to       0.096 um (M4),
+       ``msk_ready``,                                   127.884 at           0.128 um (M6)
        ``msk_data[127:0]``                              x = 464.940
 south  clocks, resets, ring      62    M5 36, M7 26     x = 221.196 to       0.096 um (M5),
        and scan (below)                                 243.600 at y = 0     0.128 um (M7)
@@ -149,14 +149,14 @@ The south edge holds the pins below, in the same run.
 Pin                Dir   Layer x of the centre (um)
 ================== ===== ===== =======================
 ``clk``            in    M5    222.060
-``scan_en``        in    M5    225.996
-``ring_in_valid``  in    M7    227.472
-``ring_clk``       in    M7    228.496
-``ring_in_data``   in    M5/M7 228.588 to 229.264
-``ring_out_data``  out   M5/M7 229.644 to 230.220
-``ring_out_valid`` out   M7    229.648
-``rst_n``          in    M7    230.544
-``ring_rst_n``     in    M5    230.988
+``scan_en``        in    M5    225.612
+``ring_in_valid``  in    M7    227.344
+``ring_in_data``   in    M5/M7 227.628 to 228.752
+``ring_clk``       in    M5    228.108
+``ring_out_data``  out   M5/M7 229.260 to 229.740
+``ring_out_valid`` out   M7    229.520
+``rst_n``          in    M5    232.236
+``ring_rst_n``     in    M7    232.464
 ``scan_mode``      in    M7    242.704
 ``scan_in``        in    M5/M7 221.196 to 243.180
 ``scan_out``       out   M5/M7 221.584 to 243.600
@@ -178,7 +178,7 @@ nominal. M8 and M9 carry the macro's grid over the whole outline, and the
 supply pins are its M9 straps. M8 holds horizontal straps of both nets at
 the same pitch, but it is obstructed in the LEF and has no pin, so the
 chip's grid connects to the macro on the M9 pins alone. The pins are below,
-read from the LEF of run 16 (release 1.0, build of ``7cf338f``).
+read from the LEF of run 18 (release 1.1, build of ``ad91036``).
 
 ====== ======= ======= ======== ============ ========================
 Net    Layer   Straps  Width    Pitch        Centres of the straps
@@ -207,16 +207,16 @@ densely, or compute the macro's drop again with its own feed points. The
 chip's own drop down to the macro's M9 comes on top of the macro's share
 and belongs to the chip's budget.
 
-The drops of run 16 (release 1.0, build of ``7cf338f``) are below. They
+The drops of run 18 (release 1.1, build of ``ad91036``) are below. They
 are static, at the typical corner, and rest on the power estimate of
 section 11.
 
 =============== ========== ====================== ======================
 Level           Limit      VDD                    VSS
 =============== ========== ====================== ======================
-top grid        2.0%       1.19% (8.36 mV)        1.87% (13.1 mV)
-each tile       1.0%       0.53% (3.69 mV)        0.50% (3.48 mV)
-macro, summed   3.0%       1.72%                  2.37% (16.6 mV)
+top grid        2.0%       1.12% (7.87 mV)        1.79% (12.5 mV)
+each tile       1.0%       0.50% (3.53 mV)        0.49% (3.45 mV)
+macro, summed   3.0%       1.63%                  2.28% (16.0 mV)
 =============== ========== ====================== ======================
 
 6 Timing
@@ -279,7 +279,7 @@ nominally (10 ps outside).
 6.3 Sign-off slack
 ------------------
 
-The slack of the macro in run 16 (release 1.0, build of ``7cf338f``) is
+The slack of the macro in run 18 (release 1.1, build of ``ad91036``) is
 below. Sign-off times the tiles by their Liberty views. The project's own
 flat check times both levels from their netlists in the ``func`` mode, with
 sign-off's own extraction of each level at the corner and each input of a
@@ -288,19 +288,21 @@ gate timed on its own, as sign-off times each level.
 =========================== ==================== ====================
 Analysis                    Setup, slow corner   Hold, fast corner
 =========================== ==================== ====================
-sign-off, ``func``          +3.4 ps              +1.9 ps
-sign-off, ``shift``         +521.7 ps            +1.9 ps
-flat, ``func``              +0.3 ps              +3.7 ps
+sign-off, ``func``          +1.1 ps              +5.4 ps
+sign-off, ``shift``         +520.5 ps            +5.4 ps
+flat, ``func``              +3.1 ps              +4.2 ps
 =========================== ==================== ====================
 
-The worst paths run from the sample port into the skid buffer, both at
-sign-off and flat. Setup is worst from ``smp_data[146]`` to
-``u_dispatch.u_skid.tail_q[146]`` and hold from ``smp_data[171]`` to
-``u_dispatch.u_skid.tail_q[171]``. The sample port's outside delay of
-480 ps therefore leaves less than 4 ps to spare at the slow corner, and a
-chip that times the macro flat will see 0.3 ps on that path. Every path
-into and out of the tiles meets flat with at least 115 ps of setup slack
-and 40 ps of hold slack.
+The worst paths at sign-off run from the sample port into the skid
+buffer. Setup is worst from ``smp_data[247]`` to
+``u_dispatch.u_skid.head_q[247]`` and hold from ``smp_data[192]`` to
+``u_dispatch.u_skid.tail_q[192]``. The sample port's outside delay of
+480 ps therefore leaves about 1 ps to spare at the slow corner. The flat
+check reports its worst slack without naming the endpoint. A chip that
+times the macro flat will see at least +3.1 ps of setup slack on every
+path, the sample port's included. Every
+path into and out of the tiles meets flat with at least 127 ps of setup
+slack and 30 ps of hold slack.
 
 7 Clocks and latency
 ====================
@@ -329,27 +331,31 @@ At the chip level each clock pin is a sink whose insertion delay is the
 mean clock arrival at the macro's port registers, because the port budgets
 of section 6.2 count from it. The chip's tree must deliver each clock to
 the pin earlier than to the chip's own flops at the far end of the ports by
-that latency. The latencies of run 16 (release 1.0, build of ``7cf338f``)
+that latency. The latencies of run 18 (release 1.1, build of ``ad91036``)
 are below, from sign-off's clock check, with the spread of the port
-registers about their mean and the delay of the BUFx2 that drives the
-``clk`` pin in the constraints.
+registers about their mean and the delay of the BUFx2 that drives each
+clock pin in the constraints.
 
 ===================================== ============ ============ ============
 Figure                                Slow         Typical      Fast
 ===================================== ============ ============ ============
-``clk`` latency, 1,236 registers      309.6 ps     244.6 ps     211.1 ps
-``ring_clk`` latency, 63 registers    129.3 ps     97.3 ps      80.4 ps
-``clk`` spread, bound 37 ps           19.5 ps      12.7 ps      11.6 ps
-``ring_clk`` spread, bound 250 ps     2.6 ps       1.5 ps       1.1 ps
-BUFx2 at ``clk``, early to late       23.4 to      15.4 to      11.1 to
-                                      27.8 ps      18.2 ps      13.2 ps
+``clk`` latency, 1,236 registers      316.9 ps     248.9 ps     213.9 ps
+``ring_clk`` latency, 64 registers    117.7 ps     87.7 ps      72.0 ps
+``clk`` spread, bound 37 ps           8.0 ps       6.8 ps       8.2 ps
+``ring_clk`` spread, bound 250 ps     1.8 ps       1.5 ps       1.5 ps
+BUFx2 at ``clk``, early to late       20.4 to      13.3 to      9.6 to
+                                      24.5 ps      15.9 ps      11.4 ps
+BUFx2 at ``ring_clk``, early to late  25.2 to      16.5 to      11.8 to
+                                      29.8 ps      19.5 ps      14.0 ps
 ===================================== ============ ============ ============
 
 Sign-off counts these latencies from the input of that BUFx2, which gives
-the pin an edge of about 60 ps at the slow corner. The buffer at
-``ring_clk`` is within 1 ps of the one at ``clk``. Counted from the pin
-itself, each latency is less by about the buffer's mean delay (26 ps,
-17 ps and 12 ps).
+the ``clk`` pin an edge of about 54 ps and the ``ring_clk`` pin one of
+about 65 ps at the slow corner. The buffer at ``ring_clk`` is slower
+because that pin loads it with about 1.4 fF more (section 7.3). Counted
+from the pin itself, each latency is less by about its buffer's mean delay
+(22 ps, 15 ps and 10.5 ps at ``clk``, and 27.5 ps, 18 ps and 13 ps at
+``ring_clk``).
 
 7.3 Insertion delay
 -------------------
@@ -358,19 +364,19 @@ The Liberty views carry each clock's insertion delay from the pin to the
 earliest and the latest register of the macro, the tiles' registers
 included, as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
 of the clock pin. Their values at a rising edge with zero transition at
-the pin are below, from the views of run 16 (release 1.0, build of
-``7cf338f``).
+the pin are below, from the views of run 18 (release 1.1, build of
+``ad91036``).
 
 ========= ===================== ===================== =====================
 Clock     Slow                  Typical               Fast
 ========= ===================== ===================== =====================
-clk       238.7 to 301.3 ps     190.8 to 244.1 ps     166.4 to 215.6 ps
-ring_clk  86.3 to 94.3 ps       69.4 to 75.0 ps       60.7 to 65.1 ps
+clk       249.8 to 294.1 ps     197.0 to 236.4 ps     169.6 to 207.4 ps
+ring_clk  74.2 to 81.9 ps       59.6 to 65.9 ps       52.3 to 58.0 ps
 ========= ===================== ===================== =====================
 
 The arcs grow with the transition at the pin, by about 9 ps at 40 ps for
 ``clk`` at the slow corner. The clock pins load the chip's tree with
-3.50 fF (``clk``) and 3.29 fF (``ring_clk``) in the slow view.
+2.66 fF (``clk``) and 4.05 fF (``ring_clk``) in the slow view.
 
 8 Scan chains
 =============
@@ -385,7 +391,7 @@ clocks, and none ends on a synchronizer's first stage. Chain k runs from
 and chain 4q + c runs through chain c of every tile of quarter q.
 
 The chains are below, with the length and polarity that the scan shift
-check of run 16 (release 1.0, build of ``7cf338f``) traced in the stitched
+check of run 18 (release 1.1, build of ``ad91036``) traced in the stitched
 netlist and shifted through. The tile chains of a quarter are joined in
 series from its westmost tile to its eastmost. Inside each chain of a tile,
 and in chains 16 to 18, the flops follow the order of the clock tree
@@ -454,11 +460,11 @@ share ``rst_n``. A core reset discards every bin inside the macro, and a
 source or sink that kept its state would then be out of step with it.
 
 Each reset forces the handshake outputs of its domain low without waiting
-for a clock. Timed through the synchronizers' clear arcs on the release 1.0
-build of ``7cf338f``, ``smp_ready``, ``tri_ready`` and ``msk_valid`` fall
-518.6, 468.8 and 406.9 ps after ``rst_n`` at the slow corner and 291.8,
-228.3 and 212.6 ps after it at the fast corner, and ``ring_out_valid`` falls
-445.4 and 220.2 ps after ``ring_rst_n``. Each time is within one ``clk``
+for a clock. Timed through the synchronizers' clear arcs on the release 1.1
+build of ``ad91036``, ``smp_ready``, ``tri_ready`` and ``msk_valid`` fall
+503.3, 494.2 and 426.3 ps after ``rst_n`` at the slow corner and 283.7,
+247.7 and 231.2 ps after it at the fast corner, and ``ring_out_valid`` falls
+547.0 and 271.9 ps after ``ring_rst_n``. Each time is within one ``clk``
 period (specification, section 10.1). A block that samples these outputs
 can therefore still see one high at the first clock edge after the reset
 asserts, and ``smp_ready`` or ``tri_ready`` at the second where its own
@@ -493,7 +499,7 @@ and a write shown cycle by cycle, is in the interface document
 ========
 
 The power of the macro at the sustained workload is below, from sign-off's
-power check in run 16 (release 1.0, build of ``7cf338f``). It is an
+power check in run 18 (release 1.1, build of ``ad91036``). It is an
 estimate. It is taken at the typical corner, from the activity of one
 zero-delay run of the top's sustained workload (1,125 ns, bins of 96 to 160
 samples and 1 to 3 triangles, all eight lanes busy, 7.97 samples a cycle),
@@ -503,17 +509,17 @@ tile's own sign-off on the tile's workload, not with the top's activity.
 =================================== ============
 Part                                Power
 =================================== ============
-the top's own logic and clock tree  14.2 mW
-of which clock power                4.1 mW
+the top's own logic and clock tree  14.4 mW
+of which clock power                4.4 mW
 of which leakage                    0.03 mW
-16 tiles at 4.86 mW                 77.8 mW
+16 tiles at 4.84 mW                 77.4 mW
 macro                               91.9 mW
-energy over the workload            103.5 nJ
+energy over the workload            103.4 nJ
 =================================== ============
 
-The 4.86 mW a tile is held in the top's sign-off configuration from an
-earlier sign-off of the tile. The tile's own sign-off in run 16 reads
-4.85 mW, so the tiles' share above is about 0.2 mW high.
+The top's sign-off configuration holds 4.84 mW a tile. The tile's own
+sign-off in run 18 reads 4.836 mW, so the tiles' share above is within
+0.1 mW.
 
 12 Tile
 =======
@@ -521,7 +527,7 @@ earlier sign-off of the tile. The tile's own sign-off in run 16 reads
 The tile's own facts are below, for a chip flow that reads the macro's
 netlist hierarchically or times it flat. The tile is placed only inside the
 macro, so none of them constrains the chip's floorplan. The figures are
-from run 16 (release 1.0, build of ``7cf338f``).
+from run 18 (release 1.1, build of ``ad91036``).
 
 =================================== =================================================
 Item                                Value
@@ -530,25 +536,28 @@ Outline                             50.976 x 96.120 um, ``CLASS BLOCK``
 Signal pins                         304 on M5 along the south edge (the spine edge),
                                     x = 1.116 to 49.644 um, three tracks (0.144 um)
                                     apart, ``clk`` at mid edge (x = 25.500 um) one
-                                    track from ``rst_n``
+                                    track from ``rst_n`` and two from ``tri_credit``
 Supply pins                         horizontal M6 straps, 18 ``VDD`` and 18 ``VSS``,
                                     0.288 um wide, 5.4 um pitch, across the tile
                                     from x = 1.080 to 49.896 um
 Obstructions                        M1 to M6 over the whole tile, but for a 0.27 um
                                     strip of M5 along the pin edge and 0.54 um of M1
-                                    and M2 along it, where M2 is obstructed down to
-                                    0.072 um from x = 37.543 to 41.639 um
+                                    and M2 along it. In the strip M5 is obstructed
+                                    from x = 1.104 to 26.088 um and 29.328 to
+                                    47.640 um, and M2 is obstructed down to 0.108 um
+                                    from x = 31.315 to 33.079 um and down to
+                                    0.072 um from x = 33.079 to 43.727 um
 Routing layers                      M1 to M6
-Clock insertion, slow corner        91.8 to 118.7 ps, mean 106.9 ps, limit 120 ps
-Liberty clock tree arcs             84.3 to 118.7 ps (slow), 67.2 to 97.4 ps
-                                    (typical), 57.9 to 86.6 ps (fast)
-Clock pin load                      22.0 fF (slow view)
+Clock insertion, slow corner        86.8 to 108.7 ps, mean 100.2 ps, limit 120 ps
+Liberty clock tree arcs             81.0 to 108.7 ps (slow), 63.8 to 87.5 ps
+                                    (typical), 54.5 to 76.9 ps (fast)
+Clock pin load                      30.4 fF (slow view)
 Timing views                        ``func`` mode, slow, typical and fast, without
                                     the port driver
 Scan chains                         4, of 1,212, 1,212, 1,212 and 1,213 flops, the
                                     last inverted
-Power at its workload               4.85 mW (estimate, typical corner)
-IR drop                             0.53% on ``VDD``, 0.50% on ``VSS``, limit 1.0%
+Power at its workload               4.836 mW (estimate, typical corner)
+IR drop                             0.50% on ``VDD``, 0.49% on ``VSS``, limit 1.0%
 =================================== =================================================
 
 The insertion delay in the table is the targets check's, at nominal delay
@@ -569,18 +578,18 @@ at the slow corner as at the fast one. ``BUFx2_ASAP7_75t_SL`` is the
 strongest buffer that still gives every tile clock root a slower edge in
 the tile alone than the top's tree gives it, at both corners. The flat
 timing check fails where a root sees a slower edge flat than in the tile
-alone. In run 16 the root with the least margin (``clk_root_1`` of tile 11)
+alone. In run 18 the root with the least margin (``clk_root_1`` of tile 6)
 saw the edges below.
 
 ======== ============ ================
 Corner   Flat         The tile alone
 ======== ============ ================
-slow     82.4 ps      148.8 ps
-fast     80.9 ps      91.9 ps
+slow     67.7 ps      159.0 ps
+fast     66.0 ps      100.8 ps
 ======== ============ ================
 
-In the same flat check the tiles' registers were clocked on average 2.2 ps
-(slow corner) and 2.5 ps (fast corner) later than the top's, so the early
+In the same flat check the tiles' registers were clocked on average 3.8 ps
+(slow corner) and 0.9 ps (fast corner) earlier than the top's, so the early
 drive of the tile clock pins holds the two levels together.
 
 13 Estimates and unchecked items
@@ -591,8 +600,8 @@ the macro.
 
 * Power (section 11) is an estimate, at the typical corner only, from the
   activity of one workload without cell delays, with each tile counted at
-  a fixed power from its own bench's workload (4.86 mW, where the tile's
-  own sign-off in run 16 reads 4.85 mW).
+  a fixed power from its own bench's workload (4.84 mW, where the tile's
+  own sign-off in run 18 reads 4.836 mW).
 * The static IR drop (section 5.2) rests on that power and on feed points
   that stand for the chip's bumps.
 * The macro's timing at sign-off (section 6.3) times the tiles by their
@@ -606,16 +615,16 @@ the macro.
   tile's 60, as it samples them. ASAP7 has no LVS deck, so LVS traced the
   metal and vias to the cells' pins and extracted no device, and the tiles
   were traced to their pins only.
-* The hand-off views of run 16 were checked only by their checksums.
+* The hand-off views of run 18 were checked only by their checksums.
 
 The outline, pin positions and layers are read from the LEF and DEF and
 are exact. No halo outside the outline was derived or checked (section
 3.2).
 
-Two of the project's own targets are not met in run 16 and are listed as
-open items. The busiest cut of the spine carries 1,063 nets on 1,309 M4 and
-M6 tracks (81.2%) against a limit of half, and the tile's clock arrivals
-spread 26.9 ps against the 20 ps bound of its tree. Neither changes a
+Two of the project's own targets are not met in run 18 and are listed as
+open items. The busiest cut of the spine carries 1,065 nets on 1,309 M4 and
+M6 tracks (81.4%) against a limit of half, and the tile's clock arrivals
+spread 21.9 ps against the 20 ps bound of its tree. Neither changes a
 figure of these notes, because the top routes with no overflow and no
 router violation, and both levels meet setup and hold at sign-off and
 flat.

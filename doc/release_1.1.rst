@@ -21,8 +21,12 @@ Release 1.0 (commit ``7cf338f``, run 16) stays buildable from its commit.
 2 Changes from release 1.0
 ==========================
 
-The function, ports, outline and pins are those of release 1.0. The layout
-changed as below.
+The function, ports and outline are those of release 1.0, and every pin
+stays on its edge and layer pair. The pins' positions along each edge
+moved, because the pin placer places them from the synthesized netlist,
+which the tile's new timing views changed: a chip that routed to release
+1.0's pins must route to this release's abstract (integration notes,
+section 4). The layout changed as below.
 
 * Hold buffers fell from 26,361 to 5,271 (1,480 to 230 a tile, 2,681 to
   1,591 at the top), and placed cells from 294,837 to 272,904.
