@@ -177,6 +177,11 @@ gate and the equivalence checks with their self-tests were run on a
 development build of the same commit, whose layout matched this one (the
 same hold buffer counts and flow slack at every stage), and passed.
 
+The top's pins moved along their edges against run 16, on the same edges
+and layer pairs, since the pin placer places them from the synthesized
+netlist, which the tile's new timing views changed. No check or file
+freezes their positions.
+
 7 Not run
 =========
 
