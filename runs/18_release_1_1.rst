@@ -30,8 +30,10 @@ from repair
 Tile links count on 11 ps from the top for hold     ``f0ed70f``, ``222adf6``, ``0ea5e15``
 (inputs) and 0 ps (outputs), in both modes
 Repair round trims hold buffers on late paths,      ``eb80afc``, ``aeab0f8``, ``ad91036``
-shared ones first, pads remaining ends at their
-pins, and pads again on the routed wires
+shared ones in any case, pads remaining ends at
+their pins, and pads again on the routed wires
+Hold repair on the global routes keeps the setup    ``a493da6``
+margin
 Tile clock pin's net on wide metal                  ``6415cb7``
 Hold margin 10 ps in the tile, 5 ps at the top      ``ceb8c94``
 Reset arcs check and the flat check's link budget   ``9f3974f``, ``f5d6fb2``, ``4c317ce``
