@@ -93,8 +93,9 @@ tile 11 ps from the top for inputs and nothing for outputs: 22.8 ps
 measured at the worst link (``g_tile[11]`` ``rst_n``) on release 1.0, less
 6 ps for the flat view and 5 ps for a relayout of the top. The tile fell to
 191. At the top, the first routed round ended at -7.8 ps setup at the
-sample skid, where the setup-side variation on a 300 ps clock path without
-a common part exceeds sign-off's mean reference; the repair round now
+sample skid, whose registers share only the first two buffers of the
+top's tree with the port budget's reference register, so the derates on
+the rest narrow its window (section 5); the repair round now
 takes out the slowest hold buffer on such a path where the hold slack
 through it stays above the margin without it (+3.8 ps setup, -6.6 ps hold
 at ``u_dispatch.u_skid.head_q[206]``), then gives each end that repair
