@@ -56,6 +56,9 @@ endef
 
 LAYOUT_SCRIPTS = flow/setup.tcl $(PNR_SETUP) $(SDC_FILES) /opt/signoff/sdc.tcl
 
+# Each level's frozen signal pins (section Pin maps)
+PIN_MAPS = flow/tile/pins.map flow/top/pins.map
+
 # =============================================================================
 # Synthesis
 # =============================================================================
@@ -93,7 +96,8 @@ $(FLOW_DIR)/%/grid.odb: $(FLOW_DIR)/%/grid.stamp
 	$(call layout_stage,flow/$(LEVEL)/grid.tcl,$(@D)/scan.odb)
 
 $(FLOW_DIR)/%/pins.stamp: $(FLOW_DIR)/%/grid.odb FORCE
-	$(call stamp,$(LAYOUT_SCRIPTS) flow/$(LEVEL)/pins.tcl $<,$(PINS_SETTINGS))
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/$(LEVEL)/pins.tcl flow/pins_frozen.tcl \
+	  $(wildcard flow/$(LEVEL)/pins.map) $<,$(PINS_SETTINGS))
 
 $(FLOW_DIR)/%/pins.odb: $(FLOW_DIR)/%/pins.stamp
 	$(call layout_stage,flow/$(LEVEL)/pins.tcl,$(@D)/grid.odb)
@@ -315,18 +319,20 @@ early: $(TILE_DIR)/place.def $(TOP_DIR)/place.def
 # The placed design and the flow's settings are held to the floorplan and
 # scan targets. The self-test spoils a copy of each placed database and must
 # see the check fail on exactly those faults.
-$(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl
+$(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl flow/pins_frozen.tcl \
+                                   $(PIN_MAPS)
 	@echo "$(DESIGN_NAME): floorplan check"
 	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< $(PNR_RUN) check/floorplan.tcl > $@.tmp 2>&1 \
 	  || { grep -E 'FAIL|Error' $@.tmp; exit 1; }
 	@grep -E '^(PASS|FAIL|OPEN)' $@.tmp
 	@mv $@.tmp $@
 
-$(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl check/spoil.tcl
+$(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl check/spoil.tcl \
+                                      flow/pins_frozen.tcl $(PIN_MAPS)
 	@echo "$(DESIGN_NAME): floorplan check on a spoiled copy"
 	@CHECK_DB=$< SPOILED_DB=$(@D)/spoiled.odb $(PNR_RUN) check/spoil.tcl > $@.tmp 2>&1
 	@! CHECK_LEVEL=$(LEVEL) CHECK_DB=$(@D)/spoiled.odb $(PNR_RUN) check/floorplan.tcl >> $@.tmp 2>&1
-	@for item in pin_sides scan_chains scan_coverage $(if $(filter top,$(LEVEL)),tile_orientation); do \
+	@for item in pin_sides pin_map scan_chains scan_coverage $(if $(filter top,$(LEVEL)),tile_orientation); do \
 	  grep -q "^FAIL  $$item " $@.tmp || { echo "spoiled $$item not reported"; exit 1; }; \
 	done
 	@grep -q '^FLOORPLAN CHECK FAIL' $@.tmp
@@ -334,6 +340,23 @@ $(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/place.odb check/floorplan.tc
 
 check-floorplan: $(TILE_DIR)/floorplan_check.log $(TOP_DIR)/floorplan_check.log \
                  $(TILE_DIR)/floorplan_selftest.log $(TOP_DIR)/floorplan_selftest.log
+
+# =============================================================================
+# Pin maps
+# =============================================================================
+# Each level's pins stage places the signal pins from its committed map
+# (PIN_MAPS), so that they stay where the released layout has them. After a
+# change of interface the maps are removed, the flow places the pins by
+# interface and edge, and 'make pin-maps' writes the maps again from the
+# routed layouts. PIN_MAP_SOURCE names the layout in the maps' header.
+PIN_MAP_SOURCE = commit $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)
+
+.PHONY: pin-maps
+pin-maps: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb flow/pin_map.tcl
+	@PIN_MAP_SOURCE="$(PIN_MAP_SOURCE)" STAGE_INPUT=$(TILE_DIR)/final.odb PIN_MAP=flow/tile/pins.map \
+	  $(PNR_RUN) flow/pin_map.tcl | grep '^pin map'
+	@PIN_MAP_SOURCE="$(PIN_MAP_SOURCE)" STAGE_INPUT=$(TOP_DIR)/final.odb PIN_MAP=flow/top/pins.map \
+	  $(PNR_RUN) flow/pin_map.tcl | grep '^pin map'
 
 # =============================================================================
 # README picture

@@ -10,6 +10,7 @@ set tiles     $env(TILES)
 set failures  0
 
 read_db $env(CHECK_DB)
+source flow/pins_frozen.tcl
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
@@ -137,6 +138,38 @@ result [expr {[llength $wrong_edge] == 0}] pin_sides \
   "[llength $wrong_edge] signal pins off their edge [lrange $wrong_edge 0 4]"
 result [expr {[llength $wrong_layer] == 0}] pin_layers \
   "[llength $wrong_layer] signal pins above $top_layer [lrange $wrong_layer 0 4]"
+
+# Every signal pin stands on the layer and box that the level's pin map
+# gives it, and the map names every signal pin; a missing or unreadable map
+# fails the item.
+set map_file flow/$level/pins.map
+set moved {}
+if {[catch {read_pin_map $map_file} pins]} {
+  set moved [list "map: $pins"]
+} else {
+  foreach name [pins_not_in_map $pins] {
+    lappend moved "$name:not_in_map"
+  }
+  dict for {name shape} $pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      lappend moved "$name:not_in_design"
+      continue
+    }
+    set found {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend found [list [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$found ne [list $shape]} {
+      lappend moved $name
+    }
+  }
+}
+result [expr {[llength $moved] == 0}] pin_map \
+  "[llength $moved] signal pins differ from $map_file [lrange $moved 0 4]"
 
 # -----------------------------------------------------------------------------
 # Tile: utilization and supply pins
