@@ -143,6 +143,13 @@ rectangle at the outline, 0.084 um deep on M4 and M5 (0.024 um wide) and
 order along the edge and are spread over both layers, so the position of
 every pin must be taken from the LEF.
 
+The positions are frozen. The flow places the signal pins of the macro and
+of the tile from pin maps written from release 1.1's routed layouts
+(``flow/top/pins.map`` and ``flow/tile/pins.map``), and the floorplan check
+fails on a pin that differs from its map, so a later build keeps these
+positions. A build with the maps gave release 1.1's GDS, netlist and
+parasitics unchanged (run 19).
+
 The south edge holds the pins below, in the same run.
 
 ================== ===== ===== =======================

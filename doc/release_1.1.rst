@@ -26,7 +26,10 @@ stays on its edge and layer pair. The pins' positions along each edge
 moved, because the pin placer places them from the synthesized netlist,
 which the tile's new timing views changed: a chip that routed to release
 1.0's pins must route to this release's abstract (integration notes,
-section 4). The layout changed as below.
+section 4). After the release the flow was changed to place the pins of
+both levels from maps of this release's positions, so later builds keep
+them; that build gives this release's layout, with the pins' placement
+fixed (run 19). The layout changed as below.
 
 * Hold buffers fell from 26,361 to 5,271 (1,480 to 230 a tile, 2,681 to
   1,591 at the top), and placed cells from 294,837 to 272,904.

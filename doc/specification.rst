@@ -930,8 +930,10 @@ on each side, and 274 ps inside after the setup uncertainty (section 10).
 8.4 Frozen outline
 ------------------
 
-The outline was frozen with the RTL (section 11.1). The tiles are sized for
-68% utilization after routing and the die is exactly 2:1. The figures are
+The outline was frozen with the RTL (section 11.1), and the signal pins of
+both levels with release 1.1: each level places them from a pin map of that
+release's positions, which the floorplan check holds them to. The tiles are
+sized for 68% utilization after routing and the die is exactly 2:1. The figures are
 below, with the tile's routed utilization from run 18 (release 1.1, build
 of ``ad91036``).
 
