@@ -72,6 +72,14 @@ the flow of commit ``31728fd``:
    SIGNOFF PASS occ: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
    figures: ... cell_area_um2=3879.1 wire_length_um=4.8531e+05 power_mw=91.875 period_ns=0.741 setup_slack_ns=0.001083 hold_slack_ns=0.005369 ...
 
+A clean clone of ``e30d553`` with an empty build folder then ran the CI
+steps from ``make flow`` on (flow, gate with self-test, equivalence with
+self-test, early sign-off, floorplan check with self-test), all passing in
+5 minutes; its GDS of both levels was identical to release 1.1's (KLayout
+layout compare) and its netlists byte for byte. The bench part of CI on the
+same clone passed (coverage and mutants at both levels, survivor 104 as
+listed).
+
 ``record`` compares the figures with the rows of run 18 in
 ``runs/signoff.csv`` and passed at both levels: the figures are release
 1.1's.
