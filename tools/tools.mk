@@ -55,3 +55,13 @@ equiv_job   = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call equiv_list,$(2))|" \
                   -e "s|@CONTROL_RULE@|$(if $(word 2,$(3)),off,on)|" \
                   -e "s|@CONSTANTS@|$(4)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
                   -e "s|@THREADS@|$(NUM_CORES)|" tools/equiv_job.yaml
+
+# Synthesis that follows an earlier build's choices (functional ECO): the
+# level's script, with SYNTH_LIKE and SYNTH_CHOICES
+ECO_SYNTH_RUN = gatesyn tools/eco_synth.tcl
+
+# Comparison of two netlists register by register, for the registers whose
+# next state a change of RTL moves: eco_compare_job(top, libs, clocks)
+eco_compare_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call equiv_list,$(2))|" \
+                      -e "s|@CLOCKS@|$(call equiv_list,$(3))|" -e "s|@THREADS@|$(NUM_CORES)|" \
+                      tools/eco_compare_job.yaml
