@@ -23,7 +23,7 @@ design_field = $(shell python3 -c 'import json, sys; print(" ".join(json.load(op
 design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(c["port"] for c in json.load(open(sys.argv[1]))["clocks"]))' $(1))
 
 .PHONY: all ci signoff readme-image flow model sim early check-floorplan flat-timing flat-timing-selftest clean FORCE
-.PHONY: handoff gate gate-selftest equiv equiv-selftest
+.PHONY: handoff handoff-levels gate gate-selftest equiv equiv-selftest
 .PHONY: tile-synth tile-floorplan tile-scan tile-grid tile-pins tile-place tile-cts tile-route tile-eco
 .PHONY: tile-final tile-abstract tile-image
 .PHONY: top-synth top-floorplan top-scan top-grid top-pins top-place top-cts top-route top-eco
@@ -240,7 +240,7 @@ endef
 $(eval $(call handoff_level,$(TILE_DIR),occ_tile))
 $(eval $(call handoff_level,$(TOP_DIR),occ,$(FLOW_DIR)/flat_timing_slow.log $(FLOW_DIR)/flat_timing_fast.log))
 
-handoff: $(HANDOFF_DIR)/occ_tile/SHA256SUMS $(HANDOFF_DIR)/occ/SHA256SUMS
+handoff-levels: $(HANDOFF_DIR)/occ_tile/SHA256SUMS $(HANDOFF_DIR)/occ/SHA256SUMS
 
 # =============================================================================
 # Pictures
@@ -292,8 +292,10 @@ model:
 BENCH_CONFIGS = $(wildcard designs/occ_tile.json design.json)
 bench_field   = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print($(1))'
 
+SIM_DIR = build/sim
+
 sim:
-	@mkdir -p build/sim
+	@mkdir -p $(SIM_DIR)
 	@for config in $(BENCH_CONFIGS); do \
 	  top=$$($(call bench_field,d["bench"]["top"]) $$config); \
 	  files=$$($(call bench_field," ".join(d["files"] + d["bench"]["files"])) $$config); \
@@ -301,7 +303,7 @@ sim:
 	  period=$$($(call bench_field,d["clocks"][0]["period_ns"]) $$config); \
 	  $(call bench_field,"\n".join(d["bench"]["plusargs"])) $$config \
 	  | while read -r plusargs; do \
-	    log=build/sim/$$top.$$(echo $$plusargs | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	    log=$(SIM_DIR)/$$top.$$(echo $$plusargs | tr -c 'a-zA-Z0-9=\n' '_').log; \
 	    echo "$$top $$plusargs"; \
 	    $(call sim_run,$$top,$$files,$$timescale) $$plusargs +period_ns=$$period > $$log 2>&1 \
 	      || { tail -20 $$log; exit 1; }; \
@@ -319,7 +321,9 @@ early: $(TILE_DIR)/place.def $(TOP_DIR)/place.def
 # The placed design and the flow's settings are held to the floorplan and
 # scan targets. The self-test spoils a copy of each placed database and must
 # see the check fail on exactly those faults.
-$(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl flow/pins_frozen.tcl \
+FLOORPLAN_DB = place.odb
+
+$(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/$(FLOORPLAN_DB) check/floorplan.tcl flow/pins_frozen.tcl \
                                    $(PIN_MAPS)
 	@echo "$(DESIGN_NAME): floorplan check"
 	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< $(PNR_RUN) check/floorplan.tcl > $@.tmp 2>&1 \
@@ -327,7 +331,7 @@ $(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl f
 	@grep -E '^(PASS|FAIL|OPEN)' $@.tmp
 	@mv $@.tmp $@
 
-$(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/place.odb check/floorplan.tcl check/spoil.tcl \
+$(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/$(FLOORPLAN_DB) check/floorplan.tcl check/spoil.tcl \
                                       flow/pins_frozen.tcl $(PIN_MAPS)
 	@echo "$(DESIGN_NAME): floorplan check on a spoiled copy"
 	@CHECK_DB=$< SPOILED_DB=$(@D)/spoiled.odb $(PNR_RUN) check/spoil.tcl > $@.tmp 2>&1
@@ -514,18 +518,24 @@ ci:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Every level rebuilt from nothing to GDS, the whole sign-off of the tile and
-# then of the top, each recorded in runs/signoff.csv, then the flat timing
-# and the project's own checks.
+# Release 1.2: every level of release 1.1 rebuilt from nothing to GDS by the
+# frozen scripts, the ECO applied at both levels, the whole sign-off of the
+# ECO tile and then of the ECO top, each recorded in runs/signoff.csv, then
+# the flat timing, the project's own checks, the floorplan check and the
+# tile's equivalence on the ECO build. 'make signoff-1.1' signs off release
+# 1.1 alone.
 signoff:
-	rm -rf $(FLOW_DIR)
-	$(MAKE) flow
-	$(SIGNOFF_RUN) signoff/occ_tile.toml --record --out $(SIGNOFF_OUT)/occ_tile
-	$(SIGNOFF_RUN) signoff/occ.toml --record --out $(SIGNOFF_OUT)/occ
-	$(MAKE) flat-timing
-	$(MAKE) own-checks
+	rm -rf $(FLOW_DIR) build/eco
+	$(MAKE) eco
+	$(MAKE) eco-signoff
+	$(MAKE) eco-checks
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim
+
+# =============================================================================
+# Release 1.2
+# =============================================================================
+include flow/eco/eco.mk
 
 FORCE:

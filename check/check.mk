@@ -12,6 +12,12 @@ check_default_goal := $(.DEFAULT_GOAL)
 
 CHECK_DIR = $(FLOW_DIR)/checks
 
+# Design configurations of the RTL that the checks simulate, and the suffix
+# of the sign-off configurations' names (an ECO's)
+TILE_DESIGN_CONFIG  = designs/occ_tile.json
+TOP_DESIGN_CONFIG   = design.json
+SIGNOFF_NAME_SUFFIX =
+
 # The checks judge the layouts that are there and rebuild none of them, so
 # they run every time, and fail where a layout file is missing.
 need_files = $(foreach file,$(1),test -f $(file) || { echo "FAIL  $(file) is missing"; exit 1; };)
@@ -105,13 +111,13 @@ endef
 $(CHECK_DIR)/reset_x_tile_rtl.log: FORCE
 	@mkdir -p $(@D)
 	@echo "tile RTL: control outputs after reset"
-	@$(call reset_x,$(call sim_run,reset_x_tile_tb,$(call design_field,designs/occ_tile.json,["files"]) check/reset_x_tb.sv,1ns/1ps),$@)
+	@$(call reset_x,$(call sim_run,reset_x_tile_tb,$(call design_field,$(TILE_DESIGN_CONFIG),["files"]) check/reset_x_tb.sv,1ns/1ps),$@)
 	@mv $@.tmp $@
 
 $(CHECK_DIR)/reset_x_top_rtl.log: FORCE
 	@mkdir -p $(@D)
 	@echo "top RTL: control outputs after reset"
-	@$(call reset_x,$(call sim_run,reset_x_top_tb,$(call design_field,design.json,["files"]) check/reset_x_tb.sv,1ns/1ps),$@)
+	@$(call reset_x,$(call sim_run,reset_x_top_tb,$(call design_field,$(TOP_DESIGN_CONFIG),["files"]) check/reset_x_tb.sv,1ns/1ps),$@)
 	@mv $@.tmp $@
 
 $(CHECK_DIR)/reset_x_tile_netlist.log: $(GATE_CELL_MODELS) FORCE
@@ -134,7 +140,7 @@ $(CHECK_DIR)/reset_x_selftest.log: FORCE
 	@mkdir -p $(CHECK_DIR)/reset_spoiled
 	@patch -s -r - -o - rtl/tile/occ_pack.sv tests/cases/reset_x_spoil.patch > $(CHECK_DIR)/reset_spoiled/occ_pack.sv
 	@echo "spoiled tile RTL: control outputs after reset"
-	@! $(call reset_x,$(call sim_run,reset_x_tile_tb,$(subst rtl/tile/occ_pack.sv,$(CHECK_DIR)/reset_spoiled/occ_pack.sv,$(call design_field,designs/occ_tile.json,["files"])) check/reset_x_tb.sv,1ns/1ps),$@)
+	@! $(call reset_x,$(call sim_run,reset_x_tile_tb,$(subst rtl/tile/occ_pack.sv,$(CHECK_DIR)/reset_spoiled/occ_pack.sv,$(call design_field,$(TILE_DESIGN_CONFIG),["files"])) check/reset_x_tb.sv,1ns/1ps),$@)
 	@grep -q '^FAIL  mask_valid ' $@.tmp
 	@mv $@.tmp $@
 
@@ -169,10 +175,12 @@ $(CHECK_DIR)/targets_top.log: FORCE
 	@$(call targets,top,$(TOP_DIR)/final.odb,,$@)
 	@mv $@.tmp $@
 
+IR_REPORTS = build/signoff*
+
 $(CHECK_DIR)/ir_split.log: FORCE
 	@mkdir -p $(@D)
 	@echo "static drop of both levels"
-	@python3 check/ir_split.py --reports 'build/signoff*' --flow-dir $(FLOW_DIR) > $@.tmp 2>&1 \
+	@python3 check/ir_split.py --reports '$(IR_REPORTS)' --name-suffix '$(SIGNOFF_NAME_SUFFIX)' --flow-dir $(FLOW_DIR) > $@.tmp 2>&1 \
 	  || { cat $@.tmp; exit 1; }
 	@cat $@.tmp
 	@mv $@.tmp $@

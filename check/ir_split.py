@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--reports", default="build/signoff*")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--flow-dir", default="build/flow")
+    parser.add_argument("--name-suffix", default="")
     args = parser.parse_args()
 
     open_items = pending_keys(args.pending)
@@ -92,7 +93,7 @@ def main():
     for level, name, share in LEVELS:
         key = f"ir_split_{level}"
         for path in paths:
-            found = drops(path, name)
+            found = drops(path, name + args.name_suffix)
             if found is None:
                 continue
             if set(found) != set(RAILS):
@@ -106,7 +107,7 @@ def main():
                    f"limit {share}%, from {path}")
             break
         else:
-            result(False, key, f"no sign-off report of {name} with an ir check under {args.reports}")
+            result(False, key, f"no sign-off report of {name + args.name_suffix} with an ir check under {args.reports}")
 
     # The drops of the two levels add on each rail
     if len(measured) == len(LEVELS):
