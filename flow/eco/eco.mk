@@ -5,7 +5,7 @@
 # The frozen tree stays as it is. Its patched copy holds the RTL and bench
 # of release 1.2, and the ECO build runs this Makefile again on the folder
 # ECO_FLOW_DIR, starting from the layouts that the frozen flow built.
-ECO_PATCHES  = eco/occ_ztest.patch
+ECO_PATCHES  = eco/occ_ztest.patch eco/bench.patch
 ECO_SOURCE   = build/eco/source
 ECO_FLOW_DIR = build/flow/eco
 ECO_SIGNOFF  = build/signoff/eco
@@ -14,7 +14,7 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(FLOW_DIR) SIGNOFF_OUT=$(
            TILE_DESIGN_CONFIG=$(ECO_SOURCE)/designs/occ_tile.json TOP_DESIGN_CONFIG=$(ECO_SOURCE)/design.json \
            SIGNOFF_NAME_SUFFIX=_eco FLOORPLAN_DB=final.odb
 
-.PHONY: eco eco-source eco-flow eco-signoff eco-checks eco-sim eco-sim-frozen signoff-1.1 handoff-1.1
+.PHONY: eco eco-source eco-flow eco-signoff eco-checks eco-ci-checks eco-sim eco-sim-frozen signoff-1.1 handoff-1.1
 
 # =============================================================================
 # Patched copy of the frozen tree
@@ -69,6 +69,9 @@ eco: flow $(ECO_SOURCE)/applied
 eco-checks:
 	$(ECO_MAKE) flat-timing own-checks check-floorplan $(ECO_FLOW_DIR)/checks/eco_top.log \
 	  $(ECO_FLOW_DIR)/occ_tile/equiv.log
+
+eco-ci-checks:
+	$(ECO_MAKE) $(ECO_FLOW_DIR)/occ_tile/equiv.log $(ECO_FLOW_DIR)/checks/eco_top.log $(ECO_FLOW_DIR)/checks/eco_top_selftest.log
 
 eco-signoff:
 	$(SIGNOFF_RUN) signoff/occ_tile_eco.toml --record --out $(ECO_SIGNOFF)/occ_tile
