@@ -24,6 +24,21 @@ which names its run, so that a later release run renews them there. The
 figures that rest on an estimate, and two targets that are not met, are
 listed in section 13.
 
+1.1 Changes in release 1.2
+--------------------------
+
+Release 1.2 changes one rule of the visibility (specification, section
+2.3), as an ECO on the layout of release 1.1. The RTL change lies in the
+clip stage of the tile's z-test. The chip sees it only in the mask values of
+covered empty pixels (scene depth 0xFFFF) under triangles whose slope is
+above 0. The mask byte of such a pixel is now 255, where release 1.1 gave
+clamp(floor((65535 - overlay depth) x slope / 256), 0, 255) with the overlay
+depth in 1/256 m. A chip-level model that predicts the masks must follow the
+new rule.
+
+Nothing changes at the ports, pins or registers, or in the timing at the
+boundary. The pins and the abstract outline are those of release 1.1.
+
 2 Views delivered
 =================
 
@@ -467,15 +482,32 @@ share ``rst_n``. A core reset discards every bin inside the macro, and a
 source or sink that kept its state would then be out of step with it.
 
 Each reset forces the handshake outputs of its domain low without waiting
-for a clock. Timed through the synchronizers' clear arcs on the release 1.1
-build of ``ad91036``, ``smp_ready``, ``tri_ready`` and ``msk_valid`` fall
-503.3, 494.2 and 426.3 ps after ``rst_n`` at the slow corner and 283.7,
-247.7 and 231.2 ps after it at the fast corner, and ``ring_out_valid`` falls
-547.0 and 271.9 ps after ``ring_rst_n``. Each time is within one ``clk``
-period (specification, section 10.1). A block that samples these outputs
-can therefore still see one high at the first clock edge after the reset
-asserts, and ``smp_ready`` or ``tri_ready`` at the second where its own
-input takes the port's whole budget.
+for a clock, through the clear arcs of its synchronizers. The macro
+guarantees each output low within one ``clk`` period (741 ps) of the fall of
+its reset pin at every corner (specification, section 10.1). The times
+below were measured through those arcs by the reset arcs check in run 18
+(release 1.1, build of ``ad91036``). The top of release 1.2 is that of
+release 1.1 unchanged.
+
+================== ============== ============ ============
+Output             Reset pin      Slow corner  Fast corner
+================== ============== ============ ============
+``smp_ready``      ``rst_n``      503.3 ps     283.7 ps
+``tri_ready``      ``rst_n``      494.2 ps     247.7 ps
+``msk_valid``      ``rst_n``      426.3 ps     231.2 ps
+``ring_out_valid`` ``ring_rst_n`` 547.0 ps     271.9 ps
+================== ============== ============ ============
+
+A block that samples these outputs can therefore still see one high at the
+first clock edge after the reset asserts, and ``smp_ready`` or ``tri_ready``
+at the second where its own input takes the port's whole budget. At every
+edge later than 741 ps after ``rst_n`` falls, ``smp_ready``, ``tri_ready``
+and ``msk_valid`` are low at the pins. The core is in reset from the
+assertion on, so no beat offered on the sample or triangle port at an edge
+after the fall of ``rst_n`` enters a bin, even where ready is seen high. The
+sources must not count such a beat as taken, and the mask sink must not
+count a beat seen with ``msk_valid`` high at an edge after ``rst_n`` falls
+(interface document, section 8.1).
 
 10 Register ring
 ================

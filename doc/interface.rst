@@ -79,7 +79,8 @@ lists in that order, and masks return in that order.
 ``smp_ready`` is low in the cases below. The first four are rules, and the
 last is free in length.
 
-* While the core is in reset, from the assertion of ``rst_n`` on.
+* While the core is in reset, at the latest from 741 ps after the assertion
+  of ``rst_n`` (section 8.1).
 * Until the control registers have been reloaded after either reset.
 * While ``CTRL.enable`` is clear in the core.
 * While the core sees the ring in reset.
@@ -146,6 +147,14 @@ of a bin may have gaps between them (free). ``msk_valid`` is low while the
 output FIFO and its two entries ahead of the port register are empty, for
 up to two cycles while a beat moves through those entries, and during a
 core reset.
+
+Each byte of a mask beat holds the visibility of one pixel, as the
+specification (Twister-OCC depth occluder), section 2.3, defines it. The
+byte is the largest value that a triangle of the bin gives the pixel, and 0
+where no triangle covers the pixel. From release 1.2 a covered empty pixel
+(scene depth 0xFFFF) reads 255 when a triangle with a slope above 0 covers
+it, and 0 when every triangle that covers it has slope 0, whatever the
+overlay depth.
 
 6 Register ring
 ===============
@@ -412,24 +421,27 @@ derivation are in section 6.2 of the specification.
      - ``rst_n`` asserted
      - ``ring_rst_n`` asserted
    * - Sample
-     - ``smp_ready`` falls at once, with no edge needed. Accepted beats and
-       open bins are discarded.
+     - ``smp_ready`` falls within one ``clk`` period (741 ps) of the fall of
+       ``rst_n``, with no edge needed. Accepted beats and open bins are
+       discarded.
      - ``smp_ready`` falls within four ``clk`` cycles, and a beat may still be
        taken before then. Open bins stay open and resume after the reload.
    * - Triangle
-     - ``tri_ready`` falls at once. Triangles inside are discarded.
+     - ``tri_ready`` falls within one ``clk`` period (741 ps) of the fall
+       of ``rst_n``. Triangles inside are discarded.
      - ``tri_ready`` falls within four ``clk`` cycles. Triangles inside are
        kept.
    * - Mask
-     - ``msk_valid`` falls at once, and a beat that was offered is withdrawn.
-       Bins in flight are discarded, and the sink restarts its beat count.
+     - ``msk_valid`` falls within one ``clk`` period (741 ps) of the fall
+       of ``rst_n``, and a beat that was offered is withdrawn. Bins in
+       flight are discarded, and the sink restarts its beat count.
      - Unaffected. Finished bins keep leaving.
    * - Ring
      - Unaffected. Reads of status return the snapshot from before the reset
        until the core sends a new one.
-     - ``ring_out_valid`` falls at once. A packet in progress is lost
-       downstream, and the node drops its rest and forwards nothing until a
-       gap.
+     - ``ring_out_valid`` falls within one ``clk`` period (741 ps) of the
+       fall of ``ring_rst_n``. A packet in progress is lost downstream, and
+       the node drops its rest and forwards nothing until a gap.
    * - Registers
      - The core's copies return to reset values, ``BIN_COUNT`` and ``ERROR``
        clear, and the ring reloads ``CTRL`` and ``TILE_EN`` from its own
@@ -438,9 +450,23 @@ derivation are in section 6.2 of the specification.
        them by the reload. Status reads show reset values until the first
        status transfer lands.
 
-A transfer never completes from the assertion on. At the edge after
-``rst_n`` falls, a beat offered on the sample or triangle port is not taken,
-and the mask sink must not count the withdrawn beat.
+The block is in reset from the assertion of ``rst_n`` on. The handshake
+outputs are forced low asynchronously through the clear arcs of the port
+synchronizers, and the design bounds that path by one ``clk`` period
+(741 ps) from the fall of ``rst_n`` at every corner (section 10.1 of the
+specification). A block that samples them can therefore see ``smp_ready``,
+``tri_ready`` or ``msk_valid`` high at an edge after the assertion. The
+bound, and the outcome of a handshake at an edge inside it, are below.
+
+* At every edge later than 741 ps after ``rst_n`` falls, ``smp_ready``,
+  ``tri_ready`` and ``msk_valid`` are low at the pins.
+* No beat offered on the sample or triangle port at an edge after the fall
+  of ``rst_n`` enters a bin. The beat is discarded, also where ready is seen
+  high.
+* The sources share ``rst_n`` and must assume that no beat offered at an
+  edge after they asserted it was taken. They must not count such a beat.
+* The mask sink must not count a beat seen with ``msk_valid`` high at an edge
+  after ``rst_n`` falls.
 
 8.2 First access after a reset
 ------------------------------

@@ -71,13 +71,34 @@ value. The start depth z0 is signed, because the plane of a legal triangle can
 leave 0 to 256 m at pixel (0, 0) when that pixel lies outside the triangle
 (an arrow on row 7 at 220 m that falls 6 m a row is at 262 m there).
 
-For a covered pixel with scene depth D (0xFFFF reads as 65535):
+For a covered pixel with a measured scene depth D (0 to 65534), the
+visibility under one triangle is
 
     v = clamp(floor(((D - floor(Z / 256)) * slope) / 256), 0, 255)
 
-The difference is 19-bit signed and the product 27-bit signed; the division by
-256 is an arithmetic shift (floor). A pixel's visibility is the maximum of v
-over the bin's triangles that cover it, and 0 where none covers it.
+The difference is 19-bit signed and the product 27-bit signed. The division
+by 256 is an arithmetic shift (floor). A pixel's visibility is the maximum of
+v over the bin's triangles that cover it, and 0 where none covers it.
+
+An empty pixel, whose scene depth is still 0xFFFF after the splat, holds no
+measured depth (the sensors saw nothing there, or nothing within their
+range). From release 1.2 a covered empty pixel takes v = 255 under a triangle
+whose slope is above 0, and v = 0 under a triangle whose slope is 0,
+whatever the overlay depth. The rule before it, in release 1.1, read an
+empty pixel as D = 65535 in the formula. The pixel then counted as a surface
+at 255.996 m and dimmed or hid overlays that nothing occludes.
+
+The cases below compare the two rules for an empty pixel under one triangle,
+with the overlay depth floor(Z / 256) in 1/256 m.
+
+=========== ============================== ========================= =============
+Triangle    Overlay depth                  Release 1.1 v             Release 1.2 v
+=========== ============================== ========================= =============
+slope 1     40 m (10,240)                  floor(55,295 / 256) = 215 255
+slope 2     200 m (51,200)                 floor(28,670 / 256) = 111 255
+slope 255   beyond 256 m (65,536 or more)  0 (negative difference)   255
+slope 0     any                            0                         0
+=========== ============================== ========================= =============
 
 2.4 Widths and ranges
 ---------------------
@@ -101,8 +122,10 @@ floor(product / 256)    19 signed   -159,119 to 224,399, then clamped to 0..255
 ======================= =========== ============================================
 
 The floors round toward minus infinity for negative values as well. An
-overlay in front of the scene therefore gives a negative difference and a
-visibility of 0, and an empty pixel (65535) gives the largest difference.
+overlay behind the scene (floor(Z / 256) above D) gives a negative difference,
+and its visibility is clamped to 0. The ranges take D over its whole 16-bit
+field, so they also hold for the measured depths (0 to 65534) to which the
+formula applies. An empty pixel takes no part in the formula (section 2.3).
 
 3 Interfaces
 ============
