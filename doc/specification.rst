@@ -588,7 +588,8 @@ spine. While ``scan_mode`` is high the reset synchronizers are bypassed and
 their outputs are held inactive.
 
 The output of each port's reset synchronizer forces that port's handshake
-output low at once, without waiting for a clock edge, and the ring's forces
+output low without waiting for a clock edge, within one ``clk`` period of the
+reset pin (exception E1, section 10.1), and the ring's forces
 ``ring_out_valid``. The port's own ready or valid flop stays on the core's
 pipelined reset, so a port synchronizer that releases a cycle before the
 core's cannot open the port early. No port accepts a transfer while the
