@@ -69,11 +69,23 @@ proc place_new_cells {} {
 set eco_cells   {}
 set eco_removed {}
 
+# -----------------------------------------------------------------------------
+# Start
+# -----------------------------------------------------------------------------
+# The start's paths into the changed registers, for the record
+source $env(ECO_EDITS)
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+set changed_pins [get_pins [lmap register $eco_changed_registers {string cat $register /D}]]
+report_checks -corner slow -path_delay max -to $changed_pins -group_path_count 5 \
+  -fields {slew cap fanout} -digits 1 > $reports/eco_function_start_cone_setup.txt
+report_checks -corner fast -path_delay min -to $changed_pins -group_path_count 5 \
+  -digits 1 > $reports/eco_function_start_cone_hold.txt
+
 # Fill goes and comes back at the end.
 remove_fillers
 
 global_route -start_incremental
-source $env(ECO_EDITS)
+eco_edits
 
 # A new cell starts at the middle of the cells that it connects to: the
 # start cells first, then new cells already given a place, over a few
