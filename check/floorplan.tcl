@@ -76,7 +76,7 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     lappend macros $inst
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
@@ -179,7 +179,7 @@ if {$level eq "tile"} {
   set core_area [expr {[$core dx] * double([$core dy])}]
   set utilization [expr {$cell_area / $core_area}]
   result [expr {$utilization >= $utilization_lo && $utilization <= $utilization_hi}] utilization \
-    [format "%.1f%% of the core at placement, band %.0f%% to %.0f%%" \
+    [format "%.1f%% of the core in cells, fill aside, band %.0f%% to %.0f%%" \
       [expr {100 * $utilization}] [expr {100 * $utilization_lo}] [expr {100 * $utilization_hi}]]
 
   set supply_levels {}
