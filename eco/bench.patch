@@ -1,15 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -76,7 +76,8 @@
-       "+test=crossing +seed=9",
-       "+test=ring +seed=10",
-       "+test=reload +seed=11",
--      "+test=triangles +seed=12"
-+      "+test=triangles +seed=12",
-+      "+test=empty +seed=13"
-     ]
-   },
-   "spec": "doc/specification.rst",
 --- a/designs/occ_tile.json
 +++ b/designs/occ_tile.json
 @@ -31,7 +31,8 @@
@@ -144,7 +132,19 @@
      resets_core      = 0;
      resets_ring      = 0;
      burst_least      = 1.0e9;
-@@ -2046,6 +2096,7 @@
+@@ -2037,7 +2087,10 @@
+       "workload":   test_workload();
+       "six":        test_six();
+       "early":      test_early();
+-      "edges":      test_edges();
++      "edges": begin
++        test_edges();
++        test_empty();
++      end
+       "random":     test_random();
+       "core_reset": test_core_reset();
+       "ring_reset": test_ring_reset();
+@@ -2046,6 +2099,7 @@
        "ring":       test_ring();
        "reload":     test_reload();
        "triangles":  test_triangles();

@@ -40,30 +40,32 @@ eco-source: $(ECO_SOURCE)/applied
 eco-sim: $(ECO_SOURCE)/applied
 	@$(MAKE) sim BENCH_CONFIGS="$(ECO_SOURCE)/designs/occ_tile.json $(ECO_SOURCE)/design.json" SIM_DIR=build/sim/eco
 
-# The patched benches' empty-pixel run on the frozen RTL, which must fail
-ECO_FAIL_TEST = +test=empty
+# The patched benches' empty-pixel runs on the frozen RTL, which must fail
+# there. At the top the same bins also close the edges run, since the top's
+# bench is held to twelve runs.
+ECO_FAIL_RUNS = designs/occ_tile.json:+test=empty:+seed=8 design.json:+test=empty:+seed=13
 
 eco-sim-frozen: $(ECO_SOURCE)/applied
 	@mkdir -p build/sim/eco_frozen
-	@for level in designs/occ_tile.json design.json; do \
+	@for run in $(ECO_FAIL_RUNS); do \
+	  level=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ':' ' '); \
 	  config=$(ECO_SOURCE)/$$level; \
 	  top=$$($(call bench_field,d["bench"]["top"]) $$config); \
 	  files="$$($(call bench_field," ".join(d["files"])) $$level) $$($(call bench_field," ".join(d["bench"]["files"])) $$config)"; \
-	  plusargs=$$($(call bench_field,"\n".join(d["bench"]["plusargs"])) $$config | grep -- '$(ECO_FAIL_TEST) '); \
 	  log=build/sim/eco_frozen/$$top.log; \
 	  echo "$$top $$plusargs on the frozen RTL"; \
 	  if $(call sim_run,$$top,$$files,1ns/1ps) $$plusargs +period_ns=0.741 > $$log 2>&1 \
 	     && tail -1 $$log | grep -qx 'BENCH PASS'; then \
 	    echo "$$top passed on the frozen RTL"; exit 1; \
 	  fi; \
-	  grep -m 3 -iE 'error|mismatch|fail' $$log; \
+	  grep -m 3 'BENCH FAIL' $$log; \
 	done
 
 ifndef ECO_START
 # =============================================================================
 # Release 1.2 from the release 1.1 build
 # =============================================================================
-eco: flow $(ECO_SOURCE)/applied
+eco: flow $(TILE_DIR)/final.v $(TOP_DIR)/final.v $(ECO_SOURCE)/applied
 	$(ECO_MAKE) eco-flow
 
 eco-checks:
