@@ -501,21 +501,24 @@ equiv-selftest: $(TILE_DIR)/equiv_selftest.log
 # Continuous integration
 # =============================================================================
 # The README's test command: the benches and their coverage through sign-off
-# at both levels, the patched benches of release 1.2 and their failure on
-# the frozen RTL, the flow at full size to the final database, its gate and
-# the equivalence of both final netlists, the early sign-off of each placed
-# level and the floorplan check, then the ECO of release 1.2 on that build
-# with the equivalence of the ECO tile and the check of the ECO top. The gate
-# and equivalence targets all run before a failure among them stops the
-# build.
+# at both levels, the design check of release 1.2's configurations, its
+# patched benches in the simulator and their failure on the frozen RTL, the
+# flow at full size to the final database, its gate and the equivalence of
+# both final netlists, the early sign-off of each placed level and the
+# floorplan check, then the ECO of release 1.2 on that build with the
+# equivalence of the ECO tile and the check of the ECO top. Sign-off's build
+# of the patched benches takes a quarter of an hour at the top, so their
+# sign-off runs in 'make signoff'. The gate and equivalence targets all run
+# before a failure among them stops the build.
 SIGNOFF_CI = build/signoff-ci
 
 ci:
 	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/occ_tile-bench
 	$(SIGNOFF_RUN) signoff/occ.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/occ-bench
 	$(MAKE) eco-source
-	$(SIGNOFF_RUN) signoff/occ_tile_eco.toml --only lock,design,bench -j 4 --out $(SIGNOFF_CI)/occ_tile_eco-bench
-	$(SIGNOFF_RUN) signoff/occ_eco.toml --only lock,design,bench -j 4 --out $(SIGNOFF_CI)/occ_eco-bench
+	$(SIGNOFF_RUN) signoff/occ_tile_eco.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_eco-design
+	$(SIGNOFF_RUN) signoff/occ_eco.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_eco-design
+	$(MAKE) eco-sim
 	$(MAKE) eco-sim-frozen
 	$(MAKE) flow
 	$(MAKE) -k gate gate-selftest equiv equiv-selftest

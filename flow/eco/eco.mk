@@ -12,7 +12,7 @@ ECO_SIGNOFF  = build/signoff/eco
 
 ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_FLOW_DIR) ECO_START=$(FLOW_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF) \
            TILE_DESIGN_CONFIG=$(ECO_SOURCE)/designs/occ_tile.json TOP_DESIGN_CONFIG=$(ECO_SOURCE)/design.json \
-           SIGNOFF_NAME_SUFFIX=_eco FLOORPLAN_DB=final.odb
+           SIGNOFF_NAME_SUFFIX=_eco IR_REPORTS=$(ECO_SIGNOFF) FLOORPLAN_DB=final.odb
 
 .PHONY: eco eco-source eco-flow eco-signoff eco-checks eco-ci-checks eco-sim eco-sim-frozen signoff-1.1 handoff-1.1
 
