@@ -14,13 +14,15 @@ ring and 19 scan chains. Its function, formats and registers are in the
 specification (Twister-OCC depth occluder), and the behaviour at its ports
 in the interface document (Twister-OCC interface).
 
-Every measured figure in these notes comes from run 18 (release 1.1, build
-of ``ad91036``). In that run both levels passed sign-off (SIGNOFF PASS),
-also under its release bars, the project's own flat timing check across the
-two levels passed at both corners (section 6.3), and every other check of
-the project's own passed. The macro is therefore signed off at release
-1.1. The measured figures stand in the tables of sections 3 to 12, each of
-which names its run, so that a later release run renews them there. The
+The macro is signed off at release 1.2 (run 20, build of ``9c0832a``), an
+ECO on release 1.1 (run 18, build of ``ad91036``). In run 20 both levels
+passed sign-off (SIGNOFF PASS), also under its release bars, the project's
+own flat timing check across the two levels passed at both corners (section
+6.3), and every other check of the project's own passed. The measured
+figures stand in the tables of sections 3 to 12, each of which names its
+run. The ECO leaves the top's own layout and the tile's pins, outline and
+clock tree as release 1.1 has them, so the figures of run 18 stand where
+the ECO cannot change them, and run 20 renews the drop, slack and power. The
 figures that rest on an estimate, and two targets that are not met, are
 listed in section 13.
 
@@ -45,7 +47,7 @@ boundary. The pins and the abstract outline are those of release 1.1.
 The hand-off (``make handoff``) holds the views below for the macro and,
 under the same names with ``occ_tile``, for the tile. The tile's views are
 needed only to read the macro's netlist hierarchically or to time it flat.
-The hand-off of run 18 also holds extracts of each level's sign-off
+The hand-off of run 20 also holds extracts of each level's sign-off
 reports, the top's flat timing at both corners and a manifest of every file
 with its run, commit and checksum.
 
@@ -229,16 +231,16 @@ densely, or compute the macro's drop again with its own feed points. The
 chip's own drop down to the macro's M9 comes on top of the macro's share
 and belongs to the chip's budget.
 
-The drops of run 18 (release 1.1, build of ``ad91036``) are below. They
+The drops of run 20 (release 1.2, build of ``9c0832a``) are below. They
 are static, at the typical corner, and rest on the power estimate of
 section 11.
 
 =============== ========== ====================== ======================
 Level           Limit      VDD                    VSS
 =============== ========== ====================== ======================
-top grid        2.0%       1.12% (7.87 mV)        1.79% (12.5 mV)
-each tile       1.0%       0.50% (3.53 mV)        0.49% (3.45 mV)
-macro, summed   3.0%       1.63%                  2.28% (16.0 mV)
+top grid        2.0%       1.12% (7.87 mV)        1.79% (12.6 mV)
+each tile       1.0%       0.51% (3.53 mV)        0.49% (3.46 mV)
+macro, summed   3.0%       1.63%                  2.29% (16.0 mV)
 =============== ========== ====================== ======================
 
 6 Timing
@@ -301,7 +303,7 @@ nominally (10 ps outside).
 6.3 Sign-off slack
 ------------------
 
-The slack of the macro in run 18 (release 1.1, build of ``ad91036``) is
+The slack of the macro in run 20 (release 1.2, build of ``9c0832a``) is
 below. Sign-off times the tiles by their Liberty views. The project's own
 flat check times both levels from their netlists in the ``func`` mode, with
 sign-off's own extraction of each level at the corner and each input of a
@@ -312,7 +314,7 @@ Analysis                    Setup, slow corner   Hold, fast corner
 =========================== ==================== ====================
 sign-off, ``func``          +1.1 ps              +5.4 ps
 sign-off, ``shift``         +520.5 ps            +5.4 ps
-flat, ``func``              +3.1 ps              +4.2 ps
+flat, ``func``              +4.7 ps              +3.9 ps
 =========================== ==================== ====================
 
 The worst paths at sign-off run from the sample port into the skid
@@ -538,7 +540,7 @@ and a write shown cycle by cycle, is in the interface document
 ========
 
 The power of the macro at the sustained workload is below, from sign-off's
-power check in run 18 (release 1.1, build of ``ad91036``). It is an
+power check in run 20 (release 1.2, build of ``9c0832a``). It is an
 estimate. It is taken at the typical corner, from the activity of one
 zero-delay run of the top's sustained workload (1,125 ns, bins of 96 to 160
 samples and 1 to 3 triangles, all eight lanes busy, 7.97 samples a cycle),
@@ -551,13 +553,13 @@ Part                                Power
 the top's own logic and clock tree  14.4 mW
 of which clock power                4.4 mW
 of which leakage                    0.03 mW
-16 tiles at 4.84 mW                 77.4 mW
-macro                               91.9 mW
-energy over the workload            103.4 nJ
+16 tiles at 4.85 mW                 77.6 mW
+macro                               92.0 mW
+energy over the workload            103.6 nJ
 =================================== ============
 
-The top's sign-off configuration holds 4.84 mW a tile. The tile's own
-sign-off in run 18 reads 4.836 mW, so the tiles' share above is within
+The top's sign-off configuration holds 4.85 mW a tile. The tile's own
+sign-off in run 20 reads 4.849 mW, so the tiles' share above is within
 0.1 mW.
 
 12 Tile
@@ -595,8 +597,9 @@ Timing views                        ``func`` mode, slow, typical and fast, witho
                                     the port driver
 Scan chains                         4, of 1,212, 1,212, 1,212 and 1,213 flops, the
                                     last inverted
-Power at its workload               4.836 mW (estimate, typical corner)
-IR drop                             0.50% on ``VDD``, 0.49% on ``VSS``, limit 1.0%
+Power at its workload               4.849 mW (estimate, typical corner, run 20)
+IR drop                             0.51% on ``VDD``, 0.49% on ``VSS``, limit 1.0%
+                                    (run 20)
 =================================== =================================================
 
 The insertion delay in the table is the targets check's, at nominal delay
@@ -617,18 +620,18 @@ at the slow corner as at the fast one. ``BUFx2_ASAP7_75t_SL`` is the
 strongest buffer that still gives every tile clock root a slower edge in
 the tile alone than the top's tree gives it, at both corners. The flat
 timing check fails where a root sees a slower edge flat than in the tile
-alone. In run 18 the root with the least margin (``clk_root_1`` of tile 6)
+alone. In run 20 the root with the least margin (``clk_root_1`` of tile 6)
 saw the edges below.
 
 ======== ============ ================
 Corner   Flat         The tile alone
 ======== ============ ================
-slow     67.7 ps      159.0 ps
-fast     66.0 ps      100.8 ps
+slow     67.9 ps      159.7 ps
+fast     66.2 ps      101.2 ps
 ======== ============ ================
 
-In the same flat check the tiles' registers were clocked on average 3.8 ps
-(slow corner) and 0.9 ps (fast corner) earlier than the top's, so the early
+In the same flat check the tiles' registers were clocked on average 3.7 ps
+(slow corner) and 0.8 ps (fast corner) earlier than the top's, so the early
 drive of the tile clock pins holds the two levels together.
 
 13 Estimates and unchecked items
@@ -639,8 +642,8 @@ the macro.
 
 * Power (section 11) is an estimate, at the typical corner only, from the
   activity of one workload without cell delays, with each tile counted at
-  a fixed power from its own bench's workload (4.84 mW, where the tile's
-  own sign-off in run 18 reads 4.836 mW).
+  a fixed power from its own bench's workload (4.85 mW, where the tile's
+  own sign-off in run 20 reads 4.849 mW).
 * The static IR drop (section 5.2) rests on that power and on feed points
   that stand for the chip's bumps.
 * The macro's timing at sign-off (section 6.3) times the tiles by their
@@ -654,16 +657,16 @@ the macro.
   tile's 60, as it samples them. ASAP7 has no LVS deck, so LVS traced the
   metal and vias to the cells' pins and extracted no device, and the tiles
   were traced to their pins only.
-* The hand-off views of run 18 were checked only by their checksums.
+* The hand-off views of run 20 were checked only by their checksums.
 
 The outline, pin positions and layers are read from the LEF and DEF and
 are exact. No halo outside the outline was derived or checked (section
 3.2).
 
-Two of the project's own targets are not met in run 18 and are listed as
-open items. The busiest cut of the spine carries 1,065 nets on 1,309 M4 and
-M6 tracks (81.4%) against a limit of half, and the tile's clock arrivals
-spread 21.9 ps against the 20 ps bound of its tree. Neither changes a
+Two of the project's own targets are not met in runs 18 and 20 and are
+listed as open items. The busiest cut of the spine carries 1,065 nets on
+1,309 M4 and M6 tracks (81.4%) against a limit of half, and the tile's clock
+arrivals spread 21.9 ps against the 20 ps bound of its tree. Neither changes a
 figure of these notes, because the top routes with no overflow and no
 router violation, and both levels meet setup and hold at sign-off and
 flat.
