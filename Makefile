@@ -233,7 +233,7 @@ $(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2)) $(SIGNOFF_OUT)/$
 	  esac; \
 	  cp $$$$file $$(@D)/$$$$name; \
 	done
-	@python3 flow/handoff.py $(SIGNOFF_OUT)/$(2) $(FLOW_DIR) $$(@D) --record runs/signoff.csv \
+	@python3 flow/handoff.py $(SIGNOFF_OUT)/$(2) $(FLOW_DIR) $$(@D) --record runs/signoff.csv --level $(2) \
 	  $(if $(3),--flat-timing $(3))
 	@cd $$(@D) && sha256sum $$$$(ls | grep -v SHA256SUMS) > SHA256SUMS.tmp && mv SHA256SUMS.tmp SHA256SUMS
 endef

@@ -53,10 +53,10 @@ of one ``clk`` period after which the handshake outputs are low once
 ``build/handoff/occ`` and ``build/handoff/occ_tile``, as for release 1.1:
 GDS, LEF, Liberty at each corner, netlist, SPEF and the SDC of each mode,
 with extracts of each level's sign-off reports, the top's flat timing and a
-manifest of every file with its run, commit and SHA-256 checksum. The files
-of the ECO's sign-off carry the names of its configurations (``occ_eco``,
-``occ_tile_eco``). ``make handoff-1.1`` gathers release 1.1's under
-``build/handoff/1.1``.
+manifest of every file with its run, commit and SHA-256 checksum. Every
+file carries the level's name, and each manifest names the ECO's sign-off
+run (``occ_eco``, ``occ_tile_eco``). ``make handoff-1.1`` gathers release
+1.1's under ``build/handoff/1.1``.
 
 4 Targets and results
 =====================

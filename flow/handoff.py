@@ -368,10 +368,11 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--record", required=True)
     parser.add_argument("--flat-timing", nargs="+", default=[])
+    parser.add_argument("--level", help="the level's design, where the configuration is named otherwise")
     args = parser.parse_args()
 
     report = Report(args.signoff_dir)
-    level = report.name
+    level = args.level or report.name
     if report.data["verdict"] != "PASS":
         raise HandoffError(f"the sign-off verdict of {level} in {report.path} is "
                            f"{report.data['verdict']}, not PASS")
