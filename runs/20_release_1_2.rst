@@ -212,3 +212,62 @@ The floorplan check reads the routed layouts in the ECO build, and counts
 the tile's cells with the fill aside (66.8%). The frozen build's check
 reads its placed layouts, as before (spine cut 81.4% at placement, 80.2% on
 the routed top).
+
+7 Release runs
+==============
+
+The release run is a clean clone of ``23e36e1`` with an empty build folder
+and an empty home. ``make signoff`` rebuilt release 1.1 with the frozen
+scripts (its final DEF of both levels equal to the development build's),
+applied the ECO and signed off
+the ECO tile and then the ECO top whole with ``--record``, both SIGNOFF
+PASS. Its flat timing, scan shift, reset and targets checks passed, and
+its IR split failed, because it looked for the ECO's reports one folder too
+high (``no sign-off report of occ_eco with an ir check under
+build/signoff*``). The clone then took ``9c0832a``, which fixes only that
+check's arguments and CI, and on the same build ran ``make eco`` (nothing
+to rebuild), ``make eco-checks`` (every check of section 6 passed, the IR
+split among them), ``make check-floorplan`` on release 1.1, and ``signoff
+run --release`` on both ECO configurations. ``make handoff`` then stopped
+on a folder named after the configuration, fixed in ``7496e57``, and with
+that fix gathered 21 files for the tile and 23 for the top.
+
+The lines below are from the top's release run, with the verdicts of the
+four whole runs.
+
+.. code-block:: text
+
+   PASS  frozen       3 of 3 items passed, 30 s
+   PASS  lvs          7 of 7 items passed, 385 s
+   PASS  equiv        6 of 6 items passed, 1015 s
+   PASS  mutants      2 of 2 items passed, 4492 s
+   PASS  drc          3 of 3 items passed, 5041 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS occ_tile_eco: 27 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS occ_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   SIGNOFF PASS occ_tile_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS occ_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+``lock`` reads N/A because the clone has no lock folder beside it;
+``signoff lock`` passes in the checkout. The top's release run took 85
+minutes, against about 31 for its run in ``make signoff``, because CI ran
+beside it. Sign-off's bench check of the patched top took 20 minutes in
+``make signoff``, most of it the simulator's build. The hand-off manifests
+name commit ``9c0832a`` with ``Makefile``, ``flow/handoff.py`` and
+``runs/signoff.csv`` modified (the hand-off fix and the recorded rows).
+
+A run of ``.ci/run`` on a clean clone of ``2920bef`` with an empty home
+passed in 33 minutes, beside the top's release run.
+
+8 Not run
+=========
+
+The hand-off views were checked by their checksums and by the runs that
+read them, not by a chip-level integration. The self-tests of the flow
+gate, the equivalence check, the flat check and the own checks other than
+``eco_top`` and the floorplan check were not run on the ECO build; CI runs
+the flow gate and its self-test on release 1.1's build only. The ECO's
+release 1.1 path into the changed registers was read with the flow's
+extraction, not sign-off's. The Murphi models were not run again.

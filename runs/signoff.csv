@@ -19,6 +19,26 @@ occ,sustained_rate_share,0.99625
 occ,synth_cells,18645
 occ,timed_endpoints,28463
 occ,wire_length_um,485311
+occ_eco,bench_burst_samples_per_cycle,1
+occ_eco,bench_eight_triangle_samples_per_cycle,1.269
+occ_eco,bench_samples_per_cycle,7.97
+occ_eco,bench_six_tile_samples_per_cycle,5.981
+occ_eco,bench_three_triangle_samples_per_cycle,7.97
+occ_eco,bench_tiles,16
+occ_eco,cell_area_um2,3879.08
+occ_eco,core_area_um2,105090
+occ_eco,die_area_um2,108085
+occ_eco,excepted_endpoints,278
+occ_eco,exceptions,10
+occ_eco,hold_slack_ns,0.005369
+occ_eco,max_delays_ns,0.741
+occ_eco,period_ns,0.741
+occ_eco,power_mw,92.0354
+occ_eco,setup_slack_ns,0.001083
+occ_eco,sustained_rate_share,0.99625
+occ_eco,synth_cells,18645
+occ_eco,timed_endpoints,28463
+occ_eco,wire_length_um,485311
 occ_tile,bench_burst_samples_per_cycle,1
 occ_tile,bench_tile_three_triangle_slots_per_cycle,1
 occ_tile,cell_area_um2,3032.42
@@ -33,3 +53,17 @@ occ_tile,setup_slack_ns,0.023157
 occ_tile,synth_cells,14169
 occ_tile,timed_endpoints,19974
 occ_tile,wire_length_um,87557
+occ_tile_eco,bench_burst_samples_per_cycle,1
+occ_tile_eco,bench_tile_three_triangle_slots_per_cycle,1
+occ_tile_eco,cell_area_um2,3040.41
+occ_tile_eco,core_area_um2,4586.75
+occ_tile_eco,die_area_um2,4899.81
+occ_tile_eco,excepted_endpoints,0
+occ_tile_eco,exceptions,4
+occ_tile_eco,hold_slack_ns,0.008702
+occ_tile_eco,period_ns,0.741
+occ_tile_eco,power_mw,4.8492
+occ_tile_eco,setup_slack_ns,0.011251
+occ_tile_eco,synth_cells,14161
+occ_tile_eco,timed_endpoints,19974
+occ_tile_eco,wire_length_um,88093.4
