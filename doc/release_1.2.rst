@@ -7,7 +7,9 @@ Twister-OCC release 1.2
 
 Release 1.2 is the depth occluder ``occ`` of release 1.1 with one changed
 rule of the visibility, made as an ECO on release 1.1's routed layouts. It
-is built from commit ``9c0832a``: make rebuilds release 1.1's databases
+is commit ``7496e57``, and its figures come from run 20 on the build of
+``9c0832a``, whose flow, ECO and sign-off configurations it keeps (it adds
+a fix of the hand-off's file names). Make rebuilds release 1.1's databases
 from the frozen RTL, testbench and scripts, applies the RTL and test patches
 of ``eco/`` to a copy, and runs the ECO's stages on the rebuilt databases.
 Both levels of the ECO pass the sign-off command (SIGNOFF PASS), also under
