@@ -549,5 +549,6 @@ clean:
 # Release 1.2
 # =============================================================================
 include flow/eco/eco.mk
+include flow/spares/spares.mk
 
 FORCE:

@@ -427,13 +427,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 result [expr {$chain_ok == $chain_count && [llength $chain_errors] == 0}] scan_chains \
   "$chain_ok of $chain_count chains from scan_in to scan_out; flops per chain $chain_lengths [lrange $chain_errors 0 3]"
 
-# Every flop but the reset synchronizers' is on a chain
+# Every flop but the reset synchronizers' is on a chain. Spare flops join a
+# chain only when a change puts them to use, and the spares check counts them.
 set plain {}
 set scanned 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
   if {[string match "ICG*" [$master getName]]} continue
+  if {[string match "spare_*" [$inst getName]]} {
+    incr spares
+    continue
+  }
   if {[string match "SDF*" [$master getName]]} {
     incr scanned
     if {![dict exists $chained [$inst getName]]} {
@@ -444,7 +450,7 @@ foreach inst [$block getInsts] {
   }
 }
 result [expr {[llength $plain] == 0}] scan_coverage \
-  "$scanned scan flops; [llength $plain] other flops outside the reset synchronizers [lrange $plain 0 3]"
+  "$scanned scan flops, $spares spare flops; [llength $plain] other flops outside the reset synchronizers [lrange $plain 0 3]"
 
 # -----------------------------------------------------------------------------
 # Verdict

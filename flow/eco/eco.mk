@@ -79,9 +79,6 @@ eco-signoff:
 	$(SIGNOFF_RUN) signoff/occ_tile_eco.toml --record --out $(ECO_SIGNOFF)/occ_tile
 	$(SIGNOFF_RUN) signoff/occ_eco.toml --record --out $(ECO_SIGNOFF)/occ
 
-handoff:
-	$(ECO_MAKE) handoff-levels
-
 # Release 1.1 alone, from the frozen scripts and configurations
 signoff-1.1:
 	rm -rf $(FLOW_DIR)
