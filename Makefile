@@ -211,14 +211,16 @@ $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
 # =============================================================================
 # Hand-off
 # =============================================================================
-# Each level's GDS, abstract, timing views, netlist, parasitics and the
-# constraints of each mode, renamed by level, then extracts of its sign-off
+# Each level's GDS, abstract, timing views, netlist, parasitics, the
+# constraints of each mode and any HANDOFF_EXTRA file (the list of spares),
+# renamed by level, then extracts of its sign-off
 # reports and, at the top, the flat timing of both corners, with a manifest
 # and a list of checksums.
 SIGNOFF_OUT = build/signoff
 
 handoff_files = $(1)/final.gds $(1)/$(2).lef $(foreach c,$(VIEW_CORNERS),$(1)/$(2)_$(c).lib) \
-                $(1)/final.v $(1)/final.spef $(foreach mode,$(MODES),$(1)/$(mode).sdc)
+                $(1)/final.v $(1)/final.spef $(foreach mode,$(MODES),$(1)/$(mode).sdc) \
+                $(foreach file,$(HANDOFF_EXTRA),$(1)/$(file))
 
 define handoff_level
 $(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2)) $(SIGNOFF_OUT)/$(2)/report.json \
@@ -230,6 +232,7 @@ $(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2)) $(SIGNOFF_OUT)/$
 	  case $$$$name in \
 	    final.*) name=$(2).$$$${name#final.} ;; \
 	    *.sdc)   name=$(2)_$$$$name ;; \
+	    *.csv)   name=$(2)_$$$$name ;; \
 	  esac; \
 	  cp $$$$file $$(@D)/$$$$name; \
 	done
@@ -501,15 +504,16 @@ equiv-selftest: $(TILE_DIR)/equiv_selftest.log
 # Continuous integration
 # =============================================================================
 # The README's test command: the benches and their coverage through sign-off
-# at both levels, the design check of release 1.2's configurations, its
-# patched benches in the simulator and their failure on the frozen RTL, the
-# flow at full size to the final database, its gate and the equivalence of
-# both final netlists, the early sign-off of each placed level and the
-# floorplan check, then the ECO of release 1.2 on that build with the
-# equivalence of the ECO tile and the check of the ECO top. Sign-off's build
-# of the patched benches takes a quarter of an hour at the top, so their
-# sign-off runs in 'make signoff'. The gate and equivalence targets all run
-# before a failure among them stops the build.
+# at both levels, the design check of the configurations of releases 1.2 and
+# 1.3, release 1.2's patched benches in the simulator and their failure on
+# the frozen RTL, the flow at full size to the final database, its gate and
+# the equivalence of both final netlists, the early sign-off of each placed
+# level and the floorplan check, then the ECO of release 1.2 on that build
+# with the equivalence of the ECO tile and the check of the ECO top, and the
+# spares of release 1.3 on that, with the equivalence of both levels and the
+# spares check. Sign-off's build of the patched benches takes a quarter of an
+# hour at the top, so their sign-off runs in 'make signoff'. The gate and
+# equivalence targets all run before a failure among them stops the build.
 SIGNOFF_CI = build/signoff-ci
 
 ci:
@@ -518,6 +522,8 @@ ci:
 	$(MAKE) eco-source
 	$(SIGNOFF_RUN) signoff/occ_tile_eco.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_eco-design
 	$(SIGNOFF_RUN) signoff/occ_eco.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_eco-design
+	$(SIGNOFF_RUN) signoff/occ_tile_spares.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_spares-design
+	$(SIGNOFF_RUN) signoff/occ_spares.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_spares-design
 	$(MAKE) eco-sim
 	$(MAKE) eco-sim-frozen
 	$(MAKE) flow
@@ -526,27 +532,30 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) eco
 	$(MAKE) eco-ci-checks
+	$(MAKE) spares
+	$(MAKE) spares-ci-checks
 
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Release 1.2: every level of release 1.1 rebuilt from nothing to GDS by the
-# frozen scripts, the ECO applied at both levels, the whole sign-off of the
-# ECO tile and then of the ECO top, each recorded in runs/signoff.csv, then
-# the flat timing, the project's own checks, the floorplan check and the
-# tile's equivalence on the ECO build. 'make signoff-1.1' signs off release
-# 1.1 alone.
+# Release 1.3: every level of release 1.1 rebuilt from nothing to GDS by the
+# frozen scripts, release 1.2's ECO and release 1.3's spares applied at both
+# levels, the whole sign-off of the tile with spares and then of the top with
+# spares, each recorded in runs/signoff.csv, then the flat timing, the
+# project's own checks, the floorplan and spares checks and the equivalence
+# of both levels on the build with spares. 'make signoff-1.2' and 'make
+# signoff-1.1' sign off those releases alone.
 signoff:
 	rm -rf $(FLOW_DIR) build/eco
-	$(MAKE) eco
-	$(MAKE) eco-signoff
-	$(MAKE) eco-checks
+	$(MAKE) spares
+	$(MAKE) spares-signoff
+	$(MAKE) spares-checks
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim
 
 # =============================================================================
-# Release 1.2
+# Releases 1.2 and 1.3
 # =============================================================================
 include flow/eco/eco.mk
 include flow/spares/spares.mk

@@ -25,6 +25,7 @@ VIEWS = (
     (r"{level}\.v", "routed netlist, Verilog", "-"),
     (r"{level}\.spef", "parasitics, SPEF", "every corner"),
     (r"{level}_(func|shift)\.sdc", "constraints, SDC", "{0}"),
+    (r"{level}_spares\.csv", "spare cells: name, cell, place, cluster, tie", "-"),
 )
 
 

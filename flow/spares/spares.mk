@@ -10,9 +10,10 @@ SPARE_SIGNOFF  = build/signoff/spares
 SPARE_MAKE = $(MAKE) FLOW_DIR=$(SPARE_FLOW_DIR) SPARE_START=$(ECO_FLOW_DIR) FROZEN_START=$(FLOW_DIR) \
              SIGNOFF_OUT=$(SPARE_SIGNOFF) \
              TILE_DESIGN_CONFIG=$(ECO_SOURCE)/designs/occ_tile.json TOP_DESIGN_CONFIG=$(ECO_SOURCE)/design.json \
-             SIGNOFF_NAME_SUFFIX=_spares IR_REPORTS=$(SPARE_SIGNOFF) FLOORPLAN_DB=final.odb
+             SIGNOFF_NAME_SUFFIX=_spares IR_REPORTS=$(SPARE_SIGNOFF) FLOORPLAN_DB=final.odb \
+             HANDOFF_EXTRA=spares.csv
 
-.PHONY: spares spares-flow spares-signoff spares-checks spares-ci-checks spares-check spares-check-selftest signoff-1.2 handoff-1.2 spares-list
+.PHONY: spares spares-flow spares-signoff spares-checks spares-ci-checks spares-check spares-check-selftest signoff-1.2 handoff-1.2
 
 ifndef SPARE_START
 # =============================================================================
@@ -32,7 +33,7 @@ spares-signoff:
 	$(SIGNOFF_RUN) signoff/occ_spares.toml --record --out $(SPARE_SIGNOFF)/occ
 
 handoff:
-	$(SPARE_MAKE) handoff-levels spares-list
+	$(SPARE_MAKE) handoff-levels
 
 # Release 1.2 alone, from the frozen scripts, the ECO and its configurations
 signoff-1.2:
@@ -107,6 +108,11 @@ $(TILE_DIR)/spares_selftest.log: $(TILE_DIR)/final.odb check/spares.tcl check/sp
 	@grep -q '^SPARES CHECK FAIL' $@.tmp
 	@grep -E '^(FAIL|SPARES)' $@.tmp
 	@mv $@.tmp $@
+
+# The list of spares for the hand-off: name, cell, place, cluster and tie
+$(FLOW_DIR)/%/spares.csv: $(FLOW_DIR)/%/final.odb flow/spares/list.tcl
+	@STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR_RUN) flow/spares/list.tcl > $(@D)/logs/spares_list.log 2>&1 \
+	  || { tail -20 $(@D)/logs/spares_list.log; exit 1; }
 
 spares-check: $(TILE_DIR)/spares_check.log $(TOP_DIR)/spares_check.log
 
