@@ -1329,3 +1329,134 @@ section 7.2 count tiles busy for the whole retire time, so they hold for
 any group of at least one tile as long as the lane's bins are no shorter
 than the tile's raster time, and the sustained workload measures the rate
 with the groups in place.
+
+13 Spare cells
+==============
+
+From release 1.3 both levels hold a planned set of spare gates and flops, so
+that a later change of function can be made in the metal layers alone. This
+section gives their mix, their count, where they stand and how they are
+tied off. The spares change no function, and the pins of both levels are
+those of release 1.2.
+
+13.1 Mix
+--------
+
+The mix follows the block's own change history. Release 1.2's change was a
+16-input AND tree, a NOR2 and an OR2 per register, 88 cells in the z-test
+unit, and its cones joined a new term to each register's next state. A
+cluster therefore holds NAND2 and NOR2 gates for AND and OR trees, AOI21 and
+OAI21 gates for a term joined to a next state, inverters for polarity and for
+driving a new load, an AO22 gate with an inverter as a 2:1 multiplexer (the
+library's permitted drives hold no multiplexer), an XOR2 for a compare or a
+counter bit, and scan flops for new state. The cells are below, a cluster at
+each level.
+
+======================== ====== ===== ======================================
+Cell                     Tile   Top   Use
+======================== ====== ===== ======================================
+``INVx2_ASAP7_75t_R``    2      2     polarity, a new load, a select's
+                                      complement
+``INVx2_ASAP7_75t_SL``   1      0     the same on a path near its limit
+``BUFx2_ASAP7_75t_R``    1      0     a repeater or a hold delay
+``NAND2x1_ASAP7_75t_R``  2      1     AND trees, gating terms
+``NAND2x1_ASAP7_75t_SL`` 1      1     the same on a path near its limit
+``NOR2x1_ASAP7_75t_R``   2      1     OR trees, clear terms
+``NOR2x1_ASAP7_75t_SL``  1      0     the same on a path near its limit
+``AOI21x1_ASAP7_75t_R``  1      1     a term joined to a next state
+``OAI21x1_ASAP7_75t_R``  1      1     the same, other polarity
+``AO22x1_ASAP7_75t_R``   1      1     a 2:1 multiplexer
+``XOR2x2_ASAP7_75t_R``   1      0     a compare or a counter bit
+``SDFHx1_ASAP7_75t_R``   2      1     new state, a scan flop
+``TIELOx1_ASAP7_75t_R``  2      1     tie of the cluster's inputs
+Cells a cluster          18     10
+======================== ====== ===== ======================================
+
+The spares are RVT, the flavor of 79% of the tile's cells and 82% of the
+top's, because RVT leaks least and a spare leaks for the life of the part.
+A metal-only change cannot alter a cell's threshold, so each tile cluster
+holds an SLVT inverter, NAND2 and NOR2 for a fix on a path with little
+margin. At the top the constraints bar SLVT inverters and buffers to hold
+the SLVT share, so its one fast gate is a NAND2. The flops are the RVT scan
+flop that the levels use for 4,642 of the tile's 4,849 flops. The gates take
+the x1 and x2 drives, the smallest that the flow does not bar.
+
+13.2 Count
+----------
+
+The tile holds 12 clusters of 16 spares and two ties, 216 cells, and the top
+36 clusters of nine spares and a tie, 360 cells. Against release 1.2's
+placed cells (15,629 a tile and 24,248 at the top) that is 1.38% and 1.48%.
+Their cost in area, leakage and power is measured by sign-off and stated in
+the release record, with the SLVT share after them. The SLVT spares add 36
+cells a tile and 36 at the top, under 0.2 points of either level's share.
+
+13.3 Placement
+--------------
+
+A fix pays for a spare's distance in wire. The new net runs from the path
+to the spare and back, about twice the distance in M2 and M3 at 0.17 fF/um.
+At the slow corner an x1 RVT gate drives about 5 ps/fF, so each micron
+between a register and its cluster costs about 1.7 ps, and the spare's own
+delay is about 20 ps. Every register lies within 25 um of a cluster's
+point, which puts a one-gate fix at about 20 + 43 = 63 ps. In release 1.2,
+95.5% of the tile's registers and 90.9% of the top's have at least 60 ps of
+setup slack at their data pins (slow corner, sign-off parasitics). The paths
+of the worst margins, +11.3 ps in the tile and +1.1 ps at the top, cannot
+take an added gate at any distance. A fix there must replace logic, or use
+an SLVT spare, whose NAND2 is 6 to 7 ps faster at a light load.
+
+The tile's units share the whole core, so the tile's grid follows the core:
+three columns and four rows of points at the centers of equal cells, 16.3 um
+by 23.5 um. A corner of the core lies 19.7 um from its point. The top's
+logic lies in its regions between the tiles, and no spare stands over a
+tile's footprint. The spine takes two rows of 15 points, a quarter of its
+height from each edge (9 um), 30.7 um apart. Each half of the center column
+takes five points on its middle line, the south half around the ring and
+the reset synchronizers. A point with no register within 25 um is left out,
+which drops the spine's two easternmost points and one point in each half of
+the center column, and leaves 36.
+
+Each cluster's gates and tie are legalized into the free sites nearest its
+point and must lie within 15 um of it. A spare flop draws its scan pins and
+inner nets on M2 across most of its width, so it takes the nearest stretch
+of a row that no M2 wire of the start crosses, within 30 um of its point.
+Gates whose pins the start's wires shut in move the same way. The spares
+check (``make spares-check``) holds the counts by cluster and cell, the ties,
+the outputs, these distances and each register's reach, and compares every
+start net's wires with the start.
+
+13.4 Tie-off
+------------
+
+Every spare input is on a tie cell of its own cluster (``TIELOx1``), and no
+spare output is connected. In the tile one tie holds the gates and one the
+flops, so that a change which opens a flop's pins leaves the gates' tie as
+it is. A spare flop's clock, scan input, scan enable and data pins are all
+tied low. A tied clock keeps the spare off the tree: it loads no leaf now,
+adds nothing to the tile's skew (21.9 ps against the tree's bound of 20 ps)
+and draws no clock power. The cost falls on the change that uses it, which
+adds one sink, about 0.5 fF, to the nearest leaf and must time that leaf
+again. A spare flop's scan enable joins the level's ``scan_en`` net at the
+nearest flop.
+
+Full scan stays a requirement. A change that uses a spare flop cuts the
+chain between two neighbouring chain flops, A and B, where A's QN drives B's
+SI. A's QN then drives the spare's SI, and the spare's QN drives B's SI. The
+chain gains a flop and an inversion, since the scan flop has only QN. The
+scan shift check traces the chains from the netlist, so it follows the new
+order, and the test patterns are written again from the changed netlist.
+
+13.5 Masks
+----------
+
+A metal-only change is planned to touch M1 to M3 and the vias V1 and V2.
+The ties are routed on M2 and M3, and each reaches its pin on M1 through V1,
+so opening a tie removes its stub at the pin, and the new net reaches the
+same pin through V1 from M2 or M3. The flops stand where no start wire
+crosses their M2 shapes, and the other spares where the router reached
+every pin, so every spare pin is reachable within these layers. Sign-off's
+frozen check keeps every wire and via of M4 and above (V3 and above) of
+release 1.2 in release 1.3. A change whose net must cross a busy region
+on M4 or above needs those masks too, and is then no longer a change of
+these layers alone.
