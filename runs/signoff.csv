@@ -67,3 +67,17 @@ occ_tile_eco,setup_slack_ns,0.011251
 occ_tile_eco,synth_cells,14161
 occ_tile_eco,timed_endpoints,19974
 occ_tile_eco,wire_length_um,88093.4
+occ_tile_spares,bench_burst_samples_per_cycle,1
+occ_tile_spares,bench_tile_three_triangle_slots_per_cycle,1
+occ_tile_spares,cell_area_um2,3065.78
+occ_tile_spares,core_area_um2,4586.75
+occ_tile_spares,die_area_um2,4899.81
+occ_tile_spares,excepted_endpoints,0
+occ_tile_spares,exceptions,4
+occ_tile_spares,hold_slack_ns,0.008701
+occ_tile_spares,period_ns,0.741
+occ_tile_spares,power_mw,4.84974
+occ_tile_spares,setup_slack_ns,0.011251
+occ_tile_spares,synth_cells,14161
+occ_tile_spares,timed_endpoints,19974
+occ_tile_spares,wire_length_um,88275.4
