@@ -52,7 +52,10 @@ proc signoff_spef {level} {
   set signed ""
   if {[file readable $report]} {
     set channel [open $report]
-    set pattern [format {"[^"]*%s/final\.def":\s*"([0-9a-f]{64})"} $level]
+    # The report also names the start layout of a [frozen] table, so the
+    # key must be this build's DEF exactly
+    regsub -all {[][{}()*+?.\\^$|]} $::flow_dir/$level/final.def {\\&} key
+    set pattern [format {"%s":\s*"([0-9a-f]{64})"} $key]
     regexp $pattern [read $channel] -> signed
     close $channel
   }
