@@ -114,9 +114,14 @@ class Level:
         self.blocks = blocks
         self.loads = {}
         self.scan_flops = set()
+        self.spare_flops = set()
         for master, name, pins in module["cells"]:
             if is_scan_flop(master):
-                self.scan_flops.add(name)
+                # A spare flop joins a chain only once a change uses it
+                if name.startswith("spare_"):
+                    self.spare_flops.add(name)
+                else:
+                    self.scan_flops.add(name)
                 self.add_load(pins.get("SI"), ("flop", name, master, pins))
             elif is_buffer(master) or is_inverter(master):
                 self.add_load(pins.get("A"), ("gate", name, master, pins))
@@ -205,11 +210,11 @@ def main():
         level = Level(module, blocks)
         chains = module["widths"].get("scan_in", 0)
         results = []
-        chained = 0
+        chained = set()
         for chain in range(chains):
             flops, inversions, error = level.trace(chain)
             length = sum(count for _, count, _ in flops)
-            chained += sum(1 for _, _, block in flops if not block)
+            chained.update(flop for flop, _, block in flops if not block)
             invert = inversions % 2
             results.append((length, invert))
             detail = f"{length} flops, {'inverting' if invert else 'non-inverting'}"
@@ -218,12 +223,13 @@ def main():
                 print(f"FAIL  trace {name} chain {chain:<2} {detail}; {error}")
             else:
                 print(f"PASS  trace {name} chain {chain:<2} {detail}")
-        unchained = len(level.scan_flops) - chained
+        unchained = len(level.scan_flops - chained)
+        spares = f", {len(level.spare_flops)} spare flops apart" if level.spare_flops else ""
         if unchained or chains == 0:
             failures += 1
-            print(f"FAIL  trace {name} coverage {chains} chains, {unchained} of {len(level.scan_flops)} scan flops on none")
+            print(f"FAIL  trace {name} coverage {chains} chains, {unchained} of {len(level.scan_flops)} scan flops on none{spares}")
         else:
-            print(f"PASS  trace {name} coverage {chains} chains hold all {len(level.scan_flops)} scan flops")
+            print(f"PASS  trace {name} coverage {chains} chains hold all {len(level.scan_flops)} scan flops{spares}")
         blocks[name] = results
 
     chains = blocks[args.top]
