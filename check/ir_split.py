@@ -51,8 +51,11 @@ def same_layout(path, name, flow_dir):
     """Whether the report judged the layout that the flow holds now."""
     with open(path) as handle:
         inputs = json.load(handle).get("inputs", {})
-    judged = [digest for file, digest in inputs.items() if file.endswith(f"/{name}/final.def")]
+    # A report with a frozen table also names its start DEF, so only this
+    # build's DEF counts
     current = os.path.join(flow_dir, name, "final.def")
+    judged = [digest for file, digest in inputs.items()
+              if os.path.abspath(file) == os.path.abspath(current)]
     if not judged or not os.path.exists(current):
         return f"the report's layout cannot be compared with {current}"
     with open(current, "rb") as handle:

@@ -57,7 +57,10 @@ set report $signoff_dir/report.json
 set signed ""
 if {[file readable $report]} {
   set channel [open $report]
-  regexp {"[^"]*occ/final\.def":\s*"([0-9a-f]{64})"} [read $channel] -> signed
+  # The report also names the start layout of a [frozen] table, so the key
+  # must be this build's DEF exactly
+  regsub -all {[][{}()*+?.\\^$|]} $flow_dir/occ/final.def {\\&} key
+  regexp [format {"%s":\s*"([0-9a-f]{64})"} $key] [read $channel] -> signed
   close $channel
 }
 set current ""

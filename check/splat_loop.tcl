@@ -89,7 +89,10 @@ if {[file exists $signoff_spef]} {
   set signed ""
   if {[file exists $report]} {
     set channel [open $report]
-    regexp {"[^"]*occ_tile/final\.def":\s*"([0-9a-f]{64})"} [read $channel] -> signed
+    # The report also names the start layout of a [frozen] table, so the key
+    # must be this build's DEF exactly
+    regsub -all {[][{}()*+?.\\^$|]} $flow_dir/final.def {\\&} key
+    regexp [format {"%s":\s*"([0-9a-f]{64})"} $key] [read $channel] -> signed
     close $channel
   }
   set current [lindex [exec sha256sum $flow_dir/final.def] 0]

@@ -131,9 +131,12 @@ if {$level eq "tile"} {
   create_clock -name clk -period 741 [get_ports clk]
   set_propagated_clock [all_clocks]
 
+  # Spare flops have their clock pins tied and join no tree
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match spare_* [get_full_name $cell]]} continue
     if {[string match {SDF*} $master] || [string match {DFF*} $master]} {
       lappend arrivals [get_property $pin arrival_max_rise]
     }
