@@ -14,19 +14,36 @@ ring and 19 scan chains. Its function, formats and registers are in the
 specification (Twister-OCC depth occluder), and the behaviour at its ports
 in the interface document (Twister-OCC interface).
 
-The macro is signed off at release 1.2 (run 20, build of ``9c0832a``), an
-ECO on release 1.1 (run 18, build of ``ad91036``). In run 20 both levels
+The macro is signed off at release 1.3 (run 21), which adds spare cells to
+release 1.2 (run 20), an ECO on release 1.1 (run 18). In run 21 both levels
 passed sign-off (SIGNOFF PASS), also under its release bars, the project's
 own flat timing check across the two levels passed at both corners (section
 6.3), and every other check of the project's own passed. The measured
 figures stand in the tables of sections 3 to 12, each of which names its
-run. The ECO leaves the top's own layout and the tile's pins, outline and
-clock tree as release 1.1 has them, so the figures of run 18 stand where
-the ECO cannot change them, and run 20 renews the drop, slack and power. The
-figures that rest on an estimate, and two targets that are not met, are
-listed in section 13.
+run. The spares and release 1.2's ECO leave the top's own logic and the
+tile's pins, outline and clock tree as release 1.1 has them, so the figures
+of run 18 stand where neither can change them, and run 21 renews the drop,
+slack and power. The figures that rest on an estimate, and two targets that
+are not met, are listed in section 13.
 
-1.1 Changes in release 1.2
+1.1 Changes in release 1.3
+--------------------------
+
+Release 1.3 adds spare cells to both levels of release 1.2, for later
+changes of function in the metal layers alone (specification, section 13).
+Each tile holds 216 spare cells in 12 clusters and the top 360 in 36
+clusters in the spine and the center column. Their inputs are tied low,
+their outputs are open, and no spare flop is clocked or on a scan chain, so
+the function, the registers, the scan chains and the timing at the boundary
+are those of release 1.2. Nothing changes at the ports or pins, and the
+macro's abstract is release 1.2's. Its timing views are written again from
+the layout with spares, whose slack is in section 6.3. The chip sees the
+spares only as area inside the outline, which is unchanged, and as leakage
+(section 11). The hand-off lists every spare with its cell, place, cluster
+and tie net (``occ_spares.csv``, ``occ_tile_spares.csv``), for a later
+change.
+
+1.2 Changes in release 1.2
 --------------------------
 
 Release 1.2 changes one rule of the visibility (specification, section
@@ -47,7 +64,7 @@ boundary. The pins and the abstract outline are those of release 1.1.
 The hand-off (``make handoff``) holds the views below for the macro and,
 under the same names with ``occ_tile``, for the tile. The tile's views are
 needed only to read the macro's netlist hierarchically or to time it flat.
-The hand-off of run 20 also holds extracts of each level's sign-off
+The hand-off of run 21 also holds extracts of each level's sign-off
 reports, the top's flat timing at both corners and a manifest of every file
 with its run, commit and checksum.
 
@@ -66,6 +83,8 @@ occ.spef            parasitics of the top's own nets, one file for every corner,
                     with each tile's in ``occ_tile.spef``
 occ_func.sdc        the macro's constraints of the ``func`` mode, as read
 occ_shift.sdc       the macro's constraints of the ``shift`` mode, as read
+occ_spares.csv      every spare cell of the top with its cell, place, orientation,
+                    cluster and tie net, for a later change in the metal layers
 =================== ===================================================================
 
 Each Liberty view is written in a session with only its own corner loaded,
@@ -231,9 +250,9 @@ densely, or compute the macro's drop again with its own feed points. The
 chip's own drop down to the macro's M9 comes on top of the macro's share
 and belongs to the chip's budget.
 
-The drops of run 20 (release 1.2, build of ``9c0832a``) are below. They
-are static, at the typical corner, and rest on the power estimate of
-section 11.
+The drops of run 21 (release 1.3) are below, equal to release 1.2's to the
+reported digit. They are static, at the typical corner, and rest on the
+power estimate of section 11.
 
 =============== ========== ====================== ======================
 Level           Limit      VDD                    VSS
@@ -303,8 +322,7 @@ nominally (10 ps outside).
 6.3 Sign-off slack
 ------------------
 
-The slack of the macro in run 20 (release 1.2, build of ``9c0832a``) is
-below. Sign-off times the tiles by their Liberty views. The project's own
+The slack of the macro in run 21 (release 1.3) is below. Sign-off times the tiles by their Liberty views. The project's own
 flat check times both levels from their netlists in the ``func`` mode, with
 sign-off's own extraction of each level at the corner and each input of a
 gate timed on its own, as sign-off times each level.
@@ -314,7 +332,7 @@ Analysis                    Setup, slow corner   Hold, fast corner
 =========================== ==================== ====================
 sign-off, ``func``          +1.1 ps              +5.4 ps
 sign-off, ``shift``         +520.5 ps            +5.4 ps
-flat, ``func``              +4.7 ps              +3.9 ps
+flat, ``func``              +4.7 ps              +4.1 ps
 =========================== ==================== ====================
 
 The worst paths at sign-off run from the sample port into the skid
@@ -324,7 +342,10 @@ buffer. Setup is worst from ``smp_data[247]`` to
 480 ps therefore leaves about 1 ps to spare at the slow corner. The flat
 check reports its worst slack without naming the endpoint. A chip that
 times the macro flat will see at least +3.1 ps of setup slack on every
-path, the sample port's included. Every
+path, the sample port's included. The sample port's budget counts from the
+register nearest the mean clock arrival of the whole macro, and a change of
+a few tenths of a picosecond in the tiles' clocks can move that choice and
+the port's flat slack by up to about 4 ps (run 21, section 3). Every
 path into and out of the tiles meets flat with at least 127 ps of setup
 slack and 30 ps of hold slack.
 
@@ -540,7 +561,7 @@ and a write shown cycle by cycle, is in the interface document
 ========
 
 The power of the macro at the sustained workload is below, from sign-off's
-power check in run 20 (release 1.2, build of ``9c0832a``). It is an
+power check in run 21 (release 1.3). It is an
 estimate. It is taken at the typical corner, from the activity of one
 zero-delay run of the top's sustained workload (1,125 ns, bins of 96 to 160
 samples and 1 to 3 triangles, all eight lanes busy, 7.97 samples a cycle),
@@ -559,8 +580,10 @@ energy over the workload            103.6 nJ
 =================================== ============
 
 The top's sign-off configuration holds 4.85 mW a tile. The tile's own
-sign-off in run 20 reads 4.849 mW, so the tiles' share above is within
-0.1 mW.
+sign-off in run 21 reads 4.850 mW, so the tiles' share above is within
+0.1 mW. The spares add about 5 uW of leakage to the macro at the typical
+corner (0.3 uW a tile and 0.2 uW in the top's own logic), and switch no
+power.
 
 12 Tile
 =======
@@ -597,9 +620,11 @@ Timing views                        ``func`` mode, slow, typical and fast, witho
                                     the port driver
 Scan chains                         4, of 1,212, 1,212, 1,212 and 1,213 flops, the
                                     last inverted
-Power at its workload               4.849 mW (estimate, typical corner, run 20)
+Power at its workload               4.850 mW (estimate, typical corner, run 21)
 IR drop                             0.51% on ``VDD``, 0.49% on ``VSS``, limit 1.0%
-                                    (run 20)
+                                    (run 21)
+Spare cells                         216 in 12 clusters, inputs tied, outputs open,
+                                    listed in ``occ_tile_spares.csv`` (run 21)
 =================================== =================================================
 
 The insertion delay in the table is the targets check's, at nominal delay
@@ -620,7 +645,7 @@ at the slow corner as at the fast one. ``BUFx2_ASAP7_75t_SL`` is the
 strongest buffer that still gives every tile clock root a slower edge in
 the tile alone than the top's tree gives it, at both corners. The flat
 timing check fails where a root sees a slower edge flat than in the tile
-alone. In run 20 the root with the least margin (``clk_root_1`` of tile 6)
+alone. In run 21 the root with the least margin (``clk_root_1`` of tile 6)
 saw the edges below.
 
 ======== ============ ================
@@ -643,7 +668,7 @@ the macro.
 * Power (section 11) is an estimate, at the typical corner only, from the
   activity of one workload without cell delays, with each tile counted at
   a fixed power from its own bench's workload (4.85 mW, where the tile's
-  own sign-off in run 20 reads 4.849 mW).
+  own sign-off in run 21 reads 4.850 mW).
 * The static IR drop (section 5.2) rests on that power and on feed points
   that stand for the chip's bumps.
 * The macro's timing at sign-off (section 6.3) times the tiles by their
@@ -657,13 +682,13 @@ the macro.
   tile's 60, as it samples them. ASAP7 has no LVS deck, so LVS traced the
   metal and vias to the cells' pins and extracted no device, and the tiles
   were traced to their pins only.
-* The hand-off views of run 20 were checked only by their checksums.
+* The hand-off views of run 21 were checked only by their checksums.
 
 The outline, pin positions and layers are read from the LEF and DEF and
 are exact. No halo outside the outline was derived or checked (section
 3.2).
 
-Two of the project's own targets are not met in runs 18 and 20 and are
+Two of the project's own targets are not met in runs 18, 20 and 21 and are
 listed as open items. The busiest cut of the spine carries 1,065 nets on
 1,309 M4 and M6 tracks (81.4%) against a limit of half, and the tile's clock
 arrivals spread 21.9 ps against the 20 ps bound of its tree. Neither changes a

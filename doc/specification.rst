@@ -1387,9 +1387,20 @@ the x1 and x2 drives, the smallest that the flow does not bar.
 The tile holds 12 clusters of 16 spares and two ties, 216 cells, and the top
 36 clusters of nine spares and a tie, 360 cells. Against release 1.2's
 placed cells (15,629 a tile and 24,248 at the top) that is 1.38% and 1.48%.
-Their cost in area, leakage and power is measured by sign-off and stated in
-the release record, with the SLVT share after them. The SLVT spares add 36
-cells a tile and 36 at the top, under 0.2 points of either level's share.
+Their cost, as sign-off measured it on release 1.3 (run 21), is below.
+
+=============================== ===================== =====================
+Cost                            Tile                  Top, own logic
+=============================== ===================== =====================
+Cell area                       25.4 um2 (0.8%)       41.5 um2 (1.1%)
+Utilization                     66.8% to 67.4%        78.4%, unchanged
+Leakage, typical corner         0.3 uW (1.0%)         0.2 uW (0.6%)
+SLVT share after the spares     7.7% (from 7.5%)      5.1% (unchanged)
+=============================== ===================== =====================
+
+For the whole macro the leakage rises by about 5 uW. The spares do not
+switch, so the power at the sustained workload moves by under 1 uW at
+either level.
 
 13.3 Placement
 --------------

@@ -39,6 +39,26 @@ occ_eco,sustained_rate_share,0.99625
 occ_eco,synth_cells,18645
 occ_eco,timed_endpoints,28463
 occ_eco,wire_length_um,485311
+occ_spares,bench_burst_samples_per_cycle,1
+occ_spares,bench_eight_triangle_samples_per_cycle,1.269
+occ_spares,bench_samples_per_cycle,7.97
+occ_spares,bench_six_tile_samples_per_cycle,5.981
+occ_spares,bench_three_triangle_samples_per_cycle,7.97
+occ_spares,bench_tiles,16
+occ_spares,cell_area_um2,3920.55
+occ_spares,core_area_um2,105090
+occ_spares,die_area_um2,108085
+occ_spares,excepted_endpoints,278
+occ_spares,exceptions,10
+occ_spares,hold_slack_ns,0.005369
+occ_spares,max_delays_ns,0.741
+occ_spares,period_ns,0.741
+occ_spares,power_mw,92.0362
+occ_spares,setup_slack_ns,0.001083
+occ_spares,sustained_rate_share,0.99625
+occ_spares,synth_cells,18645
+occ_spares,timed_endpoints,28463
+occ_spares,wire_length_um,485574
 occ_tile,bench_burst_samples_per_cycle,1
 occ_tile,bench_tile_three_triangle_slots_per_cycle,1
 occ_tile,cell_area_um2,3032.42
