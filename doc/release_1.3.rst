@@ -7,7 +7,7 @@ Twister-OCC release 1.3
 
 Release 1.3 is the depth occluder ``occ`` of release 1.2 with a planned set
 of spare cells in both levels, the base for later changes of function in
-the metal layers alone. It is commit ``@COMMIT@``, and its figures come from
+the metal layers alone. It is commit ``da6d407``, and its figures come from
 run 21 (``runs/21_release_1_3.rst``). Make rebuilds release 1.1's databases
 from the frozen RTL, testbench and scripts, applies release 1.2's patches
 and ECO, and then adds the spares to each level's routed database. Both
