@@ -135,12 +135,14 @@ $(CHECK_DIR)/reset_x_top_netlist.log: $(GATE_CELL_MODELS) FORCE
 	@mv $@.tmp $@
 
 # The self-test takes the reset off the tile's mask valid flop in a copy of
-# its RTL.
+# its RTL, the patched copy's in an ECO build.
+RESET_SPOIL_SOURCE = $(filter %rtl/tile/occ_pack.sv,$(call design_field,$(TILE_DESIGN_CONFIG),["files"]))
+
 $(CHECK_DIR)/reset_x_selftest.log: FORCE
 	@mkdir -p $(CHECK_DIR)/reset_spoiled
-	@patch -s -r - -o - rtl/tile/occ_pack.sv tests/cases/reset_x_spoil.patch > $(CHECK_DIR)/reset_spoiled/occ_pack.sv
+	@patch -s -r - -o - $(RESET_SPOIL_SOURCE) tests/cases/reset_x_spoil.patch > $(CHECK_DIR)/reset_spoiled/occ_pack.sv
 	@echo "spoiled tile RTL: control outputs after reset"
-	@! $(call reset_x,$(call sim_run,reset_x_tile_tb,$(subst rtl/tile/occ_pack.sv,$(CHECK_DIR)/reset_spoiled/occ_pack.sv,$(call design_field,$(TILE_DESIGN_CONFIG),["files"])) check/reset_x_tb.sv,1ns/1ps),$@)
+	@! $(call reset_x,$(call sim_run,reset_x_tile_tb,$(subst $(RESET_SPOIL_SOURCE),$(CHECK_DIR)/reset_spoiled/occ_pack.sv,$(call design_field,$(TILE_DESIGN_CONFIG),["files"])) check/reset_x_tb.sv,1ns/1ps),$@)
 	@grep -q '^FAIL  mask_valid ' $@.tmp
 	@mv $@.tmp $@
 
