@@ -18,7 +18,9 @@ the project's own passes on the build with spares.
 Release 1.2 (commit ``7496e57``, run 20), release 1.1 (commit ``ad91036``,
 run 18) and release 1.0 (commit ``7cf338f``, run 16) stay buildable from
 their commits. At this release's commit, ``make signoff-1.2`` and ``make
-signoff-1.1`` build and sign off those releases alone.
+signoff-1.1`` build and sign off those releases alone; run 21 ran ``make
+signoff-1.2`` on a clean clone, which gave release 1.2's recorded figures
+again.
 
 2 Changes from release 1.2
 ==========================

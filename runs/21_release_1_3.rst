@@ -268,6 +268,26 @@ Own checks on the build with spares (``make spares-checks``):
    SPARES CHECK FAIL: 2 items   (spoiled copy: a floating input and cluster r1c1 moved 40 um)
    eqcheck: EQUIVALENT (exit 0), tile and top, against release 1.2's patched RTL
 
+The self-tests of the own checks then ran on the same build (``make
+flat-timing-selftest own-checks-selftest`` in the build with spares): each
+check failed on its spoiled input as it must, the flat check at both
+corners, scan shift on two crossed chains, targets on inflated cell area,
+the IR split with no reports, the splat loop on a multicycle, a false path
+and a larger uncertainty, and the reset arcs on a spoiled bound and spoiled
+arcs. The reset check's self-test could not build its spoiled copy there,
+since it named the frozen tree's source inside the patched copy's path; it
+now takes the design's own source (``4a5fde5``) and fails on the
+spoiled copy in both the frozen build and the build with spares.
+
+``make signoff-1.2`` ran on a second clone, brought to ``2cb7236``, from
+15:35: it rebuilt releases 1.1 and 1.2 and signed off release 1.2's tile
+(SIGNOFF PASS). Its top's run lost the ``rtl`` check's reader to the memory
+limit while the release run's top ran beside it (16:14), and ran again
+alone from 17:05 to 17:30 with SIGNOFF PASS, followed by release 1.2's own
+checks, which passed. The recorded figures of both levels equal run 20's
+rows, and the flat check read +4.7 and +3.9 ps as in run 20. ``make
+signoff-1.1`` was not run in this release.
+
 A clean clone of ``3a90de1`` ran ``.ci/run`` with an empty home beside the
 release run and passed in 2,069 s, with the spare build, the equivalence of
 both levels and the spares check in it.
