@@ -53,9 +53,9 @@ on M2 across most of the cell (``SDFHx1``: SE, D and SI pins and four
 obstructions on M2). The other spares draw only on M1. Legalized while the
 wires were held as special nets, the blocked spares went up to 25 um away;
 legalized with the start wires restored, they stayed within 10.3 um, and
-seven rounds cleared the tile. The
-stage now places each flop on the nearest stretch of its row that no start
-M2 wire crosses, and the tile routes clean in one round in about 4 s.
+seven rounds cleared the tile. The stage now places each flop on the
+nearest stretch of its row that no start M2 wire crosses, and the tile
+routes clean in one round in about 4 s.
 
 At the top eight gate pins were shut in by held wires, which stops the
 router (DRT-0073) before it routes. The stage reads the router's log, moves
@@ -84,26 +84,25 @@ The worst path is ``smp_data[247]`` to ``u_dispatch.u_skid.head_q[247]`` in
 both, and the next nine ends, all skid entries, gained exactly 1.585 ps.
 Nothing on the path moved: the data path from the port (177.945 ps), the
 capture clock, the uncertainty, the common-path credit (0 ps) and the setup
-time are equal to the picosecond's thousandth. What moved is the launch
+time are equal to a thousandth of a picosecond. What moved is the launch
 time. The sample port's input delay counts from the clock arrival of the
 register nearest the mean arrival of all clk registers (the sign-off
 helper's mean arrival), and in the flat view 94% of those registers lie in
 the tiles.
 
-=========================================== =============== ===============
-Figure (ps)                                 Release 1.1     Release 1.2
-=========================================== =============== ===============
-Register that stands for the mean           tile 10,        tile 8,
-                                            ``u_tri_queue`` ``u_splat``
-                                            ``low_q[84]``   ``footprint_q[3]``
-Its clock, early and late                   288.777,        290.637,
-                                            337.864         336.279
-Launch: late arrival + 480                  817.864         816.279
-Data arrival at the skid entry              995.809         994.224
-Mean arrival, every clk register            313.320         313.459
-Mean arrival, the tiles' registers          313.098         313.246
-Mean arrival, the top's registers           316.740         316.740
-=========================================== =============== ===============
+=================================== ==================== ====================
+Figure (ps)                         Release 1.1          Release 1.2
+=================================== ==================== ====================
+Register that stands for the mean   tile 10,             tile 8,
+                                    ``u_tri_queue``      ``u_splat``
+                                    ``low_q[84]``        ``footprint_q[3]``
+Its clock, early and late           288.777, 337.864     290.637, 336.279
+Launch: late arrival + 480          817.864              816.279
+Data arrival at the skid entry      995.809              994.224
+Mean arrival, every clk register    313.320              313.459
+Mean arrival, the tiles' registers  313.098              313.246
+Mean arrival, the top's registers   316.740              316.740
+=================================== ==================== ====================
 
 Release 1.2's new and rerouted wires in the tile run beside its clock
 wires, which are unchanged, and add about 1.5 fF of coupling capacitance to
@@ -131,8 +130,9 @@ of run 19 and the flat check refuses a DEF that sign-off did not time.
 Each level's configuration (``signoff/occ_tile_spares.toml``,
 ``signoff/occ_spares.toml``) includes the locked limits and a ``[frozen]``
 table whose start is release 1.2's rebuilt DEF of that level, with the
-goals of section 5 of the release note. The first whole runs in the working
-build, before the release run, found three things:
+goals of the release note (Twister-OCC release 1.3, section 5). The first
+whole runs in the working build, before the release run, found three
+things:
 
 * ``equiv``, ``size`` and ``gatesim`` stopped on a missing ``files.synth``:
   the spare build did not yet copy release 1.2's synthesized netlist into
