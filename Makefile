@@ -212,15 +212,15 @@ $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
 # Hand-off
 # =============================================================================
 # Each level's GDS, abstract, timing views, netlist, parasitics, the
-# constraints of each mode and any HANDOFF_EXTRA file (the list of spares),
-# renamed by level, then extracts of its sign-off
+# constraints of each mode and any HANDOFF_EXTRA file (the list of spares,
+# the mask list) or file of one level (the tile's spare map), renamed by level, then extracts of its sign-off
 # reports and, at the top, the flat timing of both corners, with a manifest
 # and a list of checksums.
 SIGNOFF_OUT = build/signoff
 
 handoff_files = $(1)/final.gds $(1)/$(2).lef $(foreach c,$(VIEW_CORNERS),$(1)/$(2)_$(c).lib) \
                 $(1)/final.v $(1)/final.spef $(foreach mode,$(MODES),$(1)/$(mode).sdc) \
-                $(foreach file,$(HANDOFF_EXTRA),$(1)/$(file))
+                $(foreach file,$(HANDOFF_EXTRA) $(HANDOFF_EXTRA_$(2)),$(1)/$(file))
 
 define handoff_level
 $(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2)) $(SIGNOFF_OUT)/$(2)/report.json \
@@ -504,14 +504,17 @@ equiv-selftest: $(TILE_DIR)/equiv_selftest.log
 # Continuous integration
 # =============================================================================
 # The README's test command: the benches and their coverage through sign-off
-# at both levels, the design check of the configurations of releases 1.2 and
-# 1.3, release 1.2's patched benches in the simulator and their failure on
-# the frozen RTL, the flow at full size to the final database, its gate and
-# the equivalence of both final netlists, the early sign-off of each placed
-# level and the floorplan check, then the ECO of release 1.2 on that build
-# with the equivalence of the ECO tile and the check of the ECO top, and the
-# spares of release 1.3 on that, with the equivalence of both levels and the
-# spares check. Sign-off's build of the patched benches takes a quarter of an
+# at both levels, the design check of the configurations of releases 1.2,
+# 1.3 and 1.4, release 1.2's patched benches in the simulator and their
+# failure on the frozen RTL, release 1.4's benches and their failure on
+# release 1.3's RTL,
+# the flow at full size to the final database, its gate and the equivalence
+# of both final netlists, the early sign-off of each placed level and the
+# floorplan check, then the ECO of release 1.2 on that build with the
+# equivalence of the ECO tile and the check of the ECO top, the spares of
+# release 1.3 on that, with the equivalence of both levels and the spares
+# check, and release 1.4's metal-only change on that, with the equivalence
+# of both levels, the spares, top and mask checks. Sign-off's build of the patched benches takes a quarter of an
 # hour at the top, so their sign-off runs in 'make signoff'. The gate and
 # equivalence targets all run before a failure among them stops the build.
 SIGNOFF_CI = build/signoff-ci
@@ -524,8 +527,13 @@ ci:
 	$(SIGNOFF_RUN) signoff/occ_eco.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_eco-design
 	$(SIGNOFF_RUN) signoff/occ_tile_spares.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_spares-design
 	$(SIGNOFF_RUN) signoff/occ_spares.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_spares-design
+	$(MAKE) metal-source
+	$(SIGNOFF_RUN) signoff/occ_tile_metal.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_metal-design
+	$(SIGNOFF_RUN) signoff/occ_metal.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_metal-design
 	$(MAKE) eco-sim
 	$(MAKE) eco-sim-frozen
+	$(MAKE) metal-sim
+	$(MAKE) metal-sim-frozen
 	$(MAKE) flow
 	$(MAKE) -k gate gate-selftest equiv equiv-selftest
 	$(MAKE) early
@@ -534,30 +542,34 @@ ci:
 	$(MAKE) eco-ci-checks
 	$(MAKE) spares
 	$(MAKE) spares-ci-checks
+	$(MAKE) metal
+	$(MAKE) metal-ci-checks
 
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Release 1.3: every level of release 1.1 rebuilt from nothing to GDS by the
-# frozen scripts, release 1.2's ECO and release 1.3's spares applied at both
-# levels, the whole sign-off of the tile with spares and then of the top with
-# spares, each recorded in runs/signoff.csv, then the flat timing, the
-# project's own checks, the floorplan and spares checks and the equivalence
-# of both levels on the build with spares. 'make signoff-1.2' and 'make
-# signoff-1.1' sign off those releases alone.
+# Release 1.4: every level of release 1.1 rebuilt from nothing to GDS by the
+# frozen scripts, release 1.2's ECO, release 1.3's spares and release 1.4's
+# metal-only change applied in turn, the whole sign-off of the changed tile
+# and then of the top, each recorded in runs/signoff.csv, then the flat
+# timing, the project's own checks, the floorplan, spares, top and mask
+# checks and the equivalence of both levels on the metal build. 'make
+# signoff-1.3', 'make signoff-1.2' and 'make signoff-1.1' sign off those
+# releases alone.
 signoff:
 	rm -rf $(FLOW_DIR) build/eco
-	$(MAKE) spares
-	$(MAKE) spares-signoff
-	$(MAKE) spares-checks
+	$(MAKE) metal
+	$(MAKE) metal-signoff
+	$(MAKE) metal-checks
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim
 
 # =============================================================================
-# Releases 1.2 and 1.3
+# Releases 1.2, 1.3 and 1.4
 # =============================================================================
 include flow/eco/eco.mk
 include flow/spares/spares.mk
+include flow/metal/metal.mk
 
 FORCE:

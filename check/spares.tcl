@@ -5,7 +5,10 @@
 # Reads CHECK_DB (the final database of CHECK_LEVEL, tile or top) and the
 # level's plan, and prints one line per item; any FAIL line, or an error,
 # ends with exit status 1. With CHECK_START_DEF and CHECK_DEF it also
-# compares the wires of every start net.
+# compares the wires of every start net. With CHECK_SPARE_MAP, the table of
+# a change made with the spares, the pins that the map names must be on its
+# nets, those nets are the only start nets whose wires change, and every
+# other spare pin stays tied or open.
 
 set level    $env(CHECK_LEVEL)
 set failures 0
@@ -29,6 +32,56 @@ proc um {value} {
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# -----------------------------------------------------------------------------
+# Spare map
+# -----------------------------------------------------------------------------
+# Pins that the map joins, by instance/pin, and the nets that it changes
+set mapped   {}
+set map_nets {}
+if {[info exists env(CHECK_SPARE_MAP)]} {
+    set channel [open $env(CHECK_SPARE_MAP)]
+  set header  [split [gets $channel] ,]
+  while {[gets $channel line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set values [split $line ,]
+    if {[llength $values] != [llength $header]} {
+      error "spare map row with [llength $values] fields, not [llength $header]: $line"
+    }
+    set row [dict create]
+    foreach key $header value $values {
+      dict set row $key $value
+    }
+    dict set mapped "[dict get $row instance]/[dict get $row pin]" [dict get $row net]
+    lappend map_nets [dict get $row net]
+    if {[dict get $row start_net] ne ""} {
+      lappend map_nets [dict get $row start_net]
+    }
+  }
+  close $channel
+  set map_nets [lsort -unique $map_nets]
+  if {[dict size $mapped] == 0} {
+    error "empty spare map $env(CHECK_SPARE_MAP)"
+  }
+
+  set wrong {}
+  set used  {}
+  dict for {pin name} $mapped {
+    lassign [split $pin /] inst_name pin_name
+    set inst  [$block findInst $inst_name]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+    set net   [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    if {$net eq "NULL" || [$net getName] ne $name} {
+      lappend wrong $pin
+    }
+    if {[string match spare_* $inst_name]} {
+      lappend used $inst_name
+    }
+  }
+  set used [lsort -unique $used]
+  result [expr {[llength $wrong] == 0}] map \
+    "[dict size $mapped] pins of the spare map, [llength $used] spares used, [llength $wrong] pins off their nets [lrange $wrong 0 3]"
 }
 
 # -----------------------------------------------------------------------------
@@ -106,7 +159,8 @@ result [expr {[llength $far] == 0}] placement \
 # Ties and outputs
 # -----------------------------------------------------------------------------
 # Every input of a spare is on a tie of its own cluster, and no spare output
-# drives anything but the spares' inputs.
+# drives anything but the spares' inputs, except for the pins that the spare
+# map joins.
 set untied {}
 set loaded {}
 set inputs 0
@@ -116,6 +170,7 @@ dict for {name cells} $members {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK}} continue
+      if {[dict exists $mapped "[$inst getName]/[$mterm getName]"]} continue
       set net [$iterm getNet]
       if {[$mterm getIoType] eq "INPUT"} {
         incr inputs
@@ -138,6 +193,7 @@ dict for {name cells} $members {
         continue
       }
       foreach other [$net getITerms] {
+        if {[dict exists $mapped "[[$other getInst] getName]/[[$other getMTerm] getName]"]} continue
         if {$other ne $iterm && ![string match spare_${name}_* [[$other getInst] getName]]} {
           lappend loaded "[$inst getName]/[$mterm getName]"
           break
@@ -202,13 +258,18 @@ if {[info exists env(CHECK_START_DEF)]} {
   set start [def_nets $env(CHECK_START_DEF)]
   set final [def_nets $env(CHECK_DEF)]
   set changed {}
+  set expected 0
   dict for {name entry} $start {
+    if {[lsearch -exact $map_nets $name] >= 0} {
+      incr expected
+      continue
+    }
     if {![dict exists $final $name] || [dict get $final $name] ne $entry} {
       lappend changed $name
     }
   }
   result [expr {[dict size $start] > 0 && [llength $changed] == 0}] start_wires \
-    "[dict size $start] start nets, [llength $changed] changed or missing [lrange $changed 0 3]; [dict size $final] nets in the final DEF"
+    "[dict size $start] start nets, $expected of them changed by the spare map, [llength $changed] others changed or missing [lrange $changed 0 3]; [dict size $final] nets in the final DEF"
 }
 
 if {$failures} {

@@ -32,9 +32,6 @@ spares-signoff:
 	$(SIGNOFF_RUN) signoff/occ_tile_spares.toml --record --out $(SPARE_SIGNOFF)/occ_tile
 	$(SIGNOFF_RUN) signoff/occ_spares.toml --record --out $(SPARE_SIGNOFF)/occ
 
-handoff:
-	$(SPARE_MAKE) handoff-levels
-
 # Release 1.2 alone, from the frozen scripts, the ECO and its configurations
 signoff-1.2:
 	rm -rf $(FLOW_DIR) build/eco
@@ -49,6 +46,8 @@ else
 # =============================================================================
 # Spare build (FLOW_DIR is the spares' folder, SPARE_START release 1.2's)
 # =============================================================================
+SPARE_CHECK_START = $(SPARE_START)
+
 $(TILE_DIR)/%: export DESIGN_CONFIG = $(ECO_SOURCE)/designs/occ_tile.json
 $(TOP_DIR)/%:  export DESIGN_CONFIG = $(ECO_SOURCE)/design.json
 
@@ -85,15 +84,21 @@ $(eval $(call spare_level,$(TOP_DIR),$(FROZEN_START)/occ,$(SPARE_START)/occ,top)
 
 $(TOP_DIR)/final.stamp: $(TILE_VIEWS)
 
+endif
+
 # -----------------------------------------------------------------------------
 # Spares against their plan
 # -----------------------------------------------------------------------------
 # Counts by cluster and cell, ties, outputs, each register's reach and the
-# start nets' wires. The self-test leaves a spare input of a copy of the
-# tile floating and moves one cluster off its point.
+# start nets' wires, in the build with spares and in any build after it.
+# SPARE_CHECK_START names the build's start, and a level's spare map, where
+# it has one, the spares that a change uses and the nets that it changes.
+# The self-test leaves a spare input of a copy of the tile floating and
+# moves one cluster off its point.
 $(FLOW_DIR)/%/spares_check.log: $(FLOW_DIR)/%/final.odb check/spares.tcl flow/spares/spares.mk
 	@echo "$(DESIGN_NAME): spares check"
-	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< CHECK_DEF=$(@D)/final.def CHECK_START_DEF=$(SPARE_START)/$*/final.def \
+	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< CHECK_DEF=$(@D)/final.def CHECK_START_DEF=$(SPARE_CHECK_START)/$*/final.def \
+	  $(if $(SPARE_CHECK_MAP_$*),CHECK_SPARE_MAP=$(SPARE_CHECK_MAP_$*)) \
 	  $(PNR_RUN) check/spares.tcl > $@.tmp 2>&1 || { grep -E '^(FAIL|SPARES)|Error' $@.tmp; exit 1; }
 	@grep -E '^(PASS|SPARES)' $@.tmp
 	@mv $@.tmp $@
@@ -101,7 +106,8 @@ $(FLOW_DIR)/%/spares_check.log: $(FLOW_DIR)/%/final.odb check/spares.tcl flow/sp
 $(TILE_DIR)/spares_selftest.log: $(TILE_DIR)/final.odb check/spares.tcl check/spares_spoil.tcl
 	@echo "occ_tile: spares check on a spoiled copy"
 	@CHECK_DB=$< SPOILED_DB=$(@D)/spares_spoiled.odb $(PNR_RUN) check/spares_spoil.tcl > $@.tmp 2>&1
-	@! CHECK_LEVEL=$(LEVEL) CHECK_DB=$(@D)/spares_spoiled.odb $(PNR_RUN) check/spares.tcl >> $@.tmp 2>&1
+	@! CHECK_LEVEL=$(LEVEL) CHECK_DB=$(@D)/spares_spoiled.odb $(if $(SPARE_CHECK_MAP_occ_tile),CHECK_SPARE_MAP=$(SPARE_CHECK_MAP_occ_tile)) \
+	  $(PNR_RUN) check/spares.tcl >> $@.tmp 2>&1
 	@for item in ties placement; do \
 	  grep -q "^FAIL  $$item " $@.tmp || { echo "spoiled $$item not reported"; exit 1; }; \
 	done
@@ -117,5 +123,3 @@ $(FLOW_DIR)/%/spares.csv: $(FLOW_DIR)/%/final.odb flow/spares/list.tcl
 spares-check: $(TILE_DIR)/spares_check.log $(TOP_DIR)/spares_check.log
 
 spares-check-selftest: $(TILE_DIR)/spares_selftest.log
-
-endif
