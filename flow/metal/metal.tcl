@@ -14,9 +14,9 @@ set dbu     [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Spare map
 # -----------------------------------------------------------------------------
-# Each row moves one pin from its start net to the net of the change (its
-# fields hold no comma). The
+# Each row moves one pin from its start net to the net of the change. The
 # start net must be the one that the map names, and a new net is made once.
+# The fields hold no comma.
 set channel [open $env(METAL_MAP)]
 set header  [split [gets $channel] ,]
 set rows    {}
