@@ -86,9 +86,9 @@ Nothing on the path moved: the data path from the port (177.945 ps), the
 capture clock, the uncertainty, the common-path credit (0 ps) and the setup
 time are equal to a thousandth of a picosecond. What moved is the launch
 time. The sample port's input delay counts from the clock arrival of the
-register nearest the mean arrival of all clk registers (the sign-off
-helper's mean arrival), and in the flat view 94% of those registers lie in
-the tiles.
+register nearest the mean clock arrival of all clk registers, which the
+sign-off command's timing takes as the port's reference, and in the flat
+view 94% of those registers lie in the tiles.
 
 =================================== ==================== ====================
 Figure (ps)                         Release 1.1          Release 1.2
@@ -266,7 +266,7 @@ Own checks on the build with spares (``make spares-checks``):
    PASS  start_wires    16222 start nets, 0 changed or missing ; 16246 nets in the final DEF
    PASS  start_wires    27028 start nets, 0 changed or missing ; 27064 nets in the final DEF
    SPARES CHECK FAIL: 2 items   (spoiled copy: a floating input and cluster r1c1 moved 40 um)
-   eqcheck: EQUIVALENT (exit 0), tile and top, against release 1.2's patched RTL
+   equivalence checker: equal, tile and top, against release 1.2's patched RTL
 
 The self-tests of the own checks then ran on the same build (``make
 flat-timing-selftest own-checks-selftest`` in the build with spares): each
