@@ -17,6 +17,7 @@ METAL_MAKE = $(MAKE) FLOW_DIR=$(METAL_FLOW_DIR) METAL_START=$(SPARE_FLOW_DIR) EC
              HANDOFF_EXTRA=spares.csv
 
 .PHONY: metal metal-source metal-sim metal-sim-frozen metal-flow metal-signoff metal-checks metal-ci-checks masks masks-selftest \
+        metal-paths \
         metal-picture signoff-1.3 handoff-1.3
 
 # =============================================================================
@@ -68,7 +69,12 @@ metal: spares $(METAL_SOURCE)/applied
 
 metal-checks:
 	$(METAL_MAKE) flat-timing own-checks check-floorplan spares-check spares-check-selftest equiv \
-	  $(METAL_FLOW_DIR)/checks/metal_top.log $(METAL_FLOW_DIR)/checks/metal_top_selftest.log masks masks-selftest
+	  $(METAL_FLOW_DIR)/checks/metal_top.log $(METAL_FLOW_DIR)/checks/metal_top_selftest.log masks masks-selftest \
+	  metal-paths $(METAL_FLOW_DIR)/occ_tile/metal_region.png
+
+# The paths into the write stage, before and after the change
+metal-paths:
+	$(METAL_MAKE) metal-paths
 
 metal-ci-checks:
 	$(METAL_MAKE) equiv spares-check $(METAL_FLOW_DIR)/checks/metal_top.log masks masks-selftest
@@ -274,4 +280,20 @@ $(TILE_DIR)/metal_region.png: $(TILE_DIR)/final.odb flow/metal/map.csv flow/meta
 	@mv $(@D)/metal_region.tmp.png $@
 
 metal-picture: $(TILE_DIR)/metal_region.png
+endif
+
+# =============================================================================
+# Touched paths
+# =============================================================================
+# The paths into the write stage's registers, release 1.3 and release 1.4,
+# one corner a session
+ifdef METAL_START
+$(TILE_DIR)/reports/paths_%.txt: $(TILE_DIR)/final.odb flow/metal/paths.tcl
+	@mkdir -p $(@D)
+	@PATH_CORNER=$$(echo $* | sed 's/.*_//') STAGE_INPUT=$(if $(findstring start_,$*),$(METAL_START)/occ_tile/final.odb,$<) \
+	  STAGE_OUTPUT=$@ $(PNR_RUN) flow/metal/paths.tcl > $(TILE_DIR)/logs/paths_$*.log 2>&1 \
+	  || { tail -20 $(TILE_DIR)/logs/paths_$*.log; exit 1; }
+	@echo "occ_tile: $* $$(grep -m 1 slack $@)"
+
+metal-paths: $(foreach corner,slow fast,$(TILE_DIR)/reports/paths_start_$(corner).txt $(TILE_DIR)/reports/paths_final_$(corner).txt)
 endif

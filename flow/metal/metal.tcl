@@ -183,6 +183,14 @@ if {[llength $unrouted]} {
   error "metal: nets left unrouted: $unrouted"
 }
 
+# Routed length of each changed net
+set report [open $reports/metal_lengths.txt w]
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  puts $report [format "%-20s %7.2f um" $name [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double($dbu)}]]
+}
+close $report
+
 # -----------------------------------------------------------------------------
 # Checks and final database
 # -----------------------------------------------------------------------------
