@@ -194,6 +194,18 @@ set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
 puts [format "NOTE  %-24s worst %.1f ps, total %.1f ps" "${side} slack" $worst $total]
 
+# The register that the top's port budgets count from, the one nearest the
+# mean clock arrival, which can change with any change in the tiles
+if {[info exists core] && [set at [lsearch -exact $core -reference_pin]] >= 0} {
+  set reference_pin [lindex $core [expr {$at + 1}]]
+  with_output_to_variable text [list report_arrival -digits 3 $reference_pin]
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  puts [format "NOTE  %-24s %s, clock early %s, late %s ps" "port reference" \
+    [get_full_name $reference_pin] $early $late]
+} else {
+  result 0 port_reference "the top's constraints name no reference register for the port budgets"
+}
+
 set misses   [find_timing_paths -path_delay $side -slack_max 0 \
                 -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
 set unlisted {}
