@@ -86,6 +86,26 @@ last is free in length.
 * While the core sees the ring in reset.
 * While the skid buffer holds a beat that waits for tiles to open its bins.
 
+3.4 Sample depth
+----------------
+
+The depth of a slot (bits 15:0, specification section 3.2) is in 1/256 m.
+A sample of depth 256 to 65534 is measured and is splatted as the
+specification, section 2.2, gives. A sample of depth 0xFFFF writes no
+pixel. From release 1.4 a sample whose depth is below 256 (bits 15:8 all
+zero, nearer than 1.000 m) is taken to lie on the windscreen and writes no
+pixel either. The boundary is exact. A depth of 255 writes nothing, and a
+depth of 256 is splatted.
+
+In every other respect a near sample behaves as any other slot with
+``valid`` set. It opens a bin on a lane with no open bin and takes its place
+in slot order. With ``last`` set it closes the lane's bin, which is numbered
+in the bin order as any other (section 3.2). The tile takes it in its cycle
+without a stall, and ``smp_ready`` does not depend on the depth. A pixel
+that only near samples cover reads in the mask as an empty pixel (section
+5.2), and a pixel that also holds a measured depth reads as that depth
+gives.
+
 4 Triangle port
 ===============
 

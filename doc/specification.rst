@@ -33,7 +33,8 @@ bits.
 ======================= ============================================
 Quantity                Format
 ======================= ============================================
-Scene depth             16-bit unsigned, 1/256 m, 0xFFFF empty
+Scene depth             16-bit unsigned, 1/256 m, 256 to 65534
+                        measured, 0 to 255 near, 0xFFFF empty
 Sample position         7-bit unsigned x and y, 1/16 pixel, bin-local
 Edge function           24-bit two's complement at pixel centers
 Edge step               16-bit two's complement per pixel
@@ -42,6 +43,9 @@ Overlay depth step      20-bit two's complement per pixel
 Slope                   8-bit unsigned
 Visibility              8-bit unsigned
 ======================= ============================================
+
+A near depth (0 to 255) lies below 1.000 m and has bits 15:8 all zero.
+Section 2.2 gives how release 1.4 treats a sample of near depth.
 
 2.2 Splat
 ---------
@@ -57,6 +61,48 @@ the stored depth. Every pixel of a bin starts at 0xFFFF, so a sample of depth
 0xFFFF never writes. A sample must see the previous sample's write to the same
 pixel: the samples of a bin are applied in slot order.
 
+From release 1.4 a near sample, whose depth is below 256, writes no pixel,
+as a sample of depth 0xFFFF. The stereo pair behind the windscreen can match
+raindrops and dirt on the glass, which lie less than 1 m from the driver's
+eyes, and no scene point lies that near. The split is exact at the boundary.
+A sample of depth 255 is dropped, and one of depth 256 writes as any
+measured depth does. The rule changes nothing else about the slot. A near
+sample opens a bin as any sample does, closes its lane's bin when ``last``
+is set and takes its place in slot order, and the tile still takes one slot
+a cycle without stalling. A near sample therefore counts in the S of the
+tile's rate (section 4.5).
+
+A pixel that only near samples cover stays empty (0xFFFF) and takes the
+empty-pixel rule of release 1.2 (section 2.3). Under a covering triangle
+whose slope is above 0 its visibility is 255, under slope 0 it is 0, and
+where no triangle covers it the visibility is 0, as for every pixel. A near
+sample never hides a measured depth, whichever of the two comes first.
+
+The cases below show the rule on one pixel, with depths in 1/256 m. Each
+triangle covers the pixel with an overlay depth of 40 m (10,240), and its
+slope is 8 unless the case gives 0. Release 1.3 applied every sample, so the
+near depth entered the formula of section 2.3.
+
+===================== ======================= =========== ======= =======
+Case                  Samples on the pixel,   Pixel after Release Release
+                      in slot order           the splat   1.3 v   1.4 v
+===================== ======================= =========== ======= =======
+near over far         15,360 (60 m), then 200 15,360      0       160
+far over near         200, then 15,360        15,360      0       160
+near alone, slope 8   200                     0xFFFF      0       255
+near alone, slope 0   200                     0xFFFF      0       0
+boundary, dropped     255                     0xFFFF      0       255
+boundary, written     256                     256         0       0
+near with ``last``    200 with ``last`` set,  0xFFFF      0       255
+                      the bin's only sample
+===================== ======================= =========== ======= =======
+
+In release 1.3 the near sample of the first two cases left 200 in the pixel,
+and the raindrop hid an overlay that the scene behind it leaves visible. In
+the last case the slot closes the bin and the bin is numbered in slot order
+(section 3.3), as for any closing slot. Every pixel of that bin stays empty
+and takes the empty-pixel rule.
+
 2.3 Raster and visibility
 -------------------------
 
@@ -71,7 +117,7 @@ value. The start depth z0 is signed, because the plane of a legal triangle can
 leave 0 to 256 m at pixel (0, 0) when that pixel lies outside the triangle
 (an arrow on row 7 at 220 m that falls 6 m a row is at 262 m there).
 
-For a covered pixel with a measured scene depth D (0 to 65534), the
+For a covered pixel with a measured scene depth D (256 to 65534), the
 visibility under one triangle is
 
     v = clamp(floor(((D - floor(Z / 256)) * slope) / 256), 0, 255)
@@ -124,8 +170,10 @@ floor(product / 256)    19 signed   -159,119 to 224,399, then clamped to 0..255
 The floors round toward minus infinity for negative values as well. An
 overlay behind the scene (floor(Z / 256) above D) gives a negative difference,
 and its visibility is clamped to 0. The ranges take D over its whole 16-bit
-field, so they also hold for the measured depths (0 to 65534) to which the
-formula applies. An empty pixel takes no part in the formula (section 2.3).
+field, so they also hold for the measured depths to which the formula
+applies. From release 1.4 these are 256 to 65534, because a near sample
+writes no pixel (section 2.2). The narrower range changes no width. An empty
+pixel takes no part in the formula (section 2.3).
 
 3 Interfaces
 ============
@@ -174,7 +222,7 @@ The slot fields are below.
 ====== ========= ==========================================
 Bits   Field     Meaning
 ====== ========= ==========================================
-15:0   depth     1/256 m, 0xFFFF empty
+15:0   depth     1/256 m, 0xFFFF empty, below 256 near
 22:16  x         1/16 pixel within the bin
 29:23  y         1/16 pixel within the bin
 30     valid     the slot holds a sample
@@ -1335,9 +1383,9 @@ with the groups in place.
 
 From release 1.3 both levels hold a planned set of spare gates and flops, so
 that a later change of function can be made in the metal layers alone. This
-section gives their mix, their count, where they stand and how they are
-tied off. The spares change no function, and the pins of both levels are
-those of release 1.2.
+section gives their mix, their count, where they stand, how they are tied
+off and which of them release 1.4 uses. The spares change no function, and
+the pins of both levels are those of release 1.2.
 
 13.1 Mix
 --------
@@ -1471,3 +1519,68 @@ frozen check keeps every wire and via of M4 and above (V3 and above) of
 release 1.2 in release 1.3. A change whose net must cross a busy region
 on M4 or above needs those masks too, and is then no longer a change of
 these layers alone.
+
+13.6 Use in release 1.4
+-----------------------
+
+Release 1.4 makes the near rule of section 2.2 with seven spare gates of the
+tile's cluster r1c1. No cell is added, moved, removed or resized, only M1 to
+M3, V1 and V2 change, and no spare of the top is used. The top's own layout
+stays that of release 1.3 and takes the changed tile. The gates are below,
+in the order of the logic.
+
+================= ======================== ==============================================
+Spare             Cell                     Function
+================= ======================== ==============================================
+``spare_r1c1_04`` ``NAND2x1_ASAP7_75t_R``  depth bit 8 or 9 set, from the QN outputs of
+                                           ``slot_q[8]`` and ``slot_q[9]``
+``spare_r1c1_05`` ``NAND2x1_ASAP7_75t_R``  depth bit 10 or 11 set, from the QN outputs
+                                           of ``slot_q[10]`` and ``slot_q[11]``
+``spare_r1c1_06`` ``NAND2x1_ASAP7_75t_SL`` depth bit 12 or 13 set, from the QN outputs
+                                           of ``slot_q[12]`` and ``slot_q[13]``
+``spare_r1c1_11`` ``OAI21x1_ASAP7_75t_R``  depth bit 14 or 15 set, from the QN outputs
+                                           of ``slot_q[14]`` and ``slot_q[15]`` on A1
+                                           and B, with A2 held low on the gates' tie so
+                                           that the gate serves as a NAND2
+``spare_r1c1_07`` ``NOR2x1_ASAP7_75t_R``   depth bits 8 to 11 clear
+``spare_r1c1_08`` ``NOR2x1_ASAP7_75t_R``   depth bits 12 to 15 clear
+``spare_r1c1_10`` ``AOI21x1_ASAP7_75t_R``  valid and not near, from the two clear terms
+                                           and the QN output of the valid bit
+                                           (``slot_q[30]``)
+================= ======================== ==============================================
+
+The output of ``spare_r1c1_10`` replaces the slot valid at the A inputs of
+the two AND3 gates (``_23450_`` and ``_23452_``) that drive the D inputs of
+``u_splat.write_q[0]`` and ``u_splat.write_q[1]``. A near sample's write
+enable is therefore cleared in the slot's cycle into the write stage, with
+no added cycle, while the close path and the bank toggle are untouched. The
+inverted depth and valid bits come from the slot register's QN
+outputs, so the change needs no inverter. The OAI21's A2 input stays on
+the gates' tie of r1c1, so a later change must keep that tie in place.
+
+The spares that stay free in each cluster of the tile are below. Only r1c1
+changes, and the other eleven clusters keep the whole mix of section 13.1.
+
+======================== ====== ==================
+Cell                     r1c1   Each other cluster
+======================== ====== ==================
+``INVx2_ASAP7_75t_R``    2      2
+``INVx2_ASAP7_75t_SL``   1      1
+``BUFx2_ASAP7_75t_R``    1      1
+``NAND2x1_ASAP7_75t_R``  0      2
+``NAND2x1_ASAP7_75t_SL`` 0      1
+``NOR2x1_ASAP7_75t_R``   0      2
+``NOR2x1_ASAP7_75t_SL``  1      1
+``AOI21x1_ASAP7_75t_R``  0      1
+``OAI21x1_ASAP7_75t_R``  0      1
+``AO22x1_ASAP7_75t_R``   1      1
+``XOR2x2_ASAP7_75t_R``   1      1
+``SDFHx1_ASAP7_75t_R``   2      2
+Free spares              9      16
+======================== ====== ==================
+
+A tile thus keeps 185 of its 192 spares free, with both ties of every
+cluster in place. A later change in r1c1's reach that needs a NAND2, a
+NOR2 of RVT, an AOI21 or an OAI21 takes it from a neighbouring cluster,
+whose point lies 16.3 um or 23.5 um away (section 13.3). The top's 36
+clusters are all free, with their nine spares each.
