@@ -25,7 +25,9 @@ VIEWS = (
     (r"{level}\.v", "routed netlist, Verilog", "-"),
     (r"{level}\.spef", "parasitics, SPEF", "every corner"),
     (r"{level}_(func|shift)\.sdc", "constraints, SDC", "{0}"),
-    (r"{level}_spares\.csv", "spare cells: name, cell, place, cluster, tie", "-"),
+    (r"{level}_spares\.csv", "spare cells: name, cell, place, cluster, tie, used or free", "-"),
+    (r"{level}_masks\.csv", "layers compared with the previous release, masks to make again", "-"),
+    (r"{level}_metal_map\.csv", "map of a metal-only change onto spare cells", "-"),
 )
 
 
