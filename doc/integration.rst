@@ -14,19 +14,91 @@ ring and 19 scan chains. Its function, formats and registers are in the
 specification (Twister-OCC depth occluder), and the behaviour at its ports
 in the interface document (Twister-OCC interface).
 
-The macro is signed off at release 1.3 (run 21), which adds spare cells to
-release 1.2 (run 20), an ECO on release 1.1 (run 18). In run 21 both levels
+The macro is signed off at release 1.4 (run 22), a change of function in
+the tile's metal layers on release 1.3 (run 21), which adds spare cells to
+release 1.2 (run 20), an ECO on release 1.1 (run 18). In run 22 both levels
 passed sign-off (SIGNOFF PASS), also under its release bars, the project's
 own flat timing check across the two levels passed at both corners (section
 6.3), and every other check of the project's own passed. The measured
 figures stand in the tables of sections 3 to 12, each of which names its
-run. The spares and release 1.2's ECO leave the top's own logic and the
-tile's pins, outline and clock tree as release 1.1 has them, so the figures
-of run 18 stand where neither can change them, and run 21 renews the drop,
-slack and power. The figures that rest on an estimate, and two targets that
-are not met, are listed in section 13.
+run. The later releases leave the top's own logic and the tile's pins,
+outline and clock tree as release 1.1 has them, so the figures of run 18
+stand where none of them can change them, and runs 21 and 22 renew the
+drop, slack and power. The figures that rest on an estimate, and two
+targets that are not met, are listed in section 13.
 
-1.1 Changes in release 1.3
+1.1 Changes in release 1.4
+--------------------------
+
+Release 1.4 changes one rule of the splat (specification, section 2.2), in
+the metal layers of release 1.3's routed tile and with spare gates that
+release 1.3 placed (specification, section 13.6). A sample whose depth is
+below 256 (nearer than 1.000 m, bits 15:8 of the depth all zero) now writes
+no pixel, as a sample of depth 0xFFFF. Such samples come from raindrops and
+dirt on the windscreen, which the stereo pair matches. The boundary is
+exact. A depth of 255 is dropped, and one of 256 is written. The slot
+still opens and closes its lane's bin and takes its place in slot order,
+and the tile still takes one slot a cycle without a stall. The flow at the
+sample port, the bin order and the stall cycles are therefore those of
+release 1.3.
+
+The chip sees the change only in the mask values of pixels that near
+samples cover. A pixel that only near samples cover stays empty and takes
+the empty-pixel rule of release 1.2 (specification, section 2.3). Its mask
+byte is 255 under a covering triangle whose slope is above 0, and 0 under
+slope 0 or where no triangle covers it. A pixel that also holds a measured
+depth takes that depth. In release 1.3 a near sample wrote its depth as
+any other, and a raindrop dimmed or hid the overlays behind it. A
+chip-level model that predicts the masks must follow the new rule, and a
+scene point nearer than 1.000 m can no longer be measured through the
+macro.
+
+Nothing changes at the pins. The ports, the pin places, the outline and
+the abstract are those of release 1.3, and the timing views hold the same
+arcs. They are written again from the changed layout, and their values
+come from the release run. The top's own layout is release 1.3's, and the
+macro takes the changed tile. The registers and the scan chains are those
+of release 1.3, since no spare flop is used. Test patterns made from
+release 1.3's netlist must be made again from release 1.4's, because the
+logic in front of two registers of every tile has changed.
+
+The masks below must be made again. The mask comparison compares each
+level's GDS with release 1.3's layer by layer.
+
+=================== ======================================= =====================
+View                Masks made again                        Masks kept
+=================== ======================================= =====================
+tile                M1, M2, M3, V1, V2                      every other layer
+macro GDS           M1, M2, M3, V1, V2, inside each of the  every other layer
+                    16 tiles
+=================== ======================================= =====================
+
+In the release run (run 22) it found changes on exactly these five layers
+at both levels, and none elsewhere. The hand-off lists
+them a layer at a time (``occ_tile_masks.csv``, ``occ_masks.csv``), with
+the map of the change (``occ_tile_metal_map.csv``) and the spare lists,
+which now mark each spare used or free.
+
+The figures of the changed tile against release 1.3 are below (run 22).
+The placed cells, cell area, pins and clock tree are unchanged.
+
+=============================== ==================== ====================
+Figure                          Release 1.3          Release 1.4
+=============================== ==================== ====================
+Tile setup / hold slack         +11.3 / +8.70 ps     +11.3 / +8.68 ps
+Top setup / hold slack          +1.1 / +5.4 ps       +1.1 / +5.4 ps
+Flat timing, setup / hold       +4.7 / +4.1 ps       +3.0 / +4.0 ps
+Tile power, sustained workload  4.850 mW             4.852 mW
+Top power, sustained workload   92.04 mW             92.03 mW
+Static drop, top and tile       2.29%                2.29%
+=============================== ==================== ====================
+
+The flat setup figure counts from the register nearest the mean clock
+arrival, which moved with the changed tile to one whose late edge is
+1.7 ps later. A chip-level check of the sample port's budget reads the
+same move where it anchors to that register.
+
+1.2 Changes in release 1.3
 --------------------------
 
 Release 1.3 adds spare cells to both levels of release 1.2, for later
@@ -43,7 +115,7 @@ spares only as area inside the outline, which is unchanged, and as leakage
 and tie net (``occ_spares.csv``, ``occ_tile_spares.csv``), for a later
 change.
 
-1.2 Changes in release 1.2
+1.3 Changes in release 1.2
 --------------------------
 
 Release 1.2 changes one rule of the visibility (specification, section
@@ -64,7 +136,7 @@ boundary. The pins and the abstract outline are those of release 1.1.
 The hand-off (``make handoff``) holds the views below for the macro and,
 under the same names with ``occ_tile``, for the tile. The tile's views are
 needed only to read the macro's netlist hierarchically or to time it flat.
-The hand-off of run 21 also holds extracts of each level's sign-off
+The hand-off of run 22 also holds extracts of each level's sign-off
 reports, the top's flat timing at both corners and a manifest of every file
 with its run, commit and checksum.
 
@@ -250,8 +322,8 @@ densely, or compute the macro's drop again with its own feed points. The
 chip's own drop down to the macro's M9 comes on top of the macro's share
 and belongs to the chip's budget.
 
-The drops of run 21 (release 1.3) are below, equal to release 1.2's to the
-reported digit. They are static, at the typical corner, and rest on the
+The drops of run 22 (release 1.4) are below, equal to releases 1.2's and
+1.3's to the reported digit. They are static, at the typical corner, and rest on the
 power estimate of section 11.
 
 =============== ========== ====================== ======================
@@ -322,17 +394,18 @@ nominally (10 ps outside).
 6.3 Sign-off slack
 ------------------
 
-The slack of the macro in run 21 (release 1.3) is below. Sign-off times the tiles by their Liberty views. The project's own
-flat check times both levels from their netlists in the ``func`` mode, with
-sign-off's own extraction of each level at the corner and each input of a
-gate timed on its own, as sign-off times each level.
+The slack of the macro in run 22 (release 1.4) is below. Sign-off times
+the tiles by their Liberty views. The project's own flat check times both
+levels from their netlists in the ``func`` mode, with sign-off's own
+extraction of each level at the corner and each input of a gate timed on
+its own, as sign-off times each level.
 
 =========================== ==================== ====================
 Analysis                    Setup, slow corner   Hold, fast corner
 =========================== ==================== ====================
 sign-off, ``func``          +1.1 ps              +5.4 ps
 sign-off, ``shift``         +520.5 ps            +5.4 ps
-flat, ``func``              +4.7 ps              +4.1 ps
+flat, ``func``              +3.0 ps              +4.0 ps
 =========================== ==================== ====================
 
 The worst paths at sign-off run from the sample port into the skid
@@ -341,11 +414,12 @@ buffer. Setup is worst from ``smp_data[247]`` to
 ``u_dispatch.u_skid.tail_q[192]``. The sample port's outside delay of
 480 ps therefore leaves about 1 ps to spare at the slow corner. The flat
 check reports its worst slack without naming the endpoint. A chip that
-times the macro flat will see at least +3.1 ps of setup slack on every
+times the macro flat will see at least +3.0 ps of setup slack on every
 path, the sample port's included. The sample port's budget counts from the
 register nearest the mean clock arrival of the whole macro, and a change of
 a few tenths of a picosecond in the tiles' clocks can move that choice and
-the port's flat slack by up to about 4 ps (run 21, section 3). Every
+the port's flat slack by up to about 4 ps (run 21, section 3), as it did
+by 1.7 ps in release 1.4 (run 22, section 7). Every
 path into and out of the tiles meets flat with at least 127 ps of setup
 slack and 30 ps of hold slack.
 
@@ -561,7 +635,7 @@ and a write shown cycle by cycle, is in the interface document
 ========
 
 The power of the macro at the sustained workload is below, from sign-off's
-power check in run 21 (release 1.3). It is an
+power check in run 22 (release 1.4). It is an
 estimate. It is taken at the typical corner, from the activity of one
 zero-delay run of the top's sustained workload (1,125 ns, bins of 96 to 160
 samples and 1 to 3 triangles, all eight lanes busy, 7.97 samples a cycle),
@@ -580,7 +654,7 @@ energy over the workload            103.6 nJ
 =================================== ============
 
 The top's sign-off configuration holds 4.85 mW a tile. The tile's own
-sign-off in run 21 reads 4.850 mW, so the tiles' share above is within
+sign-off in run 22 reads 4.852 mW, so the tiles' share above is within
 0.1 mW. The spares add about 5 uW of leakage to the macro at the typical
 corner (0.3 uW a tile and 0.2 uW in the top's own logic), and switch no
 power.
@@ -620,11 +694,12 @@ Timing views                        ``func`` mode, slow, typical and fast, witho
                                     the port driver
 Scan chains                         4, of 1,212, 1,212, 1,212 and 1,213 flops, the
                                     last inverted
-Power at its workload               4.850 mW (estimate, typical corner, run 21)
+Power at its workload               4.852 mW (estimate, typical corner, run 22)
 IR drop                             0.51% on ``VDD``, 0.49% on ``VSS``, limit 1.0%
-                                    (run 21)
-Spare cells                         216 in 12 clusters, inputs tied, outputs open,
-                                    listed in ``occ_tile_spares.csv`` (run 21)
+                                    (run 22)
+Spare cells                         216 in 12 clusters, 7 of them used by release
+                                    1.4, the rest tied with outputs open, listed
+                                    in ``occ_tile_spares.csv`` (run 22)
 =================================== =================================================
 
 The insertion delay in the table is the targets check's, at nominal delay
@@ -645,7 +720,7 @@ at the slow corner as at the fast one. ``BUFx2_ASAP7_75t_SL`` is the
 strongest buffer that still gives every tile clock root a slower edge in
 the tile alone than the top's tree gives it, at both corners. The flat
 timing check fails where a root sees a slower edge flat than in the tile
-alone. In run 21 the root with the least margin (``clk_root_1`` of tile 6)
+alone. In run 22 the root with the least margin (``clk_root_1`` of tile 6)
 saw the edges below.
 
 ======== ============ ================
@@ -668,7 +743,7 @@ the macro.
 * Power (section 11) is an estimate, at the typical corner only, from the
   activity of one workload without cell delays, with each tile counted at
   a fixed power from its own bench's workload (4.85 mW, where the tile's
-  own sign-off in run 21 reads 4.850 mW).
+  own sign-off in run 22 reads 4.852 mW).
 * The static IR drop (section 5.2) rests on that power and on feed points
   that stand for the chip's bumps.
 * The macro's timing at sign-off (section 6.3) times the tiles by their
@@ -682,7 +757,7 @@ the macro.
   tile's 60, as it samples them. ASAP7 has no LVS deck, so LVS traced the
   metal and vias to the cells' pins and extracted no device, and the tiles
   were traced to their pins only.
-* The hand-off views of run 21 were checked only by their checksums.
+* The hand-off views of run 22 were checked only by their checksums.
 
 The outline, pin positions and layers are read from the LEF and DEF and
 are exact. No halo outside the outline was derived or checked (section

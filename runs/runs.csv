@@ -24,3 +24,5 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 20,occ,eac048c+eco,9c0832a,final,1.1,0,5.4,0,0,82360,24248,78,5.1,runs/20_release_1_2.rst
 21,occ_tile,eac048c+eco,fb674e5,final,11.3,0,8.7,0,0,3066,15845,67,7.7,runs/21_release_1_3.rst
 21,occ,eac048c+eco,fb674e5,final,1.1,0,5.4,0,0,82401,24608,78,5.1,runs/21_release_1_3.rst
+22,occ_tile,eac048c+eco+metal,ba19f1b,final,11.3,0,8.7,0,0,3066,15845,67,7.7,runs/22_release_1_4.rst
+22,occ,eac048c+eco+metal,ba19f1b,final,1.1,0,5.4,0,0,82401,24608,78,5.1,runs/22_release_1_4.rst

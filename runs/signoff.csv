@@ -39,6 +39,26 @@ occ_eco,sustained_rate_share,0.99625
 occ_eco,synth_cells,18645
 occ_eco,timed_endpoints,28463
 occ_eco,wire_length_um,485311
+occ_metal,bench_burst_samples_per_cycle,1
+occ_metal,bench_eight_triangle_samples_per_cycle,1.269
+occ_metal,bench_samples_per_cycle,7.97
+occ_metal,bench_six_tile_samples_per_cycle,5.981
+occ_metal,bench_three_triangle_samples_per_cycle,7.97
+occ_metal,bench_tiles,16
+occ_metal,cell_area_um2,3920.55
+occ_metal,core_area_um2,105090
+occ_metal,die_area_um2,108085
+occ_metal,excepted_endpoints,278
+occ_metal,exceptions,10
+occ_metal,hold_slack_ns,0.005369
+occ_metal,max_delays_ns,0.741
+occ_metal,period_ns,0.741
+occ_metal,power_mw,92.0334
+occ_metal,setup_slack_ns,0.001083
+occ_metal,sustained_rate_share,0.99625
+occ_metal,synth_cells,18645
+occ_metal,timed_endpoints,28463
+occ_metal,wire_length_um,485574
 occ_spares,bench_burst_samples_per_cycle,1
 occ_spares,bench_eight_triangle_samples_per_cycle,1.269
 occ_spares,bench_samples_per_cycle,7.97
@@ -87,6 +107,20 @@ occ_tile_eco,setup_slack_ns,0.011251
 occ_tile_eco,synth_cells,14161
 occ_tile_eco,timed_endpoints,19974
 occ_tile_eco,wire_length_um,88093.4
+occ_tile_metal,bench_burst_samples_per_cycle,1
+occ_tile_metal,bench_tile_three_triangle_slots_per_cycle,1
+occ_tile_metal,cell_area_um2,3065.78
+occ_tile_metal,core_area_um2,4586.75
+occ_tile_metal,die_area_um2,4899.81
+occ_tile_metal,excepted_endpoints,0
+occ_tile_metal,exceptions,4
+occ_tile_metal,hold_slack_ns,0.008676
+occ_tile_metal,period_ns,0.741
+occ_tile_metal,power_mw,4.8523
+occ_tile_metal,setup_slack_ns,0.011251
+occ_tile_metal,synth_cells,14036
+occ_tile_metal,timed_endpoints,19974
+occ_tile_metal,wire_length_um,88399
 occ_tile_spares,bench_burst_samples_per_cycle,1
 occ_tile_spares,bench_tile_three_triangle_slots_per_cycle,1
 occ_tile_spares,cell_area_um2,3065.78
