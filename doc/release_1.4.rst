@@ -13,8 +13,10 @@ and release 1.3's spares, applies release 1.4's RTL and test patches to a
 copy of the frozen tree, and joins the spare map into the tile's routed
 database. The top's own layout is release 1.3's and takes the changed tile.
 
-Release 1.4 is signed off at both levels by run 22
+Release 1.4 is commit ``f7bbc9f``, signed off at both levels by run 22
 (``runs/22_release_1_4.rst``), built from a clean clone of ``ba19f1b``.
+The commits between add the documents, the recorded figures and a fix of
+the hand-off's list of known files (``108529f``).
 Release 1.3 (commit ``da6d407``, run 21) and the earlier releases stay
 buildable from their commits and by ``make signoff-1.3``, ``make
 signoff-1.2`` and ``make signoff-1.1``.
