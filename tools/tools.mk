@@ -65,3 +65,9 @@ ECO_SYNTH_RUN = gatesyn tools/eco_synth.tcl
 eco_compare_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call equiv_list,$(2))|" \
                       -e "s|@CLOCKS@|$(call equiv_list,$(3))|" -e "s|@THREADS@|$(NUM_CORES)|" \
                       tools/eco_compare_job.yaml
+
+# The comparison's result in the flow's own words: whether any point
+# changed, the changed points of start and patched netlist, and whether the
+# list was cut short; eco_compare_result(compare folder, result file)
+ECO_COMPARE_FILES  = tools/eco_compare_job.yaml tools/eco_compare_result.py
+eco_compare_result = python3 tools/eco_compare_result.py $(1)/report.json $(2)
