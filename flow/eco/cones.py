@@ -13,7 +13,7 @@ from random import Random
 parser = argparse.ArgumentParser()
 parser.add_argument("--start", required=True, help="netlist of the routed start database")
 parser.add_argument("--patched", required=True, help="netlist synthesized from the patched RTL")
-parser.add_argument("--changed", required=True, help="report of the netlist comparison")
+parser.add_argument("--changed", required=True, help="result of the netlist comparison")
 parser.add_argument("--lib", action="append", required=True)
 parser.add_argument("--prefix", default="eco")
 parser.add_argument("--tcl", required=True)
@@ -153,17 +153,16 @@ patched = Netlist(args.patched)
 # The comparison pairs registers by name and lists every point whose next
 # state differs. A list that was cut short, or a point other than a
 # register's data input, stops the ECO.
-report = json.load(open(args.changed))
-comparison = report.get("comparison") or {}
-if report.get("verdict") != "NOT-EQUIVALENT" or "differences" not in comparison:
-    sys.exit("the comparison found no difference: %s" % report.get("verdict"))
-if comparison.get("differences_truncated", True):
+result = json.load(open(args.changed))
+if not result.get("changed") or "points" not in result:
+    sys.exit("the comparison found no difference")
+if result.get("truncated", True):
     sys.exit("the comparison's list of differences was cut short")
 changed = {}
-for point in comparison["differences"]:
-    register, _, kind = point["candidate"].rpartition(":")
-    if kind != "data" or point["golden"] != point["candidate"]:
-        sys.exit("a changed point is not a register's data input: %s" % point["candidate"])
+for point in result["points"]:
+    register, _, kind = point["patched"].rpartition(":")
+    if kind != "data" or point["start"] != point["patched"]:
+        sys.exit("a changed point is not a register's data input: %s" % point["patched"])
     changed[register] = True
 for register in changed:
     if register not in patched.cells or register not in start.cells:

@@ -140,7 +140,8 @@ $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.stamp
 # -----------------------------------------------------------------------------
 # The frozen and patched netlists are compared register by register; the
 # comparison must find differences (exit status 1) and list all of them.
-$(TILE_DIR)/changed.json: $(TILE_DIR)/synth.v $(ECO_START)/occ_tile/synth.v tools/eco_compare_job.yaml
+# changed.json is its result, which holds the changed points.
+$(TILE_DIR)/changed.json: $(TILE_DIR)/synth.v $(ECO_START)/occ_tile/synth.v $(ECO_COMPARE_FILES)
 	@echo "occ_tile: registers whose next state changed"
 	@rm -rf $(@D)/compare && mkdir -p $(@D)/compare/in
 	@cp $(ECO_START)/occ_tile/synth.v $(@D)/compare/in/frozen.v
@@ -149,7 +150,7 @@ $(TILE_DIR)/changed.json: $(TILE_DIR)/synth.v $(ECO_START)/occ_tile/synth.v tool
 	@status=0; ( cd $$(realpath $(@D)/compare) && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
 	tail -1 $(@D)/compare/run.log; \
 	[ $$status = 1 ] || { echo "comparison exit status $$status, expected 1 (differences found)"; exit 1; }
-	@cp $(@D)/compare/report.json $@
+	@$(call eco_compare_result,$(@D)/compare,$@)
 
 $(TILE_DIR)/edits.tcl: $(ECO_START)/occ_tile/final.v $(TILE_DIR)/synth.v $(TILE_DIR)/changed.json flow/eco/cones.py
 	@echo "occ_tile: cones of the changed registers"

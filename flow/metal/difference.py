@@ -11,7 +11,7 @@ import sys
 from collections import defaultdict
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--changed", required=True, help="report of the netlist comparison")
+parser.add_argument("--changed", required=True, help="result of the netlist comparison")
 parser.add_argument("--patched", required=True, help="netlist synthesized from the patched RTL")
 parser.add_argument("--start", required=True, help="netlist of the routed start")
 parser.add_argument("--map", required=True, help="spare map")
@@ -123,15 +123,14 @@ def reached(netlist, start_pins):
 # -----------------------------------------------------------------------------
 # Changed registers
 # -----------------------------------------------------------------------------
-report = json.load(open(args.changed))
-comparison = report.get("comparison") or {}
-if report.get("verdict") != "NOT-EQUIVALENT" or not comparison.get("differences"):
-    sys.exit("the comparison found no difference: %s" % report.get("verdict"))
-if comparison.get("differences_truncated"):
+result = json.load(open(args.changed))
+if not result.get("changed") or not result.get("points"):
+    sys.exit("the comparison found no difference")
+if result.get("truncated"):
     sys.exit("the comparison's list of differences is cut short")
 changed = set()
-for difference in comparison["differences"]:
-    point = difference["golden"]
+for difference in result["points"]:
+    point = difference["start"]
     if not point.endswith(":data"):
         sys.exit("difference at %s, which is no register's next state" % point)
     changed.add(point[: -len(":data")])

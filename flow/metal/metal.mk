@@ -148,11 +148,11 @@ $(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
 # Logic difference
 # -----------------------------------------------------------------------------
 # The patched netlist is compared with release 1.3's register by register;
-# the comparison must find differences (exit status 1). The difference
-# report gives each changed register's cone in both netlists and holds the
-# spare map to it: the registers that the map's cut pins reach must be
-# exactly the changed ones.
-$(TILE_DIR)/changed.json: $(TILE_DIR)/synth.v $(METAL_START)/occ_tile/synth.v tools/eco_compare_job.yaml
+# the comparison must find differences (exit status 1), and changed.json is
+# its result. The difference report gives each changed register's cone in
+# both netlists and holds the spare map to it: the registers that the map's
+# cut pins reach must be exactly the changed ones.
+$(TILE_DIR)/changed.json: $(TILE_DIR)/synth.v $(METAL_START)/occ_tile/synth.v $(ECO_COMPARE_FILES)
 	@echo "occ_tile: registers whose next state changed"
 	@rm -rf $(@D)/compare && mkdir -p $(@D)/compare/in
 	@cp $(METAL_START)/occ_tile/synth.v $(@D)/compare/in/frozen.v
@@ -161,7 +161,7 @@ $(TILE_DIR)/changed.json: $(TILE_DIR)/synth.v $(METAL_START)/occ_tile/synth.v to
 	@status=0; ( cd $$(realpath $(@D)/compare) && $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
 	tail -1 $(@D)/compare/run.log; \
 	[ $$status = 1 ] || { echo "comparison exit status $$status, expected 1 (differences found)"; exit 1; }
-	@cp $(@D)/compare/report.json $@
+	@$(call eco_compare_result,$(@D)/compare,$@)
 
 $(TILE_DIR)/reports/difference.txt: $(TILE_DIR)/changed.json $(TILE_DIR)/synth.v $(METAL_START)/occ_tile/final.v \
                                     flow/metal/map.csv flow/metal/difference.py
