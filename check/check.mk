@@ -182,7 +182,8 @@ IR_REPORTS = build/signoff*
 $(CHECK_DIR)/ir_split.log: FORCE
 	@mkdir -p $(@D)
 	@echo "static drop of both levels"
-	@python3 check/ir_split.py --reports '$(IR_REPORTS)' --name-suffix '$(SIGNOFF_NAME_SUFFIX)' --flow-dir $(FLOW_DIR) > $@.tmp 2>&1 \
+	@python3 check/ir_split.py --reports '$(IR_REPORTS)' --top-name '$(TOP_SIGNOFF_NAME)$(SIGNOFF_NAME_SUFFIX)' \
+	  --tile-name '$(TILE_SIGNOFF_NAME)$(SIGNOFF_NAME_SUFFIX)' --key-prefix '$(PENDING_PREFIX)' --flow-dir $(FLOW_DIR) > $@.tmp 2>&1 \
 	  || { cat $@.tmp; exit 1; }
 	@cat $@.tmp
 	@mv $@.tmp $@

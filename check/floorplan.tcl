@@ -19,7 +19,8 @@ proc um {dbu} {
 }
 
 # A target that is listed as open in signoff/pending, under the key
-# floorplan_LEVEL_NAME, is reported as OPEN and does not fail the check.
+# floorplan_LEVEL_NAME (with the part's PENDING_PREFIX ahead of LEVEL), is
+# reported as OPEN and does not fail the check.
 set open_items {}
 if {[file exists signoff/pending]} {
   set pending [open signoff/pending]
@@ -34,7 +35,7 @@ if {[file exists signoff/pending]} {
 proc result {ok name detail} {
   if {$ok} {
     puts [format "PASS  %-22s %s" $name $detail]
-  } elseif {"floorplan_${::level}_$name" in $::open_items} {
+  } elseif {"floorplan_$::env(PENDING_PREFIX)${::level}_$name" in $::open_items} {
     puts [format "OPEN  %-22s %s" $name $detail]
   } else {
     puts [format "FAIL  %-22s %s" $name $detail]
@@ -142,7 +143,7 @@ result [expr {[llength $wrong_layer] == 0}] pin_layers \
 # Every signal pin stands on the layer and box that the level's pin map
 # gives it, and the map names every signal pin; a missing or unreadable map
 # fails the item.
-set map_file flow/$level/pins.map
+set map_file $env(PIN_MAP)
 set moved {}
 if {[catch {read_pin_map $map_file} pins]} {
   set moved [list "map: $pins"]

@@ -70,7 +70,9 @@ def main():
     parser.add_argument("--reports", default="build/signoff*")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--flow-dir", default="build/flow")
-    parser.add_argument("--name-suffix", default="")
+    parser.add_argument("--top-name", default="occ")
+    parser.add_argument("--tile-name", default="occ_tile")
+    parser.add_argument("--key-prefix", default="")
     args = parser.parse_args()
 
     open_items = pending_keys(args.pending)
@@ -93,33 +95,35 @@ def main():
 
     # The newest report of each level whose ir check ran
     measured = {}
-    for level, name, share in LEVELS:
-        key = f"ir_split_{level}"
+    names = {"top": args.top_name, "tile": args.tile_name}
+    for level, folder, share in LEVELS:
+        key = f"{args.key_prefix}ir_split_{level}"
+        name = names[level]
         for path in paths:
-            found = drops(path, name + args.name_suffix)
+            found = drops(path, name)
             if found is None:
                 continue
             if set(found) != set(RAILS):
                 result(False, key, f"{path} gives no drop for {sorted(set(RAILS) - set(found))}")
                 break
             measured[level] = found
-            print(f"NOTE  {key:<22} {same_layout(path, name, args.flow_dir)}")
+            print(f"NOTE  {key:<22} {same_layout(path, folder, args.flow_dir)}")
             worst = max(found, key=found.get)
             result(found[worst] <= share, key,
                    f"{found[worst]:.2f}% on {worst} ({', '.join(f'{rail} {found[rail]:.2f}%' for rail in RAILS)}), "
                    f"limit {share}%, from {path}")
             break
         else:
-            result(False, key, f"no sign-off report of {name + args.name_suffix} with an ir check under {args.reports}")
+            result(False, key, f"no sign-off report of {name} with an ir check under {args.reports}")
 
     # The drops of the two levels add on each rail
     if len(measured) == len(LEVELS):
         sums = {rail: measured["top"][rail] + measured["tile"][rail] for rail in RAILS}
         worst = max(sums, key=sums.get)
-        result(sums[worst] <= TOTAL, "ir_split_total",
+        result(sums[worst] <= TOTAL, f"{args.key_prefix}ir_split_total",
                f"{sums[worst]:.2f}% on {worst}, top and tile added, limit {TOTAL}%")
     else:
-        result(False, "ir_split_total", "a level's drop is missing")
+        result(False, f"{args.key_prefix}ir_split_total", "a level's drop is missing")
 
     if failures:
         print(f"IR SPLIT FAIL: {failures} missed")

@@ -25,7 +25,7 @@ close $pending
 proc result {ok name detail} {
   if {$ok} {
     puts [format "PASS  %-22s %s" $name $detail]
-  } elseif {$name in $::open_items} {
+  } elseif {"$::env(PENDING_PREFIX)$name" in $::open_items} {
     puts [format "OPEN  %-22s %s" $name $detail]
   } else {
     puts [format "FAIL  %-22s %s" $name $detail]
@@ -133,12 +133,14 @@ if {$level eq "tile"} {
 
   # Spare flops have their clock pins tied and join no tree
   set arrivals {}
+  set named    {}
   foreach pin [get_pins -hierarchical */CLK] {
     set cell   [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {[string match spare_* [get_full_name $cell]]} continue
     if {[string match {SDF*} $master] || [string match {DFF*} $master]} {
       lappend arrivals [get_property $pin arrival_max_rise]
+      lappend named [list [lindex $arrivals end] [get_full_name $cell]]
     }
   }
   set registers [llength $arrivals]
@@ -151,9 +153,11 @@ if {$level eq "tile"} {
     result [expr {$latest <= 120.0}] tile_clock_insertion \
       [format "%.1f to %.1f ps, mean %.1f ps, at %d registers, limit 120 ps" \
         $earliest $latest $mean $registers]
+    set order [lsort -real -index 0 $named]
     result [expr {$latest - $earliest <= $env(CTS_MAX_SKEW)}] tile_clock_skew \
-      [format "%.1f ps at %d registers, limit %s ps, the clock tree's bound" \
-        [expr {$latest - $earliest}] $registers $env(CTS_MAX_SKEW)]
+      [format "%.1f ps at %d registers, limit %s ps, the clock tree's bound; earliest %s, latest %s" \
+        [expr {$latest - $earliest}] $registers $env(CTS_MAX_SKEW) \
+        [lindex $order 0 1] [lindex $order end 1]]
   }
 }
 

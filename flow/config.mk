@@ -85,6 +85,16 @@ export TOP_SUPPLY_LAYER  = M9
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
+# Each level's frozen signal pins (section Pin maps of the Makefile)
+TILE_PIN_MAP = flow/tile/pins.map
+TOP_PIN_MAP  = flow/top/pins.map
+
+# Each level's sign-off name, and the prefix of this part's own keys in
+# signoff/pending
+TILE_SIGNOFF_NAME     = occ_tile
+TOP_SIGNOFF_NAME      = occ
+export PENDING_PREFIX =
+
 # -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
@@ -153,6 +163,8 @@ $(TILE_DIR)/%: export MACRO_LEF_FILES   =
 $(TILE_DIR)/%: export MACRO_GDS_FILES   =
 $(TILE_DIR)/%: export LAYOUT_DONT_USE   =
 $(TILE_DIR)/%: export CLOCK_GATE_CELLS  = ICGx*
+$(TILE_DIR)/%: export PIN_MAP           = $(TILE_PIN_MAP)
+$(TILE_DIR)/%: export SIGNOFF_NAME      = $(TILE_SIGNOFF_NAME)
 $(TILE_DIR)/%: export SLOW_MACRO_LIB_FILES    =
 $(TILE_DIR)/%: export TYPICAL_MACRO_LIB_FILES =
 $(TILE_DIR)/%: export FAST_MACRO_LIB_FILES    =
@@ -165,6 +177,8 @@ $(TOP_DIR)/%:  export SDC_FILES         = sdc/occ_func.sdc sdc/occ_shift.sdc sdc
 $(TOP_DIR)/%:  export MAX_ROUTING_LAYER = M7
 $(TOP_DIR)/%:  export HOLD_SLACK_MARGIN = 5
 $(TOP_DIR)/%:  export SYNTH_BLACKBOXES  = occ_tile
+$(TOP_DIR)/%:  export PIN_MAP           = $(TOP_PIN_MAP)
+$(TOP_DIR)/%:  export SIGNOFF_NAME      = $(TOP_SIGNOFF_NAME)
 $(TOP_DIR)/%:  export MACRO_LIB_FILES   = $(TILE_DIR)/occ_tile_slow.lib
 $(TOP_DIR)/%:  export MACRO_LEF_FILES   = $(TILE_DIR)/occ_tile.lef
 $(TOP_DIR)/%:  export MACRO_GDS_FILES   = $(TILE_DIR)/final.gds

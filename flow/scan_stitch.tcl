@@ -63,7 +63,7 @@ proc remove_unloaded_drivers {block} {
     set removed 0
     foreach inst [$block getInsts] {
       set name [[$inst getMaster] getName]
-      if {![regexp {^(TIE|BUF|INV)} $name]} continue
+      if {![regexp {^(TIE|BUF|INV)} $name] || [$inst isDoNotTouch]} continue
       set loaded 0
       foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue

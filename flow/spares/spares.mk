@@ -91,13 +91,15 @@ endif
 # -----------------------------------------------------------------------------
 # Counts by cluster and cell, ties, outputs, each register's reach and the
 # start nets' wires, in the build with spares and in any build after it.
-# SPARE_CHECK_START names the build's start, and a level's spare map, where
+# SPARE_CHECK_START names the build's start, where it has one (a part built
+# with its spares from the start has none), and a level's spare map, where
 # it has one, the spares that a change uses and the nets that it changes.
 # The self-test leaves a spare input of a copy of the tile floating and
 # moves one cluster off its point.
 $(FLOW_DIR)/%/spares_check.log: $(FLOW_DIR)/%/final.odb check/spares.tcl flow/spares/spares.mk
 	@echo "$(DESIGN_NAME): spares check"
-	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< CHECK_DEF=$(@D)/final.def CHECK_START_DEF=$(SPARE_CHECK_START)/$*/final.def \
+	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< CHECK_DEF=$(@D)/final.def \
+	  $(if $(SPARE_CHECK_START),CHECK_START_DEF=$(SPARE_CHECK_START)/$*/final.def) \
 	  $(if $(SPARE_CHECK_MAP_$*),CHECK_SPARE_MAP=$(SPARE_CHECK_MAP_$*)) \
 	  $(PNR_RUN) check/spares.tcl > $@.tmp 2>&1 || { grep -E '^(FAIL|SPARES)|Error' $@.tmp; exit 1; }
 	@grep -E '^(PASS|SPARES)' $@.tmp

@@ -7,12 +7,12 @@ source flow/setup.tcl
 # -----------------------------------------------------------------------------
 # Frozen pins
 # -----------------------------------------------------------------------------
-# A released tile keeps its pins where its pin map has them (flow/pin_map.tcl
-# writes the map from the routed layout); the placer below serves a tile
-# without a map.
-if {[file exists flow/tile/pins.map]} {
+# A released tile keeps its pins where its pin map (PIN_MAP, written by
+# flow/pin_map.tcl from the routed layout) has them; the placer below serves
+# a tile without a map.
+if {[file exists $env(PIN_MAP)]} {
   source flow/pins_frozen.tcl
-  place_frozen_pins flow/tile/pins.map
+  place_frozen_pins $env(PIN_MAP)
 } else {
   # Spine edge:
   # Every signal pin lies on the south edge, which faces the spine in the north

@@ -8,12 +8,12 @@ source flow/outline.tcl
 # -----------------------------------------------------------------------------
 # Frozen pins
 # -----------------------------------------------------------------------------
-# A released top keeps its pins where its pin map has them (flow/pin_map.tcl
-# writes the map from the routed layout); the placer below, by interface and
-# edge, serves a top without a map.
-if {[file exists flow/top/pins.map]} {
+# A released top keeps its pins where its pin map (PIN_MAP, written by
+# flow/pin_map.tcl from the routed layout) has them; the placer below, by
+# interface and edge, serves a top without a map.
+if {[file exists $env(PIN_MAP)]} {
   source flow/pins_frozen.tcl
-  place_frozen_pins flow/top/pins.map
+  place_frozen_pins $env(PIN_MAP)
 } else {
   # Logic regions:
   # The spine is the band of rows at mid height, and the center column the
