@@ -48,13 +48,23 @@ equiv_ref   = $(EQUIV_REF_RUN) --top $(1) $(foreach lib,$(2),--lib $(lib)) \
 # With more than one clock the control rule is off, so glitches and
 # crossings are left to sign-off. The checker refuses a path through a link
 # and inputs in its working folder, so it runs in the real folder with the
-# inputs one folder below; only exit status 0 is a proof.
+# inputs one folder below; only exit status 0 is a proof. An x that the RTL
+# reads counts as a free value (golden_x: free) unless EQUIV_GOLDEN_X is
+# dont_care, where it may be any value that serves.
+EQUIV_GOLDEN_X = free
 equiv_list  = $(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))
 equiv_job   = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call equiv_list,$(2))|" \
                   -e "s|@CLOCKS@|$(call equiv_list,$(3))|" \
                   -e "s|@CONTROL_RULE@|$(if $(word 2,$(3)),off,on)|" \
                   -e "s|@CONSTANTS@|$(4)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+                  -e "s|^golden_x: free$$|golden_x: $(EQUIV_GOLDEN_X)|" \
                   -e "s|@THREADS@|$(NUM_CORES)|" tools/equiv_job.yaml
+
+# The synthesis stages as the checker's hints: equiv_stages(stages, input
+# folder). The reference's black boxes are added to every stage, since a
+# stage that instantiates an undefined tile is not read.
+equiv_stages = cp -r $(1) $(2)/stages && \
+               for stage in $(2)/stages/*.v; do cat $(2)/ref.v.boxes >> $$stage; done
 
 # Synthesis that follows an earlier build's choices (functional ECO): the
 # level's script, with SYNTH_LIKE and SYNTH_CHOICES
