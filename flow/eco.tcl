@@ -127,15 +127,15 @@ detailed_route \
   -top_routing_layer    $env(MAX_ROUTING_LAYER)
 
 # The second round reads the first one's routed wires as extracted and pads
-# each end still under the hold margin at its pin, within the setup margin,
-# judged on those wires: at the top's sample port an end that the global
-# routes had put past the 5 ps margin read +0.7 ps routed, with 39.5 ps of
-# setup to spare.
+# each end still under the hold margin at its pin, within the setup margin
+# of the pads (HOLD_PAD_SETUP_MARGIN), judged on those wires: at the top's
+# sample port an end that the global routes had put past the 5 ps margin
+# read +0.7 ps routed, with 39.5 ps of setup to spare.
 extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 stage_reports eco_round_1
 
 global_route -start_incremental
-pad_hold_pins $env(HOLD_SLACK_MARGIN) $env(SETUP_SLACK_MARGIN) 0
+pad_hold_pins $env(HOLD_SLACK_MARGIN) $env(HOLD_PAD_SETUP_MARGIN) 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
