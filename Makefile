@@ -57,7 +57,7 @@ endef
 LAYOUT_SCRIPTS = flow/setup.tcl $(PNR_SETUP) $(SDC_FILES) /opt/signoff/sdc.tcl
 
 # Each level's frozen signal pins (section Pin maps)
-PIN_MAPS = flow/tile/pins.map flow/top/pins.map
+PIN_MAPS = $(TILE_PIN_MAP) $(TOP_PIN_MAP)
 
 # =============================================================================
 # Synthesis
@@ -97,7 +97,7 @@ $(FLOW_DIR)/%/grid.odb: $(FLOW_DIR)/%/grid.stamp
 
 $(FLOW_DIR)/%/pins.stamp: $(FLOW_DIR)/%/grid.odb FORCE
 	$(call stamp,$(LAYOUT_SCRIPTS) flow/$(LEVEL)/pins.tcl flow/pins_frozen.tcl \
-	  $(wildcard flow/$(LEVEL)/pins.map) $<,$(PINS_SETTINGS))
+	  $(wildcard $(PIN_MAP)) $<,$(PINS_SETTINGS))
 
 $(FLOW_DIR)/%/pins.odb: $(FLOW_DIR)/%/pins.stamp
 	$(call layout_stage,flow/$(LEVEL)/pins.tcl,$(@D)/grid.odb)
@@ -327,7 +327,7 @@ early: $(TILE_DIR)/place.def $(TOP_DIR)/place.def
 FLOORPLAN_DB = place.odb
 
 $(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/$(FLOORPLAN_DB) check/floorplan.tcl flow/pins_frozen.tcl \
-                                   $(PIN_MAPS)
+                                   $(wildcard $(PIN_MAPS))
 	@echo "$(DESIGN_NAME): floorplan check"
 	@CHECK_LEVEL=$(LEVEL) CHECK_DB=$< $(PNR_RUN) check/floorplan.tcl > $@.tmp 2>&1 \
 	  || { grep -E 'FAIL|Error' $@.tmp; exit 1; }
@@ -335,7 +335,7 @@ $(FLOW_DIR)/%/floorplan_check.log: $(FLOW_DIR)/%/$(FLOORPLAN_DB) check/floorplan
 	@mv $@.tmp $@
 
 $(FLOW_DIR)/%/floorplan_selftest.log: $(FLOW_DIR)/%/$(FLOORPLAN_DB) check/floorplan.tcl check/spoil.tcl \
-                                      flow/pins_frozen.tcl $(PIN_MAPS)
+                                      flow/pins_frozen.tcl $(wildcard $(PIN_MAPS))
 	@echo "$(DESIGN_NAME): floorplan check on a spoiled copy"
 	@CHECK_DB=$< SPOILED_DB=$(@D)/spoiled.odb $(PNR_RUN) check/spoil.tcl > $@.tmp 2>&1
 	@! CHECK_LEVEL=$(LEVEL) CHECK_DB=$(@D)/spoiled.odb $(PNR_RUN) check/floorplan.tcl >> $@.tmp 2>&1
@@ -360,9 +360,9 @@ PIN_MAP_SOURCE = commit $(shell git rev-parse --short HEAD 2>/dev/null || echo u
 
 .PHONY: pin-maps
 pin-maps: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb flow/pin_map.tcl
-	@PIN_MAP_SOURCE="$(PIN_MAP_SOURCE)" STAGE_INPUT=$(TILE_DIR)/final.odb PIN_MAP=flow/tile/pins.map \
+	@PIN_MAP_SOURCE="$(PIN_MAP_SOURCE)" STAGE_INPUT=$(TILE_DIR)/final.odb PIN_MAP=$(TILE_PIN_MAP) \
 	  $(PNR_RUN) flow/pin_map.tcl | grep '^pin map'
-	@PIN_MAP_SOURCE="$(PIN_MAP_SOURCE)" STAGE_INPUT=$(TOP_DIR)/final.odb PIN_MAP=flow/top/pins.map \
+	@PIN_MAP_SOURCE="$(PIN_MAP_SOURCE)" STAGE_INPUT=$(TOP_DIR)/final.odb PIN_MAP=$(TOP_PIN_MAP) \
 	  $(PNR_RUN) flow/pin_map.tcl | grep '^pin map'
 
 # =============================================================================
@@ -428,7 +428,7 @@ flat-timing-selftest: $(FLOW_DIR)/flat_selftest_slow.log $(FLOW_DIR)/flat_selfte
 # session, legal macros, connected supply pins, routed nets and no router
 # violation. The self-test spoils a copy of
 # the database, constraints and router log and must see each item fail.
-gate_run = GATE_NAME=$(DESIGN_NAME) GATE_MODE=$(strip $(1)) GATE_SDC=$(strip $(2)) GATE_CORNER=$(strip $(7)) \
+gate_run = GATE_NAME=$(SIGNOFF_NAME) GATE_MODE=$(strip $(1)) GATE_SDC=$(strip $(2)) GATE_CORNER=$(strip $(7)) \
            GATE_DB=$(strip $(3)) GATE_LAYOUT=$(strip $(4)) GATE_ROUTE_LOG=$(strip $(5)) \
            GATE_DRC_REPORTS="$(strip $(6))" $(PNR_RUN) check/flow_gate.tcl
 
@@ -476,7 +476,7 @@ $(FLOW_DIR)/%/equiv.log: $(FLOW_DIR)/%/final.v $(FLOW_DIR)/%/synth.v flow/drop_p
 	  $(call design_field,$(DESIGN_CONFIG),["files"])) > $(@D)/equiv/ref.log 2>&1 \
 	  || { tail -20 $(@D)/equiv/ref.log; exit 1; }
 	@python3 flow/drop_ports.py $< $(@D)/equiv/in/net.v scan_out
-	@cp -r $(@D)/stages $(@D)/equiv/in/stages
+	@$(call equiv_stages,$(@D)/stages,$(@D)/equiv/in)
 	@$(call equiv_job,$(DESIGN_NAME),$(SLOW_LIB_FILES), \
 	  $(call design_clocks,$(DESIGN_CONFIG)),scan_en: 0) \
 	  > $(@D)/equiv/job.yaml
@@ -503,37 +503,49 @@ equiv-selftest: $(TILE_DIR)/equiv_selftest.log
 # =============================================================================
 # Continuous integration
 # =============================================================================
-# The README's test command: the benches and their coverage through sign-off
-# at both levels, the design check of the configurations of releases 1.2,
-# 1.3 and 1.4, release 1.2's patched benches in the simulator and their
-# failure on the frozen RTL, release 1.4's benches and their failure on
-# release 1.3's RTL,
-# the flow at full size to the final database, its gate and the equivalence
-# of both final netlists, the early sign-off of each placed level and the
-# floorplan check, then the ECO of release 1.2 on that build with the
-# equivalence of the ECO tile and the check of the ECO top, the spares of
-# release 1.3 on that, with the equivalence of both levels and the spares
-# check, and release 1.4's metal-only change on that, with the equivalence
-# of both levels, the spares, top and mask checks. Sign-off's build of the patched benches takes a quarter of an
-# hour at the top, so their sign-off runs in 'make signoff'. The gate and
-# equivalence targets all run before a failure among them stops the build.
+# The README's test command. The patched sources come first, then three
+# lanes side by side: sign-off's benches on four threads, the sixteen-tile
+# flow on eight and the twelve-tile flow on six.
+#   - benches: the benches and their coverage and mutants through sign-off
+#     at both levels, the design check of every later configuration, the
+#     patched benches of releases 1.2, 1.4 and 1.5 in the simulator, and the
+#     failure of releases 1.2's and 1.4's benches on the RTL before them
+#   - sixteen tiles: the flow at full size to the final database, its gate,
+#     the equivalence of both final netlists, the early sign-off of each
+#     placed level and the floorplan check, then release 1.2's ECO, release
+#     1.3's spares and release 1.4's metal-only change in turn, each with its
+#     equivalence and own checks
+#   - twelve tiles: release 1.5's flow at full size, its gate, equivalence,
+#     early sign-off and floorplan and spares checks
+# Sign-off's build of a patched top bench takes a quarter of an hour, so
+# the patched benches' sign-off runs in 'make signoff'. The gate and
+# equivalence targets all run before a failure among them stops a lane.
 SIGNOFF_CI = build/signoff-ci
 
+.PHONY: ci-benches ci-sixteen ci-twelve
+
 ci:
+	$(MAKE) eco-source metal-source occ12-source
+	$(MAKE) -j 3 --output-sync=recurse ci-benches ci-sixteen ci-twelve
+
+ci-benches:
 	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/occ_tile-bench
 	$(SIGNOFF_RUN) signoff/occ.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/occ-bench
-	$(MAKE) eco-source
 	$(SIGNOFF_RUN) signoff/occ_tile_eco.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_eco-design
 	$(SIGNOFF_RUN) signoff/occ_eco.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_eco-design
 	$(SIGNOFF_RUN) signoff/occ_tile_spares.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_spares-design
 	$(SIGNOFF_RUN) signoff/occ_spares.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_spares-design
-	$(MAKE) metal-source
 	$(SIGNOFF_RUN) signoff/occ_tile_metal.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_metal-design
 	$(SIGNOFF_RUN) signoff/occ_metal.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_metal-design
+	$(SIGNOFF_RUN) signoff/occ12_tile.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ12_tile-design
+	$(SIGNOFF_RUN) signoff/occ12.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ12-design
 	$(MAKE) eco-sim
 	$(MAKE) eco-sim-frozen
 	$(MAKE) metal-sim
 	$(MAKE) metal-sim-frozen
+	$(MAKE) occ12-sim
+
+ci-sixteen:
 	$(MAKE) flow
 	$(MAKE) -k gate gate-selftest equiv equiv-selftest
 	$(MAKE) early
@@ -545,22 +557,30 @@ ci:
 	$(MAKE) metal
 	$(MAKE) metal-ci-checks
 
+ci-twelve:
+	$(MAKE) occ12
+	$(MAKE) occ12-ci-checks
+
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Release 1.4: every level of release 1.1 rebuilt from nothing to GDS by the
-# frozen scripts, release 1.2's ECO, release 1.3's spares and release 1.4's
-# metal-only change applied in turn, the whole sign-off of the changed tile
-# and then of the top, each recorded in runs/signoff.csv, then the flat
-# timing, the project's own checks, the floorplan, spares, top and mask
-# checks and the equivalence of both levels on the metal build. 'make
-# signoff-1.3', 'make signoff-1.2' and 'make signoff-1.1' sign off those
-# releases alone.
+# Release 1.5, both parts. The sixteen-tile part: every level of release
+# 1.1 rebuilt from nothing to GDS by the frozen scripts, release 1.2's ECO,
+# release 1.3's spares and release 1.4's metal-only change applied in turn.
+# The twelve-tile part: both levels built afresh, beside it. Then the whole
+# sign-off of release 1.4's changed tile and top and of the twelve-tile
+# tile and top, in turn, each recorded in runs/signoff.csv, then each
+# part's flat timing, own checks, floorplan and spares checks and
+# equivalence, with the top and mask checks of release 1.4. 'make
+# signoff-occ12' signs off the twelve-tile part alone, and 'make
+# signoff-1.3', 'make signoff-1.2' and 'make signoff-1.1' those releases.
 signoff:
 	rm -rf $(FLOW_DIR) build/eco
-	$(MAKE) metal
+	$(MAKE) -j 2 metal occ12
 	$(MAKE) metal-signoff
+	$(MAKE) occ12-signoff
 	$(MAKE) metal-checks
+	$(MAKE) occ12-checks
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim
@@ -571,5 +591,6 @@ clean:
 include flow/eco/eco.mk
 include flow/spares/spares.mk
 include flow/metal/metal.mk
+include flow/occ12/occ12.mk
 
 FORCE:
