@@ -127,7 +127,7 @@ $(FLOW_DIR)/%/route.odb: $(FLOW_DIR)/%/route.stamp
 	$(call layout_stage,flow/route.tcl,$(@D)/cts.odb)
 
 $(FLOW_DIR)/%/eco.stamp: $(FLOW_DIR)/%/route.odb FORCE
-	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/eco.tcl $<,$(ECO_SETTINGS))
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/hold_pad.tcl flow/eco.tcl $<,$(ECO_SETTINGS))
 
 $(FLOW_DIR)/%/eco.odb: $(FLOW_DIR)/%/eco.stamp
 	$(call layout_stage,flow/eco.tcl,$(@D)/route.odb)
