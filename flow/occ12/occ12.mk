@@ -20,7 +20,7 @@ OCC12_MAKE = $(MAKE) OCC12_BUILD=1 NUM_CORES=6 FLOW_DIR=$(OCC12_FLOW_DIR) SIGNOF
              IR_REPORTS=$(OCC12_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR)/occ12 HANDOFF_EXTRA=spares.csv
 
 .PHONY: occ12 occ12-source occ12-sim occ12-flow occ12-signoff occ12-checks occ12-ci-checks occ12-handoff \
-        signoff-occ12
+        occ12-readme-image signoff-occ12
 
 # =============================================================================
 # Sources
@@ -63,6 +63,12 @@ occ12-checks:
 
 occ12-handoff:
 	$(OCC12_MAKE) handoff-levels
+
+# The small picture of the routed top for the README
+occ12-readme-image:
+	$(OCC12_MAKE) $(OCC12_FLOW_DIR)/occ/final_small.png
+	@mkdir -p doc/images
+	cp $(OCC12_FLOW_DIR)/occ/final_small.png doc/images/occ12_layout.png
 
 # The twelve-tile part alone, from nothing
 signoff-occ12:
@@ -118,6 +124,23 @@ $(eval $(call spare_stage,$(TOP_DIR),top))
 # its hold 1.4 ps below, so the top's last repair round keeps 2 ps of setup
 # for its hold buffers.
 $(TOP_DIR)/%: export HOLD_PAD_SETUP_MARGIN = 2
+
+# -----------------------------------------------------------------------------
+# Hold on the top's side of the tile outputs, after the repair round
+# -----------------------------------------------------------------------------
+$(TOP_DIR)/%: export LINK_HOLD_SLACK = 35
+
+$(TOP_DIR)/links.stamp: $(TOP_DIR)/eco.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/hold_pad.tcl flow/occ12/links.tcl $<,$(ECO_SETTINGS) LINK_HOLD_SLACK)
+
+$(TOP_DIR)/links.odb: $(TOP_DIR)/links.stamp
+	$(call layout_stage,flow/occ12/links.tcl,$(@D)/eco.odb)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/links.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/finish.tcl $<,$(FINISH_SETTINGS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(call layout_stage,flow/finish.tcl,$(@D)/links.odb)
 
 # The spares check has no start layout: every spare is free or tied.
 SPARE_CHECK_START =
