@@ -11,9 +11,13 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # Floating input
+# A part that places its spares before the tree marks them and their ties
+# against repair, so the marks come off first.
 set inst [$block findInst spare_r0c0_02]
+$inst setDoNotTouch 0
 foreach iterm [$inst getITerms] {
   if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+    [$iterm getNet] setDoNotTouch 0
     $iterm disconnect
     break
   }
