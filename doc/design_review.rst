@@ -19,6 +19,8 @@ the layout runs named in each row.
 ==========
 
 The findings are listed below in the order in which they were raised.
+Rows D1 to D5 were raised for the twelve-tile part of release 1.5
+(specification, section 14).
 
 .. list-table::
    :header-rows: 1
@@ -226,4 +228,61 @@ The findings are listed below in the order in which they were raised.
      - Top testbench run ``ring_reset``, releasing the ring reset at each of
        the six bytes of a packet for another node: nothing of it leaves, and
        the next packet is forwarded or answered.
+     - covered
+   * - D1
+     - At 12 tiles the placed top carries 800 nets across its busiest spine
+       cut. A spine sized from that count (44.010 um) gathers about 11 nets
+       more for each micron, still takes about 55% of its tracks, and makes
+       the die about 5% larger.
+     - medium
+     - The spine stays at the released part's height (35.910 um), and the
+       outline follows from it (specification section 14.3).
+     - The floorplan check's spine-cut row on the twelve-tile top. In runs
+       23 and 24 it reports the busiest cut at 814 nets on 1,309 M4 and M6
+       tracks (62.2%), above the half that R2 set, so the row stays open
+       (``signoff/pending``).
+     - open
+   * - D2
+     - A twelve-tile tile sized for 68% of its outline, not of its core,
+       leaves out the core margins, and the routed tile stands at about 72%
+       of its core, outside the targets check's 68% +/- 2.
+     - medium
+     - The tile is sized from the scan netlist's cell area, grown by 1.09
+       for the routing, over 68% of the core, and the core margins are
+       added to that (specification section 14.2).
+     - The targets check on the twelve-tile tile, which reads 67.5% of the
+       core with the taps in run 23, and the floorplan check's utilization
+       row, which reads 65.0% of the core in cells with fill aside.
+     - covered
+   * - D3
+     - An outline resized after the first placement of the part moves a die
+       that the chip's floorplan has already fixed.
+     - medium
+     - The outline is fixed in the specification (section 14.3), and the
+       die-area goal of the twelve-tile top's sign-off (81,793 to
+       81,794 um2) holds it.
+     - The die-area goal of the twelve-tile top's sign-off, which passed in
+       run 23 at 81,794 um2 from the first routed top on. The targets check
+       reads the outline at 404.460 x 202.230 um, ratio 2.0000.
+     - covered
+   * - D4
+     - Two top-level sign-offs side by side, the sixteen-tile part's and the
+       twelve-tile part's, run out of memory.
+     - medium
+     - One top-level sign-off runs at a time. ``make signoff`` builds the
+       two parts side by side and then runs the sign-offs one after the
+       other, each level's tile before its top.
+     - The record of release 1.5's release run, which has not yet run.
+     - open
+   * - D5
+     - The twelve-tile part's sign-off bench, coverage and mutants in CI
+       would add a second build of the top's sign-off bench and take CI past
+       its aim.
+     - low
+     - CI runs the part's bench runs in the simulator, its flow at both
+       levels and its equivalence. Its sign-off bench, coverage and mutants
+       run in ``make signoff``.
+     - The time of a CI run on a clean clone with the part, 1,710 s
+       (29 minutes) for ``a8917fb``, as the project overview records it
+       (section 2).
      - covered

@@ -770,3 +770,146 @@ arrivals spread 21.9 ps against the 20 ps bound of its tree. Neither changes a
 figure of these notes, because the top routes with no overflow and no
 router violation, and both levels meet setup and hold at sign-off and
 flat.
+
+14 Twelve-tile part
+===================
+
+Release 1.5 adds a twelve-tile macro beside the sixteen-tile one. It has the
+function, ports, clocks, resets, register ring, scan chains, port budgets,
+layers and supplies of the sections above, with 12 tiles in two mirrored
+rows of six (specification, section 14). Its tile enable registers hold 12
+bits (interface document, section 10). Both levels are built afresh, so the
+part has its own outline, pin places, supply bumps and views, which this
+section gives. The outline and pin figures are read from the LEF and DEF
+of run 23, the first pass of the part through the flow, which run 24, the
+release run, built again unchanged. The static drop is sign-off's in run
+24. Other sign-off figures of the part (slack, power, latencies, reset
+times) are in the release note of release 1.5, and those of sections 5 to
+12 belong to the sixteen-tile macro only.
+
+14.1 Outline
+------------
+
+The macro's outline and its inner regions are below (run 23). The outline
+is fixed by the specification (section 14.3) and is an exact 2:1 rectangle.
+
+=============================== ============================================
+Item                            Value
+=============================== ============================================
+Outline                         404.460 x 202.230 um, origin at (0, 0)
+LEF class                       ``CLASS BLOCK``, no symmetry declared
+Margin without cells            2.160 um inside every edge
+Spine                           y = 83.160 to 119.070 um
+Center column rows              x = 193.104 to 211.248 um
+North row of tiles              tiles 0 to 5 at y = 119.070 um, R0
+South row of tiles              tiles 6 to 11 at y = 2.160 um, MX
+Tile                            60.048 x 81.000 um
+=============================== ============================================
+
+The macro is placed in its R0 orientation, with its ports on the edges of
+section 3.1, and the halo and keep-outs of section 3.2 apply. Its M9 straps
+end 2.151 um inside the north and south edges.
+
+14.2 Pins by edge
+-----------------
+
+The signal pins lie on the edges below, read from the DEF of run 23. Spans
+are the range of pin centres along the edge. As in section 4, west and east
+pins lie on M4 and M6 within the spine, and north and south pins on M5 and
+M7 within the center column, with the pin shapes of that section.
+
+====== ========================= ===== ================ ==================== ==============
+Edge   Signals                   Pins  Pins by layer    Span (um)            Least pitch
+====== ========================= ===== ================ ==================== ==============
+west   ``smp_valid``,            258   M4 150, M6 108   y = 89.964 to        0.096 um (M4),
+       ``smp_ready``,                                   112.332 at x = 0     0.128 um (M6)
+       ``smp_data[255:0]``
+north  ``tri_valid``,            258   M5 149, M7 109   x = 193.164 to       0.096 um (M5),
+       ``tri_ready``,                                   211.020 at           0.128 um (M7)
+       ``tri_data[255:0]``                              y = 202.230
+east   ``msk_valid``,            130   M4 85, M6 45     y = 88.908 to        0.096 um (M4),
+       ``msk_ready``,                                   111.948 at           0.128 um (M6)
+       ``msk_data[127:0]``                              x = 404.460
+south  clocks, resets, ring      62    M5 35, M7 27     x = 193.164 to       0.096 um (M5),
+       and scan (below)                                 211.216 at y = 0     0.128 um (M7)
+====== ========================= ===== ================ ==================== ==============
+
+The south edge holds the pins below, in the same run.
+
+================== ===== ===== =======================
+Pin                Dir   Layer x of the centre (um)
+================== ===== ===== =======================
+``clk``            in    M7    207.120
+``scan_en``        in    M7    195.216
+``ring_in_valid``  in    M5    193.644
+``ring_in_data``   in    M5/M7 193.168 to 193.552
+``ring_clk``       in    M5    193.164
+``ring_out_data``  out   M5/M7 193.680 to 194.064
+``ring_out_valid`` out   M5    194.124
+``rst_n``          in    M5    194.220
+``ring_rst_n``     in    M7    194.192
+``scan_mode``      in    M5    195.180
+``scan_in``        in    M5/M7 194.316 to 210.828
+``scan_out``       out   M5/M7 194.704 to 211.216
+================== ===== ===== =======================
+
+The flow's pin placer placed the pins of the part by interface and edge in
+its first routed pass, and each level's pin map now holds them there
+(``flow/occ12/top/pins.map``, ``flow/occ12/tile/pins.map``), which the
+floorplan check holds every later build to. The part's sign-off
+configuration drives and loads every port as section 4 gives.
+
+14.3 Supplies
+-------------
+
+The macro's supply pins are its M9 straps, as in section 5.1. They are
+below, read from the DEF of run 23.
+
+====== ======= ======= ======== ============ ========================
+Net    Layer   Straps  Width    Pitch        Centres of the straps
+====== ======= ======= ======== ============ ========================
+VDD    M9      37      1.6 um   10.8 um      x = 9.36 to 398.16 um
+VSS    M9      37      1.6 um   10.8 um      x = 6.16 to 394.96 um
+====== ======= ======= ======== ============ ========================
+
+Every strap runs north to south from y = 2.151 to 200.079 um, and a VSS
+strap stands 3.2 um west of each VDD strap. The M8 straps below them (18 of
+each net) run east to west.
+
+The static drop of the part is computed from feed points on the M9 straps
+that stand for the chip's bumps. Each rail has a bump every 50 um in x and
+y, VSS offset from VDD by half a pitch in both directions, and the array of
+both rails is centered on the die with every bump at least a quarter pitch
+(12.5 um) inside its edges (specification, section 14.5). That gives 8 x 4
+bumps a rail, each feeding the strap of its net nearest its center at one
+point. The first VDD point lies at (9.36, 13.61) um and the first VSS point
+at (38.56, 38.61) um. The chip must feed the M9 straps at least as densely,
+or compute the macro's drop again with its own feed points, as section 5.2
+says for the sixteen-tile macro.
+
+The drops of run 24 are below. They are static, at the typical corner, and
+rest on sign-off's power estimate of the sustained workload.
+
+=============== ========== ====================== ======================
+Level           Limit      VDD                    VSS
+=============== ========== ====================== ======================
+top grid        2.0%       1.26%                  1.23%
+each tile       1.0%       0.44%                  0.43%
+macro, summed   3.0%       1.70%                  1.66%
+=============== ========== ====================== ======================
+
+14.4 Views
+----------
+
+``make occ12-handoff`` gathers the part's views under
+``build/handoff/occ12``, the macro's in ``occ`` and the tile's in
+``occ_tile``. The files have the names and contents of section 2, with the
+extracts of each level's sign-off reports, the top's flat timing and a
+manifest, and each level's spare list (``occ_spares.csv``,
+``occ_tile_spares.csv``). The part has no mask lists and no spare map,
+since it is built afresh and not changed in its metal layers. The target
+reads each level's sign-off report, so it runs after the part's sign-off.
+Run 24 gathered it from the release run's build.
+
+The file names and the module names (``occ``, ``occ_tile``) equal those of
+the sixteen-tile macro, so one chip can hold only one of the two parts.

@@ -551,3 +551,25 @@ With ``scan_en`` high every chain shifts one bit per edge of its clock, from
 chain 18 on ``ring_clk``. The order and membership of the chains are in
 section 6.3 of the specification, and each chain's length and polarity come
 from the stitched netlist.
+
+10 Twelve-tile part
+===================
+
+Release 1.5 adds a part with twelve tiles (specification, section 14). Its
+ports, transfer rules, streams, collisions, resets and scan ports are those
+of the sections above. The registers that hold one bit a tile are 12 bits
+wide, as below.
+
+=========== ====== ========== ================================================
+Register    Bits   Reset      Behaviour of bits 15:12
+=========== ====== ========== ================================================
+TILE_EN     11:0   0x0FFF     read as zero, and a write to them is ignored
+TILE_ACT    11:0   0x0FFF     read as zero
+=========== ====== ========== ================================================
+
+A write of 0xFFFF to ``TILE_EN`` therefore enables the twelve tiles and
+reads back as 0x0FFF. ``LANES`` reads min(8, enabled tiles), so it reads 8
+after reset and with 8 to 12 tiles enabled. The scan ports keep their 19
+chains, and chain 4q + c runs through chain c of the three tiles of quarter
+q (tiles 0 to 2 in quarter 0, 3 to 5 in quarter 1, 6 to 8 in quarter 2 and
+9 to 11 in quarter 3).

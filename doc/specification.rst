@@ -840,6 +840,12 @@ The margin is the smaller bound, which meets the targets of about 3.5x at
 12 tiles and 1.9x at 6. With the banks overlapped, 6 tiles reach the port
 bound of 2.75x.
 
+The row for 12 tiles is the twelve-tile part of section 14, whose margin is
+set by the port as at 16 tiles. Its top bench measures 7.970 samples a cycle
+on the sustained workload against the goal of 0.95 x 8 = 7.6, 1.000 on the
+one-pixel burst and 5.985 with six tiles enabled
+(run 23, ``make occ12-sim``).
+
 7.3 Measured figures
 --------------------
 
@@ -1584,3 +1590,164 @@ cluster in place. A later change in r1c1's reach that needs a NAND2, a
 NOR2 of RVT, an AOI21 or an OAI21 takes it from a neighbouring cluster,
 whose point lies 16.3 um or 23.5 um away (section 13.3). The top's 36
 clusters are all free, with their nine spares each.
+
+14 Twelve-tile part
+===================
+
+Release 1.5 adds a part with twelve tiles beside the sixteen-tile part, which
+stays as release 1.4 has it. The part has release 1.4's function with
+``TILES`` = 12, and its outline is derived as section 8 derives the
+sixteen-tile outline, from measured figures where the flow gives them. Both
+levels are implemented afresh by the project's flow, with the spares of
+section 13 placed before the clock tree. The figures of this section are
+from run 23, the first full pass of the part through the flow.
+
+14.1 Function and sizes
+-----------------------
+
+The RTL is release 1.4's with one change, ``TILES`` = 12 in ``occ_pkg``, and
+every value derived from ``TILES`` follows. The modes, clocks, port
+prefixes, port budgets, SLVT share, layers, IR split, pin edges, channel
+limit and 68% tile utilization are those of the sixteen-tile part. The
+sizes of the two parts are below.
+
+=========================== ===================== =====================
+Item                        16 tiles              12 tiles
+=========================== ===================== =====================
+Tiles a row                 8                     6
+Tiles a quarter             4                     3
+``TILE_EN``, ``TILE_ACT``   bits 15:0             bits 11:0
+``TILE_EN_RESET``           0xFFFF                0x0FFF
+``LANES`` after reset       8                     8
+Lane groups, all enabled    2 tiles every lane    2 tiles for lanes 0 to
+                                                  3, 1 for lanes 4 to 7
+Bin-order queue             32 entries            24 entries
+Scan chains                 19, chains 0 to 15    19, chains 0 to 15
+                            through 4 tiles each  through 3 tiles each
+Rate margin (section 7.2)   3.66x                 3.66x
+=========================== ===================== =====================
+
+Each row holds three tiles on each side of the center column, so the column
+stands at the middle of the row and the west part holds no extra tile
+(section 8.2).
+
+14.2 Tile
+---------
+
+The tile is sized from its measured cell area, and its utilization is
+counted over the core, not over the outline. The scan netlist's cell area of
+2,844.6 um2, grown by 1.09 for the clock tree and the repair buffers, stands
+at 68% in a core of 2,844.6 x 1.09 / 0.68 = 4,559.7 um2. The flow then takes
+the widest tile, in steps of 0.432 um (the common grid of sites and M5
+tracks), that still leaves the center column at least 21.6 um in an exact
+2:1 die. The core's height is the core area over its width, rounded up to
+whole rows, and a core margin of 1.08 um on each side gives the outline.
+
+The result is a tile of 60.048 x 81.000 um (4,863.9 um2). Its core of
+57.888 x 78.840 um holds 292 rows of 0.270 um with 1,072 sites of 0.054 um
+in each row, 4,563.9 um2. A tile one step wider (60.480 um) would leave the
+column 17.8 um. In run 23 the routed tile holds 15,676 cells, and its
+3,080.2 um2 of cells with the taps stand at 67.5% of the core.
+
+The tile's 304 signal pins lie on M5 along its spine edge, three tracks
+(0.144 um) apart as section 9 sets, from x = 1.116 to 58.860 um, with
+``clk`` at x = 30.012 um in the middle of the edge. The edge has 1,251 M5
+tracks, of which the pins at three tracks each take 912.
+
+14.3 Die, spine and center column
+---------------------------------
+
+The die has the arrangement of section 8.2 with six tiles a row. Its height
+is two tiles, the spine and two margins, 2 x 81.000 + 35.910 + 2 x 2.160 =
+202.230 um, and its width is exactly twice that, 404.460 um. The die area of
+81,793.9 um2 is 75.7% of the sixteen-tile die. The width holds six tiles,
+four plain channels of 4.320 um and the center column. The column takes
+what the row leaves, 22.572 um, rounded down to the tile grid of 0.432 um,
+which gives 22.464 um. The 0.108 um left over widens the east margin to
+2.268 um, and every other margin is 2.160 um.
+
+The spine is 35.910 um, the released part's height, which the flow derives
+from an estimate of 650 nets at half of the M4 and M6 tracks, rounded up to
+whole rows. In run 23 the placed top carries 800 nets across its busiest
+cut, at x = 130.9 um between the second and third tiles of the west half.
+That is 61.1% of the spine's 1,309 M4 and M6 tracks, against 81.4% for the
+sixteen-tile part (section 8.2), and still above half.
+
+A taller spine would not bring the cut to half without a larger die. A
+spine sized from the 800 nets would be 44.010 um, and with the growth of
+section 8.2, about 11 nets for each micron, its cut would carry about 890
+nets on 1,604 tracks (55%) in a die about 5% larger. By the same growth the
+cut reaches half of the tracks only at a spine of about 57 um, in a die
+about 12% larger. These are estimates by
+the floorplan's rule and were not run. The spine therefore stays at the
+released part's height, and the outline follows from it.
+
+The outline of this section is fixed. The top's sign-off holds its die area
+to 81,793 to 81,794 um2, so a build whose outline moves fails sign-off. The
+figures are below, with the tile's routed utilization from run 23.
+
+=========================== ===================================
+Item                        Value
+=========================== ===================================
+Die                         404.460 x 202.230 um
+Die area                    81,793.9 um2
+Tile                        60.048 x 81.000 um, 4,863.9 um2
+Tile utilization, routed    67.5%
+Spine                       35.910 um
+Center column               22.464 um
+Plain channels              4.320 um
+Margin                      2.160 um, 2.268 um at the east edge
+=========================== ===================================
+
+14.4 Spare cells
+----------------
+
+Both levels hold the spare plan of section 13, with its mix, ties, points,
+reach and spread. The flow places the spares after placement and before the
+clock tree, whereas release 1.3 added them to routed layouts. The
+cells of each cluster are legalized into the free sites nearest its point,
+and the placed logic stays where it is. Every spare is then fixed in place,
+and the spare gates and the tie nets are marked don't-touch, so that repair
+and the tree leave them as placed. The spare flops are not marked, because
+the tree builder stops on a marked flop. Their clock pins are tied, so the
+tree never reaches them.
+
+The tile's grid follows its core, with three columns and four rows of
+points at the centers of equal cells of 19.3 um by 19.7 um. That gives 12
+clusters of 16 spares and two ties, 216 cells. The top has two rows of 15
+points in the spine and five points in each half of the center column. A
+point with no register within 25 um is left out, which drops both spine
+points at x = 282.3 um, beside the second tile of the east half, and the three
+northern points of the south half of the center column. That leaves 35
+clusters of nine spares and a tie, 350 cells.
+
+Counted by the targets check in run 23, without taps and fillers, the spares
+are 216 of the tile's 15,676 cells (1.38%) and 350 of the top's 21,633 cells
+(1.62%).
+
+14.5 Supply bumps
+-----------------
+
+The top's static drop is read from bumps that stand for the chip's (section
+9). As in the sixteen-tile part, each rail has a bump every 50 um in x and
+y, VSS half a pitch from VDD in both directions, and each bump feeds the M9
+strap of its net nearest its center at one point. The twelve-tile part
+centers the array of both rails on the die, and takes as many columns and
+rows as keep every bump a quarter pitch (12.5 um) inside the die's edges.
+That gives 8 x 4 bumps a rail, whose feed points the top's sign-off
+configuration lists.
+
+The sixteen-tile part's rule centers its VDD array alone. At the twelve-tile
+height that would put the north row of VSS bumps at y = 201.1 um, beyond the
+north ends of the M9 straps at y = 200.079 um.
+
+14.6 Clock tree
+---------------
+
+The tile's tree builder clusters the registers of the placed tile, so its
+taps follow the new tile's rows without a change to the builder. In run 23
+the targets check reads an insertion delay of 89.8 to 109.5 ps, mean
+99.3 ps, at 4,849 registers (slow corner, nominal, from an ideal edge at the
+pin), within the limit of 120 ps. The spread of 19.7 ps meets the tree's
+bound of 20 ps, which the sixteen-tile tile misses at 21.9 ps (section
+13.4).
