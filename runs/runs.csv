@@ -26,3 +26,9 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 21,occ,eac048c+eco,fb674e5,final,1.1,0,5.4,0,0,82401,24608,78,5.1,runs/21_release_1_3.rst
 22,occ_tile,eac048c+eco+metal,ba19f1b,final,11.3,0,8.7,0,0,3066,15845,67,7.7,runs/22_release_1_4.rst
 22,occ,eac048c+eco+metal,ba19f1b,final,1.1,0,5.4,0,0,82401,24608,78,5.1,runs/22_release_1_4.rst
+23,occ12_tile,eac048c+eco+metal+occ12,d3a19ad+,final,30.0,0,6.5,0,0,3055,15676,67,7.3,runs/23_twelve_tile_part.rst
+23,occ12,eac048c+eco+metal+occ12,d3a19ad+,final,6.4,0,-1.2,0,0,61995,21633,78,3.7,runs/23_twelve_tile_part.rst
+24,occ12_tile,eac048c+eco+metal+occ12,a8917fb,final,30.0,0,6.5,0,0,3055,15676,67,7.3,runs/24_release_1_5.rst
+24,occ12,eac048c+eco+metal+occ12,a8917fb,final,3.5,0,3.9,0,0,61996,21641,78,3.7,runs/24_release_1_5.rst
+24,occ_tile,eac048c+eco+metal,a8917fb,final,11.3,0,8.7,0,0,3066,15845,67,7.7,runs/24_release_1_5.rst
+24,occ,eac048c+eco+metal,a8917fb,final,1.1,0,5.4,0,0,82401,24608,78,5.1,runs/24_release_1_5.rst
