@@ -14,9 +14,10 @@ project's flow in an exact 2:1 outline of 404.460 x 202.230 um
 lanes as at 16 tiles, so it keeps the 3.66x margin of specification section
 7.2 in three quarters of the die area.
 
-Release 1.5 is the commit that adds run 24's record, signed off at both levels of both parts
-by run 24 (``runs/24_release_1_5.rst``), built from a clean clone of
-``a8917fb``. The outline, the first pass through the flow and the misses that
+Release 1.5 is commit ``bea50af``, signed off at both levels of both parts by
+run 24 (``runs/24_release_1_5.rst``), built from a clean clone of
+``a8917fb``; the commits between add the documents and the recorded
+figures. The outline, the first pass through the flow and the misses that
 it showed are in run 23 (``runs/23_twelve_tile_part.rst``). Release
 1.4 (commit ``f7bbc9f``, run 22) and the earlier releases stay buildable
 from their commits and by ``make signoff-1.3``, ``make signoff-1.2`` and
