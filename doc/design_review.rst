@@ -272,8 +272,9 @@ Rows D1 to D5 were raised for the twelve-tile part of release 1.5
      - One top-level sign-off runs at a time. ``make signoff`` builds the
        two parts side by side and then runs the sign-offs one after the
        other, each level's tile before its top.
-     - The record of release 1.5's release run, which has not yet run.
-     - open
+     - The record of release 1.5's release run (run 24), in which each
+       sign-off waited for the one before it and none was stopped.
+     - covered
    * - D5
      - The twelve-tile part's sign-off bench, coverage and mutants in CI
        would add a second build of the top's sign-off bench and take CI past
