@@ -391,13 +391,13 @@ readme-image: $(TOP_DIR)/final_small.png $(TILE_DIR)/final_small.png
 # clock edge fail at both corners, and the tile's input link budget at the
 # fast one.
 FLAT_INPUTS = $(TILE_DIR)/final.v $(TOP_DIR)/final.v check/flat_timing.tcl \
-              sdc/occ_func.sdc sdc/occ_ports.sdc sdc/occ_tile_func.sdc sdc/occ_tile_ports.sdc \
+              $(foreach name,occ_func occ_ports occ_tile_func occ_tile_ports,$(SDC_DIR)/$(name).sdc) \
               $(TIMING_SETUP) /opt/signoff/sdc.tcl \
               $(SIGNOFF_OUT)/occ_tile/report.json $(SIGNOFF_OUT)/occ/report.json
 
-flat_timing = FLAT_CORNER=$(1) FLAT_FLOW_DIR=$(FLOW_DIR) FLAT_SDC=sdc/occ_func.sdc \
+flat_timing = FLAT_CORNER=$(1) FLAT_FLOW_DIR=$(FLOW_DIR) FLAT_SDC=$(SDC_DIR)/occ_func.sdc \
               FLAT_SIGNOFF_DIR=$(SIGNOFF_OUT) \
-              FLAT_TILE_SDC=sdc/occ_tile_func.sdc \
+              FLAT_TILE_SDC=$(SDC_DIR)/occ_tile_func.sdc \
               $(PNR_RUN) check/flat_timing.tcl
 
 $(FLOW_DIR)/flat_timing_%.log: $(FLAT_INPUTS)
@@ -432,7 +432,7 @@ gate_run = GATE_NAME=$(SIGNOFF_NAME) GATE_MODE=$(strip $(1)) GATE_SDC=$(strip $(
            GATE_DB=$(strip $(3)) GATE_LAYOUT=$(strip $(4)) GATE_ROUTE_LOG=$(strip $(5)) \
            GATE_DRC_REPORTS="$(strip $(6))" $(PNR_RUN) check/flow_gate.tcl
 
-$(FLOW_DIR)/%/gate.log: $(FLOW_DIR)/%/final.odb check/flow_gate.tcl signoff/pending $(wildcard sdc/*.sdc)
+$(FLOW_DIR)/%/gate.log: $(FLOW_DIR)/%/final.odb check/flow_gate.tcl signoff/pending $(wildcard $(SDC_DIR)/*.sdc)
 	@echo "$(DESIGN_NAME): flow gate"
 	@rm -f $@.tmp
 	@status=0; \
@@ -592,5 +592,6 @@ include flow/eco/eco.mk
 include flow/spares/spares.mk
 include flow/metal/metal.mk
 include flow/occ12/occ12.mk
+include flow/grade/grade.mk
 
 FORCE:

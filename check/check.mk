@@ -218,12 +218,12 @@ targets-selftest: $(CHECK_DIR)/targets_selftest.log
 # single-cycle paths with no exception. The self-test adds a multicycle path,
 # a false path and a larger setup uncertainty to copies of the constraints,
 # and must see each fail.
-SPLAT_SDC_FILES = $(wildcard sdc/occ_tile_*.sdc)
+SPLAT_SDC_FILES = $(wildcard $(SDC_DIR)/occ_tile_*.sdc)
 SPLAT_SPOILS    = multicycle false_path uncertainty
 
 # splat_loop(work folder, spoil) is one shell command.
 splat_loop = SPLAT_FLOW_DIR=$(TILE_DIR) SPLAT_SIGNOFF_DIR=$(SIGNOFF_OUT)/occ_tile \
-             SPLAT_SDC=sdc/occ_tile_func.sdc SPLAT_SDC_FILES="$(SPLAT_SDC_FILES)" \
+             SPLAT_SDC=$(SDC_DIR)/occ_tile_func.sdc SPLAT_SDC_FILES="$(SPLAT_SDC_FILES)" \
              SPLAT_WORK=$(1) SPLAT_SPOIL=$(2) $(PNR_RUN) check/splat_loop.tcl
 
 $(CHECK_DIR)/splat_loop.log: FORCE
@@ -268,13 +268,16 @@ splat-loop-selftest: $(CHECK_DIR)/splat_loop_selftest.log
 # a copy of the constraints, then leaves the clear arcs out, and must see
 # every path fail, the second time with no path found.
 RESET_ARCS_INPUTS  = $(TILE_DIR)/final.v $(TOP_DIR)/final.v $(TOP_DIR)/final.def \
-                     $(SIGNOFF_OUT)/occ/report.json sdc/occ_func.sdc sdc/occ_ports.sdc $(TIMING_SETUP)
+                     $(SIGNOFF_OUT)/occ/report.json $(SDC_DIR)/occ_func.sdc $(SDC_DIR)/occ_ports.sdc $(TIMING_SETUP)
 RESET_ARCS_OUTPUTS = smp_ready tri_ready msk_valid ring_out_valid
 RESET_ARCS_SPOILS  = bound arcs
 
+# Exception E1's bound in ps, one core period
+RESET_BOUND = 741
+
 # reset_arcs(corner, work folder, spoil) is one shell command.
 reset_arcs = RESET_CORNER=$(1) RESET_FLOW_DIR=$(FLOW_DIR) RESET_SIGNOFF_DIR=$(SIGNOFF_OUT)/occ \
-             RESET_SDC=sdc/occ_func.sdc RESET_WORK=$(2) RESET_SPOIL=$(3) $(PNR_RUN) check/reset_arcs.tcl
+             RESET_SDC=$(SDC_DIR)/occ_func.sdc RESET_BOUND=$(RESET_BOUND) RESET_WORK=$(2) RESET_SPOIL=$(3) $(PNR_RUN) check/reset_arcs.tcl
 
 $(CHECK_DIR)/reset_arcs_%.log: FORCE
 	@$(call need_files,$(RESET_ARCS_INPUTS))
@@ -298,7 +301,7 @@ $(CHECK_DIR)/reset_arcs_selftest.log: FORCE
 	  grep -E '^(FAIL|RESET)' $@.$$spoil | sed "s/^/$$spoil: /" >> $@.tmp; \
 	done
 	@for output in $(RESET_ARCS_OUTPUTS); do \
-	  grep -q "^bound: FAIL  $$output .*against 10.0 ps.*maximum delay 10.0 ps, not 741 ps" $@.tmp \
+	  grep -q "^bound: FAIL  $$output .*against 10.0 ps.*maximum delay 10.0 ps, not $(RESET_BOUND) ps" $@.tmp \
 	    || { echo "spoiled bound not reported at $$output"; exit 1; }; \
 	  grep -q "^arcs: FAIL  $$output .*no timed path" $@.tmp \
 	    || { echo "missing clear arcs not reported at $$output"; exit 1; }; \

@@ -11,7 +11,7 @@ set spoil       [expr {[info exists env(RESET_SPOIL)] ? $env(RESET_SPOIL) : ""}]
 set failures    0
 
 # Exception E1 of the top's constraints
-set bound 741.0
+set bound $env(RESET_BOUND)
 
 # Output, reset pin and the synchronizer whose clear arc forces the output
 set forced_outputs {

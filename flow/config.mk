@@ -73,6 +73,9 @@ export TILE_CHANNEL      = 4.32
 export CENTER_COLUMN     = 21.6
 export DIE_MARGIN        = 2.16
 
+# A fixed tile outline, "WIDTH HEIGHT" in um, in place of the derived one
+export TILE_OUTLINE      =
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------
@@ -154,11 +157,14 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*
 # -----------------------------------------------------------------------------
 # Levels
 # -----------------------------------------------------------------------------
+# Constraints of both levels by mode; each speed grade has its own folder
+SDC_DIR = sdc
+
 $(TILE_DIR)/%: export LEVEL             = tile
 $(TILE_DIR)/%: export DESIGN_NAME       = occ_tile
 $(TILE_DIR)/%: export DESIGN_CONFIG     = designs/occ_tile.json
-$(TILE_DIR)/%: export SDC_FILE          = sdc/occ_tile_func.sdc
-$(TILE_DIR)/%: export SDC_FILES         = sdc/occ_tile_func.sdc sdc/occ_tile_shift.sdc sdc/occ_tile_ports.sdc
+$(TILE_DIR)/%: export SDC_FILE          = $(SDC_DIR)/occ_tile_func.sdc
+$(TILE_DIR)/%: export SDC_FILES         = $(foreach name,func shift ports,$(SDC_DIR)/occ_tile_$(name).sdc)
 $(TILE_DIR)/%: export MAX_ROUTING_LAYER = M6
 $(TILE_DIR)/%: export HOLD_SLACK_MARGIN = 10
 $(TILE_DIR)/%: export SYNTH_BLACKBOXES  =
@@ -176,8 +182,8 @@ $(TILE_DIR)/%: export FAST_MACRO_LIB_FILES    =
 $(TOP_DIR)/%:  export LEVEL             = top
 $(TOP_DIR)/%:  export DESIGN_NAME       = occ
 $(TOP_DIR)/%:  export DESIGN_CONFIG     = design.json
-$(TOP_DIR)/%:  export SDC_FILE          = sdc/occ_func.sdc
-$(TOP_DIR)/%:  export SDC_FILES         = sdc/occ_func.sdc sdc/occ_shift.sdc sdc/occ_ports.sdc
+$(TOP_DIR)/%:  export SDC_FILE          = $(SDC_DIR)/occ_func.sdc
+$(TOP_DIR)/%:  export SDC_FILES         = $(foreach name,func shift ports,$(SDC_DIR)/occ_$(name).sdc)
 $(TOP_DIR)/%:  export MAX_ROUTING_LAYER = M7
 $(TOP_DIR)/%:  export HOLD_SLACK_MARGIN = 5
 $(TOP_DIR)/%:  export SYNTH_BLACKBOXES  = occ_tile

@@ -74,7 +74,11 @@ load_ff = 4.0
 top_layer        = "M7"
 top_supply_layer = "M9"
 
-# The derivative's outline joins these limits once its floorplan is fixed
+# Outline fixed before the first routed top: 404.460 x 202.230 um, 2:1, from the tiles at 68%
+[[goal]]
+figure = "die_area_um2"
+min    = 81793
+max    = 81794
 
 # Tile count of the derivative
 [[goal]]

@@ -11,12 +11,6 @@ synth = "build/flow/occ12/occ/synth.v"
 def   = "build/flow/occ12/occ/final.def"
 gds   = "build/flow/occ12/occ/final.gds"
 
-# Outline of section 14.3 of the specification, 404.460 x 202.230 um
-[[goal]]
-figure = "die_area_um2"
-min    = 81793
-max    = 81794
-
 # Modes
 [[mode]]
 name = "func"

@@ -42,6 +42,26 @@ occ12-source: $(OCC12_SOURCE)/applied
 occ12-sim: $(OCC12_SOURCE)/applied
 	@$(MAKE) sim BENCH_CONFIGS="$(OCC12_SOURCE)/designs/occ_tile.json $(OCC12_SOURCE)/design.json" SIM_DIR=build/sim/occ12
 
+# -----------------------------------------------------------------------------
+# Spares, placed after the logic and before the clock tree
+# -----------------------------------------------------------------------------
+# The spares stage takes the placed database, and the tree stage the one
+# with spares. The twelve-tile part and the 1.5 GHz grade use it.
+define spare_stage
+$(1)/spares.stamp: $(1)/place.odb FORCE
+	$$(call stamp,$$(LAYOUT_SCRIPTS) flow/occ12/spares.tcl flow/$(2)/spares.tcl $(1)/place.odb,$$(DESIGN_SETTINGS))
+
+$(1)/spares.odb: $(1)/spares.stamp
+	$$(call layout_stage,flow/occ12/spares.tcl,$(1)/place.odb)
+
+$(1)/cts.stamp: $(1)/spares.odb FORCE
+	$$(call stamp,$$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/cts.tcl $$(wildcard flow/$(2)/cts.tcl) \
+	  flow/scan_stitch.tcl flow/scan_restitch.tcl $(1)/spares.odb,$$(CTS_SETTINGS))
+
+$(1)/cts.odb: $(1)/cts.stamp
+	$$(call layout_stage,flow/cts.tcl,$(1)/spares.odb)
+endef
+
 ifndef OCC12_BUILD
 # =============================================================================
 # The twelve-tile part
@@ -95,25 +115,7 @@ early-occ12: $(TILE_DIR)/place.def $(TOP_DIR)/place.def
 	$(SIGNOFF_RUN) signoff/occ12_tile.toml --early $(TILE_DIR)/place.def
 	$(SIGNOFF_RUN) signoff/occ12.toml --early $(TOP_DIR)/place.def
 
-# -----------------------------------------------------------------------------
-# Spares, placed after the logic and before the clock tree
-# -----------------------------------------------------------------------------
-# The spares stage takes the placed database, and the tree stage the one
-# with spares.
-define spare_stage
-$(1)/spares.stamp: $(1)/place.odb FORCE
-	$$(call stamp,$$(LAYOUT_SCRIPTS) flow/occ12/spares.tcl flow/$(2)/spares.tcl $(1)/place.odb,$$(DESIGN_SETTINGS))
-
-$(1)/spares.odb: $(1)/spares.stamp
-	$$(call layout_stage,flow/occ12/spares.tcl,$(1)/place.odb)
-
-$(1)/cts.stamp: $(1)/spares.odb FORCE
-	$$(call stamp,$$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/cts.tcl $$(wildcard flow/$(2)/cts.tcl) \
-	  flow/scan_stitch.tcl flow/scan_restitch.tcl $(1)/spares.odb,$$(CTS_SETTINGS))
-
-$(1)/cts.odb: $(1)/cts.stamp
-	$$(call layout_stage,flow/cts.tcl,$(1)/spares.odb)
-endef
+# Spares before the clock tree
 $(eval $(call spare_stage,$(TILE_DIR),tile))
 $(eval $(call spare_stage,$(TOP_DIR),top))
 

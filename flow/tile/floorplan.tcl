@@ -39,6 +39,13 @@ while {[center_width [expr {$tile_width + $tile_grid}] [tile_height [expr {$tile
 }
 set tile_height [tile_height $tile_width]
 
+# A drop-in grade keeps its release's outline (width and height in um)
+if {$env(TILE_OUTLINE) ne ""} {
+  lassign $env(TILE_OUTLINE) width height
+  set tile_width  [dbu $width]
+  set tile_height [dbu $height]
+}
+
 puts [format "cell area %.1f um2, core %.1f um2" [expr {$cell_area / 1e6}] [expr {$core_area / 1e6}]]
 puts [format "tile %.3f x %.3f um, top %.3f x %.3f um, center column %.3f um, spine %.3f um" \
   [um $tile_width] [um $tile_height] \
