@@ -4,11 +4,12 @@
 
 # The 1.5 GHz grade runs this Makefile again on its own folders. Its sources
 # are release 1.4's (the frozen tree with release 1.2's and 1.4's patches,
-# sixteen tiles) and its constraints those of sdc/1500, at 667 ps. It keeps
+# sixteen tiles) with the clock at 667 ps in its design configurations, and
+# its constraints those of sdc/1500. It keeps
 # release 1.4's tile outline, pins and bumps, so that it is a drop-in for
 # that release, and places its spares before the clock tree. Its layout
 # tools always run on six threads, since their results depend on the count.
-GRADE_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES)
+GRADE_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_1500.patch
 GRADE_SOURCE   = build/eco/source_1_6
 GRADE_FLOW_DIR = build/flow/1500
 GRADE_SIGNOFF  = build/signoff/1500
@@ -91,5 +92,79 @@ $(eval $(call spare_stage,$(TOP_DIR),top))
 
 # The spares check has no start layout: every spare is free or tied.
 SPARE_CHECK_START =
+
+# -----------------------------------------------------------------------------
+# Sample port window
+# -----------------------------------------------------------------------------
+# The sample inputs' and smp_ready's worst paths and the clock arrivals of
+# the skid's registers against the port budgets' reference, one corner a
+# session, on a top database with its clock tree (WINDOW_DB) and an
+# extraction of each corner (WINDOW_SPEF_slow, WINDOW_SPEF_fast) or else the
+# placement's estimate.
+WINDOW_DB = $(TOP_DIR)/cts.odb
+
+$(TOP_DIR)/window_%.log: FORCE
+	@STAGE_INPUT=$(WINDOW_DB) WINDOW_CORNER=$* WINDOW_SPEF=$(WINDOW_SPEF_$*) \
+	  $(PNR_RUN) flow/grade/sample_window.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@grep -E '^$* ' $@.tmp
+	@mv $@.tmp $@
+
+sample-window: $(TOP_DIR)/window_slow.log $(TOP_DIR)/window_fast.log
+
+# -----------------------------------------------------------------------------
+# Paths by class
+# -----------------------------------------------------------------------------
+# The worst setup path of each class at the slow corner, on a level's stage
+# database (CLASS_STAGE), with ideal clocks before the tree.
+CLASS_STAGE     = place
+CLASS_SLACK_MAX = 100
+
+$(FLOW_DIR)/%/classes.log: FORCE
+	@STAGE_INPUT=$(@D)/$(CLASS_STAGE).odb CLASS_SPEF= CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
+	  CLASS_PROPAGATED=$(if $(filter floorplan scan grid pins place spares,$(CLASS_STAGE)),0,1) \
+	  $(PNR_RUN) flow/grade/path_classes.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	@sed -n '/^class /,$$p' $@.tmp
+	@mv $@.tmp $(@D)/classes_$(CLASS_STAGE).log
+
+path-classes: $(TILE_DIR)/classes.log $(TOP_DIR)/classes.log
+
+# -----------------------------------------------------------------------------
+# Drop-in abstract
+# -----------------------------------------------------------------------------
+# The grade's top abstract against release 1.4's: size, class, origin, every
+# signal and supply pin's shapes and the obstructions. The self-test moves
+# one pin and drops one supply shape in copies of release 1.4's abstract,
+# and each must fail on its own item alone.
+LEF_REFERENCE = build/flow/metal/occ/occ.lef
+LEF_CANDIDATE = $(TOP_DIR)/occ.lef
+LEF_SPOILS    = move:pins drop:supply_pins
+
+$(CHECK_DIR)/lef_compare.log: $(LEF_REFERENCE) $(LEF_CANDIDATE) check/lef_compare.py
+	@mkdir -p $(@D)
+	@echo "occ: abstract against $(LEF_REFERENCE)"
+	@python3 check/lef_compare.py $(LEF_REFERENCE) $(LEF_CANDIDATE) --macro occ > $@.tmp 2>&1 \
+	  || { grep -E '^(FAIL|LEF COMPARE)|Error' $@.tmp; exit 1; }
+	@grep -E '^(PASS|LEF COMPARE)' $@.tmp
+	@mv $@.tmp $@
+
+$(CHECK_DIR)/lef_compare_selftest.log: $(LEF_REFERENCE) check/lef_compare.py check/lef_spoil.py
+	@mkdir -p $(CHECK_DIR)/lef_spoiled
+	@echo "occ: abstract check on spoiled copies"
+	@python3 check/lef_compare.py $(LEF_REFERENCE) $(LEF_REFERENCE) --macro occ > $@.tmp 2>&1 \
+	  || { grep -E '^(FAIL|LEF COMPARE)|Error' $@.tmp; exit 1; }
+	@for case in $(LEF_SPOILS); do \
+	  spoil=$${case%%:*}; item=$${case#*:}; copy=$(CHECK_DIR)/lef_spoiled/$$spoil.lef; \
+	  python3 check/lef_spoil.py --lef $(LEF_REFERENCE) --macro occ --spoil $$spoil --output $$copy || exit 1; \
+	  if python3 check/lef_compare.py $(LEF_REFERENCE) $$copy --macro occ > $@.$$spoil 2>&1; then \
+	    echo "the abstract check passed the $$spoil spoil"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $@.$$spoil; \
+	  test "$$(grep -c '^FAIL' $@.$$spoil)" = 1 && grep -q "^FAIL  $$item " $@.$$spoil \
+	    || { echo "the $$spoil spoil was not reported as $$item alone"; exit 1; }; \
+	  cat $@.$$spoil >> $@.tmp; rm $@.$$spoil; \
+	done
+	@mv $@.tmp $@
+
+lef-compare: $(CHECK_DIR)/lef_compare.log $(CHECK_DIR)/lef_compare_selftest.log
 
 endif

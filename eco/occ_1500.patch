@@ -1,0 +1,24 @@
+--- a/design.json
++++ b/design.json
+@@ -32,8 +32,8 @@
+   "clocks": [
+     {
+       "port": "clk",
+-      "period_ns": 0.741,
+-      "target_ns": 0.741
++      "period_ns": 0.667,
++      "target_ns": 0.667
+     },
+     {
+       "port": "ring_clk",
+--- a/designs/occ_tile.json
++++ b/designs/occ_tile.json
+@@ -15,7 +15,7 @@
+     "rtl/tile/occ_tile.sv"
+   ],
+   "inc": [],
+-  "clocks": [{"port": "clk", "period_ns": 0.741, "target_ns": 0.741}],
++  "clocks": [{"port": "clk", "period_ns": 0.667, "target_ns": 0.667}],
+   "reset": {"port": "rst_n", "active": "low", "sync": true},
+   "bench": {
+     "top": "occ_tile_tb",
