@@ -115,12 +115,14 @@ sample-window: $(TOP_DIR)/window_slow.log $(TOP_DIR)/window_fast.log
 # Paths by class
 # -----------------------------------------------------------------------------
 # The worst setup path of each class at the slow corner, on a level's stage
-# database (CLASS_STAGE), with ideal clocks before the tree.
+# database (CLASS_STAGE), with ideal clocks before the tree, on an
+# extraction (CLASS_SPEF) or the placement's estimate.
 CLASS_STAGE     = place
+CLASS_SPEF      =
 CLASS_SLACK_MAX = 100
 
 $(FLOW_DIR)/%/classes.log: FORCE
-	@STAGE_INPUT=$(@D)/$(CLASS_STAGE).odb CLASS_SPEF= CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
+	@STAGE_INPUT=$(@D)/$(CLASS_STAGE).odb CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
 	  CLASS_PROPAGATED=$(if $(filter floorplan scan grid pins place spares,$(CLASS_STAGE)),0,1) \
 	  $(PNR_RUN) flow/grade/path_classes.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	@sed -n '/^class /,$$p' $@.tmp
