@@ -505,28 +505,31 @@ equiv-selftest: $(TILE_DIR)/equiv_selftest.log
 # =============================================================================
 # The README's test command. The patched sources come first, then three
 # lanes side by side: sign-off's benches on four threads, the sixteen-tile
-# flow on eight and the twelve-tile flow on six.
+# flow on eight, and the twelve-tile part and the 1.5 GHz grade one after
+# the other on six.
 #   - benches: the benches and their coverage and mutants through sign-off
 #     at both levels, the design check of every later configuration, the
-#     patched benches of releases 1.2, 1.4 and 1.5 in the simulator, and the
-#     failure of releases 1.2's and 1.4's benches on the RTL before them
+#     patched benches of releases 1.2, 1.4, 1.5 and 1.6 in the simulator,
+#     and the failure of releases 1.2's and 1.4's benches on the RTL before
+#     them
 #   - sixteen tiles: the flow at full size to the final database, its gate,
 #     the equivalence of both final netlists, the early sign-off of each
 #     placed level and the floorplan check, then release 1.2's ECO, release
 #     1.3's spares and release 1.4's metal-only change in turn, each with its
 #     equivalence and own checks
-#   - twelve tiles: release 1.5's flow at full size, its gate, equivalence,
-#     early sign-off and floorplan and spares checks
+#   - parts: release 1.5's twelve-tile flow and release 1.6's grade at full
+#     size, each with its gate, equivalence, early sign-off and floorplan and
+#     spares checks
 # Sign-off's build of a patched top bench takes a quarter of an hour, so
 # the patched benches' sign-off runs in 'make signoff'. The gate and
 # equivalence targets all run before a failure among them stops a lane.
 SIGNOFF_CI = build/signoff-ci
 
-.PHONY: ci-benches ci-sixteen ci-twelve
+.PHONY: ci-benches ci-sixteen ci-parts
 
 ci:
-	$(MAKE) eco-source metal-source occ12-source
-	$(MAKE) -j 3 --output-sync=recurse ci-benches ci-sixteen ci-twelve
+	$(MAKE) eco-source metal-source occ12-source grade-source
+	$(MAKE) -j 3 --output-sync=recurse ci-benches ci-sixteen ci-parts
 
 ci-benches:
 	$(SIGNOFF_RUN) signoff/occ_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_CI)/occ_tile-bench
@@ -539,11 +542,14 @@ ci-benches:
 	$(SIGNOFF_RUN) signoff/occ_metal.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_metal-design
 	$(SIGNOFF_RUN) signoff/occ12_tile.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ12_tile-design
 	$(SIGNOFF_RUN) signoff/occ12.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ12-design
+	$(SIGNOFF_RUN) signoff/occ_tile_1500.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_1500-design
+	$(SIGNOFF_RUN) signoff/occ_1500.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_1500-design
 	$(MAKE) eco-sim
 	$(MAKE) eco-sim-frozen
 	$(MAKE) metal-sim
 	$(MAKE) metal-sim-frozen
 	$(MAKE) occ12-sim
+	$(MAKE) grade-sim
 
 ci-sixteen:
 	$(MAKE) flow
@@ -557,30 +563,36 @@ ci-sixteen:
 	$(MAKE) metal
 	$(MAKE) metal-ci-checks
 
-ci-twelve:
+ci-parts:
 	$(MAKE) occ12
 	$(MAKE) occ12-ci-checks
+	$(MAKE) grade
+	$(MAKE) grade-ci-checks
 
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Release 1.5, both parts. The sixteen-tile part: every level of release
+# Release 1.6, three parts. The sixteen-tile part: every level of release
 # 1.1 rebuilt from nothing to GDS by the frozen scripts, release 1.2's ECO,
 # release 1.3's spares and release 1.4's metal-only change applied in turn.
-# The twelve-tile part: both levels built afresh, beside it. Then the whole
-# sign-off of release 1.4's changed tile and top and of the twelve-tile
-# tile and top, in turn, each recorded in runs/signoff.csv, then each
-# part's flat timing, own checks, floorplan and spares checks and
-# equivalence, with the top and mask checks of release 1.4. 'make
-# signoff-occ12' signs off the twelve-tile part alone, and 'make
-# signoff-1.3', 'make signoff-1.2' and 'make signoff-1.1' those releases.
+# The twelve-tile part and the 1.5 GHz grade: both levels built afresh,
+# beside it. Then the whole sign-off of release 1.4's changed tile and top,
+# of the twelve-tile tile and top and of the grade's tile and top, one
+# level at a time, each recorded in runs/signoff.csv, then each part's flat
+# timing, own checks, floorplan and spares checks and equivalence, with the
+# top and mask checks of release 1.4 and the grade's abstract against
+# release 1.4's. 'make signoff-1500' signs off the grade alone, 'make
+# signoff-occ12' the twelve-tile part, and 'make signoff-1.3', 'make
+# signoff-1.2' and 'make signoff-1.1' those releases.
 signoff:
 	rm -rf $(FLOW_DIR) build/eco
-	$(MAKE) -j 2 metal occ12
+	$(MAKE) -j 3 metal occ12 grade
 	$(MAKE) metal-signoff
 	$(MAKE) occ12-signoff
+	$(MAKE) grade-signoff
 	$(MAKE) metal-checks
 	$(MAKE) occ12-checks
+	$(MAKE) grade-checks
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim

@@ -20,7 +20,8 @@ the layout runs named in each row.
 
 The findings are listed below in the order in which they were raised.
 Rows D1 to D5 were raised for the twelve-tile part of release 1.5
-(specification, section 14).
+(specification, section 14), and rows G1 to G8 for the 1.5 GHz grade of
+release 1.6 (specification, section 15).
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +288,93 @@ Rows D1 to D5 were raised for the twelve-tile part of release 1.5
        (29 minutes) for ``a8917fb``, as the project overview records it
        (section 2).
      - covered
+   * - G1
+     - At 667 ps the sample port's 480 ps input delay leaves 165 ps inside
+       the block. The skid's registers are clocked about 40 ps before the
+       port budgets' reference at the slow corner and about 30 ps after it
+       at the fast one, derates included, and a hold buffer costs 2.2 to 2.4
+       times more at the slow corner than it gives at the fast one, so
+       setup at the slow corner starts near -73 ps while hold at the fast
+       one stays at its released margin.
+     - high
+     - The window of the sample inputs and of ``smp_ready`` is derived at
+       both corners before the trial (specification section 15.4). The cure
+       lies in the clock and the placement: the west port registers on a
+       branch at the mean arrival at both corners, entries loaded straight
+       from the port buffers, hold made up in wire. It is judged on a top
+       with its clock tree and extraction, and a grade with no window there
+       stops as a listed miss with its figures.
+     - The sample inputs' and ``smp_ready``'s setup and hold at both corners
+       on the grade's routed top and at sign-off, in the trial's run record
+       (run 25).
+     - open
+   * - G2
+     - The top reads 1.79% of static drop at 1.35 GHz, about 1.99% of its
+       2.0% at 1.5 GHz before any added leakage. The M9 straps are the
+       block's supply pins and each bump feeds the nearest one, so a new M9
+       grid fails the drop-in and moves the chip's bump connections.
+     - high
+     - M9 and the bump feed points stay as release 1.4 has them. The margin
+       comes from M8 (power only) and the via arrays, with the drop
+       estimated from the placed grade's power at 1.5 GHz before routing.
+     - The abstract comparison (``make lef-compare`` in the grade's build,
+       supply pins included) and the IR split at the grade's sign-off.
+     - open
+   * - G3
+     - A stage added on the sample beat or the mask bus delays each bin's
+       mask by a cycle, and one on the ring's enable breaks the
+       write-to-effect bound of section 3.8. The valid/ready benches, which
+       check content, still pass.
+     - high
+     - Every port keeps release 1.4's cycle behavior. A timing change moves
+       a register or a stage and never adds one at a port's latency. It is
+       proven at the ports sequentially from reset against release 1.4's
+       RTL, or else compared in lockstep with release 1.4's RTL on every
+       bench run. A closure that needs a latency change is a listed miss.
+     - The sequential proof of each changed unit and the lockstep bench
+       runs (``make grade-sim``), recorded with their results.
+     - open
+   * - G4
+     - A fourth sixteen-tile flow in CI, beside the benches (4 threads), the
+       sixteen-tile chain (8) and the twelve-tile flow (6), takes CI past
+       its 30-minute aim on 15 cores.
+     - medium
+     - The lanes' thread counts are pinned and shared out from measured lane
+       times. Past 30 minutes, the frozen ECO, spares and metal steps of
+       releases 1.2 to 1.4 move to ``make signoff``, and CI keeps every
+       part's flow at every level through detailed routing.
+     - The time of a clean-clone CI run, recorded in the project overview.
+     - open
+   * - G5
+     - The twelve-tile part is asked both to stay unchanged and to gain a
+       bench run (mutant 8), which renews its bench and mutant rows and
+       adds a build of its patched top bench to the top sign-offs.
+     - medium
+     - The new run is part of release 1.6 for the twelve-tile part. Its
+       layouts keep their checksums, and its bench, coverage and mutant rows
+       are renewed once with ``--record`` in the release run.
+     - The release run's record of the twelve-tile part: layout checksums and
+       renewed rows.
+     - open
+   * - G6
+     - Placed timing before the tree has no clock arrival at the registers,
+       so the 5% gate at placement cannot judge the sample window.
+     - low
+     - The window is judged after the tree, on extraction (G1).
+     - As G1.
+     - open
+   * - G7
+     - The interface document and the top's constraints give the reset and
+       crossing bounds as 741 ps.
+     - low
+     - The grade's constraints (``sdc/1500``) and its interface section
+       carry 667 ps, and the reset arcs check holds the grade to 667 ps.
+     - The reset arcs check on the grade's routed top.
+     - open
+   * - G8
+     - The spare plan's reach (specification section 13.3) rests on
+       register slack at 741 ps.
+     - low
+     - The grade's section restates the reach from its own slack.
+     - Specification section 15.7, from the grade's sign-off extraction.
+     - open

@@ -56,7 +56,7 @@ grade-signoff:
 	$(SIGNOFF_RUN) signoff/occ_1500.toml --record --out $(GRADE_SIGNOFF)/occ
 
 grade-checks:
-	$(GRADE_MAKE) flat-timing own-checks check-floorplan spares-check spares-check-selftest equiv
+	$(GRADE_MAKE) flat-timing own-checks check-floorplan spares-check spares-check-selftest equiv lef-compare
 
 grade-handoff:
 	$(GRADE_MAKE) handoff-levels
