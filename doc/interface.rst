@@ -573,3 +573,29 @@ after reset and with 8 to 12 tiles enabled. The scan ports keep their 19
 chains, and chain 4q + c runs through chain c of the three tiles of quarter
 q (tiles 0 to 2 in quarter 0, 3 to 5 in quarter 1, 6 to 8 in quarter 2 and
 9 to 11 in quarter 3).
+
+11 1.5 GHz grade
+================
+
+Release 1.6 adds a faster grade of the sixteen-tile part (specification,
+section 15). Its core clock ``clk`` runs at 667 ps, and its ports, pins,
+transfer rules, streams, collisions, registers, resets and scan ports are
+those of the sections above, cycle for cycle. The port delays outside the
+block are the same in picoseconds, so the sample, triangle and mask ports
+keep 480, 335 and 300 ps outside, and the time left inside falls by the
+74 ps of the shorter period.
+
+Every bound of this document that is one ``clk`` period is 667 ps in the
+grade, as below.
+
+=============================================== =========== ===========
+Bound                                           Release 1.4 Grade
+=============================================== =========== ===========
+Handshake output low after its reset falls      741 ps      667 ps
+Edge after which no transfer completes          741 ps      667 ps
+Crossing paths between ``clk`` and ``ring_clk`` 741 ps      667 ps
+=============================================== =========== ===========
+
+The crossing times of section 3.8 of the specification count ``clk``
+cycles and ``ring_clk`` cycles. Only their ``clk`` share shrinks with the
+period, so every write-to-effect time is at most that of release 1.4.

@@ -1749,5 +1749,148 @@ taps follow the new tile's rows without a change to the builder. In run 23
 the targets check reads an insertion delay of 89.8 to 109.5 ps, mean
 99.3 ps, at 4,849 registers (slow corner, nominal, from an ideal edge at the
 pin), within the limit of 120 ps. The spread of 19.7 ps meets the tree's
-bound of 20 ps, which the sixteen-tile tile misses at 21.9 ps (section
-13.4).
+bound of 20 ps, which the sixteen-tile tile misses at 21.9 ps (run 18,
+section 5).
+
+15 1.5 GHz grade
+================
+
+Release 1.6 adds a faster grade of the sixteen-tile part, which the chip can
+take in place of release 1.4 with no change around it. The grade has release
+1.4's function, cycle behavior at the ports, outline, pins, bumps and
+abstract, and its core clock runs at 667 ps (1.5 GHz). Both levels are built
+afresh by the project's flow from release 1.4's sources, under the grade's
+own constraints, with the spares of section 13 placed before the clock
+tree as in the twelve-tile part (section 14.4). The figures of this section
+are from run 25, the grade's first full pass through the flow.
+
+15.1 Function and outline
+-------------------------
+
+The RTL is release 1.4's patched tree with ``TILES`` = 16. A change for
+timing is a patch on that tree, and it must keep every port's cycle
+behavior, so that no change adds latency at a port. A change that keeps
+every register's next-state function is proven by the equivalence checker
+against release 1.4's RTL. A change that moves a register across logic is
+proven at its unit's ports sequentially from reset against release 1.4's
+unit, and every bench run of the top also compares each port in lockstep
+with release 1.4's RTL.
+
+The tile keeps release 1.4's outline, 50.976 x 96.120 um, which the flow
+takes as given in place of the outline of section 8.1, and the die stays at
+464.940 x 232.470 um with the same spine, center column and channels. The
+pins of both levels are placed from release 1.4's pin maps, and the top's
+sign-off reads the same bump table. The grade's top abstract is compared
+with release 1.4's (``make lef-compare`` in the grade's build), which must
+find the same size, signal and supply pins, shapes and obstructions.
+
+15.2 Budgets
+------------
+
+The clocks, uncertainties, derates and corners are those of section 10,
+with ``clk`` at 667 ps. The port delays outside the block keep their values
+in picoseconds, so the time inside the block falls by 74 ps on every
+interface, as below.
+
+================================ ============= ========== ============
+Interface                        Period        Outside    Inside
+================================ ============= ========== ============
+``smp_`` data and ready          667 ps        480 ps     165 ps
+``tri_``                         667 ps        335 ps     310 ps
+``msk_``                         667 ps        300 ps     345 ps
+``ring_``                        5 ns          2.5 ns     2.48 ns
+``scan_`` in ``shift``           10 ns         4.0 ns     5.98 ns
+tile ``slot_``, ``tri_``,        667 ps        400 ps     245 ps
+``mask_``, ``rst_n``
+================================ ============= ========== ============
+
+Every crossing between ``clk`` and ``ring_clk`` and every path from an
+asynchronous reset is bounded by one core period, 667 ps, in the grade's
+constraints (exceptions E1 to E3 of section 10.1 with 667 ps), and the
+reset arcs check holds the grade's top to 667 ps.
+
+15.3 Links between the levels
+-----------------------------
+
+Each spine link keeps section 8.3's split, 60% of the period outside the
+tile, which is 400 ps, and leaves the tile 245 ps after the setup
+uncertainty. The top's side of a link is the flop's clock to output (about
+70 ps at the slow corner) and up to 180 um of buffered spine wire (about
+190 ps), about 260 ps in all, well inside 400 ps. The tile's side is a
+flop and its pin, so both levels close against the same figure. The hold
+budgets (``link_min`` of 11 ps, ``link_min_out`` of 0) are release 1.4's,
+because the fast corner's clock and link delays do not follow the period.
+
+In run 25 the tile's worst input link has +75.5 ps and its worst output
+link +37.6 ps on the flow's extraction, and the top's worst path into a
+tile pin has +14.8 ps and out of one +83.7 ps.
+
+15.4 Sample port window
+-----------------------
+
+The sample inputs are budgeted 480 ps outside, counted from the register
+nearest the mean clock arrival of the top's registers (section 10). At the
+slow corner the capture flop's early clock edge is compared with the
+reference's late one, and at the fast corner the capture flop's late edge
+with the reference's early one. The timer gives an input's reference no
+credit for the clock path that it shares with the capture flop, so both
+terms carry the 5% derates of the whole insertion delay, about 300 ps at
+the slow corner and 200 ps at the fast one.
+
+Let C\ :sub:`s` be the reference's late arrival less the skid's early
+arrival at the slow corner, and C\ :sub:`h` the skid's late arrival less the
+reference's early arrival at the fast corner. The skid's data input then
+has a setup budget of 667 - 22 - 480 - C\ :sub:`s` - t\ :sub:`setup` at the
+slow corner and needs at least 10 + C\ :sub:`h` + t\ :sub:`hold` at the fast
+one. The table below gives the terms on two routed tops under the grade's
+constraints: release 1.4's, on its sign-off extraction, and the grade's
+first pass, on the flow's extraction.
+
+====================================== ================ ================
+Term                                   Release 1.4      Grade, run 25
+====================================== ================ ================
+Mean arrival, slow and fast            316.9, 213.9 ps  295.7, 195.6 ps
+Reference, slow                        ``u_mask_out``   ``g_tile[8]``
+                                       entry 1          lane register
+Reference, fast                        ``u_tri_path``   ``u_bin_order``
+                                       skid             entry 28
+C\ :sub:`s`                            41.5 ps          38.0 ps
+C\ :sub:`h`                            33.1 ps          33.3 ps
+Setup time at the slow corner          18.5 ps          30.3 ps
+Hold time at the fast corner           7.9 ps           7.9 ps
+Setup budget of the data path, slow    105.0 ps         96.7 ps
+Hold need of the data path, fast       51.0 ps          51.2 ps
+Worst setup, slow                      -73.2 ps         -44.7 ps
+Worst hold, fast                       +1.9 ps          -6.9 ps
+====================================== ================ ================
+
+The skid's data path is the pin, the port buffer and a three-way multiplexer
+(the new beat, the tail entry or the entry's own value), 42.6 ps at the fast
+corner and 141.4 ps at the slow one in run 25. A cell's delay at the slow
+corner is 2.2 to 2.4 times its delay at the fast corner, so a path of cells
+that meets the hold need of 51 ps takes at least 113 ps at the slow corner,
+more than the setup budget of 97 to 105 ps. No window therefore exists with
+the released skid and tree, whatever the sizing or threshold voltage, and
+hold buffers only move the miss from one corner to the other.
+
+Three changes open the window, and together they leave about 20 ps at
+the slow corner.
+
+* The entries load straight from the port buffers. The pin and port buffer
+  alone take about 24 ps at the fast corner and 52 ps at the slow one.
+* Hold is made up in wire between the port buffer and the entries, whose
+  delay is nearly the same at both corners. The 25 to 30 ps of wire that the
+  fast corner needs cost about the same at the slow one.
+* The skid's registers are clocked on one short branch at the reference's
+  arrival at both corners. The derates alone make C\ :sub:`s` about 30 ps
+  and C\ :sub:`h` about 20 ps. In run 25 the skid's 580 registers spread
+  over 5 ps, and the worst of them adds 8 ps to C\ :sub:`s` and 14 ps to
+  C\ :sub:`h`, because the branch to the west edge carries more wire than
+  the reference's and the reference itself lies a few picoseconds off the
+  mean.
+
+``smp_ready`` comes from its own flop beside the pin, through one gate that
+the port's reset synchronizer forces low. In run 25 it misses setup by
+1.8 ps at the slow corner and has +39.0 ps of hold at the fast one, so it
+gains from the same clock change.
+

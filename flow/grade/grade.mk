@@ -120,12 +120,13 @@ sample-window: $(TOP_DIR)/window_slow.log $(TOP_DIR)/window_fast.log
 CLASS_STAGE     = place
 CLASS_SPEF      =
 CLASS_SLACK_MAX = 100
+CLASS_SPARE_SLACK = 60
 
 $(FLOW_DIR)/%/classes.log: FORCE
-	@STAGE_INPUT=$(@D)/$(CLASS_STAGE).odb CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) \
+	@STAGE_INPUT=$(@D)/$(CLASS_STAGE).odb CLASS_SPEF=$(CLASS_SPEF) CLASS_SLACK_MAX=$(CLASS_SLACK_MAX) CLASS_SPARE_SLACK=$(CLASS_SPARE_SLACK) \
 	  CLASS_PROPAGATED=$(if $(filter floorplan scan grid pins place spares,$(CLASS_STAGE)),0,1) \
 	  $(PNR_RUN) flow/grade/path_classes.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
-	@sed -n '/^class /,$$p' $@.tmp
+	@sed -n '/^class /,$$p' $@.tmp | grep -v '^\['
 	@mv $@.tmp $(@D)/classes_$(CLASS_STAGE).log
 
 path-classes: $(TILE_DIR)/classes.log $(TOP_DIR)/classes.log

@@ -88,3 +88,23 @@ foreach entry $classes {
   puts [format "%-15s %9.1f %6d  %s -> %s" $class $slack [dict get $count $class] $start $end]
 }
 puts "ends counted with slack under $env(CLASS_SLACK_MAX) ps"
+
+# -----------------------------------------------------------------------------
+# Reach of a spare
+# -----------------------------------------------------------------------------
+# Registers whose data pins keep at least CLASS_SPARE_SLACK ps of setup, the
+# margin that a one-gate fix from a spare cluster takes (spares aside)
+set registers 0
+set reached   0
+foreach pin [all_registers -data_pins -edge_triggered] {
+  set name [get_full_name $pin]
+  if {[string match spare_* $name] || ![string match */D $name]} continue
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} continue
+  incr registers
+  if {$slack >= $env(CLASS_SPARE_SLACK)} {
+    incr reached
+  }
+}
+puts [format "registers with %s ps of setup or more at their data pins: %d of %d (%.1f%%)" \
+  $env(CLASS_SPARE_SLACK) $reached $registers [expr {100.0 * $reached / max($registers, 1)}]]
