@@ -87,9 +87,8 @@ reason = "core reset, asserted asynchronously and released through the core's an
 # and not from whole straps.
 [power]
 mode = "func"
-# Each tile counts with its power at 1.5 GHz: release 1.4's tile scaled by
-# 1500/1350 until the grade's tile is signed off
-macro_mw.occ_tile = 5.39
+# Each tile counts with the power of the grade tile's sign-off run (run 25)
+macro_mw.occ_tile = 5.48
 sources.VDD = [
   ["M9",  30.96,  40.70], ["M9",  84.96,  40.70], ["M9", 128.16,  40.70],
   ["M9", 182.16,  40.70], ["M9", 236.16,  40.70], ["M9", 279.36,  40.70],
