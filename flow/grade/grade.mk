@@ -9,7 +9,7 @@
 # release 1.4's tile outline, pins and bumps, so that it is a drop-in for
 # that release, and places its spares before the clock tree. Its layout
 # tools always run on six threads, since their results depend on the count.
-GRADE_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_1500.patch
+GRADE_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_1500.patch eco/occ_skid_direct.patch
 GRADE_SOURCE   = build/eco/source_1_6
 GRADE_FLOW_DIR = build/flow/1500
 GRADE_SIGNOFF  = build/signoff/1500
