@@ -66,6 +66,17 @@ equiv_job   = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call equiv_list,$(2))|" \
 equiv_stages = cp -r $(1) $(2)/stages && \
                for stage in $(2)/stages/*.v; do cat $(2)/ref.v.boxes >> $$stage; done
 
+# One module's RTL against an earlier release's, from a synchronous reset
+# held for two ticks. The new RTL is synthesized alone as the netlist, which
+# is compared with the earlier RTL in mode reset and with its own RTL in
+# mode replace: module_net(top, libs, threads, output, sources) and
+# module_equiv_job(top, libs, clock, reset input, mode, threads)
+MODULE_SYNTH_RUN = gatesyn --same-polarity
+module_net       = $(MODULE_SYNTH_RUN) --top $(1) $(foreach lib,$(2),--lib $(lib)) --threads $(3) -o $(4) $(5)
+module_equiv_job = sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$(call equiv_list,$(2))|" -e "s|@CLOCK@|$(3)|" \
+                       -e "s|@RESET@|$(4)|" -e "s|@MODE@|$(5)|" -e "s|@THREADS@|$(6)|" \
+                       -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/module_equiv_job.yaml
+
 # Synthesis that follows an earlier build's choices (functional ECO): the
 # level's script, with SYNTH_LIKE and SYNTH_CHOICES
 ECO_SYNTH_RUN = gatesyn tools/eco_synth.tcl
