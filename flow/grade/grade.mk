@@ -39,6 +39,75 @@ $(GRADE_SOURCE)/applied: $(GRADE_PATCHES) $(ECO_FROZEN_FILES) flow/eco/source.py
 
 grade-source: $(GRADE_SOURCE)/applied
 
+# =============================================================================
+# Skid buffers against release 1.4's
+# =============================================================================
+# Each of the top's skids (flow/grade/skid_tops.sv) is proved equal at its
+# ports to release 1.4's module from a core reset, by way of a netlist of
+# the new module that is proved equal to its own RTL as well. The self-test
+# takes a copy whose read slot stays put on a pop, and needs a difference
+# at both skids.
+SKID_DIR     = build/skid/equiv
+SKID_TOPS    = skid_sample skid_triangle
+SKID_OLD     = $(METAL_SOURCE)/rtl/top/occ_skid.sv
+SKID_NEW     = $(GRADE_SOURCE)/rtl/top/occ_skid.sv
+SKID_THREADS = 4
+SKID_TIMEOUT = 2400
+
+# The checker keeps about two threads busy for each one that its job names,
+# so its jobs name half the budget.
+SKID_CHECK_THREADS = 2
+
+.PHONY: skid-equiv skid-equiv-selftest
+
+# skid_inputs(folder, new RTL): both references, the netlist and the jobs of
+# each skid
+define skid_inputs
+for top in $(SKID_TOPS); do \
+  dir=$(1)/$$top; \
+  rm -rf $$dir && mkdir -p $$dir/release/in $$dir/netlist/in && \
+  timeout 600 $(call equiv_ref,$$top,,,,$$dir/release/in/ref.v,$(SKID_OLD) flow/grade/skid_tops.sv) \
+    > $$dir/ref_old.log 2>&1 && \
+  timeout 600 $(call equiv_ref,$$top,,,,$$dir/netlist/in/ref.v,$(2) flow/grade/skid_tops.sv) \
+    > $$dir/ref_new.log 2>&1 && \
+  timeout 600 $(call module_net,$$top,$(SLOW_LIB_FILES),$(SKID_THREADS),$$dir/release/in/net.v,$(2) flow/grade/skid_tops.sv) \
+    > $$dir/synth.log 2>&1 && \
+  cp $$dir/release/in/net.v $$dir/netlist/in/ && \
+  $(call module_equiv_job,$$top,$(SLOW_LIB_FILES),clk,rst_n,reset,$(SKID_CHECK_THREADS)) > $$dir/release/job.yaml && \
+  $(call module_equiv_job,$$top,$(SLOW_LIB_FILES),clk,rst_n,replace,$(SKID_CHECK_THREADS)) > $$dir/netlist/job.yaml \
+  || { echo "$$top: inputs of the check not written"; tail -20 $$dir/*.log; exit 1; }; \
+done
+endef
+
+# skid_check(folder): the checker's exit status in $status
+define skid_check
+status=0; \
+( cd $$(realpath $(1)) && timeout $(SKID_TIMEOUT) $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
+tail -1 $(1)/run.log
+endef
+
+skid-equiv: $(GRADE_SOURCE)/applied $(METAL_SOURCE)/applied
+	@$(call skid_inputs,$(SKID_DIR),$(SKID_NEW))
+	@for top in $(SKID_TOPS); do for step in release netlist; do \
+	  echo "$$top against the $$step"; \
+	  $(call skid_check,$(SKID_DIR)/$$top/$$step); \
+	  echo "exit status $$status"; \
+	  [ $$status = 0 ] || exit 1; \
+	done; done
+
+skid-equiv-selftest: $(GRADE_SOURCE)/applied $(METAL_SOURCE)/applied
+	@mkdir -p $(SKID_DIR)_spoiled
+	@sed 's/read_slot <= occupied & (read_slot ^ pop);/read_slot <= occupied \& read_slot;/' $(SKID_NEW) \
+	  > $(SKID_DIR)_spoiled/occ_skid.sv
+	@! cmp -s $(SKID_NEW) $(SKID_DIR)_spoiled/occ_skid.sv || { echo "read slot not spoiled"; exit 1; }
+	@$(call skid_inputs,$(SKID_DIR)_spoiled,$(SKID_DIR)_spoiled/occ_skid.sv)
+	@for top in $(SKID_TOPS); do \
+	  echo "$$top, read slot spoiled, against the release"; \
+	  $(call skid_check,$(SKID_DIR)_spoiled/$$top/release); \
+	  echo "exit status $$status"; \
+	  [ $$status = 1 ] || exit 1; \
+	done
+
 ifndef GRADE_BUILD
 # =============================================================================
 # The grade
