@@ -127,6 +127,20 @@ occ_tile,setup_slack_ns,0.023157
 occ_tile,synth_cells,14169
 occ_tile,timed_endpoints,19974
 occ_tile,wire_length_um,87557
+occ_tile_1500,bench_burst_samples_per_cycle,1
+occ_tile_1500,bench_tile_three_triangle_slots_per_cycle,1
+occ_tile_1500,cell_area_um2,3071.87
+occ_tile_1500,core_area_um2,4586.75
+occ_tile_1500,die_area_um2,4899.81
+occ_tile_1500,excepted_endpoints,0
+occ_tile_1500,exceptions,4
+occ_tile_1500,hold_slack_ns,0.008152
+occ_tile_1500,period_ns,0.667
+occ_tile_1500,power_mw,5.48215
+occ_tile_1500,setup_slack_ns,0.02915
+occ_tile_1500,synth_cells,14104
+occ_tile_1500,timed_endpoints,19974
+occ_tile_1500,wire_length_um,87404.9
 occ_tile_eco,bench_burst_samples_per_cycle,1
 occ_tile_eco,bench_tile_three_triangle_slots_per_cycle,1
 occ_tile_eco,cell_area_um2,3040.41
