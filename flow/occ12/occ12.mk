@@ -5,10 +5,11 @@
 # The twelve-tile part runs this Makefile again on its own folders. Its
 # sources are release 1.4's (the frozen tree with release 1.2's and 1.4's
 # patches) with TILES set to 12, and every stage of the flow runs on them,
-# with the spares placed before the clock tree. Its layout tools always run
-# on six threads, since their results depend on the count, so that the
+# with the spares placed before the clock tree. Its top bench also walks the
+# edge values held in each tile's triangle queue. Its layout tools always
+# run on six threads, since their results depend on the count, so that the
 # part builds alike beside the sixteen-tile part in CI and in sign-off.
-OCC12_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_tiles12.patch
+OCC12_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_tiles12.patch eco/occ12_bench_walk.patch
 OCC12_SOURCE   = build/eco/source_1_5
 OCC12_FLOW_DIR = build/flow/occ12
 OCC12_SIGNOFF  = build/signoff/occ12
