@@ -43,6 +43,75 @@ occ12-source: $(OCC12_SOURCE)/applied
 occ12-sim: $(OCC12_SOURCE)/applied
 	@$(MAKE) sim BENCH_CONFIGS="$(OCC12_SOURCE)/designs/occ_tile.json $(OCC12_SOURCE)/design.json" SIM_DIR=build/sim/occ12
 
+# =============================================================================
+# Mutant 16 of the top's draw
+# =============================================================================
+# The mutant reads bit 0 of the bin-order queue's write index as 0 in entry
+# 15's distance compare. The mutated module is proved equal to the part's
+# from a reset, by way of its netlist, which is proved equal to its own RTL
+# as well. Both checks run from a reset because at twelve tiles the queue
+# reads x past its 24 entries. The self-test moves the same bit into entry
+# 15's distance itself, which changes the entries written, and needs a
+# difference.
+MUTANT16_DIR     = build/occ12-mutant16
+MUTANT16_PKG     = $(OCC12_SOURCE)/rtl/occ_pkg.sv
+MUTANT16_QUEUE   = $(OCC12_SOURCE)/rtl/top/occ_bin_order.sv
+MUTANT16_INDEX   = ((e == 15) ? {write_ptr.index[PTR_W-1:1], 1'b0} : write_ptr.index)
+MUTANT16_THREADS = 4
+MUTANT16_TIMEOUT = 2400
+
+# The checker keeps about two threads busy for each one that its job names.
+MUTANT16_CHECK_THREADS = 2
+
+.PHONY: occ12-mutant16 occ12-mutant16-selftest
+
+# mutant16_inputs(folder, mutated queue): both references, the netlist of
+# the mutated queue and the jobs
+define mutant16_inputs
+rm -rf $(1) && mkdir -p $(1)/part/in $(1)/mutant/in && \
+timeout 600 $(call equiv_ref,occ_bin_order,,,,$(1)/part/in/ref.v,$(MUTANT16_PKG) $(MUTANT16_QUEUE)) \
+  > $(1)/ref_part.log 2>&1 && \
+timeout 600 $(call equiv_ref,occ_bin_order,,,,$(1)/mutant/in/ref.v,$(MUTANT16_PKG) $(2)) \
+  > $(1)/ref_mutant.log 2>&1 && \
+timeout 600 $(call module_net,occ_bin_order,$(SLOW_LIB_FILES),$(MUTANT16_THREADS),$(1)/part/in/net.v,$(MUTANT16_PKG) $(2)) \
+  > $(1)/synth.log 2>&1 && \
+cp $(1)/part/in/net.v $(1)/mutant/in/ && \
+$(call module_equiv_job,occ_bin_order,$(SLOW_LIB_FILES),clk,rst_n,reset,$(MUTANT16_CHECK_THREADS)) > $(1)/part/job.yaml && \
+$(call module_equiv_job,occ_bin_order,$(SLOW_LIB_FILES),clk,rst_n,reset,$(MUTANT16_CHECK_THREADS)) > $(1)/mutant/job.yaml \
+|| { echo "inputs of the check not written"; tail -20 $(1)/*.log; exit 1; }
+endef
+
+# mutant16_check(folder): the checker's exit status in $status
+define mutant16_check
+status=0; \
+( cd $$(realpath $(1)) && timeout $(MUTANT16_TIMEOUT) $(EQUIV_RUN) job.yaml > run.log 2>&1 ) || status=$$?; \
+tail -1 $(1)/run.log
+endef
+
+occ12-mutant16: $(OCC12_SOURCE)/applied
+	@mkdir -p $(MUTANT16_DIR)
+	@sed "s/if (e >= int'(write_ptr.index)) begin/if (e >= int'$(MUTANT16_INDEX)) begin/" $(MUTANT16_QUEUE) \
+	  > $(MUTANT16_DIR)/occ_bin_order.sv
+	@! cmp -s $(MUTANT16_QUEUE) $(MUTANT16_DIR)/occ_bin_order.sv || { echo "mutant not written"; exit 1; }
+	@$(call mutant16_inputs,$(MUTANT16_DIR)/check,$(MUTANT16_DIR)/occ_bin_order.sv)
+	@for step in part mutant; do \
+	  echo "mutated queue against the $$step's RTL"; \
+	  $(call mutant16_check,$(MUTANT16_DIR)/check/$$step); \
+	  echo "exit status $$status"; \
+	  [ $$status = 0 ] || exit 1; \
+	done
+
+occ12-mutant16-selftest: $(OCC12_SOURCE)/applied
+	@mkdir -p $(MUTANT16_DIR)
+	@sed "s/distance\[e\] = PTR_W'(e - int'(write_ptr.index));/distance[e] = PTR_W'(e - int'$(MUTANT16_INDEX));/" \
+	  $(MUTANT16_QUEUE) > $(MUTANT16_DIR)/occ_bin_order_spoiled.sv
+	@! cmp -s $(MUTANT16_QUEUE) $(MUTANT16_DIR)/occ_bin_order_spoiled.sv || { echo "distance not spoiled"; exit 1; }
+	@$(call mutant16_inputs,$(MUTANT16_DIR)/spoiled,$(MUTANT16_DIR)/occ_bin_order_spoiled.sv)
+	@echo "spoiled queue against the part's RTL"
+	@$(call mutant16_check,$(MUTANT16_DIR)/spoiled/part); \
+	echo "exit status $$status"; \
+	[ $$status = 1 ]
+
 # -----------------------------------------------------------------------------
 # Spares, placed after the logic and before the clock tree
 # -----------------------------------------------------------------------------
