@@ -27,9 +27,9 @@ overlap the tile by 9 nm)               (its lowest M2 wire is 1.03 um in)
 SLVT at 36% of the top's cells, from    The top's repairs may not use SLVT buffers
 1,731 SLVT repair buffers               or inverters; its logic may still be sized
                                         to SLVT
-Repair at global route added 13,340     The layout tool's noise cures are turned
-buffers to nets into or over the        off; the same step then added 39 buffers
-tiles ("need sharper edges"), and the
+Repair at global route added 13,340     The layout tool's repair against
+buffers to nets into or over the        crosstalk is turned off; the same step
+tiles, for sharper edges, and the       then added 39 buffers
 detailed route stopped at 6,182
 violations
 A clock gate's enable setup of 119 ps   The top's tree may not size its gates to
@@ -40,13 +40,11 @@ logic or tile pins (sign-off's          buffer of its own, which repair may not
 ``port_buffers``)                       remove
 ======================================= ==========================================
 
-The report lines of the two largest faults were:
+The layout tool's report lines of the repair and the detailed route are
+quoted in Twister-OCC tools, section 6. Sign-off reported the clock gate
+as follows:
 
 .. code-block:: text
-
-   [INFO RSZ-9972] Found 9116 net(s) into or over blocks that need sharper edges.
-   [INFO RSZ-0038] Inserted 13340 buffers in 11112 nets.
-   [INFO DRT-0199]   Number of violations = 6182.
 
    fail setup/func/SS: ... to u_dispatch.u_skid.u_head_gate.u_icg ...
         library setup time -119.3 (ICGx8DC_ASAP7_75t_R)

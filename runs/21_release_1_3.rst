@@ -58,7 +58,8 @@ nearest stretch of its row that no start M2 wire crosses, and the tile
 routes clean in one round in about 4 s.
 
 At the top eight gate pins were shut in by held wires, which stops the
-router (DRT-0073) before it routes. The stage reads the router's log, moves
+router before it routes, with an error that names each pin without access
+(Twister-OCC tools, section 6). The stage reads the router's log, moves
 those spares to the nearest stretch without M2, and routes again; a spot
 that held wires close entirely is left to the detailed router by routing
 globally with congestion allowed. Four rounds cleared the top. Cluster

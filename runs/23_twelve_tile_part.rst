@@ -70,12 +70,9 @@ and the clock tree (``flow/occ12/spares.tcl``): 12 clusters of 16 spares
 and two ties in the tile (216 cells) and 35 clusters of nine spares and a
 tie at the top (350 cells, five points with no register in reach left out).
 The gates and tie nets are marked, and the stitcher's removal of unloaded
-drivers now keeps marked cells, since the first pass stopped when it tried
-to remove a spare inverter:
-
-.. code-block:: text
-
-   [ERROR ODB-0362] Attempt to destroy dont_touch instance spare_r0c0_00
+drivers now keeps marked cells, since the first pass stopped with an error
+when it tried to remove the spare inverter ``spare_r0c0_00`` (Twister-OCC
+tools, section 6).
 
 The spares check passes at both levels: every spare input on its
 cluster's tie, no spare output loaded, gates within 3.0 um of their points
@@ -151,25 +148,22 @@ setup and +3.9 ps of hold.
 ==============
 
 The equivalence checker proved the tile, but gave no answer for the top,
-with the final netlist and with the synthesized one alike:
-
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
-
-The bin-order queue alone (``occ_bin_order``) reproduced it. At 12 tiles
-it holds 24 entries behind 5-bit pointers, so before the first reset a
-pointer can name an entry that does not exist, where the RTL reads x. The
-queue passes at 16 tiles (32 entries) and, at 12, from a reset or with the
-RTL's x taken as any value that serves (``golden_x: dont_care``). The whole
-top in mode ``reset`` with both resets named gave no answer within the
-1,800 s budget, with and without the synthesis stages as hints. The
-stages had not been read at all at the top, at either tile count, because
-they instantiate the tile without a definition. With the reference's black
-boxes added to every stage and the x values as don't-care, the top's final
-netlist is proven equal to the RTL in 3.5 s. The sixteen-tile top keeps
-``golden_x: free`` and passes with the stages read as well. The
-verdicts are quoted in ``tools/README.rst``.
+with the final netlist and with the synthesized one alike, because it
+found no relation between the registers of the two designs. The bin-order
+queue alone (``occ_bin_order``) reproduced it. At 12 tiles it holds 24
+entries behind 5-bit pointers, so before the first reset a pointer can
+name an entry that does not exist, where the RTL reads x. The queue passes
+at 16 tiles (32 entries) and, at 12, when checked from a reset or when an
+x of the RTL may stand for any value that serves. The whole top, checked
+from a reset of both clock domains, gave no answer within the 1,800 s
+budget, with and without the synthesis stages as hints. The stages had not
+been read at all at the top, at either tile count, because they
+instantiate the tile without a definition. With the reference's black
+boxes added to every stage and the x values taken as any value, the top's
+final netlist is proven equal to the RTL in 3.5 s. The sixteen-tile top
+keeps the RTL's x as a free value and passes with the stages read as well.
+The checker's settings and verdict lines are given in Twister-OCC tools,
+sections 4 and 6.
 
 8 Benches
 =========

@@ -88,9 +88,10 @@ their logs.
    RESET ARCS PASS (slow)     smp_ready 516.7 ps from rst_n against 741.0 ps
    OPEN  spine_cut            busiest cut at x 130.9 um: 814 nets on 1309 M4 and M6 tracks of a 35.91 um spine, 62.2%, limit 50%
    SPARES CHECK PASS          (both levels, and the self-test fails the spoiled tile as it must)
-   [eqcheck] Verdict: EQUIVALENT (exit 0)   (both levels)
 
-The four-state reset check passed on RTL and netlist at both levels. A run
+The equivalence checker proved both levels equal to their patched RTL, and
+its verdict lines are quoted in Twister-OCC tools, section 6. The
+four-state reset check passed on RTL and netlist at both levels. A run
 of ``.ci/run`` on a clean clone of the same commit, with an empty home,
 passed in 1,710 s beside this run's builds and first sign-offs.
 
