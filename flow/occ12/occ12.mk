@@ -21,7 +21,7 @@ OCC12_MAKE = $(MAKE) OCC12_BUILD=1 NUM_CORES=6 FLOW_DIR=$(OCC12_FLOW_DIR) SIGNOF
              IR_REPORTS=$(OCC12_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR)/occ12 HANDOFF_EXTRA=spares.csv
 
 .PHONY: occ12 occ12-source occ12-sim occ12-flow occ12-signoff occ12-checks occ12-ci-checks occ12-handoff \
-        occ12-readme-image signoff-occ12
+        occ12-readme-image occ12-readme-tile-image signoff-occ12
 
 # =============================================================================
 # Sources
@@ -159,6 +159,12 @@ occ12-readme-image:
 	$(OCC12_MAKE) $(OCC12_FLOW_DIR)/occ/final_small.png
 	@mkdir -p doc/images
 	cp $(OCC12_FLOW_DIR)/occ/final_small.png doc/images/occ12_layout.png
+
+# The small picture of the routed tile
+occ12-readme-tile-image:
+	$(OCC12_MAKE) $(OCC12_FLOW_DIR)/occ_tile/final_small.png
+	@mkdir -p doc/images
+	cp $(OCC12_FLOW_DIR)/occ_tile/final_small.png doc/images/occ12_tile_layout.png
 
 # The twelve-tile part alone, from nothing
 signoff-occ12:
