@@ -9,7 +9,7 @@
 # release 1.4's tile outline, pins and bumps, so that it is a drop-in for
 # that release, and places its spares before the clock tree. Its layout
 # tools always run on six threads, since their results depend on the count.
-GRADE_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_1500.patch eco/occ_skid_direct.patch
+GRADE_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_1500.patch eco/occ_skid_direct.patch eco/bench_lockstep.patch
 GRADE_SOURCE   = build/eco/source_1_6
 GRADE_FLOW_DIR = build/flow/1500
 GRADE_SIGNOFF  = build/signoff/1500
@@ -38,6 +38,16 @@ $(GRADE_SOURCE)/applied: $(GRADE_PATCHES) $(ECO_FROZEN_FILES) flow/eco/source.py
 	@touch $@
 
 grade-source: $(GRADE_SOURCE)/applied
+
+# Release 1.4's RTL with every module and package renamed, which the top
+# bench runs in lockstep with the grade's top
+$(GRADE_SOURCE)/tb/ref/copied: $(GRADE_SOURCE)/applied $(METAL_SOURCE)/applied flow/grade/ref_copy.py
+	@python3 flow/grade/ref_copy.py $(METAL_SOURCE)/design.json $(@D) ref_ > /dev/null
+	@touch $@
+
+# Each run of both benches of the grade
+grade-sim: $(GRADE_SOURCE)/tb/ref/copied
+	@$(MAKE) sim BENCH_CONFIGS="$(GRADE_SOURCE)/designs/occ_tile.json $(GRADE_SOURCE)/design.json" SIM_DIR=build/sim/1500
 
 # =============================================================================
 # Skid buffers against release 1.4's
@@ -97,7 +107,7 @@ skid-equiv: $(GRADE_SOURCE)/applied $(METAL_SOURCE)/applied
 
 skid-equiv-selftest: $(GRADE_SOURCE)/applied $(METAL_SOURCE)/applied
 	@mkdir -p $(SKID_DIR)_spoiled
-	@sed 's/read_slot <= occupied & (read_slot ^ pop);/read_slot <= occupied \& read_slot;/' $(SKID_NEW) \
+	@sed 's/read_slot ^ pop_entry;/read_slot;/' $(SKID_NEW) \
 	  > $(SKID_DIR)_spoiled/occ_skid.sv
 	@! cmp -s $(SKID_NEW) $(SKID_DIR)_spoiled/occ_skid.sv || { echo "read slot not spoiled"; exit 1; }
 	@$(call skid_inputs,$(SKID_DIR)_spoiled,$(SKID_DIR)_spoiled/occ_skid.sv)
@@ -120,7 +130,7 @@ grade: $(GRADE_SOURCE)/applied
 grade-ci-checks:
 	$(GRADE_MAKE) -k gate gate-selftest equiv equiv-selftest early-1500 check-floorplan spares-check
 
-grade-signoff:
+grade-signoff: $(GRADE_SOURCE)/tb/ref/copied
 	$(SIGNOFF_RUN) signoff/occ_tile_1500.toml --record --out $(GRADE_SIGNOFF)/occ_tile
 	$(SIGNOFF_RUN) signoff/occ_1500.toml --record --out $(GRADE_SIGNOFF)/occ
 
@@ -157,7 +167,48 @@ early-1500: $(TILE_DIR)/place.def $(TOP_DIR)/place.def
 
 # Spares before the clock tree
 $(eval $(call spare_stage,$(TILE_DIR),tile))
-$(eval $(call spare_stage,$(TOP_DIR),top))
+
+# At the top the sample port's buffers and registers are set before the
+# tree (flow/grade/skid.tcl), and its registers take clock branches of their
+# own after it (flow/grade/skid_clock.tcl), before routing (specification,
+# section 15.4).
+$(TOP_DIR)/spares.stamp: $(TOP_DIR)/place.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/occ12/spares.tcl flow/top/spares.tcl $<,$(DESIGN_SETTINGS))
+
+$(TOP_DIR)/spares.odb: $(TOP_DIR)/spares.stamp
+	$(call layout_stage,flow/occ12/spares.tcl,$(@D)/place.odb)
+
+$(TOP_DIR)/skid.stamp: $(TOP_DIR)/spares.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/grade/skid.tcl $<,$(DESIGN_SETTINGS) SKID_FANOUT_BUFFER)
+
+$(TOP_DIR)/skid.odb: $(TOP_DIR)/skid.stamp
+	$(call layout_stage,flow/grade/skid.tcl,$(@D)/spares.odb)
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/skid.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/cts.tcl \
+	  flow/scan_stitch.tcl flow/scan_restitch.tcl $<,$(CTS_SETTINGS))
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(call layout_stage,flow/cts.tcl,$(@D)/skid.odb)
+
+# Branch aims in ps before the mean arrival, slow corner, placement's wires
+$(TOP_DIR)/%: export SKID_FANOUT_BUFFER     = BUFx8_ASAP7_75t_L
+$(TOP_DIR)/%: export CTS_LEAF_CELL          = BUFx12f_ASAP7_75t_SL
+$(TOP_DIR)/%: export SKID_DELAY_CELL        = BUFx4f_ASAP7_75t_SL
+$(TOP_DIR)/%: export SKID_EARLINESS         = 7
+$(TOP_DIR)/%: export SKID_CONTROL_EARLINESS = -12
+
+$(TOP_DIR)/skid_clock.stamp: $(TOP_DIR)/cts.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/grade/skid_clock.tcl $<,$(DESIGN_SETTINGS) CTS_LEAF_CELL CTS_ROOT_BUF SKID_EARLINESS SKID_CONTROL_EARLINESS SKID_DELAY_CELL)
+
+$(TOP_DIR)/skid_clock.odb: $(TOP_DIR)/skid_clock.stamp
+	$(call layout_stage,flow/grade/skid_clock.tcl,$(@D)/cts.odb)
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/skid_clock.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/route.tcl $<,$(ROUTE_SETTINGS))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	$(call layout_stage,flow/route.tcl,$(@D)/skid_clock.odb)
 
 # The spares check has no start layout: every spare is free or tied.
 SPARE_CHECK_START =

@@ -50,10 +50,12 @@ proc arrivals {label pattern} {
     [llength $early] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
     [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
 }
-arrivals "skid head" {u_dispatch.u_skid.head_q*/CLK}
-arrivals "skid tail" {u_dispatch.u_skid.tail_q*/CLK}
+arrivals "skid entries" {u_dispatch.u_skid.head_q*/CLK u_dispatch.u_skid.tail_q*/CLK
+                          u_dispatch.u_skid.entry_q*/CLK}
+arrivals "port register" {u_dispatch.u_skid.in_q*/CLK}
 arrivals "skid ready" {u_dispatch.u_skid.*ready_q*/CLK}
-arrivals "skid occupancy" {u_dispatch.u_skid.*_full*/CLK}
+arrivals "skid occupancy" {u_dispatch.u_skid.*_full*/CLK u_dispatch.u_skid.occupied*/CLK
+                           u_dispatch.u_skid.full*/CLK u_dispatch.u_skid.read_slot*/CLK}
 
 # -----------------------------------------------------------------------------
 # Worst paths of the sample port

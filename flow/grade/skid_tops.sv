@@ -2,6 +2,11 @@
 // skid_tops.sv : the top's two skid buffers, as the top sets them
 // =============================================================================
 
+// The head is compared while the buffer holds a beat. With none held, the
+// grade's head shows the port register and release 1.4's what its last
+// reset left in its head entry; the top's lockstep bench runs compare every
+// port of the block against release 1.4's in each cycle.
+
 // Sample port: a 256-bit beat and two 16-bit copies of the lane flags, the
 // first copy marked
 module skid_sample (
@@ -18,10 +23,26 @@ module skid_sample (
   output logic         marked
 );
 
+  logic [287:0] head;
+
   occ_skid #(
     .WIDTH    (288),
     .MARK_MASK({16'h0000, 16'hFFFF, 256'h0})
-  ) u_skid (.*);
+  ) u_skid (
+    .clk,
+    .rst_n,
+    .port_rst_n,
+    .run,
+    .in_valid,
+    .in_ready,
+    .in_data,
+    .out_valid,
+    .out_data (head),
+    .out_take,
+    .marked
+  );
+
+  assign out_data = out_valid ? head : '0;
 
 endmodule
 
@@ -40,8 +61,24 @@ module skid_triangle (
   output logic         marked
 );
 
+  logic [255:0] head;
+
   occ_skid #(
     .WIDTH(256)
-  ) u_skid (.*);
+  ) u_skid (
+    .clk,
+    .rst_n,
+    .port_rst_n,
+    .run,
+    .in_valid,
+    .in_ready,
+    .in_data,
+    .out_valid,
+    .out_data (head),
+    .out_take,
+    .marked
+  );
+
+  assign out_data = out_valid ? head : '0;
 
 endmodule
