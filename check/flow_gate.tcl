@@ -82,6 +82,13 @@ foreach corner $gate_corners {
 tee -variable graph_text -quiet {report_checks}
 puts -nonewline $graph_text
 
+# The wires are extracted before the constraints are read, as sign-off does,
+# because the port budgets' reference register is chosen from the clock
+# arrivals when they are read: chosen on unextracted wires, it read the
+# 1.5 GHz grade's sample inputs up to 5 ps apart from sign-off.
+source $env(SET_RC_TCL)
+extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+
 set clock_tree_built 1
 set sdc_text ""
 if {[catch {tee -variable sdc_text -quiet "read_sdc $env(GATE_SDC)"} message]} {
@@ -97,9 +104,6 @@ if {[catch {tee -variable sdc_text -quiet "read_sdc $env(GATE_SDC)"} message]} {
     result PASS sdc "$env(GATE_SDC) read without a warning"
   }
 }
-
-source $env(SET_RC_TCL)
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 
 # -----------------------------------------------------------------------------
 # Unconstrained endpoints

@@ -210,6 +210,33 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/skid_clock.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(call layout_stage,flow/route.tcl,$(@D)/skid_clock.odb)
 
+# -----------------------------------------------------------------------------
+# Sample port's window on the routed top, between the repair round and the
+# final stage
+# -----------------------------------------------------------------------------
+# Aims of the port's ends in ps as each corner alone reads them, the cell of
+# a last pad, and the delay cells tried in front of each branch's trunk
+$(TOP_DIR)/%: export WINDOW_SETUP_SLACK = 2
+$(TOP_DIR)/%: export WINDOW_HOLD_SLACK  = 2
+$(TOP_DIR)/%: export WINDOW_PAD_CELL    = BUFx2_ASAP7_75t_SL
+$(TOP_DIR)/%: export WINDOW_DELAY_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+                                          BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
+WINDOW_SETTINGS = $(ECO_SETTINGS) WINDOW_SETUP_SLACK WINDOW_HOLD_SLACK WINDOW_PAD_CELL WINDOW_DELAY_CELLS
+
+$(TOP_DIR)/window.stamp: $(TOP_DIR)/eco.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/grade/window.tcl \
+	  flow/grade/window_corner.tcl $<,$(WINDOW_SETTINGS))
+
+$(TOP_DIR)/window.odb: $(TOP_DIR)/window.stamp
+	$(call layout_stage,flow/grade/window.tcl,$(@D)/eco.odb)
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/window.odb FORCE
+	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/finish.tcl $<,$(FINISH_SETTINGS))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(call layout_stage,flow/finish.tcl,$(@D)/window.odb)
+
 # The spares check has no start layout: every spare is free or tied.
 SPARE_CHECK_START =
 
