@@ -126,9 +126,10 @@ grade: $(GRADE_SOURCE)/applied
 	$(GRADE_MAKE) grade-flow
 
 # The gate, equivalence, early sign-off and floorplan and spares checks of
-# the flow's results
+# the flow's results, and the skid's proof against release 1.4's
 grade-ci-checks:
 	$(GRADE_MAKE) -k gate gate-selftest equiv equiv-selftest early-1500 check-floorplan spares-check
+	$(MAKE) skid-equiv skid-equiv-selftest
 
 grade-signoff: $(GRADE_SOURCE)/tb/ref/copied
 	$(SIGNOFF_RUN) signoff/occ_tile_1500.toml --record --out $(GRADE_SIGNOFF)/occ_tile
