@@ -1762,7 +1762,8 @@ abstract, and its core clock runs at 667 ps (1.5 GHz). Both levels are built
 afresh by the project's flow from release 1.4's sources, under the grade's
 own constraints, with the spares of section 13 placed before the clock
 tree as in the twelve-tile part (section 14.4). The figures of this section
-are from run 25, the grade's first full pass through the flow.
+are from run 25, which took the grade from its first pass through the flow
+to its final layouts.
 
 15.1 Function and outline
 -------------------------
@@ -1873,24 +1874,111 @@ more than the setup budget of 97 to 105 ps. No window therefore exists with
 the released skid and tree, whatever the sizing or threshold voltage, and
 hold buffers only move the miss from one corner to the other.
 
-Three changes open the window, and together they leave about 20 ps at
-the slow corner.
+A path of cells therefore cannot serve both corners, and the window can
+only come from the clock, whose tree stages carry much wire and slow down
+about 1.4 times from the fast corner to the slow one, against 2.2 to 2.6
+for a cell. Clocking the port's capture registers earlier than the mean by
+one picosecond at the fast corner costs about 1.4 ps of setup at the slow
+one and gains 1 ps of hold, where a hold buffer costs 2.4 ps for the same
+gain. The grade takes three steps, built as section 15.5 describes.
 
-* The entries load straight from the port buffers. The pin and port buffer
-  alone take about 24 ps at the fast corner and 52 ps at the slow one.
-* Hold is made up in wire between the port buffer and the entries, whose
-  delay is nearly the same at both corners. The 25 to 30 ps of wire that the
-  fast corner needs cost about the same at the slow one.
-* The skid's registers are clocked on one short branch at the reference's
-  arrival at both corners. The derates alone make C\ :sub:`s` about 30 ps
-  and C\ :sub:`h` about 20 ps. In run 25 the skid's 580 registers spread
-  over 5 ps, and the worst of them adds 8 ps to C\ :sub:`s` and 14 ps to
-  C\ :sub:`h`, because the branch to the west edge carries more wire than
-  the reference's and the reference itself lies a few picoseconds off the
-  mean.
+* The port's data is registered in every cycle, straight from the port
+  buffers, in a port register of its own ahead of the skid's two entries.
+  No gate stands between a sample input's buffer and its flop, so the data
+  path is the pin and the buffer alone, about 50 ps at the slow corner and
+  22 ps at the fast one.
+* The port's valid reaches the push flop and the two ready flops through
+  one gate. Each next value is formed from flops for either level of the
+  valid, which only selects.
+* The port register and the three control flops take clock branches of
+  their own, earlier than the mean by some 15 to 30 ps at the fast corner,
+  and the hold that remains is made up by weakening the cells that drive
+  the ends, a few picoseconds each, before any hold buffer.
 
 ``smp_ready`` comes from its own flop beside the pin, through one gate that
-the port's reset synchronizer forces low. In run 25 it misses setup by
-1.8 ps at the slow corner and has +39.0 ps of hold at the fast one, so it
-gains from the same clock change.
+the port's reset synchronizer forces low. In the first pass of run 25 it
+missed setup by 1.8 ps at the slow corner with +39.0 ps of hold at the fast
+one, and its flop's early branch gives it the setup that it lacked.
+
+15.5 Sample skid and its clock
+------------------------------
+
+The skid keeps its ports and its behavior at them in every cycle, so the
+dispatcher and the block's ports see release 1.4's skid. Inside it, the
+port register (``in_q``) takes the port's data in every cycle, and
+``pushed_q`` records that a beat was taken at that edge. A taken beat is
+the newest one held, in the port register, for one cycle. It then moves to
+the free entry unless it leaves at once, so the port register and the two
+entries never hold more than the two beats that release 1.4 holds. The
+head is the entry at the read slot while an entry holds a beat, and the
+port register otherwise, which also gives release 1.4's head in every cycle
+after the first beat. A free entry takes the port register in every cycle,
+so its enable comes from its own hold flag alone.
+
+The skid's module is proved equal to release 1.4's at its ports,
+sequentially from a core reset, with the head compared while the buffer
+holds a beat (``make skid-equiv``). With none held, the grade's head shows
+the port register and release 1.4's what its last reset left in its head.
+Every run of the top testbench also runs release 1.4's top beside the
+grade's, from the same inputs, and compares every port in every cycle
+(``make grade-sim``).
+
+The flow places each sample input's buffer at its pin and gives the
+buffers of a slot's valid and last bits, which feed three copies, a
+stronger cell. The skid's flops are LVT, whose setup at the slow corner is
+about 8 ps shorter than RVT's. After the clock tree, the port register and
+the control flops leave the tree's leaves for branches of their own, each
+a trunk buffer at their centroid and leaves below it, tapped higher in the
+tree and brought back with delay buffers to an aim before the mean arrival
+(``flow/grade/skid_clock.tcl``). After the repair round, a stage of its own
+(``flow/grade/window.tcl``) reads the routed ends as sign-off does, one
+corner a session, gives each branch the delay buffer that leaves the best
+margin, and makes the cell that drives each end still short of hold weaker
+one step at a time while every end keeps its setup aim of 2 ps.
+
+The table below gives the sample port on the grade's final top of run 25,
+one corner a session on the flow's extraction.
+
+==================================== ============= =============
+End                                  Setup, slow   Hold, fast
+==================================== ============= =============
+Port register (288 flops)            +1.5 ps       +1.9 ps
+Push and ready flops                 +2.4 ps       +2.6 ps
+``smp_ready``                        +5.3 ps       +36.8 ps
+==================================== ============= =============
+
+15.6 Paths by class
+-------------------
+
+The worst setup path of each class on the grade's final layouts of run 25
+is below, at the slow corner on the flow's extraction. The tile closes on
+threshold voltage and sizing alone, with 10.9% SLVT against release 1.4's
+7.7%, and its outline and utilization are release 1.4's.
+
+================ ========== ==============================================
+Class            Slack      Worst path
+================ ========== ==============================================
+Splat loop       +37.3 ps   stored depth to the pixel's clock gate enable
+Subtractor       +27.3 ps   scene depth through release 1.2's rule
+Z-test           +25.6 ps   difference into the product register
+Raster           +23.4 ps   depth plane step into the row register
+Tile links       +37.6 ps   tile output to ``scan_out``; inputs +75.5 ps
+Tile inputs      +33.6 ps   spine stage into a tile's lane register
+Tile outputs     +99.2 ps   mask data into the west mask stage
+Mask gather      +54.5 ps   ``msk_ready`` into the mask output's gate
+Triangle bus     +12.2 ps   bin order into the broadcast bus's gate
+Dispatch         +18.3 ps   tile enables into the lane count
+Sample inputs    +1.5 ps    section 15.5
+================ ========== ==============================================
+
+15.7 Spares at 667 ps
+---------------------
+
+Section 13.3 puts a one-gate fix from a spare cluster at about 63 ps at the
+slow corner. On the grade's final layouts of run 25, 96.3% of the tile's
+registers (4,668 of 4,849) and 88.8% of the top's (5,605 of 6,315) keep at
+least 60 ps of setup at their data pins, against 95.5% and 90.9% in release
+1.2 at 741 ps. The spare plan's reach therefore stands at the grade's
+period, and the paths under 60 ps, the sample port and the classes above,
+cannot take an added gate.
 
