@@ -37,13 +37,13 @@ $(GRADE_SOURCE)/applied: $(GRADE_PATCHES) $(ECO_FROZEN_FILES) flow/eco/source.py
 	@python3 flow/eco/source.py $(GRADE_SOURCE) designs/occ_tile.json design.json
 	@touch $@
 
-grade-source: $(GRADE_SOURCE)/applied
-
 # Release 1.4's RTL with every module and package renamed, which the top
 # bench runs in lockstep with the grade's top
 $(GRADE_SOURCE)/tb/ref/copied: $(GRADE_SOURCE)/applied $(METAL_SOURCE)/applied flow/grade/ref_copy.py
 	@python3 flow/grade/ref_copy.py $(METAL_SOURCE)/design.json $(@D) ref_ > /dev/null
 	@touch $@
+
+grade-source: $(GRADE_SOURCE)/applied $(GRADE_SOURCE)/tb/ref/copied
 
 # Each run of both benches of the grade
 grade-sim: $(GRADE_SOURCE)/tb/ref/copied
@@ -122,7 +122,7 @@ ifndef GRADE_BUILD
 # =============================================================================
 # The grade
 # =============================================================================
-grade: $(GRADE_SOURCE)/applied
+grade: $(GRADE_SOURCE)/applied $(GRADE_SOURCE)/tb/ref/copied
 	$(GRADE_MAKE) grade-flow
 
 # The gate, equivalence, early sign-off and floorplan and spares checks of
@@ -216,14 +216,18 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 # final stage
 # -----------------------------------------------------------------------------
 # Aims of the port's ends in ps as each corner alone reads them, the cell of
-# a last pad, and the delay cells tried in front of each branch's trunk
+# a last pad, the farthest that a port register may stand from the mean
+# arrival (sign-off allows 5% of the period, 33.35 ps), and the delay cells
+# tried in front of each branch's trunk
 $(TOP_DIR)/%: export WINDOW_SETUP_SLACK = 2
 $(TOP_DIR)/%: export WINDOW_HOLD_SLACK  = 2
 $(TOP_DIR)/%: export WINDOW_PAD_CELL    = BUFx2_ASAP7_75t_SL
+$(TOP_DIR)/%: export WINDOW_PORT_SKEW   = 30
 $(TOP_DIR)/%: export WINDOW_DELAY_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
                                           BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
-WINDOW_SETTINGS = $(ECO_SETTINGS) WINDOW_SETUP_SLACK WINDOW_HOLD_SLACK WINDOW_PAD_CELL WINDOW_DELAY_CELLS
+WINDOW_SETTINGS = $(ECO_SETTINGS) WINDOW_SETUP_SLACK WINDOW_HOLD_SLACK WINDOW_PAD_CELL WINDOW_PORT_SKEW \
+                  WINDOW_DELAY_CELLS
 
 $(TOP_DIR)/window.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/grade/window.tcl \
