@@ -305,8 +305,10 @@ release 1.6 (specification, section 15).
        with its clock tree and extraction, and a grade with no window there
        stops as a listed miss with its figures.
      - The sample inputs' and ``smp_ready``'s setup and hold at both corners
-       on the grade's routed top and at sign-off, in the trial's run record
-       (run 25).
+       on the grade's routed top and at sign-off (run 25). The port register,
+       its clock branches and the window stage meet setup and hold at
+       sign-off, but the branch leaves the port's registers 38.2 ps from the
+       mean arrival, over sign-off's 33.35 ps (``signoff/pending``).
      - open
    * - G2
      - The top reads 1.79% of static drop at 1.35 GHz, about 1.99% of its
@@ -317,8 +319,11 @@ release 1.6 (specification, section 15).
      - M9 and the bump feed points stay as release 1.4 has them. The margin
        comes from M8 (power only) and the via arrays, with the drop
        estimated from the placed grade's power at 1.5 GHz before routing.
-     - The abstract comparison (``make lef-compare`` in the grade's build,
-       supply pins included) and the IR split at the grade's sign-off.
+     - The abstract comparison (``make lef-compare`` in the grade's build)
+       finds the grade's top LEF equal to release 1.4's, supply pins
+       included (run 25). The top's drop at sign-off reads 2.12% on VSS,
+       over its 2.0%, with the release's grid; the grid's M8 and vias were
+       not derived again (``signoff/pending``).
      - open
    * - G3
      - A stage added on the sample beat or the mask bus delays each bin's
@@ -331,9 +336,11 @@ release 1.6 (specification, section 15).
        proven at the ports sequentially from reset against release 1.4's
        RTL, or else compared in lockstep with release 1.4's RTL on every
        bench run. A closure that needs a latency change is a listed miss.
-     - The sequential proof of each changed unit and the lockstep bench
-       runs (``make grade-sim``), recorded with their results.
-     - open
+     - The equivalence checker proves both of the grade's skids equal to
+       release 1.4's module at their ports from a core reset, the head
+       compared while the buffer holds a beat, and every top bench run
+       compares every port with release 1.4's top in lockstep (run 25).
+     - covered
    * - G4
      - A fourth sixteen-tile flow in CI, beside the benches (4 threads), the
        sixteen-tile chain (8) and the twelve-tile flow (6), takes CI past
@@ -343,8 +350,11 @@ release 1.6 (specification, section 15).
        times. Past 30 minutes, the frozen ECO, spares and metal steps of
        releases 1.2 to 1.4 move to ``make signoff``, and CI keeps every
        part's flow at every level through detailed routing.
-     - The time of a clean-clone CI run, recorded in the project overview.
-     - open
+     - The time of a CI run on a clean clone with the grade, 1,733 s
+       (29 minutes) for ``8d10991``, with the lanes at four, eight and six
+       threads and the ECO, spares and metal steps still in CI, as the
+       project overview records it (section 2).
+     - covered
    * - G5
      - The twelve-tile part is asked both to stay unchanged and to gain a
        bench run (mutant 8), which renews its bench and mutant rows and
@@ -361,8 +371,9 @@ release 1.6 (specification, section 15).
        so the 5% gate at placement cannot judge the sample window.
      - low
      - The window is judged after the tree, on extraction (G1).
-     - As G1.
-     - open
+     - As G1: the window was judged on the routed top one corner a session
+       and at sign-off (run 25).
+     - covered
    * - G7
      - The interface document and the top's constraints give the reset and
        crossing bounds as 741 ps.
@@ -376,5 +387,7 @@ release 1.6 (specification, section 15).
        register slack at 741 ps.
      - low
      - The grade's section restates the reach from its own slack.
-     - Specification section 15.7, from the grade's sign-off extraction.
-     - open
+     - Specification section 15.7, from the grade's final layouts on the
+       flow's extraction (run 25): 96.3% of the tile's registers and 88.8%
+       of the top's keep 60 ps of setup.
+     - covered

@@ -913,3 +913,48 @@ Run 24 gathered it from the release run's build.
 
 The file names and the module names (``occ``, ``occ_tile``) equal those of
 the sixteen-tile macro, so one chip can hold only one of the two parts.
+
+15 1.5 GHz grade
+================
+
+Release 1.6 is to add a 1.5 GHz grade of the sixteen-tile macro that the
+chip can take in place of release 1.4 with no change around it
+(specification, section 15). It keeps release 1.4's outline, pin places,
+abstract, supply straps and bump feed points, and its ports behave as
+release 1.4's in every cycle, with the port delays outside the block of
+section 4 in picoseconds. Its core clock runs at 667 ps, so every bound of
+one ``clk`` period is 667 ps (interface document, section 11). The figures
+below are from run 25, on the grade's working build. The grade is not yet
+signed off: its sample port's registers stand 38.2 ps from the mean clock
+arrival against sign-off's 33.35 ps, and its top drops 2.12% on VSS against
+2.0%.
+
+15.1 Drop-in
+------------
+
+The grade's top abstract is compared with release 1.4's, field by field
+(``make lef-compare`` in the grade's build), and is equal in size, class,
+origin, every signal and supply pin's layer and shapes, and obstructions.
+The tile keeps its outline, 50.976 x 96.120 um, and the top places its
+sixteen copies where release 1.4 does. The grade has timing views of its
+own, at 667 ps, which replace release 1.4's.
+
+15.2 Power and drop
+-------------------
+
+The power below is sign-off's estimate of the sustained workload at the
+typical corner, as in section 11, with the clock at 1.5 GHz.
+
+=================================== ============ ============
+Part                                Release 1.4  Grade
+=================================== ============ ============
+the top's own logic and clock tree  14.4 mW      18.6 mW
+16 tiles                            77.6 mW      87.7 mW
+macro                               92.0 mW      106.3 mW
+=================================== ============ ============
+
+The static drops of the grade's levels are 0.65% in each tile and, at the
+top from the bumps of section 5.2, 2.12% on VSS, over the top's share of
+2.0%. The worst point is a clock buffer in the west of the spine, among the
+sample port's registers. The chip's feed to the M9 straps must stay at least
+as dense as section 5.2 asks.

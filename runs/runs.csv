@@ -32,3 +32,6 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 24,occ12,eac048c+eco+metal+occ12,a8917fb,final,3.5,0,3.9,0,0,61996,21641,78,3.7,runs/24_release_1_5.rst
 24,occ_tile,eac048c+eco+metal,a8917fb,final,11.3,0,8.7,0,0,3066,15845,67,7.7,runs/24_release_1_5.rst
 24,occ,eac048c+eco+metal,a8917fb,final,1.1,0,5.4,0,0,82401,24608,78,5.1,runs/24_release_1_5.rst
+25,occ_tile_1500,eac048c+eco+metal+1500,e8735d3,final,29.2,0,8.2,0,0,3072,15745,67,10.9,runs/25_grade_1500.rst
+25,occ_1500,eac048c+eco+metal+1500,e8735d3,final,-54.2,-15625.1,-0.8,0,0,82356,24211,78,6.5,runs/25_grade_1500.rst
+25,occ_1500,eac048c+eco+metal+1500+skid,222515d,final,0.4,0,0.2,0,0,82629,24654,79,3.4,runs/25_grade_1500.rst
