@@ -380,8 +380,11 @@ release 1.6 (specification, section 15).
      - low
      - The grade's constraints (``sdc/1500``) and its interface section
        carry 667 ps, and the reset arcs check holds the grade to 667 ps.
-     - The reset arcs check on the grade's routed top.
-     - open
+     - The grade's constraints (``sdc/1500``) bound every crossing and reset
+       path by 667 ps, which sign-off's constraint checks read, and the reset
+       arcs check holds the grade's routed top to 667 ps at both corners
+       (575.2 ps at the slow one, run 25).
+     - covered
    * - G8
      - The spare plan's reach (specification section 13.3) rests on
        register slack at 741 ps.

@@ -167,12 +167,31 @@ Two misses remain, each in its own row of ``signoff/pending``:
 6 Own checks
 ============
 
-On the grade's build, the equivalence checker proves both final netlists
-equal to the grade's RTL, the abstract comparison finds the top's LEF equal
-to release 1.4's in size, pins, supply pins and obstructions, and the spares
-check passes at both levels (216 spares a tile, 350 at the top). The
-floorplan check fails only on the spine cut, 1,088 nets on 1,309 tracks
-(83.1%), as for release 1.4, in its own row of ``signoff/pending``.
+On the grade's build, with sign-off's extraction where a check reads it:
+
+==================================== ==========================================
+Check                                Result
+==================================== ==========================================
+Equivalence, both final netlists     proved equal to the grade's RTL
+Abstract against release 1.4's       equal in size, pins, supply pins, obstructions
+Flat timing, slow                    fails: three flag bits of the port register,
+                                     worst -2.6 ps (4 ends, -6.3 ps)
+Flat timing, fast                    passes; link budgets 25.6 and 18.4 ps
+Scan shift                           4 tile and 19 top chains pass
+Four-state reset                     passes at both levels
+Splat loop at 667 ps                 +78.5 ps, 128 gate enables, no exception
+Reset arcs at 667 ps                 575.2 ps at the slow corner (``ring_out_valid``)
+Tile insertion and spread            86.0 to 106.0 ps; spread 20.0 ps, fails
+IR split                             top 2.12% on VSS, fails; tile 0.65%
+Floorplan                            the spine cut, 1,088 nets (83.1%), open
+Spares, both levels, and self-test   pass
+==================================== ==========================================
+
+Flat timing counts the port budgets from the register nearest the mean of
+all 83,769 registers of both levels, a tile's, where sign-off counts from
+the top's own, and so reads the three slowest flag bits 2.6 ps short where
+sign-off reads the top +0.4 ps. Each miss has its row in
+``signoff/pending``.
 
 7 Twelve-tile part
 ==================

@@ -21,7 +21,7 @@ GRADE_MAKE = $(MAKE) GRADE_BUILD=1 NUM_CORES=6 FLOW_DIR=$(GRADE_FLOW_DIR) SIGNOF
              IR_REPORTS=$(GRADE_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR)/1500 HANDOFF_EXTRA=spares.csv
 
 .PHONY: grade grade-source grade-sim grade-flow grade-signoff grade-checks grade-ci-checks grade-handoff \
-        signoff-1500
+        grade-readme-image signoff-1500
 
 # =============================================================================
 # Sources
@@ -140,6 +140,12 @@ grade-checks:
 
 grade-handoff:
 	$(GRADE_MAKE) handoff-levels
+
+# The small picture of the routed top for the README
+grade-readme-image:
+	$(GRADE_MAKE) $(GRADE_FLOW_DIR)/occ/final_small.png
+	@mkdir -p doc/images
+	cp $(GRADE_FLOW_DIR)/occ/final_small.png doc/images/occ1500_layout.png
 
 # The grade alone, from nothing
 signoff-1500:
