@@ -158,7 +158,11 @@ Two misses remain, each in its own row of ``signoff/pending``:
   setup and hold alone. Bounded to 32 ps, as tried on the same repair
   round, it kept the bound but left three flag bits of the port register
   0.4 ps short of hold one corner a session. Those bits feed three copies
-  each, so their buffers are the slowest to weaken.
+  each, so their buffers are the slowest to weaken. Giving each copy a
+  port buffer of its own, with the bound, moved the top's placement and
+  tree from the repair round on, and the port's data then read 12.1 ps
+  short of setup before the window stage and 6.0 ps short of hold after
+  its branch; that build was not finished and is not in the flow.
 * The top's static drop on VSS is 2.12% against its 2.0%, at a clock leaf
   buffer in the west of the spine, among the port's new branches. The grid
   is release 1.4's; its M8 and vias were not derived again for the grade's
