@@ -1,6 +1,6 @@
-==============================================================
-Run 25: the 1.5 GHz grade, trial, sample window and first signs
-==============================================================
+=================================================================
+Run 25: the 1.5 GHz grade, trial, sample window and first sign-offs
+=================================================================
 
 1 Purpose
 =========
