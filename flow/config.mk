@@ -82,6 +82,11 @@ export TILE_OUTLINE      =
 export TILE_SUPPLY_LAYER = M6
 export TOP_SUPPLY_LAYER  = M9
 
+# Top M8 straps in um, one of each supply in every pitch
+export TOP_M8_WIDTH   = 1.6
+export TOP_M8_SPACING = 1.6
+export TOP_M8_PITCH   = 10.8
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
@@ -216,6 +221,7 @@ FLOORPLAN_SETTINGS = $(DESIGN_SETTINGS) PLACE_SITE MAKE_TRACKS TAP_CELL_NAME \
                      CENTER_COLUMN DIE_MARGIN TILES
 SCAN_SETTINGS      = $(DESIGN_SETTINGS)
 GRID_SETTINGS      = $(DESIGN_SETTINGS) TILE_SUPPLY_LAYER TOP_SUPPLY_LAYER
+$(TOP_DIR)/%: GRID_SETTINGS += TOP_M8_WIDTH TOP_M8_SPACING TOP_M8_PITCH
 PINS_SETTINGS      = $(DESIGN_SETTINGS) IO_PLACER_H IO_PLACER_V
 PLACE_SETTINGS     = $(DESIGN_SETTINGS) PLACE_DENSITY GPL_TIMING_DRIVEN \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER TILE_SCAN_CHAINS \
