@@ -97,10 +97,30 @@ proc route_changes {} {
 # setup ends read apart from the routed ones. On the extracted layout each
 # branch takes one more delay buffer in front of its trunk, of the cell
 # among WINDOW_DELAY_CELLS (or none) that leaves its ends the best of their
-# worst setup and worst hold slack, judged with the new buffer's short nets
-# unextracted, ahead of the hold work below.
+# worst setup and worst hold slack while its registers stay within
+# WINDOW_PORT_SKEW of the mean arrival, judged with the new buffer's short
+# nets unextracted, ahead of the hold work below.
 extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
 window_report before [set_aims]
+
+# Sign-off holds every register on a port path within WINDOW_PORT_SKEW of
+# the mean arrival at each corner (midway between early and late). A
+# branch that leaves one of its registers further off is not taken.
+proc branch_skew {patterns} {
+  set found [::clock_arrival::sinks clk]
+  set names [lmap pin [get_pins [lmap pattern $patterns { string map {/D /CLK} $pattern }]] { get_full_name $pin }]
+  set worst 0.0
+  foreach corner {slow fast} {
+    set pins [dict get $found $corner]
+    set mean [::clock_arrival::mean $pins]
+    dict for {pin time} $pins {
+      if {[get_full_name $pin] in $names} {
+        set worst [expr {max($worst, abs($time - $mean))}]
+      }
+    }
+  }
+  return $worst
+}
 
 proc branch_margin {patterns} {
   set pins  [get_pins $patterns]
@@ -120,8 +140,7 @@ foreach {name delays patterns} $branches {
   set net   [odb::dbNet_create $block skid_${name}_window_clk]
   $net setSigType CLOCK
   set delay ""
-  set best  [list "" [branch_margin $patterns]]
-  puts [format "%s branch: no delay, margin %.1f ps" $name [lindex $best 1]]
+  set tried [list [list "" [branch_margin $patterns] [branch_skew $patterns]]]
   foreach cell $env(WINDOW_DELAY_CELLS) {
     if {$delay eq ""} {
       set delay [odb::dbInst_create $block [$db findMaster $cell] skid_${name}_window]
@@ -134,10 +153,21 @@ foreach {name delays patterns} $branches {
     } else {
       replace_cell [get_cells [$delay getName]] $cell
     }
-    set margin [branch_margin $patterns]
-    puts [format "%s branch: %s, margin %.1f ps" $name $cell $margin]
-    if {$margin > [lindex $best 1]} {
-      set best [list $cell $margin]
+    lappend tried [list $cell [branch_margin $patterns] [branch_skew $patterns]]
+  }
+
+  # The best margin among the cells that keep the skew; the least skew if
+  # none does
+  set best ""
+  foreach entry $tried {
+    lassign $entry cell margin skew
+    puts [format "%s branch: %s, margin %.1f ps, %.1f ps off the mean" $name \
+      [expr {$cell eq "" ? "no delay" : $cell}] $margin $skew]
+    if {$skew <= $env(WINDOW_PORT_SKEW) && ($best eq "" || [lindex $best 2] > $env(WINDOW_PORT_SKEW)
+                                            || $margin > [lindex $best 1])} {
+      set best $entry
+    } elseif {$best eq "" || ([lindex $best 2] > $env(WINDOW_PORT_SKEW) && $skew < [lindex $best 2])} {
+      set best $entry
     }
   }
   if {[lindex $best 0] eq ""} {
@@ -154,89 +184,171 @@ global_connect
 route_changes
 
 # -----------------------------------------------------------------------------
-# Hold at the port's ends
+# Drivers and pads at the port's ends
 # -----------------------------------------------------------------------------
-# Ends under WINDOW_HOLD_SLACK take buffers at their pins where setup keeps
-# WINDOW_SETUP_SLACK, judged on the extracted wires.
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
-window_report branches [set_aims]
+# Each end is moved along its own trade of setup for hold by the cell that
+# drives it, judged on the extracted wires. The driver of an end short of an
+# aim takes, among the port buffers of every size at LVT and RVT (or, for a
+# gate, its own cell at each threshold voltage), the cell that leaves the
+# ends it drives the best of their worst setup and hold margins. The steps
+# between these cells are 2 to 10 ps at the slow corner. A driver whose ends
+# stay short of hold then pads them (pad_driver below). A resized driver's
+# wire is routed again, which moves its ends by a few ps, so the work is
+# done in WINDOW_ROUNDS rounds, each on the wires of the round before.
+set sizes {BUFx8 BUFx6f BUFx4f BUFx4 BUFx3 BUFx2}
 
-global_route -start_incremental
+proc candidates {cell} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $cell -> base vt]} {
+    return [list $cell]
+  }
+  if {$base in $::sizes} {
+    set found {}
+    foreach size $::sizes {
+      lappend found ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
+    }
+    return $found
+  }
+  return [list ${base}_ASAP7_75t_SL ${base}_ASAP7_75t_L ${base}_ASAP7_75t_R]
+}
+
+proc margin {pin} {
+  set name [get_full_name $pin]
+  expr {min([get_property $pin slack_max] - $::setup_aim($name), [get_property $pin slack_min] - $::hold_aim($name))}
+}
+
+proc has_aim {pin} {
+  info exists ::setup_aim([get_full_name $pin])
+}
+
+proc driver_of {pin} {
+  get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+}
+
+proc loads_of {cell} {
+  get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+    -filter "direction == input"
+}
+
+# The port's ends that a cell drives, straight or through a pad
+proc ends_of {cell} {
+  set found {}
+  foreach load [loads_of $cell] {
+    if {[has_aim $load]} {
+      lappend found $load
+    } elseif {[string match window_pad* [get_full_name [get_cells -of_objects $load]]]} {
+      foreach end [loads_of [get_cells -of_objects $load]] {
+        if {[has_aim $end]} {
+          lappend found $end
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc driver_margin {cell} {
+  tcl::mathfunc::min {*}[lmap end [ends_of $cell] { margin $end }]
+}
+
+# Gives a driver its best cell; returns 1 when it changed
+proc balance {cell} {
+  set inst [$::block findInst [get_full_name $cell]]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old  [get_property $cell ref_name]
+  set best [list $old [driver_margin $cell]]
+  foreach candidate [candidates $old] {
+    if {$candidate eq $old} continue
+    replace_cell $cell $candidate
+    set score [driver_margin $cell]
+    if {$score > [lindex $best 1]} {
+      set best [list $candidate $score]
+    }
+  }
+  replace_cell $cell [lindex $best 0]
+  $inst setDoNotTouch $kept
+  if {[lindex $best 0] ne $old} {
+    puts [format "%s: %s to %s, margin %.1f ps" [get_full_name $cell] $old {*}$best]
+    return 1
+  }
+  return 0
+}
+
+proc short_of {pin kind} {
+  set name [get_full_name $pin]
+  if {$kind eq "hold"} {
+    return [expr {[get_property $pin slack_min] < $::hold_aim($name)}]
+  }
+  return [expr {[get_property $pin slack_max] < $::setup_aim($name)}]
+}
+
+# A pad adds about 1.7 times more delay at the slow corner than at the fast
+# one, where an end's own trade of setup for hold is about 2.3, so padding
+# every end of a driver that is short of hold and making the driver stronger
+# again widens their common window. The pads stay only where the driver's
+# worst margin grows.
+proc pad_driver {cell} {
+  set before [driver_margin $cell]
+  set old    [get_property $cell ref_name]
+  set pads   {}
+  foreach end [ends_of $cell] {
+    if {[short_of $end hold] && ![string match window_pad* [get_full_name [driver_of $end]]]} {
+      lappend pads [insert_buffer -load_pins [list $end] -buffer_cell $::env(WINDOW_PAD_CELL) \
+                      -buffer_name window_pad -net_name window_pad_net]
+    }
+  }
+  if {![llength $pads]} {
+    return 0
+  }
+  balance $cell
+  if {[driver_margin $cell] > $before} {
+    puts [format "%s: %d pads, margin %.1f to %.1f ps" [get_full_name $cell] [llength $pads] $before [driver_margin $cell]]
+    return [llength $pads]
+  }
+  remove_buffers $pads
+  set inst [$::block findInst [get_full_name $cell]]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell $cell $old
+  $inst setDoNotTouch $kept
+  return 0
+}
+
+proc end_work {ends} {
+  set changed 0
+  set drivers {}
+  foreach pin $ends {
+    if {[short_of $pin hold] || [short_of $pin setup]} {
+      set cell [driver_of $pin]
+      if {[string match window_pad* [get_full_name $cell]]} {
+        incr changed [balance $cell]
+        set cell [driver_of [get_pins -of_objects $cell -filter "direction == input"]]
+      }
+      if {[get_full_name $cell] ni [lmap driver $drivers { get_full_name $driver }]} {
+        lappend drivers $cell
+        incr changed [balance $cell]
+      }
+    }
+  }
+  set padded 0
+  foreach cell $drivers {
+    incr padded [pad_driver $cell]
+  }
+  return [list $changed $padded]
+}
+
 set ends {}
 foreach {name delays patterns} $branches {
   set ends [concat $ends [get_pins $patterns]]
 }
-
-# A hold buffer adds some 12 ps at the fast corner, and most ends short of
-# the aim miss it by a few. The cell that drives each such end is first made
-# weaker, one step at a time, while every end that it drives keeps its setup
-# aim: a port buffer one size smaller, any other cell one threshold voltage
-# higher, each of which adds 2 to 4 ps there.
-set sizes {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L
-           BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
-
-proc weaker {cell} {
-  set index [lsearch -exact $::sizes $cell]
-  if {$index >= 0} {
-    return [lindex $::sizes [expr {$index + 1}]]
-  }
-  if {[regsub {_ASAP7_75t_SL$} $cell {_ASAP7_75t_L} next]} {
-    return $next
-  }
-  if {[regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_R} next]} {
-    return $next
-  }
-  return ""
+for {set round 1} {$round <= $env(WINDOW_ROUNDS)} {incr round} {
+  extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
+  window_report round_$round [set_aims]
+  global_route -start_incremental
+  lassign [end_work $ends] changed padded
+  puts "round $round: $changed drivers changed, $padded pads"
+  route_changes
 }
-
-set resized 0
-foreach pin $ends {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set cell   [get_cells -of_objects $driver]
-  set loads  [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"]
-  set inst   [$block findInst [get_full_name $cell]]
-  set kept   [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  set name   [get_full_name $pin]
-  while {[get_property $pin slack_min] < $hold_aim($name)} {
-    set old  [get_property $cell ref_name]
-    set next [weaker $old]
-    if {$next eq ""} break
-    replace_cell $cell $next
-    set short 0
-    foreach load $loads {
-      set load_name [get_full_name $load]
-      if {[info exists setup_aim($load_name)] && [get_property $load slack_max] < $setup_aim($load_name)} {
-        set short 1
-      }
-    }
-    if {$short} {
-      replace_cell $cell $old
-      break
-    }
-    incr resized
-  }
-  $inst setDoNotTouch $kept
-}
-puts "drivers made weaker: $resized steps"
-
-# Ends still short take an SLVT buffer at the pin, about half a hold buffer
-# at the fast corner, then the hold buffers of the flow.
-set padded 0
-foreach pin $ends {
-  set name [get_full_name $pin]
-  if {[get_property $pin slack_min] >= $hold_aim($name)} continue
-  set before [get_property $pin slack_min]
-  set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $env(WINDOW_PAD_CELL) \
-                -buffer_name window_pad -net_name window_pad_net]
-  if {[get_property $pin slack_max] < $setup_aim($name) || [get_property $pin slack_min] <= $before} {
-    remove_buffers [list $buffer]
-    continue
-  }
-  incr padded
-}
-puts "small buffers at end pins: $padded"
-route_changes
 check_antennas -report_file $reports/window_antenna.txt
 
 write_db $env(STAGE_OUTPUT)
