@@ -7,11 +7,12 @@ source flow/setup.tcl
 # The sample port's window is set at the slow corner by the setup time of
 # the skid's flops, which synthesis maps to RVT. An LVT scan flop of the same
 # footprint takes about 8 ps less setup there and holds alike at the fast
-# corner.
+# corner. The triangle port's skid takes the same, since its valid reaches
+# the ready flop through four gates of its 310 ps.
 set db      [ord::get_db]
 set swapped 0
 foreach inst [$block getInsts] {
-  if {![string match u_dispatch.u_skid.* [$inst getName]]} continue
+  if {![string match u_dispatch.u_skid.* [$inst getName]] && ![string match u_tri_path.u_skid.* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {![regsub {^(SDFH[^_]*_ASAP7_75t)_(R|SL)$} $master {\1_L} target]} continue
   $inst swapMaster [$db findMaster $target]
