@@ -228,27 +228,31 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 # Sample port's window on the routed top, between the repair round and the
 # final stage
 # -----------------------------------------------------------------------------
-# Aims of the port's ends in ps as each corner alone reads them, the cell of
-# a last pad, the farthest that a port register may stand from the mean
-# arrival (sign-off allows 5% of the period, 33.35 ps), and the delay cells
-# tried in front of each branch's trunk, and the rounds of work at the
-# ends. Sign-off's extraction has read the port's ends up to 1.2 ps less
-# setup and 1.7 ps less hold than the flow's (runs 25 and 26), so the aims
-# keep that much more. The regular threshold voltage cells delay the branch
-# about 2.3 times more at the slow corner than at the fast one, which moves
-# the port registers toward the mean for the least loss of hold.
-$(TOP_DIR)/%: export WINDOW_SETUP_SLACK = 3
-$(TOP_DIR)/%: export WINDOW_HOLD_SLACK  = 3.5
-$(TOP_DIR)/%: export WINDOW_PAD_CELL    = BUFx2_ASAP7_75t_SL
-$(TOP_DIR)/%: export WINDOW_PORT_SKEW   = 28
-$(TOP_DIR)/%: export WINDOW_ROUNDS      = 6
-$(TOP_DIR)/%: export WINDOW_DELAY_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
-                                          BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
-                                          BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R \
-                                          BUFx4f_ASAP7_75t_R
+# Aims of the port's ends in ps as each corner alone reads them, the setup
+# aim of smp_ready, the cell of a last pad, the farthest that a port
+# register may stand from the mean arrival (sign-off allows 5% of the
+# period, 33.35 ps), the rounds of work at the ends, and the delay cells
+# tried in front of each branch's trunk. Sign-off's extraction has read the
+# port's ends up to 1.2 ps less setup and 1.7 ps less hold than the flow's
+# (runs 25 and 26), so the aims keep that much more. Flat timing counts the
+# output budget from a tile register whose early edge stands about 6 ps
+# before the top's reference, so smp_ready keeps that too. The RVT cells
+# delay the branch about 2.3 times more at the slow corner than at the fast
+# one, which moves the port registers toward the mean for the least loss of
+# hold.
+$(TOP_DIR)/%: export WINDOW_SETUP_SLACK  = 3
+$(TOP_DIR)/%: export WINDOW_OUTPUT_SLACK = 9
+$(TOP_DIR)/%: export WINDOW_HOLD_SLACK   = 3.5
+$(TOP_DIR)/%: export WINDOW_PAD_CELL     = BUFx2_ASAP7_75t_SL
+$(TOP_DIR)/%: export WINDOW_PORT_SKEW    = 28
+$(TOP_DIR)/%: export WINDOW_ROUNDS       = 6
+$(TOP_DIR)/%: export WINDOW_DELAY_CELLS  = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
+                                           BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
+                                           BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R \
+                                           BUFx4f_ASAP7_75t_R
 
-WINDOW_SETTINGS = $(ECO_SETTINGS) WINDOW_SETUP_SLACK WINDOW_HOLD_SLACK WINDOW_PAD_CELL WINDOW_PORT_SKEW \
-                  WINDOW_ROUNDS WINDOW_DELAY_CELLS
+WINDOW_SETTINGS = $(ECO_SETTINGS) WINDOW_SETUP_SLACK WINDOW_OUTPUT_SLACK WINDOW_HOLD_SLACK \
+                  WINDOW_PAD_CELL WINDOW_PORT_SKEW WINDOW_ROUNDS WINDOW_DELAY_CELLS
 
 $(TOP_DIR)/window.stamp: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp,$(LAYOUT_SCRIPTS) flow/reports.tcl flow/repair.tcl flow/grade/window.tcl \

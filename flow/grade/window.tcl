@@ -14,17 +14,34 @@ set_routing_layers \
   -clock  $env(MIN_CLOCK_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
 set db       [ord::get_db]
+
+# Branches: name, the data pins of its registers and the outputs that they
+# launch. smp_ready is an end of the control branch, with an aim of its own
+# (WINDOW_OUTPUT_SLACK).
 set branches [list \
-  data    1 {u_dispatch.u_skid.in_q*/D} \
-  control 1 {u_dispatch.u_skid.pushed_q*/D u_dispatch.u_skid.ready_q*/D u_dispatch.u_skid.port_ready_q*/D}]
+  data    {u_dispatch.u_skid.in_q*/D} {} \
+  control {u_dispatch.u_skid.pushed_q*/D u_dispatch.u_skid.ready_q*/D u_dispatch.u_skid.port_ready_q*/D} \
+          {smp_ready}]
+
+proc end_objects {patterns outputs} {
+  set found [get_pins $patterns]
+  if {[llength $outputs]} {
+    set found [concat $found [get_ports $outputs]]
+  }
+  return $found
+}
 
 # The flow times both corners in one session, where the sample port's ends
 # read up to 5 ps apart from sign-off, which times each corner alone. Each
 # end's aims are therefore moved by the difference between this session and
 # a session of each corner alone on the same layout, read again after each
 # routing.
-set end_patterns {u_dispatch.u_skid.in_q*/D u_dispatch.u_skid.pushed_q*/D u_dispatch.u_skid.ready_q*/D
-                  u_dispatch.u_skid.port_ready_q*/D}
+set end_patterns {}
+set end_outputs  {}
+foreach {name patterns outputs} $branches {
+  set end_patterns [concat $end_patterns $patterns]
+  set end_outputs  [concat $end_outputs $outputs]
+}
 
 proc corner_slacks {} {
   set probe $::env(STAGE_OUTPUT).probe.odb
@@ -35,6 +52,7 @@ proc corner_slacks {} {
     set ::env(STAGE_INPUT)    $probe
     set ::env(WINDOW_CORNER)  $corner
     set ::env(WINDOW_ENDS)    $::end_patterns
+    set ::env(WINDOW_OUTPUTS) $::end_outputs
     set ::env(WINDOW_SLACKS)  $file
     exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
       flow/grade/window_corner.tcl > $file.log 2>@1
@@ -51,9 +69,10 @@ proc corner_slacks {} {
 # Aims of each end as this session reads it
 proc set_aims {} {
   set alone [corner_slacks]
-  foreach pin [get_pins $::end_patterns] {
-    set name [get_full_name $pin]
-    set ::setup_aim($name) [expr {$::env(WINDOW_SETUP_SLACK) + [get_property $pin slack_max] \
+  foreach pin [end_objects $::end_patterns $::end_outputs] {
+    set name  [get_full_name $pin]
+    set setup [expr {$name in $::end_outputs ? $::env(WINDOW_OUTPUT_SLACK) : $::env(WINDOW_SETUP_SLACK)}]
+    set ::setup_aim($name) [expr {$setup + [get_property $pin slack_max] \
                                   - [dict get $alone slow $name]}]
     set ::hold_aim($name)  [expr {$::env(WINDOW_HOLD_SLACK) + [get_property $pin slack_min] \
                                   - [dict get $alone fast $name]}]
@@ -63,8 +82,8 @@ proc set_aims {} {
 
 proc window_report {label alone} {
   set report [open $::reports/window_$label.txt w]
-  foreach {name delays patterns} $::branches {
-    set pins  [lmap pin [get_pins $patterns] { get_full_name $pin }]
+  foreach {name patterns outputs} $::branches {
+    set pins  [lmap pin [end_objects $patterns $outputs] { get_full_name $pin }]
     set setup [tcl::mathfunc::min {*}[lmap pin $pins { dict get $alone slow $pin }]]
     set hold  [tcl::mathfunc::min {*}[lmap pin $pins { dict get $alone fast $pin }]]
     set line  [format "%-8s %3d ends, worst setup %.1f ps, worst hold %.1f ps, each corner alone" \
@@ -122,8 +141,8 @@ proc branch_skew {patterns} {
   return $worst
 }
 
-proc branch_margin {patterns} {
-  set pins  [get_pins $patterns]
+proc branch_margin {patterns outputs} {
+  set pins  [end_objects $patterns $outputs]
   return [tcl::mathfunc::min {*}[lmap pin $pins {
     set name [get_full_name $pin]
     expr {min([get_property $pin slack_max] - $::setup_aim($name), [get_property $pin slack_min] - $::hold_aim($name))}
@@ -131,7 +150,7 @@ proc branch_margin {patterns} {
 }
 
 global_route -start_incremental
-foreach {name delays patterns} $branches {
+foreach {name patterns outputs} $branches {
   set trunk [$block findInst skid_${name}_trunk]
   if {$trunk eq "NULL"} {
     error "no trunk of the $name branch"
@@ -140,7 +159,7 @@ foreach {name delays patterns} $branches {
   set net   [odb::dbNet_create $block skid_${name}_window_clk]
   $net setSigType CLOCK
   set delay ""
-  set tried [list [list "" [branch_margin $patterns] [branch_skew $patterns]]]
+  set tried [list [list "" [branch_margin $patterns $outputs] [branch_skew $patterns]]]
   foreach cell $env(WINDOW_DELAY_CELLS) {
     if {$delay eq ""} {
       set delay [odb::dbInst_create $block [$db findMaster $cell] skid_${name}_window]
@@ -153,7 +172,7 @@ foreach {name delays patterns} $branches {
     } else {
       replace_cell [get_cells [$delay getName]] $cell
     }
-    lappend tried [list $cell [branch_margin $patterns] [branch_skew $patterns]]
+    lappend tried [list $cell [branch_margin $patterns $outputs] [branch_skew $patterns]]
   }
 
   # The best margin among the cells that keep the skew; the least skew if
@@ -225,8 +244,8 @@ proc driver_of {pin} {
 }
 
 proc loads_of {cell} {
-  get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
-    -filter "direction == input"
+  set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  concat [get_pins -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]
 }
 
 # The port's ends that a cell drives, straight or through a pad
@@ -292,7 +311,8 @@ proc pad_driver {cell} {
   set old    [get_property $cell ref_name]
   set pads   {}
   foreach end [ends_of $cell] {
-    if {[short_of $end hold] && ![string match window_pad* [get_full_name [driver_of $end]]]} {
+    if {[short_of $end hold] && [get_full_name $end] ni $::end_outputs
+        && ![string match window_pad* [get_full_name [driver_of $end]]]} {
       lappend pads [insert_buffer -load_pins [list $end] -buffer_cell $::env(WINDOW_PAD_CELL) \
                       -buffer_name window_pad -net_name window_pad_net]
     }
@@ -338,8 +358,8 @@ proc end_work {ends} {
 }
 
 set ends {}
-foreach {name delays patterns} $branches {
-  set ends [concat $ends [get_pins $patterns]]
+foreach {name patterns outputs} $branches {
+  set ends [concat $ends [end_objects $patterns $outputs]]
 }
 for {set round 1} {$round <= $env(WINDOW_ROUNDS)} {incr round} {
   extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing

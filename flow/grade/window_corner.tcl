@@ -14,7 +14,7 @@ read_sdc $env(SDC_FILE)
 
 set property [dict get {slow slack_max fast slack_min} $corner]
 set out [open $env(WINDOW_SLACKS) w]
-foreach pin [get_pins $env(WINDOW_ENDS)] {
+foreach pin [concat [get_pins $env(WINDOW_ENDS)] [get_ports -quiet $env(WINDOW_OUTPUTS)]] {
   puts $out "[get_full_name $pin] [get_property $pin $property]"
 }
 close $out
