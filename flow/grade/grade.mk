@@ -165,10 +165,13 @@ FLOORPLAN_SETTINGS += TILE_OUTLINE
 
 # Top M8 straps for the grade's current (specification, section 15.8): at
 # the deck's widest M8 and its wide-metal spacing, two of each supply in the
-# pitch of release 1.4's one, with M9 and the bumps as release 1.4 has them
+# pitch of release 1.4's one, with M9 and the bumps as release 1.4 has them.
+# The last pair must end inside the core, since an M8 strap past its edge
+# draws the M9 straps, the block's supply pins, out to it.
 $(TOP_DIR)/%: export TOP_M8_WIDTH   = 1.7
 $(TOP_DIR)/%: export TOP_M8_SPACING = 1.0
 $(TOP_DIR)/%: export TOP_M8_PITCH   = 5.4
+$(TOP_DIR)/%: export TOP_M8_OFFSET  = 2.0
 
 grade-flow: $(TILE_DIR)/final.def $(TILE_DIR)/final.gds $(TILE_DIR)/final.v $(TILE_VIEWS) \
             $(TILE_DIR)/place.png $(TILE_DIR)/final.png $(TILE_DIR)/spares.csv \

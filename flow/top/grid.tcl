@@ -25,7 +25,7 @@ add_pdn_stripe  -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4   -offset 2.0
 add_pdn_stripe  -grid core -layer M8 -width $env(TOP_M8_WIDTH) -spacing $env(TOP_M8_SPACING) \
-                -pitch $env(TOP_M8_PITCH) -offset 4.0
+                -pitch $env(TOP_M8_PITCH) -offset $env(TOP_M8_OFFSET)
 add_pdn_stripe  -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8  -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
