@@ -248,7 +248,7 @@ $(TOP_DIR)/%: export WINDOW_OUTPUT_SLACK = 9
 $(TOP_DIR)/%: export WINDOW_HOLD_SLACK   = 3.5
 $(TOP_DIR)/%: export WINDOW_PAD_CELL     = BUFx2_ASAP7_75t_SL
 $(TOP_DIR)/%: export WINDOW_PORT_SKEW    = 28
-$(TOP_DIR)/%: export WINDOW_ROUNDS       = 6
+$(TOP_DIR)/%: export WINDOW_ROUNDS       = 8
 $(TOP_DIR)/%: export WINDOW_DELAY_CELLS  = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL \
                                            BUFx6f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L \
                                            BUFx4f_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R \

@@ -43,9 +43,13 @@ foreach {name patterns outputs} $branches {
   set end_outputs  [concat $end_outputs $outputs]
 }
 
-proc corner_slacks {} {
+proc corner_slacks {{database ""}} {
   set probe $::env(STAGE_OUTPUT).probe.odb
-  write_db $probe
+  if {$database eq ""} {
+    write_db $probe
+  } else {
+    file copy -force $database $probe
+  }
   set slacks [dict create]
   foreach corner {slow fast} {
     set file $::env(STAGE_OUTPUT).$corner.txt
@@ -207,13 +211,14 @@ route_changes
 # -----------------------------------------------------------------------------
 # Each end is moved along its own trade of setup for hold by the cell that
 # drives it, judged on the extracted wires. The driver of an end short of an
-# aim takes, among the port buffers of every size at LVT and RVT (or, for a
-# gate, its own cell at each threshold voltage), the cell that leaves the
-# ends it drives the best of their worst setup and hold margins. The steps
-# between these cells are 2 to 10 ps at the slow corner. A driver whose ends
-# stay short of hold then pads them (pad_driver below). A resized driver's
-# wire is routed again, which moves its ends by a few ps, so the work is
-# done in WINDOW_ROUNDS rounds, each on the wires of the round before.
+# aim takes, among the port buffers of every size and threshold voltage
+# (or, for a gate, its own cell at each threshold voltage), the cell that
+# leaves the ends it drives the best of their worst setup and hold margins.
+# The steps between these cells are 2 to 10 ps at the slow corner. A driver
+# whose ends stay short of hold then pads them (pad_driver below). A resized
+# driver's wire is routed again, which moves its ends by a few ps, so the
+# work is repeated on the new wires, up to WINDOW_ROUNDS rounds, until a
+# round changes nothing.
 set sizes {BUFx8 BUFx6f BUFx4f BUFx4 BUFx3 BUFx2}
 
 proc candidates {cell} {
@@ -223,7 +228,7 @@ proc candidates {cell} {
   if {$base in $::sizes} {
     set found {}
     foreach size $::sizes {
-      lappend found ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
+      lappend found ${size}_ASAP7_75t_SL ${size}_ASAP7_75t_L ${size}_ASAP7_75t_R
     }
     return $found
   }
@@ -248,18 +253,14 @@ proc loads_of {cell} {
   concat [get_pins -of_objects $net -filter "direction == input"] [get_ports -quiet -of_objects $net]
 }
 
-# The port's ends that a cell drives, straight or through a pad
-proc ends_of {cell} {
+# The port's ends that a cell drives, straight or through one more cell
+proc ends_of {cell {depth 2}} {
   set found {}
   foreach load [loads_of $cell] {
     if {[has_aim $load]} {
       lappend found $load
-    } elseif {[string match window_pad* [get_full_name [get_cells -of_objects $load]]]} {
-      foreach end [loads_of [get_cells -of_objects $load]] {
-        if {[has_aim $end]} {
-          lappend found $end
-        }
-      }
+    } elseif {$depth > 1 && [get_ports -quiet [get_full_name $load]] eq ""} {
+      set found [concat $found [ends_of [get_cells -of_objects $load] [expr {$depth - 1}]]]
     }
   }
   return $found
@@ -337,6 +338,7 @@ proc pad_driver {cell} {
 proc end_work {ends} {
   set changed 0
   set drivers {}
+  set done    {}
   foreach pin $ends {
     if {[short_of $pin hold] || [short_of $pin setup]} {
       set cell [driver_of $pin]
@@ -344,9 +346,20 @@ proc end_work {ends} {
         incr changed [balance $cell]
         set cell [driver_of [get_pins -of_objects $cell -filter "direction == input"]]
       }
-      if {[get_full_name $cell] ni [lmap driver $drivers { get_full_name $driver }]} {
+      if {[get_full_name $cell] ni $done} {
         lappend drivers $cell
+        lappend done [get_full_name $cell]
         incr changed [balance $cell]
+      }
+
+      # A gate's own input buffer, such as the valid's port buffer in front
+      # of the push and ready gates, serves their window too
+      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        set source [driver_of $input]
+        if {$source eq "" || ![string match BUF* [get_property $source ref_name]]} continue
+        if {[string match window_pad* [get_full_name $source]] || [get_full_name $source] in $done} continue
+        lappend done [get_full_name $source]
+        incr changed [balance $source]
       }
     }
   }
@@ -361,21 +374,45 @@ set ends {}
 foreach {name patterns outputs} $branches {
   set ends [concat $ends [end_objects $patterns $outputs]]
 }
-for {set round 1} {$round <= $env(WINDOW_ROUNDS)} {incr round} {
+
+# Worst margin of the port's ends against their aims, each corner alone
+proc window_margin {alone} {
+  set worst ""
+  foreach name [dict keys [dict get $alone slow]] {
+    set setup [expr {$name in $::end_outputs ? $::env(WINDOW_OUTPUT_SLACK) : $::env(WINDOW_SETUP_SLACK)}]
+    set margin [expr {min([dict get $alone slow $name] - $setup, [dict get $alone fast $name] - $::env(WINDOW_HOLD_SLACK))}]
+    if {$worst eq "" || $margin < $worst} {
+      set worst $margin
+    }
+  }
+  return $worst
+}
+
+# The rounds need not converge, since each routing moves the resized
+# drivers' ends again. The layout of the round whose ends stand best against
+# their aims is kept.
+set best ""
+for {set round 1} {$round <= $env(WINDOW_ROUNDS) + 1} {incr round} {
   extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
-  window_report round_$round [set_aims]
+  set alone  [set_aims]
+  set margin [window_margin $alone]
+  window_report round_$round $alone
+  puts [format "round %d: worst margin %.1f ps" $round $margin]
+  if {$best eq "" || $margin > [lindex $best 1]} {
+    check_antennas -report_file $reports/window_antenna.txt
+    write_db $env(STAGE_OUTPUT)
+    set best [list $round $margin]
+  }
+  if {$round > $env(WINDOW_ROUNDS)} break
   global_route -start_incremental
   lassign [end_work $ends] changed padded
   puts "round $round: $changed drivers changed, $padded pads"
+  if {!$changed && !$padded} break
   route_changes
 }
-check_antennas -report_file $reports/window_antenna.txt
-
-write_db $env(STAGE_OUTPUT)
+puts [format "kept the layout before round %d, worst margin %.1f ps" {*}$best]
 
 # -----------------------------------------------------------------------------
 # Reports
 # -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $env(RCX_RULES) -for_timing
-window_report after [corner_slacks]
-stage_reports window
+window_report after [corner_slacks $env(STAGE_OUTPUT)]
