@@ -238,14 +238,15 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 # tried in front of each branch's trunk. Sign-off's extraction has read the
 # port's ends up to 1.2 ps less setup and 1.7 ps less hold than the flow's
 # (runs 25 and 26), so the aims keep that much more. Flat timing counts the
-# output budget from a tile register whose early edge stands about 6 ps
-# before the top's reference, so smp_ready keeps that too. The RVT cells
+# port budgets from a tile register, and reads the port's inputs about 2 ps
+# less hold than sign-off and smp_ready about 6 ps less setup (run 26), so
+# the hold aim and smp_ready's keep that too. The RVT cells
 # delay the branch about 2.3 times more at the slow corner than at the fast
 # one, which moves the port registers toward the mean for the least loss of
 # hold.
-$(TOP_DIR)/%: export WINDOW_SETUP_SLACK  = 3
+$(TOP_DIR)/%: export WINDOW_SETUP_SLACK  = 2.5
 $(TOP_DIR)/%: export WINDOW_OUTPUT_SLACK = 9
-$(TOP_DIR)/%: export WINDOW_HOLD_SLACK   = 3.5
+$(TOP_DIR)/%: export WINDOW_HOLD_SLACK   = 4
 $(TOP_DIR)/%: export WINDOW_PAD_CELL     = BUFx2_ASAP7_75t_SL
 $(TOP_DIR)/%: export WINDOW_PORT_SKEW    = 28
 $(TOP_DIR)/%: export WINDOW_ROUNDS       = 8
