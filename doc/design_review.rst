@@ -305,11 +305,11 @@ release 1.6 (specification, section 15).
        with its clock tree and extraction, and a grade with no window there
        stops as a listed miss with its figures.
      - The sample inputs' and ``smp_ready``'s setup and hold at both corners
-       on the grade's routed top and at sign-off (run 25). The port register,
-       its clock branches and the window stage meet setup and hold at
-       sign-off, but the branch leaves the port's registers 38.2 ps from the
-       mean arrival, over sign-off's 33.35 ps (``signoff/pending``).
-     - open
+       on the grade's routed top and at sign-off (runs 25 and 26). The port
+       register, its clock branches and the window stage meet setup and hold
+       at sign-off, and the port's registers stand within sign-off's
+       33.35 ps of the mean arrival (21.5 ps at the slow corner, run 26).
+     - covered
    * - G2
      - The top reads 1.79% of static drop at 1.35 GHz, about 1.99% of its
        2.0% at 1.5 GHz before any added leakage. The M9 straps are the
@@ -321,10 +321,11 @@ release 1.6 (specification, section 15).
        estimated from the placed grade's power at 1.5 GHz before routing.
      - The abstract comparison (``make lef-compare`` in the grade's build)
        finds the grade's top LEF equal to release 1.4's, supply pins
-       included (run 25). The top's drop at sign-off reads 2.12% on VSS,
-       over its 2.0%, with the release's grid; the grid's M8 and vias were
-       not derived again (``signoff/pending``).
-     - open
+       included (runs 25 and 26). The grid's M8 was derived again from the
+       grade's power in specification section 15.8, after run 25's routed
+       top rather than before it, and the top's drop at sign-off reads
+       1.77% on VSS against its 2.0% (run 26).
+     - covered
    * - G3
      - A stage added on the sample beat or the mask bus delays each bin's
        mask by a cycle, and one on the ring's enable breaks the

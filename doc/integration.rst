@@ -924,10 +924,9 @@ abstract, supply straps and bump feed points, and its ports behave as
 release 1.4's in every cycle, with the port delays outside the block of
 section 4 in picoseconds. Its core clock runs at 667 ps, so every bound of
 one ``clk`` period is 667 ps (interface document, section 11). The figures
-below are from run 25, on the grade's working build. The grade is not yet
-signed off: its sample port's registers stand 38.2 ps from the mean clock
-arrival against sign-off's 33.35 ps, and its top drops 2.12% on VSS against
-2.0%.
+below are from run 26, on the grade's working build, where both levels pass
+sign-off whole and with the release bars. The grade's release run from a
+clean clone is still to come.
 
 15.1 Drop-in
 ------------
@@ -948,13 +947,17 @@ typical corner, as in section 11, with the clock at 1.5 GHz.
 =================================== ============ ============
 Part                                Release 1.4  Grade
 =================================== ============ ============
-the top's own logic and clock tree  14.4 mW      18.6 mW
+the top's own logic and clock tree  14.4 mW      18.5 mW
 16 tiles                            77.6 mW      87.7 mW
-macro                               92.0 mW      106.3 mW
+macro                               92.0 mW      106.2 mW
 =================================== ============ ============
 
 The static drops of the grade's levels are 0.65% in each tile and, at the
-top from the bumps of section 5.2, 2.12% on VSS, over the top's share of
-2.0%. The worst point is a clock buffer in the west of the spine, among the
-sample port's registers. The chip's feed to the M9 straps must stay at least
-as dense as section 5.2 asks.
+top from the bumps of section 5.2, 0.87% on VDD and 1.77% on VSS, within
+the top's share of 2.0%, and 2.41% summed with a tile's. The grade's top
+takes M8 straps of 1.7 um, two of each supply in every 10.8 um, where
+release 1.4 has one of 1.6 um, and keeps release 1.4's M9 straps, which
+are the supply pins, and their bump feed points (specification, section
+15.8). The worst point is the clock tree's root buffer at the south edge.
+The chip's feed to the M9 straps must stay at least as dense as section
+5.2 asks.

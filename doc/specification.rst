@@ -1763,7 +1763,7 @@ afresh by the project's flow from release 1.4's sources, under the grade's
 own constraints, with the spares of section 13 placed before the clock
 tree as in the twelve-tile part (section 14.4). The figures of this section
 are from run 25, which took the grade from its first pass through the flow
-to its final layouts.
+to its final tile, and from run 26, which closed its top.
 
 15.1 Function and outline
 -------------------------
@@ -1891,9 +1891,10 @@ gain. The grade takes three steps, built as section 15.5 describes.
   one gate. Each next value is formed from flops for either level of the
   valid, which only selects.
 * The port register and the three control flops take clock branches of
-  their own, earlier than the mean by some 15 to 30 ps at the fast corner,
-  and the hold that remains is made up by weakening the cells that drive
-  the ends, a few picoseconds each, before any hold buffer.
+  their own, a few ps earlier than the mean at the fast corner and within
+  the 5% of the period that sign-off allows a port register at both. The
+  hold that remains is made up by the cells that drive the ends and by
+  pads (section 15.5).
 
 ``smp_ready`` comes from its own flop beside the pin, through one gate that
 the port's reset synchronizer forces low. In the first pass of run 25 it
@@ -1932,28 +1933,57 @@ a trunk buffer at their centroid and leaves below it, tapped higher in the
 tree and brought back with delay buffers to an aim before the mean arrival
 (``flow/grade/skid_clock.tcl``). After the repair round, a stage of its own
 (``flow/grade/window.tcl``) reads the routed ends as sign-off does, one
-corner a session, gives each branch the delay buffer that leaves the best
-margin, and makes the cell that drives each end still short of hold weaker
-one step at a time while every end keeps its setup aim of 2 ps.
+corner a session, and adjusts them in two steps.
 
-The table below gives the sample port on the grade's final top of run 25,
-one corner a session on the flow's extraction.
+* Each branch takes the delay buffer in front of its trunk that leaves its
+  ends the best margin, among those that keep every register of the branch
+  within 28 ps of the mean clock arrival at both corners. Sign-off allows a
+  register on a port path 5% of the period, 33.35 ps. The RVT buffers move
+  a branch about 2.3 times more at the slow corner than at the fast one,
+  the ratio at which an end trades setup for hold.
+* The cell that drives each end short of its aims takes, among the port
+  buffers of every size at LVT and RVT (or its own cell at each threshold
+  voltage), the one that leaves the ends it drives the best of their worst
+  setup and hold margins. A slot's valid and last bits each drive three
+  copies of the port register from one buffer, and no single cell then
+  serves all three. Their ends take an SLVT pad each, about 1.7 times
+  slower at the slow corner than at the fast one, and their buffer a
+  stronger cell again. The buffer in front of each such driver, such as
+  the valid's port buffer in front of the push and ready gates, is chosen
+  the same way. The aims are 2.5 ps of setup and 4 ps of hold at the port's
+  ends and 9 ps of setup at ``smp_ready``, which flat timing across both
+  levels reads about 2 ps and 6 ps worse than sign-off of the top alone.
+  A resized driver's wire moves its ends by a few ps when it is routed
+  again, so the work repeats over up to eight rounds of routing, and the
+  layout of the round whose ends stand best against their aims is kept.
+
+The table below gives the sample port's worst ends on the grade's final
+top of run 26, one corner a session on the flow's extraction. Sign-off
+reads the top's worst setup and hold, both at these ends, as +2.3 ps and
++2.6 ps.
 
 ==================================== ============= =============
 End                                  Setup, slow   Hold, fast
 ==================================== ============= =============
-Port register (288 flops)            +1.5 ps       +1.9 ps
-Push and ready flops                 +2.4 ps       +2.6 ps
-``smp_ready``                        +5.3 ps       +36.8 ps
+Port register (288 flops)            +1.2 ps       +3.3 ps
+Push and ready flops                 +2.8 ps       +3.3 ps
+``smp_ready``                        +10.4 ps      +24.5 ps
 ==================================== ============= =============
+
+The port register stands 21.5 ps from the mean clock arrival at the slow
+corner and 16.8 ps at the fast one at sign-off, inside 33.35 ps.
 
 15.6 Paths by class
 -------------------
 
-The worst setup path of each class on the grade's final layouts of run 25
-is below, at the slow corner on the flow's extraction. The tile closes on
-threshold voltage and sizing alone, with 10.9% SLVT against release 1.4's
-7.7%, and its outline and utilization are release 1.4's.
+The worst setup path of each class on the grade's final layouts is below,
+at the slow corner on the flow's extraction: the tile of run 25 and the top
+of run 26. The tile closes on threshold voltage and sizing alone, with
+10.9% SLVT against release 1.4's 7.7%, and its outline and utilization are
+release 1.4's. The port register's branch stands about 17 ps later than in
+run 25 (section 15.5), and its copies that feed the dispatcher's bank
+counts launch that much later, which takes the dispatch class from the
++18.3 ps of run 25 to +7.4 ps.
 
 ================ ========== ==============================================
 Class            Slack      Worst path
@@ -1963,12 +1993,12 @@ Subtractor       +27.3 ps   scene depth through release 1.2's rule
 Z-test           +25.6 ps   difference into the product register
 Raster           +23.4 ps   depth plane step into the row register
 Tile links       +37.6 ps   tile output to ``scan_out``; inputs +75.5 ps
-Tile inputs      +33.6 ps   spine stage into a tile's lane register
-Tile outputs     +99.2 ps   mask data into the west mask stage
-Mask gather      +54.5 ps   ``msk_ready`` into the mask output's gate
-Triangle bus     +12.2 ps   bin order into the broadcast bus's gate
-Dispatch         +18.3 ps   tile enables into the lane count
-Sample inputs    +1.5 ps    section 15.5
+Tile inputs      +36.7 ps   spine stage into a tile's lane register
+Tile outputs     +103.9 ps  mask data into the west mask stage
+Mask gather      +67.5 ps   ``msk_ready`` into the mask output's gate
+Triangle bus     +17.4 ps   bin order into the broadcast bus's gate
+Dispatch         +7.4 ps    a port register copy into a bank count
+Sample inputs    +1.2 ps    section 15.5
 ================ ========== ==============================================
 
 15.7 Spares at 667 ps
@@ -1978,7 +2008,49 @@ Section 13.3 puts a one-gate fix from a spare cluster at about 63 ps at the
 slow corner. On the grade's final layouts of run 25, 96.3% of the tile's
 registers (4,668 of 4,849) and 88.8% of the top's (5,605 of 6,315) keep at
 least 60 ps of setup at their data pins, against 95.5% and 90.9% in release
-1.2 at 741 ps. The spare plan's reach therefore stands at the grade's
+1.2 at 741 ps. The top of run 26 was not measured again. The spare plan's reach therefore stands at the grade's
 period, and the paths under 60 ps, the sample port and the classes above,
 cannot take an added gate.
 
+
+15.8 Power grid
+---------------
+
+The grade keeps the bumps and the M9 straps of release 1.4, since the M9
+straps are the block's supply pins and each bump feeds the strap of its
+net nearest it. Its top draws more current than release 1.4's: 106.3 mW on
+the sustained workload at 1.5 GHz against 92.0 mW at 1.35 GHz, 1.16 times
+as much, so release 1.4's grid, which drops 1.79%, gives about 2.07%
+against the top's share of 2.0%. Run 25's routed top read 2.12% on VSS and
+1.39% on VDD.
+
+The drop gathers at the west edge. Binned in 40 um squares, VSS reads 14 to
+15 mV in the west column, where the sample port's registers, their clock
+branches and the port buffers stand, and 5 to 10 mV elsewhere. The VSS
+bumps stand half a pitch east of the VDD bumps, so the nearest VSS bump is
+60 um from the west edge and the nearest VDD bump 31 um. M9 runs north to
+south, so the current reaches the west edge sideways on M8, and the 5 to 6
+mV of excess there is mostly M8's.
+
+Release 1.4's M8 straps are 1.6 um wide, one of each supply in every 10.8
+um, 30% of the layer. The deck allows M8 straps up to 2.0 um wide and asks
+1.0 um between wide straps that run side by side. The grade's top takes
+straps of 1.7 um, one of each supply in every 5.4 um, 63% of the layer,
+which more than halves M8's resistance across the die and doubles the M7
+to M8 crossings that carry via arrays. Halving the west edge's excess
+brings the drop to about 12 mV (1.7%). The first strap stands 2.0 um into
+the core, so that the last pair ends inside it: a strap past the core's
+edge draws the M9 straps, the block's supply pins, out to it. The table
+below gives the top's drop in the flow's own analysis, which gives M8 and
+M9 the resistance of M7, and at sign-off, on run 25's top and on the
+grade's final top of run 26.
+
+==================== ========= ========= ============= =============
+Top                  VDD, flow VSS, flow VDD, sign-off VSS, sign-off
+==================== ========= ========= ============= =============
+Release 1.4's grid   1.54%     2.30%     1.39%         2.12%
+Grade's grid         1.27%     1.94%     0.87%         1.77%
+==================== ========= ========= ============= =============
+
+The worst place moved from the west edge to the clock tree's root buffer at
+the south edge, which draws the tree's current from the first row.

@@ -35,3 +35,4 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 25,occ_tile_1500,eac048c+eco+metal+1500,e8735d3,final,29.2,0,8.2,0,0,3072,15745,67,10.9,runs/25_grade_1500.rst
 25,occ_1500,eac048c+eco+metal+1500,e8735d3,final,-54.2,-15625.1,-0.8,0,0,82356,24211,78,6.5,runs/25_grade_1500.rst
 25,occ_1500,eac048c+eco+metal+1500+skid,222515d,final,0.4,0,0.2,0,0,82629,24654,79,3.4,runs/25_grade_1500.rst
+26,occ_1500,eac048c+eco+metal+1500+skid,6d8d0e2,final,2.3,0,2.6,0,0,82636,24716,79,4.2,runs/26_grade_closure.rst

@@ -53,6 +53,26 @@ occ12_tile,setup_slack_ns,0.030036
 occ12_tile,synth_cells,14006
 occ12_tile,timed_endpoints,19974
 occ12_tile,wire_length_um,86421.2
+occ_1500,bench_burst_samples_per_cycle,1
+occ_1500,bench_eight_triangle_samples_per_cycle,1.269
+occ_1500,bench_samples_per_cycle,7.97
+occ_1500,bench_six_tile_samples_per_cycle,5.948
+occ_1500,bench_three_triangle_samples_per_cycle,7.97
+occ_1500,bench_tiles,16
+occ_1500,cell_area_um2,4154.73
+occ_1500,core_area_um2,105090
+occ_1500,die_area_um2,108085
+occ_1500,excepted_endpoints,278
+occ_1500,exceptions,10
+occ_1500,hold_slack_ns,0.002598
+occ_1500,max_delays_ns,0.667
+occ_1500,period_ns,0.667
+occ_1500,power_mw,106.196
+occ_1500,setup_slack_ns,0.002258
+occ_1500,sustained_rate_share,0.99625
+occ_1500,synth_cells,18601
+occ_1500,timed_endpoints,30655
+occ_1500,wire_length_um,494925
 occ_eco,bench_burst_samples_per_cycle,1
 occ_eco,bench_eight_triangle_samples_per_cycle,1.269
 occ_eco,bench_samples_per_cycle,7.97
