@@ -213,14 +213,15 @@ $(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
 # =============================================================================
 # Each level's GDS, abstract, timing views, netlist, parasitics, the
 # constraints of each mode and any HANDOFF_EXTRA file (the list of spares,
-# the mask list) or file of one level (the tile's spare map), renamed by level, then extracts of its sign-off
+# the mask list) or file of one level (the tile's spare map, a committed pin
+# map in HANDOFF_PIN_MAP_level), renamed by level, then extracts of its sign-off
 # reports and, at the top, the flat timing of both corners, with a manifest
 # and a list of checksums.
 SIGNOFF_OUT = build/signoff
 
 handoff_files = $(1)/final.gds $(1)/$(2).lef $(foreach c,$(VIEW_CORNERS),$(1)/$(2)_$(c).lib) \
                 $(1)/final.v $(1)/final.spef $(foreach mode,$(MODES),$(1)/$(mode).sdc) \
-                $(foreach file,$(HANDOFF_EXTRA) $(HANDOFF_EXTRA_$(2)),$(1)/$(file))
+                $(foreach file,$(HANDOFF_EXTRA) $(HANDOFF_EXTRA_$(2)),$(1)/$(file)) $(HANDOFF_PIN_MAP_$(2))
 
 define handoff_level
 $(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2)) $(SIGNOFF_OUT)/$(2)/report.json \
@@ -233,6 +234,7 @@ $(HANDOFF_DIR)/$(2)/SHA256SUMS: $(call handoff_files,$(1),$(2)) $(SIGNOFF_OUT)/$
 	    final.*) name=$(2).$$$${name#final.} ;; \
 	    *.sdc)   name=$(2)_$$$$name ;; \
 	    *.csv)   name=$(2)_$$$$name ;; \
+	    *.map)   name=$(2)_$$$$name ;; \
 	  esac; \
 	  cp $$$$file $$(@D)/$$$$name; \
 	done

@@ -28,6 +28,7 @@ VIEWS = (
     (r"{level}_spares\.csv", "spare cells: name, cell, place, cluster, tie, used or free", "-"),
     (r"{level}_masks\.csv", "layers compared with the previous release, masks to make again", "-"),
     (r"{level}_metal_map\.csv", "map of a metal-only change onto spare cells", "-"),
+    (r"{level}_pins\.map", "pin map: each signal pin's layer and box, as placed", "-"),
 )
 
 

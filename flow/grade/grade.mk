@@ -18,7 +18,8 @@ GRADE_MAKE = $(MAKE) GRADE_BUILD=1 NUM_CORES=6 FLOW_DIR=$(GRADE_FLOW_DIR) SIGNOF
              SDC_DIR=sdc/1500 RESET_BOUND=667 TILE_OUTLINE="50.976 96.120" \
              TILE_DESIGN_CONFIG=$(GRADE_SOURCE)/designs/occ_tile.json TOP_DESIGN_CONFIG=$(GRADE_SOURCE)/design.json \
              TILE_SIGNOFF_NAME=occ_tile_1500 TOP_SIGNOFF_NAME=occ_1500 PENDING_PREFIX=1500_ \
-             IR_REPORTS=$(GRADE_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR)/1500 HANDOFF_EXTRA=spares.csv
+             IR_REPORTS=$(GRADE_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR)/1500 HANDOFF_EXTRA=spares.csv \
+             HANDOFF_PIN_MAP_occ=$(TOP_PIN_MAP) HANDOFF_PIN_MAP_occ_tile=$(TILE_PIN_MAP)
 
 .PHONY: grade grade-source grade-sim grade-flow grade-signoff grade-checks grade-ci-checks grade-handoff \
         grade-readme-image signoff-1500
