@@ -961,3 +961,15 @@ are the supply pins, and their bump feed points (specification, section
 15.8). The worst point is the clock tree's root buffer at the south edge.
 The chip's feed to the M9 straps must stay at least as dense as section
 5.2 asks.
+
+15.3 Views
+----------
+
+``make grade-handoff`` gathers the grade's views under
+``build/handoff/1500``, the macro's in ``occ`` and the tile's in
+``occ_tile``, with the names and contents of section 2, the extracts of
+each level's sign-off reports, the top's flat timing, each level's spare
+list and each level's pin map (``occ_pins.map``, ``occ_tile_pins.map``,
+release 1.4's maps, which place every pin). The module names equal release
+1.4's, so a chip holds one of the two. Run 26 gathered the hand-off from
+the grade's working build.

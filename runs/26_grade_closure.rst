@@ -214,8 +214,8 @@ Spares, both levels, and self-test   pass
 The rows ``occ_1500:clocks:port_skew/func/SS/clk``, ``occ_1500:ir:drop/VSS``,
 ``flat_timing_1500_sample_inputs`` and ``1500_ir_split_top`` are removed
 from ``signoff/pending``. The grade's hand-off was gathered from this build
-(``make grade-handoff``): 24 files at the top and 22 in the tile, each
-with its manifest.
+(``make grade-handoff``): 25 files at the top and 23 in the tile, with the
+pin maps and a manifest for each.
 
 8 Not run
 =========
