@@ -217,7 +217,18 @@ from ``signoff/pending``. The grade's hand-off was gathered from this build
 (``make grade-handoff``): 25 files at the top and 23 in the tile, with the
 pin maps and a manifest for each.
 
-8 Not run
+8 Other parts
+=============
+
+The run's changes to shared files (the grid's M8 settings, the grid stage's
+settings and the hand-off's pin maps) leave the other parts as they were.
+``make metal occ12`` in the working tree with the flow of ``bd71075``
+rebuilt release 1.4's chain and the twelve-tile part, and every final DEF
+kept its checksum: the sixteen-tile top and tile of releases 1.1 to 1.4
+and the twelve-tile part's (``8cd2d6b3`` and ``42dbe700``, first eight hex
+digits, as in run 24).
+
+9 Not run
 =========
 
 The release run from a clean clone (``make signoff`` with all three
