@@ -1927,7 +1927,8 @@ grade's, from the same inputs, and compares every port in every cycle
 The flow places each sample input's buffer at its pin and gives the
 buffers of a slot's valid and last bits, which feed three copies, a
 stronger cell. The skid's flops are LVT, whose setup at the slow corner is
-about 8 ps shorter than RVT's. After the clock tree, the port register and
+about 8 ps shorter than RVT's, and so are those of the triangle port's
+skid, whose valid reaches its ready flop through four gates. After the clock tree, the port register and
 the control flops leave the tree's leaves for branches of their own, each
 a trunk buffer at their centroid and leaves below it, tapped higher in the
 tree and brought back with delay buffers to an aim before the mean arrival
