@@ -352,9 +352,10 @@ release 1.6 (specification, section 15).
        releases 1.2 to 1.4 move to ``make signoff``, and CI keeps every
        part's flow at every level through detailed routing.
      - The time of a CI run on a clean clone with the grade, 1,733 s
-       (29 minutes) for ``8d10991``, with the lanes at four, eight and six
-       threads and the ECO, spares and metal steps still in CI, as the
-       project overview records it (section 2).
+       (29 minutes) for ``8d10991`` and 1,527 s for ``ddad6f8`` with run
+       26's window stage, with the lanes at four, eight and six threads and
+       the ECO, spares and metal steps still in CI, as the project overview
+       records it (section 2).
      - covered
    * - G5
      - The twelve-tile part is asked both to stay unchanged and to gain a
