@@ -2009,7 +2009,9 @@ Section 13.3 puts a one-gate fix from a spare cluster at about 63 ps at the
 slow corner. On the grade's final layouts of run 25, 96.3% of the tile's
 registers (4,668 of 4,849) and 88.8% of the top's (5,605 of 6,315) keep at
 least 60 ps of setup at their data pins, against 95.5% and 90.9% in release
-1.2 at 741 ps. The top of run 26 was not measured again. The spare plan's reach therefore stands at the grade's
+1.2 at 741 ps. Counted again over the 6,276 top registers with a timed
+data pin, 93.4% of them keep at least 60 ps on the top of run 26, against
+88.7% on run 25's top by the same count. The spare plan's reach therefore stands at the grade's
 period, and the paths under 60 ps, the sample port and the classes above,
 cannot take an added gate.
 

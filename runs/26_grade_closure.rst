@@ -235,7 +235,10 @@ The release run from a clean clone (``make signoff`` with all three
 parts, then the grade's runs with the release bars) was not made, so the
 twelve-tile part's bench, coverage and mutant rows are not yet renewed, and
 the grade's hand-off above comes from the working build. The spare plan's
-reach (specification, section 15.7) was not measured again on the new top.
+reach (specification, section 15.7) was counted again on the new top by a
+probe of the flow's extraction, not by an own check of the project: 93.4%
+of the 6,276 top registers with a timed data pin keep 60 ps of setup
+(88.7% on run 25's top).
 Steps d and i were signed off whole. Steps c, e and h were read by
 sign-off's timing check alone (with its clock check for c and h), and
 steps a, b, f and g by the flow alone.
