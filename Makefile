@@ -155,6 +155,9 @@ $(FLOW_DIR)/%/final.gds: $(FLOW_DIR)/%/final.def flow/gds.py
 	@GDS_DEF=$< GDS_FILE=$@ $(GDS_RUN) flow/gds.py > $(@D)/logs/gds.log 2>&1 \
 	  || { tail -20 $(@D)/logs/gds.log; exit 1; }
 
+# The top's GDS takes the tile's layout in
+$(TOP_DIR)/final.gds: $(TILE_DIR)/final.gds
+
 # =============================================================================
 # Tile views
 # =============================================================================
