@@ -473,14 +473,18 @@ gate-selftest: $(TILE_DIR)/gate_selftest.log $(TOP_DIR)/gate_selftest.log
 # =============================================================================
 # The final netlist of each level, scan chains stitched, against its RTL:
 # scan_en held at 0, the scan outputs taken off both sides and, at the top,
-# the tile a black box. Synthesis leaves its inner stages as hints.
-$(FLOW_DIR)/%/equiv.log: $(FLOW_DIR)/%/final.v $(FLOW_DIR)/%/synth.v flow/drop_ports.py tools/equiv_job.yaml
+# the tile a black box. Synthesis leaves its inner stages as hints. A spare
+# flop that takes a new register goes by the register's name in the
+# checker's copy (EQUIV_RENAME_level, OLD=NEW), so that the hints pair it.
+$(FLOW_DIR)/%/equiv.log: $(FLOW_DIR)/%/final.v $(FLOW_DIR)/%/synth.v flow/drop_ports.py flow/rename_cells.py \
+                         tools/equiv_job.yaml
 	@echo "$(DESIGN_NAME): equivalence"
 	@rm -rf $(@D)/equiv && mkdir -p $(@D)/equiv/in
 	@$(call equiv_ref,$(DESIGN_NAME),$(SLOW_LIB_FILES),$(SYNTH_BLACKBOXES),scan_out,$(@D)/equiv/in/ref.v, \
 	  $(call design_field,$(DESIGN_CONFIG),["files"])) > $(@D)/equiv/ref.log 2>&1 \
 	  || { tail -20 $(@D)/equiv/ref.log; exit 1; }
 	@python3 flow/drop_ports.py $< $(@D)/equiv/in/net.v scan_out
+	@$(if $(EQUIV_RENAME_$*),python3 flow/rename_cells.py $(@D)/equiv/in/net.v '$(EQUIV_RENAME_$*)',true)
 	@$(call equiv_stages,$(@D)/stages,$(@D)/equiv/in)
 	@$(call equiv_job,$(DESIGN_NAME),$(SLOW_LIB_FILES), \
 	  $(call design_clocks,$(DESIGN_CONFIG)),scan_en: 0) \

@@ -238,7 +238,8 @@ result [expr {$registers > 0 && [llength $out] == 0}] reach \
 # Start wires
 # -----------------------------------------------------------------------------
 # Each start net's routing in the final DEF, statement for statement, as in
-# the start's DEF
+# the start's DEF. The last entry loses the section's closing newline, so
+# that a net that a change adds after it leaves it as it was.
 proc def_nets {file} {
   set channel [open $file]
   set text [read $channel]
@@ -250,7 +251,7 @@ proc def_nets {file} {
   }
   set nets {}
   foreach entry [lrange [split [string map [list "\n    - " \x01] [string range $text $first $last]] \x01] 1 end] {
-    dict set nets [lindex [split $entry] 0] $entry
+    dict set nets [lindex [split $entry] 0] [string trimright $entry]
   }
   return $nets
 }

@@ -16,6 +16,8 @@ parser.add_argument("--patched", required=True, help="netlist synthesized from t
 parser.add_argument("--start", required=True, help="netlist of the routed start")
 parser.add_argument("--map", required=True, help="spare map")
 parser.add_argument("--lib", action="append", required=True)
+parser.add_argument("--new", action="append", default=[], metavar="REGISTER=SPARE",
+                    help="a register that the patched RTL adds, taken by a spare flop")
 args = parser.parse_args()
 
 # -----------------------------------------------------------------------------
@@ -137,10 +139,16 @@ for difference in result["points"]:
 
 start = read_netlist(args.start)
 patched = read_netlist(args.patched)
+new = dict(item.split("=", 1) for item in args.new)
 for register in sorted(changed):
     print("changed  %s" % register)
-    print("  release 1.3 netlist")
-    print("\n".join(cone(start, register)))
+    print("  start netlist")
+    if register in new:
+        print("    none: a new register on spare flop %s" % new[register])
+    elif register in start[0]:
+        print("\n".join(cone(start, register)))
+    else:
+        sys.exit("changed register %s is neither in the start netlist nor a new one" % register)
     print("  patched synthesis")
     print("\n".join(cone(patched, register)))
 print()
@@ -172,6 +180,10 @@ for row in rows:
         cut.append((name, row["pin"]))
 
 targets = reached(start, cut)
+for register, spare in new.items():
+    if not any(row["instance"] == spare and row["pin"] == "D" for row in rows):
+        sys.exit("map: the new register %s has no data pin on spare %s" % (register, spare))
+    targets.add(register)
 print("spares used       %d  %s" % (len(used), " ".join(sorted(used))))
 print("pins cut          %d  %s" % (len(cut), " ".join("%s/%s" % pin for pin in cut)))
 print("registers reached %d  %s" % (len(targets), " ".join(sorted(targets))))

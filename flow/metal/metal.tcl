@@ -1,5 +1,5 @@
 # =============================================================================
-# metal.tcl : spare map joined and routed below M4 on a routed level
+# metal.tcl : spare map joined and routed in low metal on a routed level
 # =============================================================================
 
 set clock_tree_built 1
@@ -10,6 +10,10 @@ source flow/repair.tcl
 
 set reports $env(REPORTS_DIR)
 set dbu     [$block getDbUnitsPerMicron]
+
+# The change's highest layer, M3 unless METAL_TOP_LAYER names another
+set top_layer [expr {[info exists env(METAL_TOP_LAYER)] ? $env(METAL_TOP_LAYER) : "M3"}]
+set top_level [[[[ord::get_db] getTech] findLayer $top_layer] getRoutingLevel]
 
 # -----------------------------------------------------------------------------
 # Spare map
@@ -70,8 +74,9 @@ puts "metal: [llength $rows] pins joined, [llength $created] nets made, [llength
 # -----------------------------------------------------------------------------
 # Wires of the changed nets
 # -----------------------------------------------------------------------------
-# A changed net is routed again in full, so its start wires must lie below
-# M4 or the change would reach a mask that it must keep.
+# A changed net is routed again in full, so its start wires must lie at or
+# below the change's highest layer, or the change would reach a mask that it
+# must keep.
 set shapes [odb::dbWireShapeItr]
 set shape  [odb::dbShape]
 set report [open $reports/metal_nets.txt w]
@@ -93,7 +98,7 @@ foreach name $changed {
         set layers [list [$shape getTechLayer]]
       }
       foreach layer $layers {
-        if {[$layer getRoutingLevel] > 3} {
+        if {[$layer getRoutingLevel] > $top_level} {
           lappend high [$layer getName]
         }
       }
@@ -146,12 +151,12 @@ puts "metal: [expr {[llength $held] / 3}] start nets held"
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
-set_routing_layers -signal M2-M3
+set_routing_layers -signal M2-$top_layer
 global_route -allow_congestion -congestion_report_file $reports/metal_congestion.rpt
 detailed_route \
   -output_drc           $reports/metal_drc.rpt \
   -bottom_routing_layer M2 \
-  -top_routing_layer    M3 \
+  -top_routing_layer    $top_layer \
   -verbose 1
 
 set moved 0
