@@ -539,7 +539,7 @@ SIGNOFF_CI = build/signoff-ci
 .PHONY: ci-benches ci-sixteen ci-parts
 
 ci:
-	$(MAKE) eco-source metal-source occ12-source grade-source
+	$(MAKE) eco-source metal-source mend-source occ12-source grade-source
 	$(MAKE) -j 3 --output-sync=recurse ci-benches ci-sixteen ci-parts
 
 ci-benches:
@@ -551,6 +551,8 @@ ci-benches:
 	$(SIGNOFF_RUN) signoff/occ_spares.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_spares-design
 	$(SIGNOFF_RUN) signoff/occ_tile_metal.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_metal-design
 	$(SIGNOFF_RUN) signoff/occ_metal.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_metal-design
+	$(SIGNOFF_RUN) signoff/occ_tile_mend.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_mend-design
+	$(SIGNOFF_RUN) signoff/occ_mend.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_mend-design
 	$(SIGNOFF_RUN) signoff/occ12_tile.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ12_tile-design
 	$(SIGNOFF_RUN) signoff/occ12.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ12-design
 	$(SIGNOFF_RUN) signoff/occ_tile_1500.toml --only lock,design -j 4 --out $(SIGNOFF_CI)/occ_tile_1500-design
@@ -559,6 +561,7 @@ ci-benches:
 	$(MAKE) eco-sim-frozen
 	$(MAKE) metal-sim
 	$(MAKE) metal-sim-frozen
+	$(MAKE) mend-sim
 	$(MAKE) occ12-sim
 	$(MAKE) grade-sim
 
@@ -573,6 +576,8 @@ ci-sixteen:
 	$(MAKE) spares-ci-checks
 	$(MAKE) metal
 	$(MAKE) metal-ci-checks
+	$(MAKE) mend
+	$(MAKE) mend-ci-checks
 
 ci-parts:
 	$(MAKE) occ12
@@ -583,37 +588,36 @@ ci-parts:
 # =============================================================================
 # Sign-off
 # =============================================================================
-# Release 1.6, three parts. The sixteen-tile part: every level of release
+# Release 1.7, both parts. The sixteen-tile part: every level of release
 # 1.1 rebuilt from nothing to GDS by the frozen scripts, release 1.2's ECO,
-# release 1.3's spares and release 1.4's metal-only change applied in turn.
-# The twelve-tile part and the 1.5 GHz grade: both levels built afresh,
-# beside it. Then the whole sign-off of release 1.4's changed tile and top,
-# of the twelve-tile tile and top and of the grade's tile and top, one
-# level at a time, each recorded in runs/signoff.csv, then each part's flat
-# timing, own checks, floorplan and spares checks and equivalence, with the
-# top and mask checks of release 1.4 and the grade's abstract against
-# release 1.4's. 'make signoff-1500' signs off the grade alone, 'make
-# signoff-occ12' the twelve-tile part, and 'make signoff-1.3', 'make
-# signoff-1.2' and 'make signoff-1.1' those releases.
+# release 1.3's spares, release 1.4's metal-only change of the tile and
+# release 1.7's of the top applied in turn. The twelve-tile part: both
+# levels built afresh, beside it. Then the whole sign-off of release 1.7's
+# tile and top and of the twelve-tile tile and top, one level at a time,
+# each recorded in runs/signoff.csv, then each part's flat timing, own
+# checks, floorplan and spares checks and equivalence, with the tile and
+# mask checks of release 1.7. 'make signoff-1500' signs off the 1.5 GHz
+# grade alone, 'make signoff-occ12' the twelve-tile part, and 'make
+# signoff-1.4', 'make signoff-1.3', 'make signoff-1.2' and 'make
+# signoff-1.1' those releases of the sixteen-tile part.
 signoff:
 	rm -rf $(FLOW_DIR) build/eco
-	$(MAKE) -j 3 metal occ12 grade
-	$(MAKE) metal-signoff
+	$(MAKE) -j 2 mend occ12
+	$(MAKE) mend-signoff
 	$(MAKE) occ12-signoff
-	$(MAKE) grade-signoff
-	$(MAKE) metal-checks
+	$(MAKE) mend-checks
 	$(MAKE) occ12-checks
-	$(MAKE) grade-checks
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim
 
 # =============================================================================
-# Releases 1.2, 1.3 and 1.4
+# Releases 1.2 to 1.7
 # =============================================================================
 include flow/eco/eco.mk
 include flow/spares/spares.mk
 include flow/metal/metal.mk
+include flow/mend/mend.mk
 include flow/occ12/occ12.mk
 include flow/grade/grade.mk
 

@@ -3,7 +3,7 @@
 # =============================================================================
 
 include  = "signoff/occ12.limits.toml"
-design   = "build/eco/source_1_5/design.json"
+design   = "build/eco/source_1_7_occ12/design.json"
 patience = 3
 
 [files]
@@ -57,8 +57,8 @@ reason = "control set held stable in the ring's holding register while the reque
 [[crossing]]
 scheme = "qualified"
 from   = ["u_status_send.data_q"]
-to     = ["u_status_recv.data_q"]
-reason = "status snapshot held stable in the core's holding register while the request is high; the ring loads it on the synchronized request"
+to     = ["u_status_recv.data_q", "u_ring.generation_q", "u_control_send.pending"]
+reason = "status snapshot held stable in the core's holding register while the request is high; the ring loads it, takes its generation from the first one after its reset and asks for a reload on its loaded bit, each on the synchronized request"
 
 [[crossing]]
 scheme = "synchroniser"

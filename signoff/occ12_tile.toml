@@ -3,7 +3,7 @@
 # =============================================================================
 
 include = "signoff/occ_tile.limits.toml"
-design  = "build/eco/source_1_5/designs/occ_tile.json"
+design  = "build/eco/source_1_7_occ12/designs/occ_tile.json"
 
 [files]
 synth = "build/flow/occ12/occ_tile/synth.v"
@@ -67,4 +67,4 @@ reason = "a footprint depends on the sample position in half pixels only, so the
 [[allow]]
 what   = "unread_input"
 names  = ["scan_mode"]
-reason = "the tile has no reset synchronizer or test multiplexer for scan mode to switch; the port keeps the tile's pins equal to the top's scan bus"
+reason = "the tile has no reset synchronizer or test multiplexer for scan mode to switch, and only the assertions' arming reads it in the RTL; the port keeps the tile's pins equal to the top's scan bus"

@@ -67,4 +67,4 @@ reason = "a footprint depends on the sample position in half pixels only, so the
 [[allow]]
 what   = "unread_input"
 names  = ["scan_mode"]
-reason = "the tile has no reset synchronizer or test multiplexer for scan mode to switch; the port keeps the tile's pins equal to the top's scan bus"
+reason = "the tile has no reset synchronizer or test multiplexer for scan mode to switch, and only the assertions' arming reads it in the RTL; the port keeps the tile's pins equal to the top's scan bus"

@@ -1,16 +1,20 @@
 # =============================================================================
-# occ12.mk : release 1.5, the twelve-tile part built afresh
+# occ12.mk : the twelve-tile part, built afresh
 # =============================================================================
 
 # The twelve-tile part runs this Makefile again on its own folders. Its
 # sources are release 1.4's (the frozen tree with release 1.2's and 1.4's
-# patches) with TILES set to 12, and every stage of the flow runs on them,
-# with the spares placed before the clock tree. Its top bench also walks the
-# edge values held in each tile's triangle queue. Its layout tools always
-# run on six threads, since their results depend on the count, so that the
-# part builds alike beside the sixteen-tile part in CI and in sign-off.
-OCC12_PATCHES  = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_tiles12.patch eco/occ12_bench_walk.patch
-OCC12_SOURCE   = build/eco/source_1_5
+# patches) with TILES set to 12 and release 1.7's mends, and every stage of
+# the flow runs on them, with the spares placed before the clock tree. Its
+# top bench also walks the edge values held in each tile's triangle queue.
+# Its layout tools always run on six threads, since their results depend on
+# the count, so that the part builds alike beside the sixteen-tile part in
+# CI and in sign-off. Release 1.5's sources, without the mends, are built
+# for the benches that must fail on them.
+OCC12_RELEASE_PATCHES = $(ECO_PATCHES) $(METAL_PATCHES) eco/occ_tiles12.patch eco/occ12_bench_walk.patch
+OCC12_RELEASE_SOURCE  = build/eco/source_1_5
+OCC12_PATCHES  = $(OCC12_RELEASE_PATCHES) $(MEND_PATCHES)
+OCC12_SOURCE   = build/eco/source_1_7_occ12
 OCC12_FLOW_DIR = build/flow/occ12
 OCC12_SIGNOFF  = build/signoff/occ12
 
@@ -26,15 +30,24 @@ OCC12_MAKE = $(MAKE) OCC12_BUILD=1 NUM_CORES=6 FLOW_DIR=$(OCC12_FLOW_DIR) SIGNOF
 # =============================================================================
 # Sources
 # =============================================================================
+# occ12_source(folder, patches, name) is one shell command
+define occ12_source
+echo "$(3): patched sources" && \
+rm -rf $(1) && mkdir -p $(1) && \
+cp -r rtl tb designs design.json $(1)/ && \
+for patch in $(2); do \
+  patch -d $(1) -p1 -F0 -N -s --batch --no-backup-if-mismatch < $$patch \
+    || { echo "$$patch does not apply"; exit 1; }; \
+done && \
+python3 flow/eco/source.py $(1) designs/occ_tile.json design.json
+endef
+
 $(OCC12_SOURCE)/applied: $(OCC12_PATCHES) $(ECO_FROZEN_FILES) flow/eco/source.py
-	@echo "release 1.5: patched sources"
-	@rm -rf $(OCC12_SOURCE) && mkdir -p $(OCC12_SOURCE)
-	@cp -r rtl tb designs design.json $(OCC12_SOURCE)/
-	@for patch in $(OCC12_PATCHES); do \
-	  patch -d $(OCC12_SOURCE) -p1 -F0 -N -s --batch --no-backup-if-mismatch < $$patch \
-	    || { echo "$$patch does not apply"; exit 1; }; \
-	done
-	@python3 flow/eco/source.py $(OCC12_SOURCE) designs/occ_tile.json design.json
+	@$(call occ12_source,$(OCC12_SOURCE),$(OCC12_PATCHES),release 1.7 at twelve tiles)
+	@touch $@
+
+$(OCC12_RELEASE_SOURCE)/applied: $(OCC12_RELEASE_PATCHES) $(ECO_FROZEN_FILES) flow/eco/source.py
+	@$(call occ12_source,$(OCC12_RELEASE_SOURCE),$(OCC12_RELEASE_PATCHES),release 1.5)
 	@touch $@
 
 occ12-source: $(OCC12_SOURCE)/applied

@@ -1,0 +1,147 @@
+# =============================================================================
+# occ_mend.toml : sign-off configuration of release 1.7's top
+# =============================================================================
+
+include  = "signoff/occ.limits.toml"
+design   = "build/eco/source_1_7/design.json"
+patience = 3
+
+# The mended RTL's synthesis, which keeps release 1.1's gates elsewhere
+[files]
+synth = "build/flow/mend/occ/synth.v"
+def   = "build/flow/mend/occ/final.def"
+gds   = "build/flow/mend/occ/final.gds"
+
+# Release 1.4's routed top is the start. The change joins spares that are
+# already placed, so every cell keeps its master and place, and only wires
+# and vias up to M5 change. The spare flop that takes the new register joins
+# a leaf of the ring clock's tree.
+[frozen]
+start  = "build/flow/metal/occ/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+except = ["spare_spine_s07_08"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "release 1.7 mends the ring's reload and error generation with spare cells of release 1.3, in M1 to M5 and V1 to V4 only"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["sdc/occ_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/occ_shift.sdc"]
+
+# Scan ports in the functional mode, held by case analysis
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.010]
+output_ns = [0.0, 0.010]
+
+# Hardened tile, release 1.4's
+[[macro]]
+name   = "occ_tile"
+lef    = "build/flow/mend/occ_tile/occ_tile.lef"
+gds    = "build/flow/mend/occ_tile/final.gds"
+lib    = { slow = "build/flow/mend/occ_tile/occ_tile_slow.lib", typical = "build/flow/mend/occ_tile/occ_tile_typical.lib", fast = "build/flow/mend/occ_tile/occ_tile_fast.lib" }
+report = "build/signoff/mend/occ_tile/report.json"
+
+# Scan, stitched in the layout
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chained after the floorplan"
+
+# Crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_control_recv.ack", "u_control_send.req", "u_status_recv.ack", "u_status_send.req"]
+reason = "four-phase request and acknowledge of the control and status transfers, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_control_send.data_q"]
+to     = ["u_control_recv.data_q"]
+reason = "control set held stable in the ring's holding register while the request is high; the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_status_send.data_q"]
+to     = ["u_status_recv.data_q", "u_ring.generation_q", "u_control_send.pending"]
+reason = "status snapshot held stable in the core's holding register while the request is high; the ring loads it, takes its generation from the first one after its reset and asks for a reload on its loaded bit, each on the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_reset_sync.stage_q[1]"]
+modes  = ["func"]
+reason = "the ring's synchronized reset, seen in the core through a two-stage synchronizer, holds the data ports not ready and keeps loaded clear"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.stage_q"]
+modes  = ["func"]
+reason = "ring reset, asserted asynchronously and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset_sync.stage_q", "u_east_reset_sync.stage_q", "u_north_reset_sync.stage_q", "u_west_reset_sync.stage_q"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through the core's and each port's reset synchronizer"
+
+# Supply bumps
+# Each rail has a bump every 50 um in x and y, VSS offset from VDD by half a
+# pitch both ways. A bump feeds the M9 strap of its net nearest its center
+# (straps every 10.8 um), at one point, so the drop is read from the bumps
+# and not from whole straps.
+[power]
+mode = "func"
+# Each tile counts with the power of release 1.4's tile sign-off run
+macro_mw.occ_tile = 4.85
+sources.VDD = [
+  ["M9",  30.96,  40.70], ["M9",  84.96,  40.70], ["M9", 128.16,  40.70],
+  ["M9", 182.16,  40.70], ["M9", 236.16,  40.70], ["M9", 279.36,  40.70],
+  ["M9", 333.36,  40.70], ["M9", 376.56,  40.70], ["M9", 430.56,  40.70],
+  ["M9",  30.96,  90.70], ["M9",  84.96,  90.70], ["M9", 128.16,  90.70],
+  ["M9", 182.16,  90.70], ["M9", 236.16,  90.70], ["M9", 279.36,  90.70],
+  ["M9", 333.36,  90.70], ["M9", 376.56,  90.70], ["M9", 430.56,  90.70],
+  ["M9",  30.96, 140.70], ["M9",  84.96, 140.70], ["M9", 128.16, 140.70],
+  ["M9", 182.16, 140.70], ["M9", 236.16, 140.70], ["M9", 279.36, 140.70],
+  ["M9", 333.36, 140.70], ["M9", 376.56, 140.70], ["M9", 430.56, 140.70],
+  ["M9",  30.96, 190.70], ["M9",  84.96, 190.70], ["M9", 128.16, 190.70],
+  ["M9", 182.16, 190.70], ["M9", 236.16, 190.70], ["M9", 279.36, 190.70],
+  ["M9", 333.36, 190.70], ["M9", 376.56, 190.70], ["M9", 430.56, 190.70],
+]
+sources.VSS = [
+  ["M9",  60.16,  65.70], ["M9", 103.36,  65.70], ["M9", 157.36,  65.70],
+  ["M9", 211.36,  65.70], ["M9", 254.56,  65.70], ["M9", 308.56,  65.70],
+  ["M9", 351.76,  65.70], ["M9", 405.76,  65.70], ["M9", 459.76,  65.70],
+  ["M9",  60.16, 115.70], ["M9", 103.36, 115.70], ["M9", 157.36, 115.70],
+  ["M9", 211.36, 115.70], ["M9", 254.56, 115.70], ["M9", 308.56, 115.70],
+  ["M9", 351.76, 115.70], ["M9", 405.76, 115.70], ["M9", 459.76, 115.70],
+  ["M9",  60.16, 165.70], ["M9", 103.36, 165.70], ["M9", 157.36, 165.70],
+  ["M9", 211.36, 165.70], ["M9", 254.56, 165.70], ["M9", 308.56, 165.70],
+  ["M9", 351.76, 165.70], ["M9", 405.76, 165.70], ["M9", 459.76, 165.70],
+  ["M9",  60.16, 215.70], ["M9", 103.36, 215.70], ["M9", 157.36, 215.70],
+  ["M9", 211.36, 215.70], ["M9", 254.56, 215.70], ["M9", 308.56, 215.70],
+  ["M9", 351.76, 215.70], ["M9", 405.76, 215.70], ["M9", 459.76, 215.70],
+]
