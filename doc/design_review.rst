@@ -177,13 +177,15 @@ release 1.6 (specification, section 15).
      - Raised by a second reading of the plan: triangles reach the tiles in
        one stream in bin order, and a tile holds three of a list, so with
        P = 8 in every bin the head bin holds the stream for 80 cycles and
-       the block retires one bin per 80 cycles whatever the tile count.
+       the block retires at most one bin per 91 cycles whatever the tile
+       count.
      - medium
      - The specification states the largest list sustained at full rate
        (P = 3, 1.5 times the rate targets' two a bin) and the rate above it,
-       one bin per 16(P - 3) cycles, which meets the display demand up to
-       P = 6 (section 7.1.1). A queue for P = 8 would cost about 2,000 cells
-       a tile and move ``TILES`` to 14, so the queue is kept.
+       at most one bin every 16(P - 3) + 11 cycles, which meets the display
+       demand for runs of bins with P up to 5 (section 7.1.1). A queue for
+       P = 8 would cost about 2,000 cells a tile and move ``TILES`` to 14, so
+       the queue is kept.
      - Top testbench run ``triangles``: bins of P = 3 on all lanes at 7.97
        samples a cycle against the bar of 7.6, then bins of P = 8 with every
        mask compared and no hang (1.27 samples a cycle, not judged). Tile

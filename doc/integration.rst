@@ -504,7 +504,9 @@ The macro has 19 scan chains, shifted at 100 MHz (10 ns on both clocks) in
 the ``shift`` mode. ``scan_mode`` is high for the whole test and bypasses
 the reset synchronizers, and ``scan_en`` selects shift. Every clock gate
 takes ``scan_en`` on its test input. In functional use both are low and
-``scan_in`` is ignored (interface document, section 9). No chain mixes
+``scan_in`` is ignored (interface document, section 9). ``scan_mode`` may
+rise at any time, and the block's state is then lost. Functional use after
+test starts with both resets, as after power-up. No chain mixes
 clocks, and none ends on a synchronizer's first stage. Chain k runs from
 ``scan_in[k]`` to ``scan_out[k]`` (``scan_in[18:0]``, ``scan_out[18:0]``),
 and chain 4q + c runs through chain c of every tile of quarter q.
@@ -564,10 +566,12 @@ started in the steps below (interface document, section 6.3).
 1. Release ``ring_rst_n`` and ``rst_n``, with both clocks running.
 2. Write ``TILE_EN`` if not every tile is to be used.
 3. Write 1 to ``CTRL``.
-4. Read ``STATUS`` until bit 0 (loaded) is set, and read ``LANES``.
+4. Read ``TILE_ACT`` until it equals ``TILE_EN``, and read ``LANES``.
 5. Start traffic on lanes 0 to L - 1.
 
-The data ports stay not ready after either reset until the ring has
+After a ring reset the ring sends the control registers to the core once
+the first status transfer has arrived, and writes made before then go with
+them. The data ports stay not ready after either reset until the ring has
 reloaded the control registers into the core. The ring node needs a cycle
 with ``ring_in_valid`` low after its reset ends, and a packet whose first
 byte is taken at the fifth ``ring_clk`` edge after ``ring_rst_n`` rises,

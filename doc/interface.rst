@@ -240,7 +240,7 @@ After both resets, software starts the block in the steps below.
 1. Release ``ring_rst_n`` and ``rst_n`` (both clocks running).
 2. Write ``TILE_EN`` if not every tile is to be used.
 3. Write 1 to ``CTRL``.
-4. Read ``STATUS`` until bit 0 (loaded) is set, and read ``LANES``.
+4. Read ``TILE_ACT`` until it equals ``TILE_EN``, and read ``LANES``.
 5. Start traffic on lanes 0 to L - 1.
 
 7 Collisions
@@ -397,8 +397,10 @@ The cases below meet on a register or a crossing.
      - Both cross in one transfer and take effect in the same ``clk`` cycle.
      - rule
    * - A ring write arrives during the reload after a reset.
-     - The write is pending and follows the reload. The ports may run on the
-       reloaded values for up to one transfer first.
+     - After a ring reset, a write taken before the first status transfer
+       lands is carried by the reload. A later write is pending and follows
+       the reload, and the ports may run on the reloaded values for up to one
+       transfer first.
      - rule
    * - ``ring_rst_n`` is asserted while bins are open, and the reset value of
        ``TILE_EN`` differs from the enables in force.
@@ -466,9 +468,10 @@ derivation are in section 6.2 of the specification.
      - The core's copies return to reset values, ``BIN_COUNT`` and ``ERROR``
        clear, and the ring reloads ``CTRL`` and ``TILE_EN`` from its own
        values.
-     - The ring's registers return to reset values, and the core receives
-       them by the reload. Status reads show reset values until the first
-       status transfer lands.
+     - The ring's registers return to reset values. The core receives them,
+       with any write made since, by the reload that leaves when the first
+       status transfer lands. Status reads show reset values until then, and
+       ``ERROR`` then reads the core's bit.
 
 The block is in reset from the assertion of ``rst_n`` on. The handshake
 outputs are forced low asynchronously through the clear arcs of the port
@@ -493,7 +496,8 @@ bound, and the outcome of a handshake at an edge inside it, are below.
 
 The data ports stay not ready after ``rst_n`` rises until the reload has
 landed and ``CTRL.enable`` is set, so a beat offered in the first cycle
-after the reset waits for ready and is then taken as usual.
+after the reset waits for ready and is then taken as usual. The longest wait
+is given in section 6.2 of the specification.
 
 The ring has no ready. Its internal reset ends two or three edges after
 ``ring_rst_n`` rises, and the node then needs one cycle with
@@ -524,7 +528,10 @@ receiver that is still loading it. The outcomes are below.
      - rule
    * - ``ring_rst_n`` during a control transfer.
      - The transfer may land, but it does not set ``STATUS.loaded``. The ring
-       then sends its reset values, and only that reload lets the ports run.
+       sends its values once the first status transfer has landed, and only
+       that reload lets the ports run. If the cut transfer carried an
+       ``ERROR`` clear, the core may clear ``ERROR.lane`` once more when the
+       reload lands.
      - rule
    * - ``rst_n`` during a status transfer.
      - The ring may load the held snapshot. The core then sends new ones,
@@ -535,8 +542,10 @@ receiver that is still loading it. The outcomes are below.
        refreshes it.
      - rule
    * - Both resets together, overlapping in any way.
-     - The block ends as after a ring reset. The ring's reset values are
-       reloaded into the core, and no bin survives.
+     - The block ends as after a ring reset. The ring's reset values, with
+       any write made since, reach the core by the reload that leaves when
+       the first status transfer after both resets lands, and no bin
+       survives.
      - rule
 
 9 Scan
@@ -544,8 +553,10 @@ receiver that is still loading it. The outcomes are below.
 
 The scan ports are used only in the ``shift`` mode, at 10 ns on both clocks.
 ``scan_mode`` is static high in test and low in functional use, where
-``scan_en`` must be low and ``scan_in`` is ignored. While ``scan_mode`` is
-high the reset synchronizers are bypassed and their outputs held inactive.
+``scan_en`` must be low and ``scan_in`` is ignored. ``scan_mode`` may rise at
+any time, and the block's state is then lost. Functional use after test
+starts with both resets, as after power-up. While ``scan_mode`` is high the
+reset synchronizers are bypassed and their outputs held inactive.
 With ``scan_en`` high every chain shifts one bit per edge of its clock, from
 ``scan_in`` bit k to ``scan_out`` bit k. Chains 0 to 17 run on ``clk`` and
 chain 18 on ``ring_clk``. The order and membership of the chains are in

@@ -379,7 +379,13 @@ rules for single registers are below.
   generation bit, which crosses with the control set, and the core clears the
   bit in the cycle in which the new generation lands. If a slot is discarded
   in the same cycle, the new error wins and the bit stays set. Every write of
-  1 must clear, also when two such writes wait for the same transfer.
+  1 must clear, also when two such writes wait for the same transfer. After a
+  ring reset the ring takes its generation from the echo in the first status
+  transfer that lands, so the reset leaves the core's bit as it is, and a
+  write of 1 made before that transfer still clears. The exception is a ring
+  reset that cuts a control transfer carrying a clear. The first status
+  transfer can then predate the clear, and the core clears the bit once more
+  when the reload lands.
 * The read-only registers and ``ERROR`` are read from the ring's copy of the
   last status transfer. After a ring reset they read their reset values until
   the first status transfer lands, and then the core's values, which the ring
@@ -418,13 +424,18 @@ request, four ``clk`` edges to load the core's copy, and one edge for the
 ports' flops. In the second case the write is pending until the running
 transfer ends (eight ring cycles), and the new request rises at that edge.
 The RTL must meet these bounds. A ``TILE_EN`` change then waits as section
-3.9 says.
+3.9 says. After a ring reset no control transfer leaves before the first
+status transfer has landed (section 6.2). A write taken before then waits for
+it, and the control set leaves with the write one ring cycle after the edge
+that loads that status transfer.
 
 The core samples the status set (``LANES``, ``BIN_COUNT``, ``STATUS``,
 ``ERROR`` and ``TILE_ACT``) in one ``clk`` cycle when it raises its request, and the ring loads
 all of it in one ``ring_clk`` cycle, so a read never mixes two snapshots. The
 ring's copy is at most one transfer plus one load old, that is
-12 R + 8 C (under 66 ns).
+12 R + 8 C (under 66 ns). The first transfer after a ring reset can be
+older, because the core holds its request through the reset and the ring
+then loads a snapshot from the start of the reset.
 
 ``ERROR`` reads as zero from the write of a clear until a status transfer
 returns the new clear generation from the core. From then on it reads the
@@ -452,7 +463,7 @@ changes the enables in the steps below.
 
 1. Write ``TILE_EN``.
 2. Let the upstream close the bin on every lane and then send only idle slots.
-3. Wait until ``STATUS`` bit 2 is clear, and read ``LANES``.
+3. Read ``TILE_ACT`` until it equals ``TILE_EN``, and read ``LANES``.
 4. Resume traffic on lanes 0 to L - 1.
 
 4 Tile
@@ -655,10 +666,9 @@ A reset of one domain clears that domain only.
   synchronizer and holds its data ports not ready. Bins in flight continue.
 
 After either reset ends, the ring sends every control register across the
-crossing again: after a ring reset its reset values, after a core reset the
-values it holds. The ring detects the need for a reload through the status
-crossing (``STATUS.loaded`` clear). The sample and triangle ports stay not
-ready until that reload has landed.
+crossing again, in answer to a status transfer, with the values it holds.
+After a ring reset these are its reset values and any write made since. The
+sample and triangle ports stay not ready until that reload has landed.
 
 The reload has landed when the core holds the new values, not when they are
 in force. A ``TILE_EN`` value that differs from the one in force waits as
@@ -680,17 +690,28 @@ ring_rst_n  4 ``ring_clk``      two synchronizer stages, then the core's
             cycles              synchronizer must see the reset
 =========== =================== ===============================================
 
-The reload runs as follows. After a core reset the core's first status
-transfer carries ``STATUS.loaded`` clear, and the ring answers it with a
-control transfer. After a ring reset the ring starts a control transfer as
-soon as its own reset ends. In both cases the ring also starts one whenever a
-status transfer arrives with ``loaded`` clear and no control transfer is under
-way. A reload can therefore repeat once, which is harmless because it carries
-the same values. A write that arrives during the reload is pending and
-follows it, so the ports can run on the reloaded values for up to one
-transfer before the written ones land.
+The reload runs as follows. After a ring reset the ring sends no control
+transfer until the first status transfer lands. At the edge that loads it,
+the ring takes its clear generation from the transfer's echo and marks the
+control set pending. A write taken before then only updates the ring's
+registers and is carried by the reload. Apart from that, the ring marks the
+set pending at the edge that loads a status transfer with ``loaded`` clear
+while no control transfer is under way, so after a core reset it answers the
+core's first status transfer. A reload can therefore repeat once, which is
+harmless because it carries the same values. A write that arrives after the
+reload has left is pending and follows it, so the ports can run on the
+reloaded values for up to one transfer before the written ones land.
 
-The derivation of each length is below. Both clocks run during either reset.
+With ``CTRL.enable`` set in the ring, the ``clk`` edge that raises
+``smp_ready`` and ``tri_ready`` after a core reset comes at most
+5 R + 9 C (under 32 ns) after ``rst_n`` rises, or 9 R + 10 C - T (under
+41 ns at the minimum length) after a reset of length T shorter than 4 R.
+After a ring reset alone, the reload sets ``STATUS.loaded`` in the core at
+most 7 R + 4 C (under 38 ns) after ``ring_rst_n`` rises. R and C are the
+periods of section 3.8.
+
+The derivations of these lengths and times are below. Both clocks run during
+either reset.
 
 * ``rst_n``. The synchronizer's output asserts at once, and the top's flops
   clear at the first ``clk`` edge. The reset reaches the tile's logic through
@@ -709,10 +730,31 @@ The derivation of each length is below. Both clocks run during either reset.
   and the core sees it low three ``clk`` cycles later (7.2 ns in all). Four
   ring cycles (20 ns) cover that with more than two ring cycles of margin, and
   give the core's synchronizer 27 ``clk`` cycles to see the reset. After the
-  reset, the ring raises its reload request no earlier than one ring cycle
-  after its own reset ends, which is longer than the core takes to see the
-  end. A control transfer that was under way when the ring reset asserted
-  therefore never sets ``loaded``, and only the reload does.
+  reset, the ring raises its reload request no earlier than four ring cycles
+  after its own reset ends (two synchronizer stages, the load of the first
+  status transfer and the launch), which is far longer than the core takes
+  to see the end. A control transfer that was under way when the ring reset
+  asserted therefore never sets ``loaded``, and only the reload does.
+* Reload after a ring reset. The ring holds its status acknowledge low in
+  reset, so the core's status request is high and stable within R + 4 C of the
+  assertion of a ring reset alone. The ring's internal reset ends at most
+  three edges after ``ring_rst_n`` rises, and the status synchronizer takes
+  the request at the fourth edge. The ring loads the transfer two edges later
+  and raises its control request at the seventh (7 R). The core loads the set
+  and sets ``loaded`` within four ``clk`` edges (4 C).
+* Reopening after a core reset. The core's synchronizer releases two or
+  three edges after ``rst_n`` rises, and the status sender launches its
+  first transfer, with ``loaded`` clear, at the next edge (4 C). The ring
+  loads it within 4 R and raises its control request one ring cycle later
+  (1 R). The core loads the set and sets ``loaded`` within 4 C, and the
+  ready flops of both ports take ``run`` at the next edge (1 C). The port
+  synchronizers have released long before. A core reset cuts the status
+  transfer under way, and the ring's acknowledge of it falls up to C + 4 R
+  after ``rst_n`` falls. A reset shorter than 4 R can end before then, and
+  the core's first request after the release can take that acknowledge for its
+  own and be lost. The core then launches again within 4 C of the
+  acknowledge's fall, which gives C + 4 R + 4 C + 4 R + 1 R + 5 C from the
+  fall of ``rst_n``, that is 9 R + 10 C - T from its rise.
 
 The ring's internal reset ends two or three ``ring_clk`` edges after
 ``ring_rst_n`` rises. The node forwards and answers packets once it has seen
@@ -747,6 +789,12 @@ so quarters 0 and 2 have one tile more than quarters 1 and 3. ASAP7's scan
 flop has only an inverting output, so a chain can invert between flops. The
 scan shift simulation takes each chain's polarity from the stitched netlist.
 No chain ends on a synchronizer's first stage.
+
+The assertions of the RTL, at both levels, are off while ``scan_mode`` is
+high, because the open clock gates of a shift break their invariants. They
+arm again only after the reset has been seen at four edges in a row at the
+top, or eight in the tile, with ``scan_mode`` low. Synthesis drops this
+logic, so the netlist does not depend on it.
 
 6.4 Clock distribution
 ----------------------
@@ -784,7 +832,11 @@ splat. It rasterizes four pixels a cycle, so each of the P triangles takes
 64 / 4 = 16 cycles. The constant 24 covers the fill and drain of the
 triangle queue, the raster and z-test pipelines (four z-test stages) and the
 four mask beats. It is an estimate, and the tile bench measures it. This
-gives the retire time of about S + 16P + 24 cycles.
+gives the retire time of about S + 16P + 24 cycles. At the ports a lone bin
+takes S + 16P + 26 to S + 16P + 28 cycles on both parts, counted from the
+cycle whose edge takes its first slot to the cycle whose edge takes its
+fourth mask beat, both included (measured for S from 1 to 160 and P from 0
+to 5).
 
 While one bank is rasterized the other splats the next bin. A tile therefore
 sustains one slot a cycle as long as a bin's 16P + 24 cycles, with its wait
@@ -801,10 +853,19 @@ list. A tile holds three triangles of a list at once (two in its queue and one
 in the rasterizer), and takes a further one each 16 cycles. The block
 therefore sustains its full rate for bins of up to three triangles, which is
 1.5 times the two a bin of the rate targets. Each triangle beyond the third
-holds the stream for 16 cycles, so a run of bins with P above 3 retires at
-most one bin every 16(P - 3) cycles whatever the tile count. The demand of
-section 7.2 (one bin every 58.6 cycles) is met for runs of bins with P up to
-6.
+holds the stream for 16 cycles, and the hand-over of the stream from one
+bin's tile to the next (bus beats, spine stages and the credit's return of
+section 5.2) costs 11 cycles a bin. A run of bins with P above 3 therefore
+retires at most one bin every 16(P - 3) + 11 cycles whatever the tile count.
+On both parts, with eight lanes, S = 128, both sources always ahead and
+``msk_ready`` high, runs of P = 4, 5, 6 and 7 retire one bin every 27, 43,
+59 and 75 cycles. The demand of section 7.2 (one bin every 58.6 cycles) is
+met for runs of bins with P up to 5.
+
+Because the merger requests a bin only after the previous bin's fourth beat
+has arrived (section 5.3), it passes at most one bin every 11 cycles, so L
+lanes keep their full rate only with bins of at least 11 L samples (88 at
+eight lanes).
 
 The queue depth is a sizing decision. A queue for P = 8 would add five
 entries of 242 bits to each tile, about 2,000 cells, which is 12% of the tile
