@@ -270,8 +270,12 @@ proc driver_margin {cell} {
   tcl::mathfunc::min {*}[lmap end [ends_of $cell] { margin $end }]
 }
 
-# Gives a driver its best cell; returns 1 when it changed
+# Gives a driver its best cell; returns 1 when it changed. A buffer whose
+# ends lie more than two cells on has nothing to weigh and stays as it is.
 proc balance {cell} {
+  if {![llength [ends_of $cell]]} {
+    return 0
+  }
   set inst [$::block findInst [get_full_name $cell]]
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
