@@ -562,6 +562,7 @@ ci-benches:
 	$(MAKE) metal-sim
 	$(MAKE) metal-sim-frozen
 	$(MAKE) mend-sim
+	$(MAKE) mend-sim-frozen
 	$(MAKE) occ12-sim
 	$(MAKE) grade-sim
 

@@ -39,6 +39,12 @@ max    = 0
 figure = "cells_resized"
 max    = 0
 
+# The nets of the spare map
+[[goal]]
+figure = "nets_rerouted"
+min    = 24
+max    = 24
+
 # Modes
 [[mode]]
 name = "func"

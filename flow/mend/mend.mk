@@ -7,7 +7,7 @@
 # 1.5 GHz grade take the same patches after their own. Release 1.7 makes the
 # top's change in the metal layers of release 1.4, with spares of release
 # 1.3; the tile's netlist does not change, so its layout is release 1.4's.
-MEND_PATCHES  = eco/occ_ring_reset.patch eco/occ_scan_checks.patch
+MEND_PATCHES  = eco/occ_ring_reset.patch eco/occ_scan_checks.patch eco/bench_mend.patch
 MEND_SOURCE   = build/eco/source_1_7
 MEND_FLOW_DIR = build/flow/mend
 MEND_SIGNOFF  = build/signoff/mend
@@ -18,7 +18,7 @@ MEND_MAKE = $(MAKE) FLOW_DIR=$(MEND_FLOW_DIR) MEND_START=$(METAL_FLOW_DIR) ECO_B
             SIGNOFF_NAME_SUFFIX=_mend IR_REPORTS=$(MEND_SIGNOFF) FLOORPLAN_DB=final.odb \
             HANDOFF_EXTRA=spares.csv
 
-.PHONY: mend mend-source mend-sim mend-flow mend-checks mend-ci-checks mend-signoff mend-handoff mend-masks \
+.PHONY: mend mend-source mend-sim mend-sim-frozen mend-flow mend-checks mend-ci-checks mend-signoff handoff mend-masks \
         mend-masks-selftest signoff-1.4
 
 # =============================================================================
@@ -41,6 +41,36 @@ mend-source: $(MEND_SOURCE)/applied
 mend-sim: $(MEND_SOURCE)/applied
 	@$(MAKE) sim BENCH_CONFIGS="$(MEND_SOURCE)/designs/occ_tile.json $(MEND_SOURCE)/design.json" SIM_DIR=build/sim/mend
 
+# Release 1.7's benches on the RTL without the mends, where each of these
+# runs must fail: the sixteen-tile part's on release 1.4's RTL and the
+# twelve-tile part's on release 1.5's. mend_fail(runs, bench sources, RTL
+# sources, folder) is one shell command.
+define mend_fail
+mkdir -p $(4) && \
+for run in $(1); do \
+  level=$${run%%:*}; plusargs=$$(echo $${run#*:} | tr ':' ' '); \
+  config=$(2)/$$level; \
+  top=$$($(call bench_field,d["bench"]["top"]) $$config); \
+  files="$$($(call bench_field," ".join(d["files"])) $(3)/$$level) $$($(call bench_field," ".join(d["bench"]["files"])) $$config)"; \
+  log=$(4)/$$top.$$(echo $$plusargs | tr -c 'a-zA-Z0-9=\n' '_').log; \
+  echo "$$top $$plusargs without the mends"; \
+  if $(call sim_run,$$top,$$files,1ns/1ps) $$plusargs +period_ns=0.741 > $$log 2>&1 \
+     && tail -1 $$log | grep -qx 'BENCH PASS'; then \
+    echo "$$top passed without the mends"; exit 1; \
+  fi; \
+  grep -m 3 -E 'BENCH FAIL|ProcAssertFail' $$log; \
+done
+endef
+
+MEND_FAIL_RUNS  = designs/occ_tile.json:+test=scan:+seed=10 design.json:+test=core_reset:+seed=6 \
+                  design.json:+test=ring_reset:+seed=7 \
+                  design.json:+test=both_reset:+seed=8:+verilator+rand+reset+2:+verilator+seed+8
+OCC12_FAIL_RUNS = $(MEND_FAIL_RUNS)
+
+mend-sim-frozen: $(MEND_SOURCE)/applied $(METAL_SOURCE)/applied occ12-source occ12-release-source
+	@$(call mend_fail,$(MEND_FAIL_RUNS),$(MEND_SOURCE),$(METAL_SOURCE),build/sim/mend_frozen)
+	@$(call mend_fail,$(OCC12_FAIL_RUNS),$(OCC12_SOURCE),$(OCC12_RELEASE_SOURCE),build/sim/occ12_frozen)
+
 ifndef MEND_START
 # =============================================================================
 # Release 1.7 from the release 1.4 build
@@ -60,8 +90,10 @@ mend-signoff:
 	$(SIGNOFF_RUN) signoff/occ_tile_mend.toml --record --out $(MEND_SIGNOFF)/occ_tile
 	$(SIGNOFF_RUN) signoff/occ_mend.toml --record --out $(MEND_SIGNOFF)/occ
 
-mend-handoff:
-	$(MEND_MAKE) HANDOFF_EXTRA="spares.csv masks.csv" HANDOFF_EXTRA_occ=metal_map.csv handoff-levels
+# The hand-off of release 1.7: both levels with their spare lists and spare
+# maps (the tile's of release 1.4), and the top's mask list
+handoff:
+	$(MEND_MAKE) HANDOFF_EXTRA="spares.csv metal_map.csv" HANDOFF_EXTRA_occ=masks.csv handoff-levels
 
 # Release 1.4 alone, from the frozen scripts, the ECO, the spares, the
 # metal-only change and their configurations
@@ -200,6 +232,9 @@ $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp $(TOP_DIR)/reports/difference.txt $
 	$(call layout_stage,flow/metal/metal.tcl,$(MEND_START)/occ/final.odb)
 
 $(TOP_DIR)/metal_map.csv: flow/mend/map.csv
+	@cp $< $@
+
+$(TILE_DIR)/metal_map.csv: flow/metal/map.csv
 	@cp $< $@
 
 # The spares check reads both levels' spare maps

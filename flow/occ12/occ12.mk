@@ -24,7 +24,7 @@ OCC12_MAKE = $(MAKE) OCC12_BUILD=1 NUM_CORES=6 FLOW_DIR=$(OCC12_FLOW_DIR) SIGNOF
              TILE_SIGNOFF_NAME=occ12_tile TOP_SIGNOFF_NAME=occ12 PENDING_PREFIX=occ12_ \
              IR_REPORTS=$(OCC12_SIGNOFF) HANDOFF_DIR=$(HANDOFF_DIR)/occ12 HANDOFF_EXTRA=spares.csv
 
-.PHONY: occ12 occ12-source occ12-sim occ12-flow occ12-signoff occ12-checks occ12-ci-checks occ12-handoff \
+.PHONY: occ12 occ12-source occ12-release-source occ12-sim occ12-flow occ12-signoff occ12-checks occ12-ci-checks occ12-handoff \
         occ12-readme-image occ12-readme-tile-image signoff-occ12
 
 # =============================================================================
@@ -51,6 +51,8 @@ $(OCC12_RELEASE_SOURCE)/applied: $(OCC12_RELEASE_PATCHES) $(ECO_FROZEN_FILES) fl
 	@touch $@
 
 occ12-source: $(OCC12_SOURCE)/applied
+
+occ12-release-source: $(OCC12_RELEASE_SOURCE)/applied
 
 # Each run of both benches at twelve tiles
 occ12-sim: $(OCC12_SOURCE)/applied
