@@ -27,7 +27,33 @@ stand where none of them can change them, and runs 21 and 22 renew the
 drop, slack and power. The figures that rest on an estimate, and two
 targets that are not met, are listed in section 13.
 
-1.1 Changes in release 1.4
+1.1 Changes in release 1.7
+--------------------------
+
+Release 1.7 mends three faults of the ring and of the RTL's checks, in the
+top's metal layers of release 1.4 and with spare cells that release 1.3
+placed (specification, section 13.7). Pins, outline, abstract, timing
+arcs and the tile are release 1.4's.
+
+* A ring reset no longer clears ``ERROR.lane``. The ring now takes its
+  clear generation from the first status transfer after its reset, and
+  sends the control registers to the core only then, so the reload after a
+  ring reset comes up to one status transfer later (specification, section
+  6.2). Writes made before it go with it.
+* After a core reset the ring answers the first status transfer that
+  carries ``loaded`` clear, so the data ports open within 5 R + 9 C of the
+  rise of ``rst_n`` instead of one status transfer later.
+* The RTL's assertions are off while ``scan_mode`` is high, so a
+  simulation of scan shift no longer stops. The netlist does not change
+  for this.
+
+Software that starts the block or changes the enables reads ``TILE_ACT``
+until it equals ``TILE_EN`` before it reads ``LANES`` (section 9). Scan
+chain 18, the ring's, gains the spare flop that holds the new state and
+an inversion (section 8), so test patterns are generated again from the
+release's netlist.
+
+1.2 Changes in release 1.4
 --------------------------
 
 Release 1.4 changes one rule of the splat (specification, section 2.2), in
@@ -98,7 +124,7 @@ arrival, which moved with the changed tile to one whose late edge is
 1.7 ps later. A chip-level check of the sample port's budget reads the
 same move where it anchors to that register.
 
-1.2 Changes in release 1.3
+1.3 Changes in release 1.3
 --------------------------
 
 Release 1.3 adds spare cells to both levels of release 1.2, for later
@@ -115,7 +141,7 @@ spares only as area inside the outline, which is unchanged, and as leakage
 and tie net (``occ_spares.csv``, ``occ_tile_spares.csv``), for a later
 change.
 
-1.3 Changes in release 1.2
+1.4 Changes in release 1.2
 --------------------------
 
 Release 1.2 changes one rule of the visibility (specification, section
@@ -533,7 +559,7 @@ Chains    Clock      Contents                                  Flops    Polarity
 15        clk        tile chain 3 of tiles 12 to 15            4,852    true
 16        clk        the top's core flops, first half          2,814    true
 17        clk        the top's core flops, second half         2,815    inverted
-18        ring_clk   the ring's flops                          128      true
+18        ring_clk   the ring's flops                          129      inverted
 ========= ========== ========================================= ======== ============
 
 Tiles 0 to 3 form quarter 0 (north-west), 4 to 7 quarter 1 (north-east),

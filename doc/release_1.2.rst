@@ -30,7 +30,7 @@ overlay depth (specification, section 2.3). Release 1.1 read it as a
 surface at 255.996 m, which dimmed or hid overlays that nothing occludes.
 Pixels with a measured depth keep the formula exactly. Nothing changes at
 the ports, pins or registers, or in the timing at the boundary (integration
-notes, section 1.1).
+notes, section 1.4).
 
 The change is in the clip stage of the tile's z-test, and keeps the
 register set, so the scan chains are those of release 1.1. In the tile, 88

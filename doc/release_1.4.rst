@@ -36,7 +36,7 @@ samples cover stays empty and takes release 1.2's empty-pixel rule
 with a slope above 0 and 0 under slope 0. A near sample no longer hides a
 measured depth in its pixel. Nothing changes at the ports, pins or
 registers, and the timing views hold the same arcs (integration notes,
-section 1.1).
+section 1.2).
 
 In the RTL the splat unit clears its write enable for a near sample, in the
 slot's cycle into the write stage. The testbench's reference model drops

@@ -1652,6 +1652,56 @@ NOR2 of RVT, an AOI21 or an OAI21 takes it from a neighbouring cluster,
 whose point lies 16.3 um or 23.5 um away (section 13.3). The top's 36
 clusters are all free, with their nine spares each.
 
+13.7 Use in release 1.7
+-----------------------
+
+Release 1.7 makes the ring's mends of sections 3.7 and 6.2 at the top of
+release 1.4 with eleven spares of the clusters ``spine_s07`` and
+``south_4``, the two nearest the ring (10 um and 17 um from its registers).
+No cell is added, moved, removed or resized, and the tile stays release
+1.4's. The change joins three nets that release 1.4 routes on M4 and M5:
+the ring's reset term (``_07906_``), a leaf of the ring clock's tree
+(``clknet_leaf_3_ring_clk``) and a scan enable (``net118``). Its nets are
+therefore routed again on M2 to M5, and the masks M1 to M5 and V1 to V4
+change, two metal layers more than section 13.5 plans. The spares are below,
+in the order of the logic.
+
+====================== ======================== ============================================
+Spare                  Cell                     Function
+====================== ======================== ============================================
+``spare_spine_s07_08`` ``SDFHx1_ASAP7_75t_R``   ``status_seen``, on the clock leaf and scan
+                                                enable of ``u_status_recv.data_q[17]``
+``spare_spine_s07_00`` ``INVx2_ASAP7_75t_R``    status capture inverted
+``spare_spine_s07_05`` ``AOI21x1_ASAP7_75t_R``  next ``status_seen``: seen or capture, out of
+                                                reset
+``spare_spine_s07_02`` ``NAND2x1_ASAP7_75t_R``  not the first capture after a ring reset
+``spare_spine_s07_01`` ``INVx2_ASAP7_75t_R``    the first capture after a ring reset
+``spare_spine_s07_04`` ``NOR2x1_ASAP7_75t_R``   the held echo out of reset, from the QN output
+                                                of ``u_status_send.data_q[0]``
+``spare_spine_s07_07`` ``AO22x1_ASAP7_75t_R``   next ``generation_q``: the held echo at the
+                                                first capture, else release 1.4's next state
+``spare_south_4_00``   ``INVx2_ASAP7_75t_R``    ``status_seen``
+``spare_south_4_07``   ``AO22x1_ASAP7_75t_R``   the register write term once a status has
+                                                landed, with B1 and B2 on the tie so that
+                                                the gate serves as an AND2
+``spare_south_4_04``   ``NOR2x1_ASAP7_75t_R``   neither an update nor a pending transfer, from
+                                                release 1.4's next state and the first capture
+``spare_south_4_05``   ``AOI21x1_ASAP7_75t_R``  next ``pending`` out of reset, with A1 and A2
+                                                joined so that the gate serves as a NOR2
+====================== ======================== ============================================
+
+Two pins of release 1.4's cells move. The AO21 ``_33540_`` takes the write
+term on A2, and the AO331 ``_33539_`` takes ``loaded`` from the held status
+(the QN output of ``u_status_send.data_q[4]``) on B3 in place of the ring's
+copy. The AO331 keeps the reset on C, since the last AOI21 clears
+``pending`` in reset and the old set term then has no effect. The spare
+flop's QN output drives the scan input of ``u_status_recv.data_q[17]``, so
+its ring chain gains a flop and an inversion (section 13.4), and its clock
+pin adds one sink to the leaf, as the tree's frozen check allows for that
+flop alone. ``spine_s07`` keeps its SLVT NAND2 and its OAI21 free,
+``south_4`` an inverter, both NAND2 gates, the OAI21 and the flop, and the
+other 34 clusters keep all nine spares.
+
 14 Twelve-tile part
 ===================
 

@@ -18,7 +18,7 @@ METAL_MAKE = $(MAKE) FLOW_DIR=$(METAL_FLOW_DIR) METAL_START=$(SPARE_FLOW_DIR) EC
 
 .PHONY: metal metal-source metal-sim metal-sim-frozen metal-flow metal-signoff metal-checks metal-ci-checks masks masks-selftest \
         metal-paths \
-        metal-picture signoff-1.3 handoff-1.3
+        metal-picture signoff-1.3 handoff-1.3 handoff-1.4
 
 # =============================================================================
 # Patched copy of the frozen tree
@@ -86,8 +86,9 @@ metal-signoff:
 	$(SIGNOFF_RUN) signoff/occ_tile_metal.toml --record --out $(METAL_SIGNOFF)/occ_tile
 	$(SIGNOFF_RUN) signoff/occ_metal.toml --record --out $(METAL_SIGNOFF)/occ
 
-handoff:
-	$(METAL_MAKE) HANDOFF_EXTRA="spares.csv masks.csv" HANDOFF_EXTRA_occ_tile=metal_map.csv handoff-levels
+handoff-1.4:
+	$(METAL_MAKE) HANDOFF_DIR=$(HANDOFF_DIR)/1.4 HANDOFF_EXTRA="spares.csv masks.csv" HANDOFF_EXTRA_occ_tile=metal_map.csv \
+	  handoff-levels
 
 # Release 1.3 alone, from the frozen scripts, the ECO, the spares and their
 # configurations
