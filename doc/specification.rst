@@ -1711,7 +1711,10 @@ stays as release 1.4 has it. The part has release 1.4's function with
 sixteen-tile outline, from measured figures where the flow gives them. Both
 levels are implemented afresh by the project's flow, with the spares of
 section 13 placed before the clock tree. The figures of this section are
-from run 23, the first full pass of the part through the flow.
+from run 23, the first full pass of the part through the flow. Release 1.7
+builds both levels again from sources with its mends (sections 3.7 and
+6.2). The tile's netlist and layout do not change, and the top's new
+layout is in run 27.
 
 14.1 Function and sizes
 -----------------------
@@ -1874,7 +1877,11 @@ afresh by the project's flow from release 1.4's sources, under the grade's
 own constraints, with the spares of section 13 placed before the clock
 tree as in the twelve-tile part (section 14.4). The figures of this section
 are from run 25, which took the grade from its first pass through the flow
-to its final tile, and from run 26, which closed its top.
+to its final tile, and from run 26, which closed its top. The grade's
+sources now take release 1.7's mends after its own patches, and its top
+bench runs in lockstep with release 1.7's top. Built from them, the top
+misses ``smp_ready``'s setup by 2.3 ps in the flow (run 27), and the grade
+has not been closed or signed off on them.
 
 15.1 Function and outline
 -------------------------

@@ -19,7 +19,7 @@ MEND_MAKE = $(MAKE) FLOW_DIR=$(MEND_FLOW_DIR) MEND_START=$(METAL_FLOW_DIR) ECO_B
             HANDOFF_EXTRA=spares.csv
 
 .PHONY: mend mend-source mend-sim mend-sim-frozen mend-flow mend-checks mend-ci-checks mend-signoff handoff mend-masks \
-        mend-masks-selftest signoff-1.4
+        mend-masks-selftest mend-picture signoff-1.4
 
 # =============================================================================
 # Patched copy of the frozen tree
@@ -82,6 +82,9 @@ mend-checks:
 	$(MEND_MAKE) flat-timing own-checks check-floorplan spares-check spares-check-selftest equiv \
 	  $(MEND_FLOW_DIR)/checks/mend_tile.log $(MEND_FLOW_DIR)/checks/mend_tile_selftest.log \
 	  mend-masks mend-masks-selftest
+
+mend-picture:
+	$(MEND_MAKE) mend-picture
 
 mend-ci-checks:
 	$(MEND_MAKE) equiv spares-check $(MEND_FLOW_DIR)/checks/mend_tile.log mend-masks
@@ -305,6 +308,23 @@ $(TOP_DIR)/masks_selftest.log: $(TOP_DIR)/final.gds flow/metal/masks.py flow/met
 	@mv $@.tmp $@
 
 mend-masks: $(TOP_DIR)/masks.csv
+
+# -----------------------------------------------------------------------------
+# Picture of the changed region
+# -----------------------------------------------------------------------------
+$(TOP_DIR)/metal_region.png: export METAL_MAP = flow/mend/map.csv
+$(TOP_DIR)/metal_region.png: $(TOP_DIR)/final.odb flow/mend/map.csv flow/metal/picture.tcl flow/metal/picture.py
+	@echo "occ: picture of the changed region"
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@STAGE_INPUT=$< STAGE_OUTPUT=$(@D)/reports/metal_region.txt $(PNR_RUN) flow/metal/picture.tcl \
+	  > $(@D)/logs/metal_picture.log 2>&1 || { tail -20 $(@D)/logs/metal_picture.log; exit 1; }
+	@$(GDS_RUN) flow/metal/picture.py --boxes $(@D)/reports/metal_region.txt --png $(@D)/metal_region.tmp.png \
+	  --title "occ release 1.7: changed nets over the placement" \
+	  >> $(@D)/logs/metal_picture.log 2>&1 || { tail -20 $(@D)/logs/metal_picture.log; exit 1; }
+	@grep '^picture:' $(@D)/logs/metal_picture.log
+	@mv $(@D)/metal_region.tmp.png $@
+
+mend-picture: $(TOP_DIR)/metal_region.png
 
 mend-masks-selftest: $(TOP_DIR)/masks_selftest.log
 

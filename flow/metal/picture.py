@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--boxes", required=True, help="box file of the region, in micrometres")
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
+parser.add_argument("--title", default="occ_tile release 1.4: changed nets over the placement")
 args = parser.parse_args()
 
 # -----------------------------------------------------------------------------
@@ -23,8 +24,12 @@ CLASSES = [
     ("cell", "cells", 0xb8b8b8, 0xf2f2f2, 0, 1),
     ("M2", "M2 wires", 0x1f5fff, 0x1f5fff, 0, 2),
     ("M3", "M3 wires", 0xe00000, 0xe00000, 0, 2),
+    ("M4", "M4 wires", 0x00a0a0, 0x00a0a0, 0, 2),
+    ("M5", "M5 wires", 0x8040c0, 0x8040c0, 0, 2),
     ("V1", "V1", 0x003090, 0x003090, 0, 3),
     ("V2", "V2", 0x000000, 0x000000, 0, 3),
+    ("V3", "V3", 0x606060, 0x606060, 0, 3),
+    ("V4", "V4", 0xa06000, 0xa06000, 0, 3),
     ("spare", "used spares", 0x00a030, 0x00a030, 1, 4),
     ("cut", "cut gates", 0xd000d0, 0xd000d0, 1, 4),
     ("register", "end registers", 0xff8c00, 0xff8c00, 1, 4),
@@ -87,14 +92,15 @@ for box, name in labels:
 # -----------------------------------------------------------------------------
 # Legend
 # -----------------------------------------------------------------------------
-# A band above the region: the title, then one swatch per class
+# A band above the region: the title, then one swatch per class that holds
+# a shape
 line_height = 0.7
 band = db.DBox(region.left, region.top, region.right, region.top + 3.2 * line_height)
-title = generator.text("occ_tile release 1.4: changed nets over the placement", layout.dbu, 0.4)
+title = generator.text(args.title, layout.dbu, 0.4)
 title.move(db.Vector(round((band.left + 0.3) / layout.dbu), round((band.top - line_height) / layout.dbu)))
 top.shapes(layers["text"]).insert(title)
 
-entries = [entry for entry in CLASSES if entry[1]]
+entries = [entry for entry in CLASSES if entry[1] and not top.shapes(layers[entry[0]]).is_empty()]
 columns = (len(entries) + 1) // 2
 column_width = (band.width() - 0.6) / columns
 for index, (name, legend, *_) in enumerate(entries):
