@@ -20,8 +20,9 @@ the layout runs named in each row.
 
 The findings are listed below in the order in which they were raised.
 Rows D1 to D5 were raised for the twelve-tile part of release 1.5
-(specification, section 14), and rows G1 to G8 for the 1.5 GHz grade of
-release 1.6 (specification, section 15).
+(specification, section 14), rows G1 to G8 for the 1.5 GHz grade of
+release 1.6 (specification, section 15), and rows M1 to M5 for release
+1.7's mends (specification, sections 3.7, 6.2 and 13.7).
 
 .. list-table::
    :header-rows: 1
@@ -398,3 +399,51 @@ release 1.6 (specification, section 15).
        flow's extraction (run 25): 96.3% of the tile's registers and 88.8%
        of the top's keep 60 ps of setup.
      - covered
+   * - M1
+     - After an odd number of ``ERROR`` clears, a ring reset pairs the
+       ring's reset generation with the core's old echo, so ``ERROR`` reads
+       0 and the reload clears ``ERROR.lane``.
+     - medium
+     - The ring takes its generation from the first status transfer after
+       its reset and sends no control transfer before it.
+     - Top testbench run ``ring_reset`` (0, 1 and 2 clears before a
+       discarded slot, then a ring reset), which fails on releases 1.4 and
+       1.5 and passes on release 1.7 (run 27).
+     - covered
+   * - M2
+     - After a core reset the ring's reload term reads ``loaded`` from its
+       copy of the previous status transfer, so it answers the second one.
+     - low
+     - The term reads the held status that is landing.
+     - Top testbench run ``core_reset``, which times every release of
+       ``rst_n`` against 9 R - 6 C and fails without the mend (run 27).
+     - covered
+   * - M3
+     - With ``scan_en`` high every clock gate is open, so the RTL's flops
+       take their next state at each shift edge and its assertions stop a
+       scan-shift simulation.
+     - low
+     - Every assertion is off while ``scan_mode`` is high and arms again
+       after reset edges in functional mode.
+     - Top run ``both_reset`` and tile run ``scan``, which shift after
+       traffic with the assertions on and fail without the mend (run 27).
+     - covered
+   * - M4
+     - A ring reset within about 4 R + 4 C of a control transfer that
+       carries a clear lets the first status transfer after it predate the
+       clear, so the reload clears ``ERROR.lane`` once more and drops an
+       error set in between.
+     - low
+     - Stated in specification section 3.7 and interface section 8.3. A
+       mend would take the generation from a later status transfer.
+     - Reasoning and a probe in simulation (run 27); no test.
+     - open
+   * - M5
+     - The status sender launches at every edge of a core reset, so its
+       holding register moves while the ring may still load the transfer
+       that the reset cut, which can give one mixed snapshot.
+     - low
+     - Not mended in release 1.7; the next status transfer corrects it.
+     - A probe in simulation saw the ring load about 3 ns after the
+       register moved (run 27); no test.
+     - open

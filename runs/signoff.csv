@@ -175,6 +175,20 @@ occ_tile_eco,setup_slack_ns,0.011251
 occ_tile_eco,synth_cells,14161
 occ_tile_eco,timed_endpoints,19974
 occ_tile_eco,wire_length_um,88093.4
+occ_tile_mend,bench_burst_samples_per_cycle,1
+occ_tile_mend,bench_tile_three_triangle_slots_per_cycle,1
+occ_tile_mend,cell_area_um2,3065.78
+occ_tile_mend,core_area_um2,4586.75
+occ_tile_mend,die_area_um2,4899.81
+occ_tile_mend,excepted_endpoints,0
+occ_tile_mend,exceptions,4
+occ_tile_mend,hold_slack_ns,0.008676
+occ_tile_mend,period_ns,0.741
+occ_tile_mend,power_mw,4.8523
+occ_tile_mend,setup_slack_ns,0.011251
+occ_tile_mend,synth_cells,14036
+occ_tile_mend,timed_endpoints,19974
+occ_tile_mend,wire_length_um,88399
 occ_tile_metal,bench_burst_samples_per_cycle,1
 occ_tile_metal,bench_tile_three_triangle_slots_per_cycle,1
 occ_tile_metal,cell_area_um2,3065.78
