@@ -11,9 +11,12 @@ top's metal layers, with spare cells that release 1.3 placed; its tile is
 release 1.4's. The twelve-tile part is built again by its flow from the
 mended sources; its tile keeps release 1.5's layout, and its top is new.
 
-Release 1.7 is in progress (run 27, ``runs/27_release_1_7.rst``): both
-parts' tiles pass sign-off on the working build, and the tops' whole runs
-were under way at this commit. Release 1.5
+Release 1.7 is in progress (run 27, ``runs/27_release_1_7.rst``). On the
+working build both parts' tiles pass sign-off whole and with the release
+bars, and the sixteen-tile top passes a whole run (``SIGNOFF PASS
+occ_mend``, setup +1.1 ps, hold +5.6 ps, 92.03 mW) with every own check;
+the twelve-tile top's whole run was under way at this commit, and neither
+top has had its run with the release bars. Release 1.5
 (commit ``bea50af``, run 24), release 1.4 (commit ``f7bbc9f``, run 22) and
 the earlier releases stay buildable from their commits; ``make
 signoff-1.4`` and the targets before it rebuild the sixteen-tile part's

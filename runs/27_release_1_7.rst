@@ -153,8 +153,10 @@ sources, and the grade was not signed off again.
 8 Sign-off
 ==========
 
-Both tiles passed a whole run with ``--record`` and a run with the release
-bars on the working build:
+Every run below is on the working build, whose layouts were made from the
+committed sources and scripts of this run. Both tiles and the sixteen-tile
+top passed a whole run with ``--record``, and both tiles a run with the
+release bars:
 
 .. code-block:: text
 
@@ -162,25 +164,60 @@ bars on the working build:
    SIGNOFF PASS occ_tile_mend: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS occ12_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS occ12_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS occ_mend: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-Coverage is 100% of lines and branches in both, and the mutants check caught
-30 of 30 and 20 of 20. A trial of the sixteen-tile top's logic, timing,
-layout and deck checks passed every check it ran but power and drop, which
-need the tile's report (setup +1.1 ps, hold +5.6 ps, 24 nets rerouted, DRC
-and LVS clean). The tops' whole runs were under way at this commit.
+The sixteen-tile top's figures, against release 1.4's (run 22):
+
+======================== ================ ================
+Figure                   Release 1.4      Release 1.7
+======================== ================ ================
+Setup slack, SS          +1.083 ps        +1.121 ps
+Hold slack, FF           +5.369 ps        +5.578 ps
+Power, sustained, TT     92.03 mW         92.03 mW
+IR drop, VSS / VDD       1.79%            1.79% / 1.12%
+Cells added, moved       0, 0             0, 0
+Nets routed again        0                24
+======================== ================ ================
+
+Its frozen table held every kind it names, the clock tree with the spare
+flop as its one exception, and M6 to M9 unchanged. Coverage is 100% of 812
+lines and 304 branches. The mutants check caught 30 of 30 (one more proved
+equivalent) and 19 of 20 control mutants; the survivor is mutant 104 of the
+triangle queue, as in releases 1.1 to 1.4 (``signoff/pending``). The tiles'
+coverage is 100% of lines and branches, and their mutants check caught 30
+of 30 and 20 of 20. The twelve-tile top's whole run was still under way at
+the end of this run, and neither top had a run with the release bars.
 
 9 Own checks
 ============
 
-On the sixteen-tile part's build: scan shift (4 tile and 19 top chains,
-chain 18 of 129 flops, inverting), the four-state reset check at both levels
-on RTL and netlist, the targets check, the splat loop check (+41.3 ps on
-the flow's extraction), the floorplan check (spine cut 80.2% open), both
-spares checks and their self-tests, the tile's byte-for-byte check and the
-mask list pass. Flat timing, the IR split and the reset arcs check read the
-top's sign-off report and wait for it. The twelve-tile part's build passes
-the same checks (spine cut 63.3% open), its flow gate, early sign-off and
-equivalence.
+On the sixteen-tile part's build every own check passed:
+
+.. code-block:: text
+
+   FLAT TIMING PASS (slow)    max slack worst 4.0 ps
+   FLAT TIMING PASS (fast)    min slack worst 3.8 ps
+   PASS  link_budget_output   E_out min 6.7 ps at g_tile[12].u_tile/tri_credit, link_min_out 0 ps, 0 of 2144 pins below
+   SCAN SHIFT PASS: 4 chains
+   SCAN SHIFT PASS: 19 chains
+   PASS  chain 18  256 bits back after 129 cycles, inverted
+   RESET X PASS               (both levels, RTL and netlist)
+   TARGETS PASS (tile), TARGETS PASS (top)
+   PASS  ir_split_total       2.29% on VSS, top and tile added, limit 3.0%
+   SPLAT LOOP PASS            worst 47.5 ps
+   RESET ARCS PASS (slow)     smp_ready 503.7 ps from rst_n against 741.0 ps
+   SPARES CHECK PASS          (both levels with their maps; the self-test fails the spoiled tile)
+   PASS  mend_tile_def        build/flow/mend/occ_tile/final.def equals release 1.4's
+   MASKS PASS: 46 layers compared, changes only on M1,M2,M3,M4,M5,V1,V2,V3,V4
+
+The floorplan check passes but the spine cut (80.2%, open as before). Run
+22's reset arcs check read 547.0 ps for ``smp_ready``; the path's cells and
+wires are release 1.4's, so the difference lies in the check's reading
+since then, not in the layout. The twelve-tile part's build passes scan
+shift, the four-state reset check, the targets and splat loop checks, the
+floorplan check (spine cut 63.3% open), both spares checks, the flow gate,
+early sign-off and the equivalence of both levels. Its flat timing, IR split
+and reset arcs read the top's sign-off report, which was not complete.
 
 10 Weaknesses and what was not run
 ==================================

@@ -93,6 +93,26 @@ occ_eco,sustained_rate_share,0.99625
 occ_eco,synth_cells,18645
 occ_eco,timed_endpoints,28463
 occ_eco,wire_length_um,485311
+occ_mend,bench_burst_samples_per_cycle,1
+occ_mend,bench_eight_triangle_samples_per_cycle,1.269
+occ_mend,bench_samples_per_cycle,7.97
+occ_mend,bench_six_tile_samples_per_cycle,5.981
+occ_mend,bench_three_triangle_samples_per_cycle,7.97
+occ_mend,bench_tiles,16
+occ_mend,cell_area_um2,3920.55
+occ_mend,core_area_um2,105090
+occ_mend,die_area_um2,108085
+occ_mend,excepted_endpoints,286
+occ_mend,exceptions,10
+occ_mend,hold_slack_ns,0.005578
+occ_mend,max_delays_ns,0.741
+occ_mend,period_ns,0.741
+occ_mend,power_mw,92.0342
+occ_mend,setup_slack_ns,0.001121
+occ_mend,sustained_rate_share,0.99625
+occ_mend,synth_cells,18683
+occ_mend,timed_endpoints,28467
+occ_mend,wire_length_um,485799
 occ_metal,bench_burst_samples_per_cycle,1
 occ_metal,bench_eight_triangle_samples_per_cycle,1.269
 occ_metal,bench_samples_per_cycle,7.97
