@@ -32,8 +32,11 @@ targets that are not met, are listed in section 13.
 
 Release 1.7 mends three faults of the ring and of the RTL's checks, in the
 top's metal layers of release 1.4 and with spare cells that release 1.3
-placed (specification, section 13.7). Pins, outline, abstract, timing
-arcs and the tile are release 1.4's.
+placed (specification, section 13.7). Pins, outline, abstract and the tile
+are release 1.4's. The top's timing views hold the same arcs, with new
+values at 31 of its 708 pins (the ring's pins, both resets, ``tri_ready``
+and some scan pins), whose paths run through the nets that the change
+routed again.
 
 * A ring reset no longer clears ``ERROR.lane``. The ring now takes its
   clear generation from the first status transfer after its reset, and
