@@ -368,9 +368,11 @@ release 1.6 (specification, section 15), and rows M1 to M5 for release
      - The new run is part of release 1.6 for the twelve-tile part. Its
        layouts keep their checksums, and its bench, coverage and mutant rows
        are renewed once with ``--record`` in the release run.
-     - The release run's record of the twelve-tile part: layout checksums and
-       renewed rows.
-     - open
+     - Run 27's whole sign-off of the twelve-tile part with ``--record``, in
+       which release 1.7 lays its top out again: the bench, coverage and
+       mutant rows are renewed with the walk (mutant 8 caught, 29 of 30),
+       and the tile keeps its checksum.
+     - covered
    * - G6
      - Placed timing before the tree has no clock arrival at the registers,
        so the 5% gate at placement cannot judge the sample window.

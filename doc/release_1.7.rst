@@ -14,9 +14,10 @@ mended sources; its tile keeps release 1.5's layout, and its top is new.
 Release 1.7 is in progress (run 27, ``runs/27_release_1_7.rst``). On the
 working build both parts' tiles pass sign-off whole and with the release
 bars, and the sixteen-tile top passes a whole run (``SIGNOFF PASS
-occ_mend``, setup +1.1 ps, hold +5.6 ps, 92.03 mW) with every own check;
-the twelve-tile top's whole run was under way at this commit, and neither
-top has had its run with the release bars. Release 1.5
+occ_mend``, setup +1.1 ps, hold +5.6 ps, 92.03 mW), and so does the
+twelve-tile top (``SIGNOFF PASS occ12``, +4.2 ps, +8.2 ps, 71.23 mW), each
+with every own check on its build. Neither top has had its run with the
+release bars. Release 1.5
 (commit ``bea50af``, run 24), release 1.4 (commit ``f7bbc9f``, run 22) and
 the earlier releases stay buildable from their commits; ``make
 signoff-1.4`` and the targets before it rebuild the sixteen-tile part's

@@ -185,8 +185,21 @@ lines and 304 branches. The mutants check caught 30 of 30 (one more proved
 equivalent) and 19 of 20 control mutants; the survivor is mutant 104 of the
 triangle queue, as in releases 1.1 to 1.4 (``signoff/pending``). The tiles'
 coverage is 100% of lines and branches, and their mutants check caught 30
-of 30 and 20 of 20. The twelve-tile top's whole run was still under way at
-the end of this run, and neither top had a run with the release bars.
+of 30 and 20 of 20.
+
+The twelve-tile top passed its whole run too:
+
+.. code-block:: text
+
+   SIGNOFF PASS occ12: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Against release 1.5's top (run 24) it reads +4.2 ps of setup (+3.5), +8.2 ps
+of hold (+3.9), 71.23 mW (71.66) and 1.19% of drop on VDD (1.26%), with
+23,793 placed cells (21,641), of them 2,931 hold buffers (1,208): 900 on
+scan links and 1,932 behind the input ports. Coverage is 100% of lines and
+branches, and the mutants check caught 29 of 30 and 19 of 20 with the
+triangle walk, mutant 8 among them; 16 and 103 survive as in run 23. Neither
+top had a run with the release bars in this run.
 
 9 Own checks
 ============
@@ -213,11 +226,14 @@ On the sixteen-tile part's build every own check passed:
 The floorplan check passes but the spine cut (80.2%, open as before). Run
 22's reset arcs check read 547.0 ps for ``smp_ready``; the path's cells and
 wires are release 1.4's, so the difference lies in the check's reading
-since then, not in the layout. The twelve-tile part's build passes scan
-shift, the four-state reset check, the targets and splat loop checks, the
-floorplan check (spine cut 63.3% open), both spares checks, the flow gate,
-early sign-off and the equivalence of both levels. Its flat timing, IR split
-and reset arcs read the top's sign-off report, which was not complete.
+since then, not in the layout. The twelve-tile part's build passes every
+own check: flat timing (+2.1 ps slow, +9.4 ps fast, link budgets met),
+scan shift, the four-state reset check, the targets check (tile clock
+spread 19.7 ps), the IR split (1.63% added), the splat loop (+93.2 ps),
+reset arcs (460.4 ps), the floorplan check (spine cut 63.3% open), both
+spares checks, the flow gate, early sign-off and the equivalence of both
+levels. ``make handoff`` gathered release 1.7's sixteen-tile part on the
+working build: 23 files for the tile and 26 for the top.
 
 10 Weaknesses and what was not run
 ==================================
