@@ -36,3 +36,7 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 25,occ_1500,eac048c+eco+metal+1500,e8735d3,final,-54.2,-15625.1,-0.8,0,0,82356,24211,78,6.5,runs/25_grade_1500.rst
 25,occ_1500,eac048c+eco+metal+1500+skid,222515d,final,0.4,0,0.2,0,0,82629,24654,79,3.4,runs/25_grade_1500.rst
 26,occ_1500,eac048c+eco+metal+1500+skid,6d8d0e2,final,2.3,0,2.6,0,0,82636,24716,79,4.2,runs/26_grade_closure.rst
+27,occ_tile,eac048c+eco+metal+mend,8e9a5ec,final,11.3,0,8.7,0,0,3066,15845,67,7.7,runs/27_release_1_7.rst
+27,occ,eac048c+eco+metal+mend,8e9a5ec,final,1.1,0,5.6,0,0,82401,24608,78,5.1,runs/27_release_1_7.rst
+27,occ12_tile,eac048c+eco+metal+occ12+mend,8e9a5ec,final,30.0,0,6.5,0,0,3055,15676,67,7.3,runs/27_release_1_7.rst
+27,occ12,eac048c+eco+metal+occ12+mend,8e9a5ec,final,4.2,0,8.2,0,0,62135,23793,78,4.4,runs/27_release_1_7.rst
