@@ -14,17 +14,22 @@ ring and 19 scan chains. Its function, formats and registers are in the
 specification (Twister-OCC depth occluder), and the behaviour at its ports
 in the interface document (Twister-OCC interface).
 
-The macro is signed off at release 1.4 (run 22), a change of function in
+The macro is signed off at release 1.7 (run 27), a change of the top's
+metal layers on release 1.4: both levels passed sign-off (SIGNOFF PASS)
+whole and under its release bars on the working build, and every check of
+the project's own passed there (section 1.1). Release 1.4 (run 22) is a change of function in
 the tile's metal layers on release 1.3 (run 21), which adds spare cells to
 release 1.2 (run 20), an ECO on release 1.1 (run 18). In run 22 both levels
 passed sign-off (SIGNOFF PASS), also under its release bars, the project's
 own flat timing check across the two levels passed at both corners (section
 6.3), and every other check of the project's own passed. The measured
 figures stand in the tables of sections 3 to 12, each of which names its
-run. The later releases leave the top's own logic and the tile's pins,
-outline and clock tree as release 1.1 has them, so the figures of run 18
-stand where none of them can change them, and runs 21 and 22 renew the
-drop, slack and power. The figures that rest on an estimate, and two
+run. Releases 1.2 to 1.4 leave the top's own logic and the tile's pins,
+outline and clock tree as release 1.1 has them, and release 1.7 changes
+only the ring's logic (section 1.1), so the figures of run 18 stand where
+none of them can change them, and runs 21 and 22 renew the drop, slack
+and power. Release 1.7's sign-off (run 27) reads the top's setup and hold
+slack within 0.3 ps of run 22's, and the same power and drop. The figures that rest on an estimate, and two
 targets that are not met, are listed in section 13.
 
 1.1 Changes in release 1.7
@@ -49,6 +54,12 @@ routed again.
 * The RTL's assertions are off while ``scan_mode`` is high, so a
   simulation of scan shift no longer stops. The netlist does not change
   for this.
+* A ring reset within about 4 R + 4 C of a write of 1 to ``ERROR`` can
+  still clear ``ERROR.lane`` once more, when the reload lands, and so drop
+  an error set in between (interface document, section 8.3). Software that
+  needs the bit waits 20 R + 13 C (under 110 ns) after the write before it
+  resets the ring: by then the control transfer has landed and a status
+  transfer sampled after it has been loaded (specification, section 3.8).
 
 Software that starts the block or changes the enables reads ``TILE_ACT``
 until it equals ``TILE_EN`` before it reads ``LANES`` (section 9). Scan

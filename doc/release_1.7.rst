@@ -11,13 +11,13 @@ top's metal layers, with spare cells that release 1.3 placed; its tile is
 release 1.4's. The twelve-tile part is built again by its flow from the
 mended sources; its tile keeps release 1.5's layout, and its top is new.
 
-Release 1.7 is in progress (run 27, ``runs/27_release_1_7.rst``). On the
-working build both parts' tiles pass sign-off whole and with the release
-bars, and the sixteen-tile top passes a whole run (``SIGNOFF PASS
-occ_mend``, setup +1.1 ps, hold +5.6 ps, 92.03 mW), and so does the
-twelve-tile top (``SIGNOFF PASS occ12``, +4.2 ps, +8.2 ps, 71.23 mW), each
-with every own check on its build. Neither top has had its run with the
-release bars. Release 1.5
+Release 1.7 is signed off on the working build of commit ``f780dab`` (run
+27, ``runs/27_release_1_7.rst``). Each of its four levels passes a whole
+sign-off run with ``--record`` and a run with the release bars: both
+tiles, the sixteen-tile top (``SIGNOFF PASS occ_mend``, setup +1.1 ps,
+hold +5.6 ps, 92.03 mW) and the twelve-tile top (``SIGNOFF PASS occ12``,
++4.2 ps, +8.2 ps, 71.23 mW), each with every own check on its build. No
+release run from a clean clone was made for it. Release 1.5
 (commit ``bea50af``, run 24), release 1.4 (commit ``f7bbc9f``, run 22) and
 the earlier releases stay buildable from their commits; ``make
 signoff-1.4`` and the targets before it rebuild the sixteen-tile part's

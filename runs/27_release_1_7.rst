@@ -154,9 +154,11 @@ sources, and the grade was not signed off again.
 ==========
 
 Every run below is on the working build, whose layouts were made from the
-committed sources and scripts of this run. Both tiles and the sixteen-tile
-top passed a whole run with ``--record``, and both tiles a run with the
-release bars:
+committed sources and scripts of this run. Before the tops' runs with the
+release bars, ``make -j 2 mend occ12`` at commit ``f780dab`` found every
+stage up to date, since each stage is stamped with its inputs' content.
+Each of the four levels passed a whole run with ``--record`` and a run
+with the release bars:
 
 .. code-block:: text
 
@@ -165,6 +167,7 @@ release bars:
    SIGNOFF PASS occ12_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS occ12_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
    SIGNOFF PASS occ_mend: 30 passed; not applicable: antenna, rebuilt, faults, record
+   SIGNOFF PASS occ_mend: 31 passed; not applicable: antenna, rebuilt, faults
 
 The sixteen-tile top's figures, against release 1.4's (run 22):
 
@@ -187,19 +190,29 @@ triangle queue, as in releases 1.1 to 1.4 (``signoff/pending``). The tiles'
 coverage is 100% of lines and branches, and their mutants check caught 30
 of 30 and 20 of 20.
 
-The twelve-tile top passed its whole run too:
+The twelve-tile top passed its whole run and its run with the release
+bars too:
 
 .. code-block:: text
 
    SIGNOFF PASS occ12: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS occ12: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Against release 1.5's top (run 24) it reads +4.2 ps of setup (+3.5), +8.2 ps
 of hold (+3.9), 71.23 mW (71.66) and 1.19% of drop on VDD (1.26%), with
 23,793 placed cells (21,641), of them 2,931 hold buffers (1,208): 900 on
 scan links and 1,932 behind the input ports. Coverage is 100% of lines and
 branches, and the mutants check caught 29 of 30 and 19 of 20 with the
-triangle walk, mutant 8 among them; 16 and 103 survive as in run 23. Neither
-top had a run with the release bars in this run.
+triangle walk, mutant 8 among them; 16 and 103 survive as in run 23.
+
+Each top's run with the release bars compared its figures with its
+``--record`` run's rows in ``runs/signoff.csv``: the sixteen-tile top's
+record check passed 22 of 22 (setup +1.121 ps, hold +5.578 ps, 92.034 mW,
+as recorded) in 139 minutes on seven threads, and the twelve-tile top's passed 22 of
+22 (+4.211 ps, +8.164 ps, 71.233 mW) in 114 minutes on eight. The two
+runs did not fit in memory side by side in their first stages (the free
+memory fell to 1 GB), so the twelve-tile run started again once the
+sixteen-tile run had reached its mutants.
 
 9 Own checks
 ============
@@ -256,5 +269,7 @@ working build: 23 files for the tile and 26 for the top.
   must fail without the mends would show if it stopped provoking the
   assertion.
 * No release run from a clean clone was made for release 1.7. The sign-off
-  and own checks above ran on the working build of the commits named in
-  section 8.
+  and own checks above ran on the working build, which make found up to
+  date at commit ``f780dab`` (section 8). The project's CI, which builds
+  every layout from a clean checkout but runs no whole sign-off, passed on
+  that commit in 2,820 s.
