@@ -436,8 +436,10 @@ release 1.6 (specification, section 15), and rows M1 to M5 for release
        clear, so the reload clears ``ERROR.lane`` once more and drops an
        error set in between.
      - low
-     - Stated in specification section 3.7 and interface section 8.3. A
-       mend would take the generation from a later status transfer.
+     - Stated in specification section 3.7 and interface section 8.3;
+       software waits 20 R + 13 C after a clear before a ring reset
+       (integration notes, section 1.1). A mend would take the generation
+       from a later status transfer.
      - Reasoning and a probe in simulation (run 27); no test.
      - open
    * - M5

@@ -531,7 +531,10 @@ receiver that is still loading it. The outcomes are below.
        sends its values once the first status transfer has landed, and only
        that reload lets the ports run. If the cut transfer carried an
        ``ERROR`` clear, the core may clear ``ERROR.lane`` once more when the
-       reload lands.
+       reload lands. By the bounds of specification section 3.8, a ring
+       reset 20 R + 13 C or more after the write of the clear finds the
+       clear's echo in the first status transfer and leaves the bit as it
+       is.
      - rule
    * - ``rst_n`` during a status transfer.
      - The ring may load the held snapshot. The core then sends new ones,
