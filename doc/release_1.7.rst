@@ -17,7 +17,8 @@ sign-off run with ``--record`` and a run with the release bars: both
 tiles, the sixteen-tile top (``SIGNOFF PASS occ_mend``, setup +1.1 ps,
 hold +5.6 ps, 92.03 mW) and the twelve-tile top (``SIGNOFF PASS occ12``,
 +4.2 ps, +8.2 ps, 71.23 mW), each with every own check on its build. No
-release run from a clean clone was made for it. Release 1.5
+release run from a clean clone was made for it, but a clean clone's CI
+run rebuilds its four final DEFs byte for byte (run 27, section 8). Release 1.5
 (commit ``bea50af``, run 24), release 1.4 (commit ``f7bbc9f``, run 22) and
 the earlier releases stay buildable from their commits; ``make
 signoff-1.4`` and the targets before it rebuild the sixteen-tile part's

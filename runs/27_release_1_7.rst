@@ -214,6 +214,18 @@ runs did not fit in memory side by side in their first stages (the free
 memory fell to 1 GB), so the twelve-tile run started again once the
 sixteen-tile run had reached its mutants.
 
+A run of ``.ci/run`` on a clean clone of ``71d9130``, with an empty home
+and nothing else running, passed in 1,824 s. It builds every layout from
+the committed files, and its final DEFs equal the working build's byte
+for byte (first eight hex digits of their SHA-256):
+
+================== ============ ============
+Level              Tile         Top
+================== ============ ============
+sixteen-tile part  ``57670a30`` ``11932bde``
+twelve-tile part   ``42dbe700`` ``72c9310e``
+================== ============ ============
+
 9 Own checks
 ============
 
@@ -270,6 +282,5 @@ working build: 23 files for the tile and 26 for the top.
   assertion.
 * No release run from a clean clone was made for release 1.7. The sign-off
   and own checks above ran on the working build, which make found up to
-  date at commit ``f780dab`` (section 8). The project's CI, which builds
-  every layout from a clean checkout but runs no whole sign-off, passed on
-  that commit in 2,820 s.
+  date at commit ``f780dab``; a clean clone's CI run rebuilt the same
+  final DEFs (section 8), but no sign-off ran on that clone.
