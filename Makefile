@@ -563,10 +563,12 @@ ci-parts:
 # Sign-off
 # =============================================================================
 # Release 1.8, both parts, each built afresh beside the other from nothing
-# to GDS and views. Then the whole sign-off of the sixteen-tile tile and top
-# and of the twelve-tile tile and top with --record, one level at a time,
-# the same four runs with the release bars, and each part's flat timing,
-# own checks, floorplan and spares checks and equivalence. 'make
+# to GDS and views. Then the whole sign-off of each level, one run each
+# with the release bars that records its figures: the sixteen-tile tile,
+# its top beside the twelve-tile tile, and the twelve-tile top last, since
+# two tops do not fit in memory side by side. Then each part's flat timing,
+# own checks, floorplan and spares checks and equivalence, and the
+# hand-off views of both levels of each part. 'make
 # signoff-occ16', 'make signoff-occ12' and 'make signoff-1500' sign off one
 # part alone, and 'make signoff-1.7', 'make signoff-1.4', 'make
 # signoff-1.3', 'make signoff-1.2' and 'make signoff-1.1' the releases of
@@ -574,12 +576,13 @@ ci-parts:
 signoff:
 	rm -rf $(OCC16_FLOW_DIR) $(OCC16_SOURCE) $(OCC12_FLOW_DIR) $(OCC12_SOURCE)
 	$(MAKE) -j 2 occ16 occ12
-	$(MAKE) occ16-signoff
-	$(MAKE) occ12-signoff
-	$(MAKE) occ16-release
-	$(MAKE) occ12-release
+	$(MAKE) occ16-signoff-tile
+	$(MAKE) -j 2 occ16-signoff-top occ12-signoff-tile
+	$(MAKE) occ12-signoff-top
 	$(MAKE) occ16-checks
 	$(MAKE) occ12-checks
+	$(MAKE) occ16-handoff
+	$(MAKE) occ12-handoff
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim

@@ -41,7 +41,7 @@ endef
 # reads the tile's report of its --record run, so each release run writes
 # to a folder of its own.
 define part_targets
-.PHONY: $(1) $(1)-source $(1)-sim $(1)-ci-checks $(1)-signoff $(1)-release $(1)-checks $(1)-handoff signoff-$(1)
+.PHONY: $(1) $(1)-source $(1)-sim $(1)-ci-checks $(1)-signoff $(1)-signoff-tile $(1)-signoff-top $(1)-release $(1)-checks $(1)-handoff signoff-$(1)
 
 $(1)-source: $($(2)_SOURCE)/applied
 
@@ -56,10 +56,22 @@ $(1): $($(2)_SOURCE)/applied
 $(1)-ci-checks:
 	$$($(2)_MAKE) -k gate gate-selftest equiv equiv-selftest early-$(1) check-floorplan spares-check
 
-$(1)-signoff:
-	$$(SIGNOFF_RUN) signoff/$(1)_tile.toml --record --out $($(2)_SIGNOFF)/occ_tile
-	$$(SIGNOFF_RUN) signoff/$(1).toml --record --out $($(2)_SIGNOFF)/occ
+# A tile's sign-off runs beside a top's, on cores of its own
+SIGNOFF_TILE_CORES = -j 4
 
+# Sign-off of each level is one whole run with the release bars, which
+# records its figures. The top reads the tile's report, so the tile runs
+# first.
+$(1)-signoff: $(1)-signoff-tile
+	$$(MAKE) $(1)-signoff-top
+
+$(1)-signoff-tile:
+	$$(SIGNOFF_RUN) signoff/$(1)_tile.toml --release --record $$(SIGNOFF_TILE_CORES) --out $($(2)_SIGNOFF)/occ_tile
+
+$(1)-signoff-top:
+	$$(SIGNOFF_RUN) signoff/$(1).toml --release --record --out $($(2)_SIGNOFF)/occ
+
+# The release bars alone, recording nothing, for a second look
 $(1)-release:
 	$$(SIGNOFF_RUN) signoff/$(1)_tile.toml --release --out $($(2)_SIGNOFF)/occ_tile_release
 	$$(SIGNOFF_RUN) signoff/$(1).toml --release --out $($(2)_SIGNOFF)/occ_release
