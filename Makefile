@@ -563,26 +563,50 @@ ci-parts:
 # Sign-off
 # =============================================================================
 # Release 1.8, both parts, each built afresh beside the other from nothing
-# to GDS and views. Then the whole sign-off of each level, one run each
-# with the release bars that records its figures: the sixteen-tile tile,
-# its top beside the twelve-tile tile, and the twelve-tile top last, since
-# two tops do not fit in memory side by side. Then each part's flat timing,
-# own checks, floorplan and spares checks and equivalence, and the
-# hand-off views of both levels of each part. 'make
-# signoff-occ16', 'make signoff-occ12' and 'make signoff-1500' sign off one
-# part alone, and 'make signoff-1.7', 'make signoff-1.4', 'make
-# signoff-1.3', 'make signoff-1.2' and 'make signoff-1.1' the releases of
-# the sixteen-tile chain.
+# to GDS and views. Then, for each level, a whole sign-off run that records
+# its figures and a whole run with the release bars, then each part's flat
+# timing, own checks, floorplan and spares checks and equivalence, and the
+# hand-off views of both levels of each part. 'make signoff-occ16', 'make
+# signoff-occ12' and 'make signoff-1500' sign off one part alone, and 'make
+# signoff-1.7', 'make signoff-1.4', 'make signoff-1.3', 'make signoff-1.2'
+# and 'make signoff-1.1' the releases of the sixteen-tile chain.
+#
+# The sign-off runs form one graph, run SIGNOFF_JOBS at a time. A top's run
+# takes about 90 minutes and up to 36 GB while it reads the design, then
+# about 22 GB, and a tile's about 3 GB. At three, the two parts' chains run
+# side by side, so at most two tops run at once, one of each part; this
+# needs about 60 GB of memory and swap. SIGNOFF_JOBS = 1 runs them one
+# after another, in about seven hours. The edges:
+# - a part's top reads its tile's record report, and each release run
+#   compares with its level's record, so record runs come first;
+# - runs that record write runs/signoff.csv at their end, so the two tiles
+#   record one after the other, and the two tops start some ten minutes
+#   apart and end apart;
+# - the twelve-tile part's release runs wait for both tops' record runs,
+#   and its top's for its tile's, so that the two tops' release runs read
+#   their designs some ten minutes apart and not at once;
+# - each part's own checks read its top's record report and run after its
+#   release runs, out of the tops' memory peaks.
+SIGNOFF_JOBS = 3
+
+SIGNOFF_GRAPH = occ16-signoff-checks occ12-signoff-checks
+
 signoff:
 	rm -rf $(OCC16_FLOW_DIR) $(OCC16_SOURCE) $(OCC12_FLOW_DIR) $(OCC12_SOURCE)
 	$(MAKE) -j 2 occ16 occ12
-	$(MAKE) occ16-signoff-tile
-	$(MAKE) -j 2 occ16-signoff-top occ12-signoff-tile
-	$(MAKE) occ12-signoff-top
-	$(MAKE) occ16-checks
-	$(MAKE) occ12-checks
+	$(MAKE) -j $(SIGNOFF_JOBS) SIGNOFF_ORDER=1 $(SIGNOFF_GRAPH)
 	$(MAKE) occ16-handoff
 	$(MAKE) occ12-handoff
+
+ifdef SIGNOFF_ORDER
+occ12-record-tile:     occ16-record-tile
+occ16-release-tile:    occ16-record-tile
+occ16-release-top:     occ16-record-top
+occ12-release-tile:    occ12-record-top occ16-record-top
+occ12-release-top:     occ12-record-top occ12-release-tile
+occ16-signoff-checks:  occ16-release-top occ16-release-tile
+occ12-signoff-checks:  occ12-release-top occ12-release-tile
+endif
 
 clean:
 	rm -rf $(FLOW_DIR) build/sim

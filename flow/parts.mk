@@ -41,7 +41,7 @@ endef
 # reads the tile's report of its --record run, so each release run writes
 # to a folder of its own.
 define part_targets
-.PHONY: $(1) $(1)-source $(1)-sim $(1)-ci-checks $(1)-signoff $(1)-signoff-tile $(1)-signoff-top $(1)-release $(1)-checks $(1)-handoff signoff-$(1)
+.PHONY: $(1) $(1)-source $(1)-sim $(1)-ci-checks $(1)-signoff $(1)-record-tile $(1)-record-top $(1)-release-tile $(1)-release-top $(1)-signoff-checks $(1)-release $(1)-checks $(1)-handoff signoff-$(1)
 
 $(1)-source: $($(2)_SOURCE)/applied
 
@@ -59,22 +59,32 @@ $(1)-ci-checks:
 # A tile's sign-off runs beside a top's, on cores of its own
 SIGNOFF_TILE_CORES = -j 4
 
-# Sign-off of each level is one whole run with the release bars, which
-# records its figures. The top reads the tile's report, so the tile runs
-# first.
-$(1)-signoff: $(1)-signoff-tile
-	$$(MAKE) $(1)-signoff-top
+# Sign-off of each level is a whole run that records its figures and then
+# a whole run with the release bars, which compares its figures with that
+# record (the order of 'make signoff' is in the Makefile). The top reads
+# the tile's report of its record run, so the tile records first.
+$(1)-signoff: $(1)-record-top
 
-$(1)-signoff-tile:
-	$$(SIGNOFF_RUN) signoff/$(1)_tile.toml --release --record $$(SIGNOFF_TILE_CORES) --out $($(2)_SIGNOFF)/occ_tile
+$(1)-record-tile:
+	$$(SIGNOFF_RUN) signoff/$(1)_tile.toml --record $$(SIGNOFF_TILE_CORES) --out $($(2)_SIGNOFF)/occ_tile
 
-$(1)-signoff-top:
-	$$(SIGNOFF_RUN) signoff/$(1).toml --release --record --out $($(2)_SIGNOFF)/occ
+$(1)-record-top: $(1)-record-tile
+	$$(SIGNOFF_RUN) signoff/$(1).toml --record --out $($(2)_SIGNOFF)/occ
 
-# The release bars alone, recording nothing, for a second look
-$(1)-release:
-	$$(SIGNOFF_RUN) signoff/$(1)_tile.toml --release --out $($(2)_SIGNOFF)/occ_tile_release
+$(1)-release-tile:
+	$$(SIGNOFF_RUN) signoff/$(1)_tile.toml --release $$(SIGNOFF_TILE_CORES) --out $($(2)_SIGNOFF)/occ_tile_release
+
+$(1)-release-top:
 	$$(SIGNOFF_RUN) signoff/$(1).toml --release --out $($(2)_SIGNOFF)/occ_release
+
+# The own checks, which read the top's report of its record run
+$(1)-signoff-checks:
+	$$(MAKE) $(1)-checks
+
+# The release bars of both levels, on their record runs as they stand
+$(1)-release:
+	$$(MAKE) $(1)-release-tile
+	$$(MAKE) $(1)-release-top
 
 $(1)-checks:
 	$$($(2)_MAKE) flat-timing own-checks check-floorplan spares-check spares-check-selftest equiv
