@@ -587,6 +587,8 @@ ci-parts:
 #   their designs some ten minutes apart and not at once;
 # - each part's own checks read its top's record report and run after its
 #   release runs, out of the tops' memory peaks.
+# A failure stops no other branch of the graph, nor the hand-offs of the
+# other part, and make signoff then fails at its end.
 SIGNOFF_JOBS = 3
 
 SIGNOFF_GRAPH = occ16-signoff-checks occ12-signoff-checks
@@ -594,9 +596,10 @@ SIGNOFF_GRAPH = occ16-signoff-checks occ12-signoff-checks
 signoff:
 	rm -rf $(OCC16_FLOW_DIR) $(OCC16_SOURCE) $(OCC12_FLOW_DIR) $(OCC12_SOURCE)
 	$(MAKE) -j 2 occ16 occ12
-	$(MAKE) -j $(SIGNOFF_JOBS) SIGNOFF_ORDER=1 $(SIGNOFF_GRAPH)
-	$(MAKE) occ16-handoff
-	$(MAKE) occ12-handoff
+	status=0; \
+	$(MAKE) -k -j $(SIGNOFF_JOBS) SIGNOFF_ORDER=1 $(SIGNOFF_GRAPH) || status=1; \
+	$(MAKE) -k occ16-handoff occ12-handoff || status=1; \
+	exit $$status
 
 ifdef SIGNOFF_ORDER
 occ12-record-tile:     occ16-record-tile
