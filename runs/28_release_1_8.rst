@@ -261,3 +261,7 @@ mutants groups on release 1.8's RTL before the bench patch passed (29 of
   levels, the IR split) and the scan shift, reset and splat loop
   simulations and arcs checks on the new layouts.
 * ``.ci/run`` on a clean clone of the release's commit.
+
+Run 29 (``runs/29_release_1_8_signoff.rst``) made the release run from a
+clean clone, with the tops' runs with the release bars, the own checks and
+the hand-offs.

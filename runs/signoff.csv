@@ -20,25 +20,25 @@ occ,synth_cells,18645
 occ,timed_endpoints,28463
 occ,wire_length_um,485311
 occ12,bench_burst_samples_per_cycle,1
-occ12,bench_eight_triangle_samples_per_cycle,1.269
+occ12,bench_eight_triangle_samples_per_cycle,1.479
 occ12,bench_samples_per_cycle,7.97
 occ12,bench_six_tile_samples_per_cycle,5.979
 occ12,bench_three_triangle_samples_per_cycle,7.97
 occ12,bench_tiles,12
-occ12,cell_area_um2,3694.92
+occ12,cell_area_um2,3643.6
 occ12,core_area_um2,79191.7
 occ12,die_area_um2,81793.9
 occ12,excepted_endpoints,254
 occ12,exceptions,10
-occ12,hold_slack_ns,0.008164
+occ12,hold_slack_ns,0.001936
 occ12,max_delays_ns,0.741
 occ12,period_ns,0.741
-occ12,power_mw,71.2329
-occ12,setup_slack_ns,0.004211
+occ12,power_mw,73.0374
+occ12,setup_slack_ns,0.014241
 occ12,sustained_rate_share,0.99625
-occ12,synth_cells,16927
-occ12,timed_endpoints,25945
-occ12,wire_length_um,374508
+occ12,synth_cells,17697
+occ12,timed_endpoints,26947
+occ12,wire_length_um,375912
 occ12_tile,bench_burst_samples_per_cycle,1
 occ12_tile,bench_tile_three_triangle_slots_per_cycle,1
 occ12_tile,cell_area_um2,3054.63
