@@ -133,7 +133,9 @@ worst hold at +2.3 ps. The top's input port budgets count from the
 register nearest the mean clock arrival, which in the flat view is a tile
 register, and the input port hold stage of the flow took hold buffers off
 late input paths against the top's own view. Both skid ends were left
-without the margin that the flat view needs. The miss is not mended; it
+without the margin that the flat view needs. Sign-off reads them at +2.3
+and +3.3 ps of hold and +37.5 and +45.9 ps of setup, so a hold buffer of a
+few picoseconds on each fits. The miss is not mended; it
 stands in ``signoff/pending`` (row ``occ16_flat_timing_fast_hold``), and
 make signoff fails on it. Every other crossing of the tile boundary passes
 at both corners (into the tiles +34.8 ps of hold and +104.7 ps of setup,
