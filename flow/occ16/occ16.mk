@@ -80,9 +80,18 @@ $(TOP_DIR)/%: export TOP_M8_OFFSET  = 2.0
 # which read -0.2 ps of setup there and leaves 4.0 ps at the slow corner
 # alone. The fast corner alone lists the ends behind input ports under the
 # aim, and the slow corner alone keeps a buffer in front of each where setup
-# keeps HOLD_PAD_SETUP_MARGIN.
+# keeps PORT_HOLD_PAD_SETUP.
 $(TOP_DIR)/%: export PORT_HOLD_SLACK = 5
 $(TOP_DIR)/%: export PORT_HOLD_CELL  = BUFx2_ASAP7_75t_L
+
+# The flat view counts the port budgets from a tile register, and read the
+# sample skid's ends up to 7.7 ps short of this stage's reading (run 29): two
+# head entries failed hold there at 5.6 and 5.9 ps here. Ends under 9 ps get
+# a buffer where setup allows it. Those above read at least 2.7 ps flat.
+# Sign-off read the setup of a padded tail entry 4.3 ps below this stage
+# (+1.4 ps against +5.7 ps), so a buffer stays only with 10 ps of setup here.
+$(TOP_DIR)/%: export PORT_HOLD_PAD_SLACK = 9
+$(TOP_DIR)/%: export PORT_HOLD_PAD_SETUP = 10
 
 # A hold buffer behind an input port also comes out where the slow corner
 # alone reads its end short of setup and each end that it reaches keeps the
@@ -92,7 +101,7 @@ $(TOP_DIR)/%: export PORT_HOLD_FAST_SHARE = 0.5
 
 PORT_HOLD_SETTINGS = $(DESIGN_SETTINGS) FAST_LIB_FILES SLOW_MACRO_LIB_FILES FAST_MACRO_LIB_FILES RCX_RULES \
                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER HOLD_PAD_SETUP_MARGIN \
-                     PORT_HOLD_SLACK PORT_HOLD_CELL PORT_HOLD_FAST_SHARE
+                     PORT_HOLD_SLACK PORT_HOLD_PAD_SLACK PORT_HOLD_PAD_SETUP PORT_HOLD_CELL PORT_HOLD_FAST_SHARE
 
 $(TOP_DIR)/port_hold.stamp: $(TOP_DIR)/links.odb FORCE
 	$(call stamp,$(LAYOUT_SCRIPTS) flow/occ16/port_hold.tcl $<,$(PORT_HOLD_SETTINGS))

@@ -106,17 +106,20 @@ foreach endpoint $late {
 }
 puts "hold buffers taken out on late input paths: $trimmed"
 
+# Hold buffers on short input paths
+# An end under PORT_HOLD_PAD_SLACK gets a buffer where the slow corner keeps
+# PORT_HOLD_PAD_SETUP with it.
 set padded 0
 set under 0
 foreach line $lines {
   lassign $line name hold
-  if {$hold >= $env(PORT_HOLD_SLACK)} continue
+  if {$hold >= $env(PORT_HOLD_PAD_SLACK)} continue
   incr under
   set pin    [get_pins $name]
   set buffer [insert_buffer -load_pins [list $pin] -buffer_cell $env(PORT_HOLD_CELL) \
                 -buffer_name hold_port -net_name hold_port_net]
   set setup  [get_property $pin slack_max]
-  set kept   [expr {$setup >= $env(HOLD_PAD_SETUP_MARGIN)}]
+  set kept   [expr {$setup >= $env(PORT_HOLD_PAD_SETUP)}]
   puts $report [format "%-48s hold %5.1f ps, setup with a buffer %6.1f ps, %s" $name $hold $setup \
     [expr {$kept ? "kept" : "taken out"}]]
   if {$kept} {
