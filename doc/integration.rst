@@ -84,8 +84,8 @@ routed again.
   simulation of scan shift no longer stops. The netlist does not change
   for this.
 
-Software that starts the block or changes the enables reads ``TILE_ACT``
-until it equals ``TILE_EN`` before it reads ``LANES`` (section 9). Scan
+Software starts the block as section 9 says, and changes the enables as
+the specification's section 3.9 says. Scan
 chain 18, the ring's, gains the spare flop that holds the new state and
 an inversion (section 8), so test patterns are generated again from the
 release's netlist.

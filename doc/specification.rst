@@ -875,10 +875,17 @@ credit waits in the park register (section 5.2), so the bin at the head of
 the triangle order holds the stream until its tile has taken every beat of
 its list but the last. The block therefore sustains its full rate for bins
 of up to three triangles, which is 1.5 times the two a bin of the rate
-targets, and a fourth triangle does not hold the stream. Each triangle
-beyond the fourth holds it for 16 cycles, and the hand-over of the stream
-from one bin's tile to the next (bus beats, spine stages and the credit's
-return of section 5.2) costs 12 cycles a bin. A run of bins with P above 4
+targets, and a fourth triangle does not hold the stream. At twelve tiles a
+lane that owns one tile has two banks. When the bins of every lane close
+together, its older bin holds a bank until the lists and masks of the bins
+numbered before it have passed, so the block keeps full rate only with S of
+at least 16P + 73 (121 at P = 3, 105 at P = 2 and 89 at P = 1). At S = 96
+and P = 3 it takes 7.15 samples a cycle, against 8.00 at sixteen tiles
+(run 30). Lanes whose bins close apart, as in the sustained workload, keep
+full rate. Each triangle beyond the fourth holds the stream for 16 cycles,
+and the hand-over of the stream from one bin's tile to the next (bus beats,
+spine stages and the credit's return of section 5.2) costs 12 cycles a
+bin. A run of bins with P above 4
 therefore retires at most one bin every 16(P - 4) + 12 cycles whatever the
 tile count. On both parts, with eight lanes, S = 128, both sources always
 ahead and ``msk_ready`` high, runs of P = 5, 6 and 7 retire one bin every
