@@ -14,17 +14,15 @@ ring and 19 scan chains. Its function, formats and registers are in the
 specification (Twister-OCC depth occluder), and the behaviour at its ports
 in the interface document (Twister-OCC interface).
 
-Release 1.8 (run 28) builds both levels of the sixteen-tile part afresh
-from the mended sources (section 1.1). On its working build the tile
-passes sign-off (SIGNOFF PASS) whole and under the release bars, and
-the top passes sign-off whole with ``--record`` (setup +5.4 ps, hold
-+2.3 ps, 93.97 mW, drop 0.93% on VDD and 1.72% on VSS). Its tops' runs under the release bars and a release run
-from a clean clone are still to be made, so release 1.7 (run 27) is the
-last release whose levels all passed sign-off whole and under the release
-bars: a change of the top's metal layers on release 1.4 (run 22), which is
-a change of function in the tile's metal layers on release 1.3 (run 21),
-which adds spare cells to release 1.2 (run 20), an ECO on release 1.1 (run
-18). The measured figures stand in the tables of sections 3 to 12, each of
+Release 1.8 (runs 28 and 31) builds both levels of the sixteen-tile part
+afresh from the mended sources (section 1.1). ``make signoff`` on a clean
+clone (run 31) passed sign-off at every level of both parts, whole and
+under the release bars, and every own check. The sixteen-tile top reads
+setup +5.2 ps, hold +4.6 ps, 93.98 mW and a drop of 0.93% on VDD and
+1.72% on VSS. Release 1.7 (run 27) was a change of the top's metal layers
+on release 1.4 (run 22), which is a change of function in the tile's metal
+layers on release 1.3 (run 21), which adds spare cells to release 1.2 (run
+20), an ECO on release 1.1 (run 18). The measured figures stand in the tables of sections 3 to 12, each of
 which names its run. They describe release 1.7 and the releases before it
 unless a section says otherwise. The figures that rest on an estimate, and
 two targets that are not met, are listed in section 13.

@@ -12,13 +12,10 @@ outline, so that it stays a drop-in for releases 1.4 and 1.7. The
 twelve-tile part is built again by its flow, which gives release 1.7's tile
 and a new top.
 
-Release 1.8 is not yet signed off as a release. ``make signoff`` on a
-clean clone of commit ``5f726e3`` (run 29, ``runs/29_release_1_8_signoff.rst``)
-passed sign-off at all four levels, each whole with ``--record`` and with
-the release bars, and every own check but one: the sixteen-tile top's flat
-timing at the fast corner reads two hold misses of up to 1.6 ps at the
-sample skid, where sign-off, timing the tiles by their Liberty views,
-reads the top's worst hold at +2.3 ps. The sixteen-tile top's hand-off waits for that check.
+Release 1.8 is signed off. ``make signoff`` on a clean clone of commit
+``359c3ba`` (run 31, ``runs/31_release_1_8_signoff.rst``) passed sign-off
+at all four levels, each whole with ``--record`` and with the release
+bars, and every own check of both parts, and wrote all four hand-offs.
 
 2 Changes from release 1.7
 ==========================
@@ -66,25 +63,21 @@ a lane, failing on any stall inside a one-pixel bin. Both fail on release
 ================== ====================== ======================
 Level              ``--record``           ``--release``
 ================== ====================== ======================
-sixteen-tile tile  PASS, 26 passed        PASS, 27 passed
-sixteen-tile top   PASS, 28 passed        PASS, 30 passed
-twelve-tile tile   PASS, 26 passed        PASS, 28 passed
-twelve-tile top    PASS, 28 passed        PASS, 30 passed
+sixteen-tile tile  PASS, 27 passed        PASS, 28 passed
+sixteen-tile top   PASS, 29 passed        PASS, 30 passed
+twelve-tile tile   PASS, 27 passed        PASS, 28 passed
+twelve-tile top    PASS, 29 passed        PASS, 30 passed
 ================== ====================== ======================
 
-The table gives each level's verdicts in run 29. The lock check had
-nothing to compare in the first five runs to start and passed in the
-other three. The tops read +5.4 ps and +14.2 ps of setup, +2.3 ps and
-+1.9 ps of hold, and 93.97 mW and 73.04 mW; the tiles +29.2 ps and
-+30.0 ps of setup and +10.1 ps and +6.5 ps of hold.
+The table gives each level's verdicts in run 31. The tops read +5.2 ps and
++14.2 ps of setup, +4.6 ps and +1.9 ps of hold, and 93.98 mW and 73.04 mW;
+the tiles +29.2 ps and +30.0 ps of setup and +10.1 ps and +6.5 ps of hold.
+Flat timing reads the sixteen-tile top at +1.9 ps of hold and +14.0 ps of
+setup.
 
 5 Open items
 ============
 
-* The sixteen-tile top's flat timing at the fast corner: -1.6 ps and
-  -0.6 ps of hold at the sample skid's head register
-  (``signoff/pending``), and so the release as a whole and the
-  sixteen-tile top's hand-off.
 * The spine cuts (81.5% and 60.1% of the M4 and M6 tracks, against half),
   the sixteen-tile top's surviving mutant 104 and the twelve-tile top's 16
   and 103 (``signoff/pending``).

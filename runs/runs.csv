@@ -48,3 +48,7 @@ run,level,rtl,flow,stage,worst_setup_ps,tns_ps,worst_hold_ps,overflow,drc,area_u
 29,occ16,eac048c+eco+metal+mend+1.8,5f726e3,final,5.4,0,2.3,0,0,82544,25686,79,5.8,runs/29_release_1_8_signoff.rst
 29,occ12_tile,eac048c+eco+metal+occ12+mend+1.8,5f726e3,final,30.0,0,6.5,0,0,3055,15676,67,7.3,runs/29_release_1_8_signoff.rst
 29,occ12,eac048c+eco+metal+occ12+mend+1.8,5f726e3,final,14.2,0,1.9,0,0,62084,22068,78,1.8,runs/29_release_1_8_signoff.rst
+31,occ16_tile,eac048c+eco+metal+mend+1.8,359c3ba,final,29.2,0,10.1,0,0,3077,15653,67,7.5,runs/31_release_1_8_signoff.rst
+31,occ16,eac048c+eco+metal+mend+1.8,359c3ba,final,5.2,0,4.6,0,0,82548,25750,79,5.8,runs/31_release_1_8_signoff.rst
+31,occ12_tile,eac048c+eco+metal+occ12+mend+1.8,359c3ba,final,30.0,0,6.5,0,0,3055,15676,67,7.3,runs/31_release_1_8_signoff.rst
+31,occ12,eac048c+eco+metal+occ12+mend+1.8,359c3ba,final,14.2,0,1.9,0,0,62084,22068,78,1.8,runs/31_release_1_8_signoff.rst

@@ -59,20 +59,20 @@ occ16,bench_samples_per_cycle,7.97
 occ16,bench_six_tile_samples_per_cycle,5.981
 occ16,bench_three_triangle_samples_per_cycle,7.97
 occ16,bench_tiles,16
-occ16,cell_area_um2,4062.57
+occ16,cell_area_um2,4067.24
 occ16,core_area_um2,105090
 occ16,die_area_um2,108085
 occ16,excepted_endpoints,286
 occ16,exceptions,10
-occ16,hold_slack_ns,0.002344
+occ16,hold_slack_ns,0.004636
 occ16,max_delays_ns,0.741
 occ16,period_ns,0.741
-occ16,power_mw,93.9737
-occ16,setup_slack_ns,0.00539
+occ16,power_mw,93.9793
+occ16,setup_slack_ns,0.005193
 occ16,sustained_rate_share,0.99625
 occ16,synth_cells,19267
 occ16,timed_endpoints,29453
-occ16,wire_length_um,489496
+occ16,wire_length_um,489568
 occ16_tile,bench_burst_samples_per_cycle,1
 occ16_tile,bench_tile_three_triangle_slots_per_cycle,1
 occ16_tile,cell_area_um2,3051.59
